@@ -1,0 +1,712 @@
+.. ===========================================================================
+.. interface.rst : ports, registers and ordering rules of regbank
+.. ===========================================================================
+
+=========================================
+Register bank interface
+=========================================
+
+1. Overview
+===========
+
+The register bank (module ``regbank``) holds the registers of one shader
+execution engine. It stores the clause buffer, decodes the register port slots
+of one VLIW bundle per cycle, reads three 32-bit operands for each of 16 lanes,
+writes two results for each lane, and writes the 512-bit load/store and texture
+returns into the same banks. An AHB-Lite slave on its own clock sets the warp
+bases and reads status and any register.
+
+This document gives everything that can be seen at the ports. All cycle numbers
+count rising edges of ``core_clk``. An edge "at which a transfer is accepted" is
+the rising edge at which both its valid and its ready are sampled high.
+
+The sizes below are those of ``regbank_pkg``.
+
+.. list-table:: Sizes
+   :header-rows: 1
+
+   * - name
+     - value
+     - meaning
+   * - ``K``
+     - 4
+     - execution depth of the lane quads, in cycles
+   * - ``TEMPS_PER_LANE``
+     - 8
+     - flop temporaries in each lane
+   * - warps
+     - 8
+     - warps with their own registers
+   * - lanes
+     - 16
+     - threads of a warp, four in each lane quad
+
+2. Ports
+========
+
+2.1 Clocks, resets and test
+---------------------------
+
+The block has two clocks, asynchronous to each other.
+
+.. list-table:: Clock, reset and test ports
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``core_clk``
+     - in
+     - 1
+     - core clock, 937.5 ps
+   * - ``fabric_clk``
+     - in
+     - 1
+     - AHB-Lite clock, 2500 ps, asynchronous to ``core_clk``
+   * - ``core_rst_n``
+     - in
+     - 1
+     - core reset, active low, asynchronous input
+   * - ``fabric_rst_n``
+     - in
+     - 1
+     - AHB ``HRESETn``, active low, asynchronous input
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable; 0 in functional mode
+   * - ``test_mode``
+     - in
+     - 1
+     - test mode; 0 in functional mode. When 1 the reset ports act on the
+       registers directly, without their synchronizers
+   * - ``scan_in``
+     - in
+     - 24
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 24
+     - scan chain outputs; 0 in the RTL, chains are stitched in the layout
+
+2.2 West edge: issue and clause fill
+------------------------------------
+
+.. list-table:: Issue and fill ports
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``issue_valid``
+     - in
+     - 1
+     - a bundle is offered
+   * - ``issue_ready``
+     - out
+     - 1
+     - registered; see section 5.5
+   * - ``issue_warp``
+     - in
+     - 3
+     - warp of the bundle
+   * - ``issue_index``
+     - in
+     - 7
+     - clause buffer row that holds the bundle
+   * - ``issue_active_mask``
+     - in
+     - 16
+     - active lanes; bit l is lane l
+   * - ``issue_replay_valid``
+     - out
+     - 1
+     - one-cycle pulse: a clause was cancelled (section 5.6)
+   * - ``issue_replay_warp``
+     - out
+     - 3
+     - warp of the cancelled clause
+   * - ``issue_replay_index``
+     - out
+     - 7
+     - clause buffer row of its first bundle
+   * - ``issue_blocked``
+     - out
+     - 8
+     - bit w high while warp w waits for a register (section 5.6)
+   * - ``fill_valid``
+     - in
+     - 1
+     - a bundle is offered for the clause buffer
+   * - ``fill_ready``
+     - out
+     - 1
+     - high except during core reset
+   * - ``fill_index``
+     - in
+     - 7
+     - clause buffer row to write
+   * - ``fill_data``
+     - in
+     - 128
+     - the bundle (section 3)
+
+2.3 South edge: lane quads
+--------------------------
+
+Lane quad q (q = 0 to 3) serves lanes 4q to 4q+3. In each 128-bit bus, lane
+4q+j occupies bits [32j+31:32j].
+
+.. list-table:: Ports of lane quad q
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``quadq_operand0``, ``quadq_operand1``, ``quadq_operand2``
+     - out
+     - 128 each
+     - operands of read slots 0, 1 and 2, registered
+   * - ``quadq_operand_valid``
+     - out
+     - 1
+     - registered; high for one cycle with the operands of a bundle
+   * - ``quadq_result0``, ``quadq_result1``
+     - in
+     - 128 each
+     - results for write slots 0 and 1
+   * - ``quadq_result0_mask``, ``quadq_result1_mask``
+     - in
+     - 4 each
+     - bit j set: lane 4q+j writes that result
+
+2.4 East edge: load/store and texture return
+--------------------------------------------
+
+.. list-table:: Return ports
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``return_valid``
+     - in
+     - 1
+     - a return beat is offered
+   * - ``return_ready``
+     - out
+     - 1
+     - registered; low while the staging buffer is full or the core is in reset
+   * - ``return_data``
+     - in
+     - 512
+     - lane l in bits [32l+31:32l]
+   * - ``return_mask``
+     - in
+     - 16
+     - bit l set: lane l is written
+   * - ``return_warp``
+     - in
+     - 3
+     - warp
+   * - ``return_register``
+     - in
+     - 6
+     - bank register
+
+2.5 North edge: AHB-Lite slave
+------------------------------
+
+The slave follows AMBA AHB-Lite with 32-bit data on ``fabric_clk``. Section 7
+gives its registers.
+
+.. list-table:: AHB-Lite ports
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``ahb_hsel``
+     - in
+     - 1
+     - slave select
+   * - ``ahb_haddr``
+     - in
+     - 16
+     - byte address; bits [1:0] are ignored
+   * - ``ahb_htrans``
+     - in
+     - 2
+     - only NONSEQ and SEQ start a transfer
+   * - ``ahb_hwrite``
+     - in
+     - 1
+     - write
+   * - ``ahb_hsize``
+     - in
+     - 3
+     - ignored; every access acts on the whole word
+   * - ``ahb_hburst``
+     - in
+     - 3
+     - ignored
+   * - ``ahb_hprot``
+     - in
+     - 4
+     - ignored
+   * - ``ahb_hwdata``
+     - in
+     - 32
+     - write data
+   * - ``ahb_hready``
+     - in
+     - 1
+     - bus HREADY
+   * - ``ahb_hreadyout``
+     - out
+     - 1
+     - slave ready
+   * - ``ahb_hresp``
+     - out
+     - 1
+     - 0 OKAY, 1 ERROR
+   * - ``ahb_hrdata``
+     - out
+     - 32
+     - read data
+
+3. Bundles
+==========
+
+3.1 Format
+----------
+
+A bundle is 128 bits, written into the clause buffer by the fill port. Reserved
+bits are ignored.
+
+.. list-table:: Bundle fields
+   :header-rows: 1
+
+   * - bits
+     - field
+     - description
+   * - [7:0]
+     - read slot 0
+     - kind [7:6], index [5:0]
+   * - [15:8]
+     - read slot 1
+     - kind [15:14], index [13:8]
+   * - [23:16]
+     - read slot 2
+     - kind [23:22], index [21:16]
+   * - [31:24]
+     - write slot 0
+     - kind [31:30], index [29:24]
+   * - [39:32]
+     - write slot 1
+     - kind [39:38], index [37:32]
+   * - [45:40]
+     - long-latency destination
+     - bank register that a load or texture fetch will return to
+   * - [46]
+     - long-latency valid
+     - 1 if the bundle has a long-latency destination
+   * - [50:48]
+     - uniform word
+     - word of the warp's uniform registers that the bundle reads
+   * - [95:64]
+     - immediate
+     - 32-bit value
+   * - [127]
+     - clause end
+     - 1 for the last bundle of a clause
+   * - others
+     - reserved
+     -
+
+3.2 Read slots
+--------------
+
+.. list-table:: Read slot kinds
+   :header-rows: 1
+
+   * - kind
+     - name
+     - operand of lane l
+   * - 0
+     - bank register r = index
+     - register r of the bundle's warp, lane l
+   * - 1
+     - temporary t = index[3:0]
+     - temporary t of lane l; 0 when t >= ``TEMPS_PER_LANE``
+   * - 2
+     - uniform
+     - the uniform word's low 32 bits when index[0] is 0, else its high 32 bits;
+       the same value in every lane
+   * - 3
+     - immediate
+     - the immediate field in every lane
+
+3.3 Write slots
+---------------
+
+.. list-table:: Write slot kinds
+   :header-rows: 1
+
+   * - kind
+     - name
+     - target
+   * - 0
+     - none
+     - nothing is written
+   * - 1
+     - bank register r = index
+     - register r of the bundle's warp, in each lane that writes (section 5.3)
+   * - 2
+     - temporary t = index[3:0]
+     - temporary t of each lane that writes; dropped when
+       t >= ``TEMPS_PER_LANE``
+   * - 3
+     - uniform u = index[3:0]
+     - uniform register u of the bundle's warp, from the first lane that writes
+
+3.4 Storage
+-----------
+
+Each warp w has 64 bank registers. Register r of warp w lies in bank r[1:0],
+row ``warp_base[w] + r[5:2]`` (modulo 128), where ``warp_base`` is the 7-bit
+base of section 7. A row holds the register for all 16 lanes. Warps whose rows
+overlap share those registers.
+
+Each warp has 16 uniform registers of 32 bits. Uniform register u lies in word
+u[3:1] of the warp, in the low half when u[0] is 0. The uniform word field of a
+bundle names one such word, and a uniform read slot takes one of its halves.
+
+Each lane has ``TEMPS_PER_LANE`` temporaries of 32 bits, shared by all warps.
+The scheduler never issues another warp inside a clause, so the temporaries
+belong to the running clause.
+
+The banks, the clause buffer and the uniform registers are memories. Their
+contents are undefined after power-up and are kept through both resets.
+
+4. Issue and fill
+=================
+
+4.1 Fill
+--------
+
+A fill accepted at edge f writes row ``fill_index`` of the clause buffer. A
+bundle accepted for issue at edge f+1 or later reads the new contents. A bundle
+accepted at edge f or earlier reads the old contents, clause-end bit included.
+
+4.2 Issue pipeline
+------------------
+
+A bundle is accepted at edge E0. Unless it is cancelled (section 5.6), its
+operands are registered on the ``quadq_operand*`` outputs of all four lane
+quads at edge E0+6, with ``quadq_operand_valid`` high from E0+6 to E0+7. A
+receiver samples them at edge E0+7. The issue latency is therefore 6 cycles, the
+same at all four quads.
+
+.. list-table:: Issue pipeline
+   :header-rows: 1
+
+   * - edge
+     - action
+   * - E0
+     - issue accepted
+   * - E1
+     - clause buffer read
+   * - E2
+     - slots decoded, scoreboard checked and set, uniform word read
+   * - E3
+     - slot decode sent to the slices
+   * - E4
+     - received by every slice
+   * - E5
+     - banks read
+   * - E6
+     - operands registered at the south outputs
+   * - E6+K
+     - results sampled on ``quadq_result*``
+   * - E6+K+1
+     - bank registers and temporaries written
+   * - E6+K+2
+     - uniform register written
+
+In a lane that is not active, or in a cycle without a bundle, the operand
+outputs keep their values. After a core reset they are undefined until the
+first bundle.
+
+5. Bundle rules
+===============
+
+5.1 Operands
+------------
+
+A bank read at edge X returns the contents after every write at an edge before
+X. A write at edge X is not seen by a read at the same edge. Temporaries
+forward: an operand registered at edge X sees a temporary write at edge X.
+
+For a writer accepted at edge c and a reader of the same storage accepted at
+edge c', the reader sees the new value when:
+
+.. list-table:: Read after write
+   :header-rows: 1
+
+   * - storage
+     - reader sees the write when
+     - K = 4
+   * - bank register
+     - c' >= c + K + 3
+     - c' >= c + 7
+   * - temporary
+     - c' >= c + K + 1
+     - c' >= c + 5
+   * - uniform register
+     - c' >= c + K + 7
+     - c' >= c + 11
+
+An earlier reader sees the old value. The compiler keeps these distances, across
+clause boundaries too; the scheduler does not enforce them. Bank reads of one
+warp never meet the same warp's writes on one edge unless the distance is
+exactly K+2, where the read returns the old value.
+
+5.2 Bank conflicts
+------------------
+
+A bank has one read port and one write port. Two read slots of kind 0 whose
+registers lie in one bank and differ conflict. The lower slot's register is
+read and both slots receive it. Two write slots of kind 1 in one bank conflict
+whether or not they name one register. The lower slot writes and the other is
+dropped. Two write slots that name one temporary, and two write slots of kind 3,
+conflict in the same way. A read conflict sets bit 0 of ``CONFLICT_STATUS``
+and a write conflict sets bit 1. Nothing stalls.
+
+5.3 Results
+-----------
+
+The results of the bundle accepted at E0 are sampled on ``quadq_result0`` and
+``quadq_result1`` at edge E0+6+K. Lane l writes result w when lane l was active
+in the bundle's ``issue_active_mask`` and bit l of the result's mask is set.
+Results that arrive for a cycle without a bundle, for a cancelled bundle or for
+a write slot of kind 0 are ignored.
+
+A uniform write takes the result of the lowest-numbered lane that writes, and
+is dropped when no lane writes.
+
+5.4 Returns
+-----------
+
+A beat accepted at edge R0 is written to register ``return_register`` of warp
+``return_warp``, in each lane whose ``return_mask`` bit is set, at edge R0+3
+when it waits for nothing. The return latency is therefore 3 cycles at all four
+slices. Its bank is taken from the register and its row from the warp base at
+R0.
+
+A beat uses its bank's write port at an edge where no write slot writes that
+bank. A beat that cannot be written at R0+3 waits in a 2-entry staging buffer,
+and beats are written in the order in which they were accepted.
+``return_ready`` is low while the buffer is full. While a beat waits, the block
+inserts one empty issue cycle at each clause boundary (section 5.5), and that
+cycle frees every write port K+7 cycles later.
+
+A bundle accepted at edge c' reads a returned register with its new data when
+c' >= R0 - 1 and the beat waited for nothing. The bench measures the return
+latency in this way: it takes the earliest such c' and reports c' + 4 - R0.
+
+Each long-latency destination returns in exactly one beat. The load/store and
+texture units send no beat for a register that has none outstanding.
+
+5.5 Issue ready
+---------------
+
+``issue_ready`` is low during core reset. Otherwise it is low for exactly one
+cycle, the one after a bundle with its clause-end bit set is accepted, while a
+return beat or a debug read waits. A waiting request is one that has been held
+back for at least one cycle. At all other times ``issue_ready`` is high.
+
+5.6 Scoreboard and replay
+-------------------------
+
+The block keeps one pending bit for each bank register of each warp. A bundle
+with a long-latency destination sets that register's bit at its E2. The return
+beat of the register clears it at R0+2. A set and a clear at one edge leave the
+bit set.
+
+A bundle is a clause start when it is the first bundle accepted after reset,
+after a bundle with its clause-end bit set, or after a replay. At its E2 every
+bundle is checked: a hit is a read slot of kind 0, a write slot of kind 1 or a
+long-latency destination that names a register whose pending bit is set. The
+check sees the bits set by every older bundle.
+
+- A hit on a clause start at edge c+2 (bundle accepted at c) cancels that
+  bundle, raises ``issue_replay_valid`` for the cycle after c+2 with its warp
+  and index, and raises that warp's ``issue_blocked`` bit from c+2 until every
+  register that hit has been cleared.
+- Bundles of the same warp accepted at c+1 and c+2 are cancelled too. So is
+  every bundle of a warp accepted while its ``issue_blocked`` bit is high, which
+  covers the bundle accepted at c+3. The scheduler stops issuing the warp by
+  c+4 and reissues the clause from its first bundle once the bit falls.
+- The first bundle accepted after a replay is a clause start.
+- A hit on a bundle that is not a clause start sets bit 2 of
+  ``CONFLICT_STATUS``, and the bundle proceeds.
+
+A cancelled bundle sets no pending bit, sets no conflict status, sends no
+operands (``quadq_operand_valid`` stays low) and writes nothing.
+
+The compiler puts every bundle that reads, writes or again loads a register
+with a long-latency write outstanding at the start of a clause, and every
+bundle that uses a register only after the load has been issued.
+
+6. Resets
+=========
+
+Each reset port is synchronized in its own domain. The minimum low time of
+either reset is 15 ns, that is 16 cycles of ``core_clk`` and 6 of
+``fabric_clk``. This covers the synchronizers of both sides, the pipelines and
+one handshake phase between the clocks.
+
+.. list-table:: Effect of each reset
+   :header-rows: 1
+
+   * - reset
+     - effect
+   * - ``core_rst_n``
+     - empties the issue, result and return pipelines and the staging buffer;
+       clears the scoreboard, the blocked bits, the replay state, the
+       temporaries and ``CONFLICT_STATUS``; restores the warp bases; drops a
+       waiting debug read. ``issue_ready``, ``fill_ready`` and
+       ``return_ready`` are low until the first edge after the reset ends. The
+       AHB slave keeps running and answers registers that need the core with
+       ERROR.
+   * - ``fabric_rst_n``
+     - returns the AHB slave and the fabric halves of the crossings to idle. The
+       core side drops a request from the fabric within 4 core cycles of
+       seeing it fall. Core state is kept.
+
+A transfer offered in the first cycle after a reset ends is accepted:
+``issue_ready``, ``fill_ready`` and ``return_ready`` are high at the edge after
+the internal reset falls, and an AHB address phase in the first cycle after
+``fabric_rst_n`` rises is captured and completed once the slave leaves reset,
+with ``ahb_hreadyout`` low until then.
+
+The load/store and texture units discard every outstanding return before
+``core_rst_n`` is released, because the block cannot tell a beat from before
+the reset from one after it.
+
+7. AHB-Lite registers
+=====================
+
+7.1 Map
+-------
+
+Addresses are byte offsets in the 64 KB window of ``ahb_haddr``.
+
+.. list-table:: Register map
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - description
+   * - 0x0000 + 4w
+     - ``WARP_BASE[w]``
+     - RW
+     - 16w
+     - [6:0] row of register 0 of warp w; other bits read 0
+   * - 0x0020
+     - ``CONFLICT_STATUS``
+     - RW1C
+     - 0
+     - [0] read conflict, [1] write conflict, [2] pending register used
+       outside a clause start, [10:8] warp and [22:16] bundle index of the
+       first event since bits [2:0] were last all clear. Writing 1 to a bit of
+       [2:0] clears it
+   * - 0x8000 + 4(256w + 16r + l)
+     - ``DEBUG``
+     - RO
+     - none
+     - register r of warp w in lane l
+   * - others
+     -
+     - RO
+     - 0
+     - read 0, writes ignored, OKAY
+
+Writes to ``DEBUG`` are ignored with OKAY.
+
+7.2 Access rules
+----------------
+
+Every register above except the unmapped offsets is held in the core domain. An
+access to one waits (``ahb_hreadyout`` low) until the core side has acted. It
+completes with ERROR when the core is in reset when it starts or enters reset
+before it completes. Writes and reads of ``WARP_BASE`` and ``CONFLICT_STATUS``
+take at most 12 ``fabric_clk`` cycles.
+
+A ``WARP_BASE`` write takes effect at one core edge. A bundle uses the base in
+force at its E1 and a return beat the one in force at its R0. Software changes
+a warp's base only while the warp has no bundle in flight and no return
+outstanding.
+
+A ``DEBUG`` read is made through a free bank read port. The top raises the
+issue hold while it waits, so it completes within the longest clause plus 24
+``core_clk`` cycles and 12 ``fabric_clk`` cycles. It returns the register as a
+bundle read at the same edge would.
+
+A ``CONFLICT_STATUS`` read shows the events of bundles whose E2 came before the
+read reached the core side.
+
+8. Modes
+========
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - mode
+     - ``scan_en``
+     - ``test_mode``
+     - clocks
+   * - func
+     - 0
+     - 0
+     - ``core_clk`` 937.5 ps, ``fabric_clk`` 2500 ps
+   * - shift
+     - 1
+     - 1
+     - both 10 ns; every clock gate open
+
+Each scan chain holds registers of one clock domain.
+
+9. Measurements
+===============
+
+The testbench reports these figures from its workload run.
+
+.. list-table:: Bench figures
+   :header-rows: 1
+
+   * - figure
+     - definition
+   * - ``bundles_per_cycle``
+     - executed bundles over cycles in the measured window
+   * - ``operand_bits_per_cycle``
+     - 3 x 512 x executed bundles over cycles
+   * - ``result_bits_per_cycle``
+     - 2 x 512 x bundles whose results were written over cycles
+   * - ``issue_latency_cycles``
+     - edge at which ``quadq_operand_valid`` is first seen high, minus 1,
+       minus E0; the largest over all bundles and quads
+   * - ``issue_latency_spread_cycles``
+     - largest minus smallest issue latency over the four quads
+   * - ``return_latency_cycles``
+     - as in section 5.4; the largest over beats and quads
+   * - ``return_latency_spread_cycles``
+     - largest minus smallest return latency over the four quads
