@@ -32,6 +32,14 @@ structures of ``regbank_pkg``.
    * - ``regbank_reset_sync``
      - a reset synchronizer; ``test_mode`` selects the raw reset
 
+The wrappers have these ports. ``regbank_sram_128x64`` and
+``regbank_sram_64x64``: ``clock``, ``read_enable``, ``read_address``,
+``read_data``, ``write_enable``, ``write_address``, ``write_data`` and
+``write_mask``. ``regbank_clock_gate``: ``clock``, ``enable``, ``test_enable``
+and ``gated_clock``. ``regbank_sync``: ``clock``, ``reset_n``, ``data_in`` and
+``data_out``. ``regbank_reset_sync``: ``clock``, ``reset_n_in``, ``test_mode``
+and ``reset_n_out``.
+
 Both macro clocks (``rclk``, ``wclk``) are ``core_clk``. A read latched at edge
 X returns the row as it was before any write latched at X.
 
