@@ -88,7 +88,9 @@ The block has two clocks, asynchronous to each other.
    * - ``scan_out``
      - out
      - 24
-     - scan chain outputs; 0 in the RTL, chains are stitched in the layout
+     - scan chain outputs; 0 in the RTL, chains are stitched in the layout.
+       Bits [3:0] are the top's own chains (bit 3 on ``fabric_clk``), [7:4]
+       the decoder's and [4q+11:4q+8] slice q's
 
 2.2 West edge: issue and clause fill
 ------------------------------------
@@ -492,8 +494,9 @@ and a write conflict sets bit 1. Nothing stalls.
 -----------
 
 The results of the bundle accepted at E0 are sampled on ``quadq_result0`` and
-``quadq_result1`` at edge E0+6+K. Lane l writes result w when lane l was active
-in the bundle's ``issue_active_mask`` and bit l of the result's mask is set.
+``quadq_result1`` at edge E0+6+K. Lane 4q+j writes a result when it was active
+in the bundle's ``issue_active_mask`` and bit j of that result's mask on lane
+quad q is set.
 Results that arrive for a cycle without a bundle, for a cancelled bundle or for
 a write slot of kind 0 are ignored.
 
@@ -518,7 +521,9 @@ cycle frees every write port K+7 cycles later.
 
 A bundle accepted at edge c' reads a returned register with its new data when
 c' >= R0 - 1 and the beat waited for nothing. The bench measures the return
-latency in this way: it takes the earliest such c' and reports c' + 4 - R0.
+latency in this way: it takes the earliest such c' and reports c' + 4 - R0. The
+probing bundles are not clause starts, so they proceed past the scoreboard and
+set bit 2 of ``CONFLICT_STATUS`` (section 5.6).
 
 Each long-latency destination returns in exactly one beat. The load/store and
 texture units send no beat for a register that has none outstanding.
@@ -536,14 +541,21 @@ back for at least one cycle. At all other times ``issue_ready`` is high.
 
 The block keeps one pending bit for each bank register of each warp. A bundle
 with a long-latency destination sets that register's bit at its E2. The return
-beat of the register clears it at R0+2. A set and a clear at one edge leave the
-bit set.
+beat of the register clears it one edge before its bank write, which is R0+2
+when the beat waits for nothing. A set and a clear at one edge leave the bit
+set.
 
-A bundle is a clause start when it is the first bundle accepted after reset,
-after a bundle with its clause-end bit set, or after a replay. At its E2 every
-bundle is checked: a hit is a read slot of kind 0, a write slot of kind 1 or a
-long-latency destination that names a register whose pending bit is set. The
-check sees the bits set by every older bundle.
+Clause starts are tracked for each warp. A bundle of warp w is a clause start
+when it is warp w's first bundle accepted after reset, after warp w's last
+bundle with its clause-end bit set, or after a replay of warp w. Cancelled
+bundles do not count, except that a cancelled bundle is still a clause start
+when one of these holds for it.
+
+At its E2 every bundle is checked: a hit is a read slot of kind 0, a write slot
+of kind 1 or a long-latency destination that names a register whose pending bit
+is set. The check uses the pending bits as they stand after the bundle's E1
+edge. It therefore sees the bit set by the bundle accepted one edge earlier,
+and a clear at edge X is seen by bundles whose E1 is X or later.
 
 - A hit on a clause start at edge c+2 (bundle accepted at c) cancels that
   bundle, raises ``issue_replay_valid`` for the cycle after c+2 with its warp
@@ -553,16 +565,15 @@ check sees the bits set by every older bundle.
   every bundle of a warp accepted while its ``issue_blocked`` bit is high, which
   covers the bundle accepted at c+3. The scheduler stops issuing the warp by
   c+4 and reissues the clause from its first bundle once the bit falls.
-- The first bundle accepted after a replay is a clause start.
+- The next bundle of the replayed warp is a clause start.
 - A hit on a bundle that is not a clause start sets bit 2 of
   ``CONFLICT_STATUS``, and the bundle proceeds.
 
 A cancelled bundle sets no pending bit, sets no conflict status, sends no
 operands (``quadq_operand_valid`` stays low) and writes nothing.
 
-The compiler puts every bundle that reads, writes or again loads a register
-with a long-latency write outstanding at the start of a clause, and every
-bundle that uses a register only after the load has been issued.
+The compiler puts the first bundle that reads, writes or again loads a
+register after its long-latency destination at the start of a clause.
 
 6. Resets
 =========
@@ -591,8 +602,8 @@ one handshake phase between the clocks.
        seeing it fall. Core state is kept.
 
 A transfer offered in the first cycle after a reset ends is accepted:
-``issue_ready``, ``fill_ready`` and ``return_ready`` are high at the edge after
-the internal reset falls, and an AHB address phase in the first cycle after
+``issue_ready``, ``fill_ready`` and ``return_ready`` are high from the first
+edge after the internal reset is released, and an AHB address phase in the first cycle after
 ``fabric_rst_n`` rises is captured and completed once the slave leaves reset,
 with ``ahb_hreadyout`` low until then.
 
@@ -629,7 +640,7 @@ Addresses are byte offsets in the 64 KB window of ``ahb_haddr``.
        outside a clause start, [10:8] warp and [22:16] bundle index of the
        first event since bits [2:0] were last all clear. Writing 1 to a bit of
        [2:0] clears it
-   * - 0x8000 + 4(256w + 16r + l)
+   * - 0x8000 + 4(1024w + 16r + l)
      - ``DEBUG``
      - RO
      - none

@@ -1,0 +1,192 @@
+.. ===========================================================================
+.. design_review.rst : findings against the plan and their fixes
+.. ===========================================================================
+
+=========================================
+Register bank design review
+=========================================
+
+1. Scope
+========
+
+The plan was checked against the requirements before any design work, by
+working concrete cases through it step by step. Area and pin counts were set
+against the floorplan, timing budgets were recomputed across the boundaries and
+corners, and the clock and power plans and the design's own hazards were
+examined. Nothing was simulated or laid out when the review was made. Findings
+R1 to R12 came from that review. Cases C1 to C5 were found in a further reading
+of the plan and are settled in the interface specification (Register bank
+interface). The plan was changed for every finding as stated below.
+
+2. Findings
+===========
+
+Each finding is listed with its failing case, its severity, the fix and the
+bench run or layout run that covers it. Bench runs are those of the top-level
+testbench.
+
+.. list-table:: Findings and their coverage
+   :header-rows: 1
+   :widths: 5 40 8 35 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Bundle A reads r8 while a load to r8 is outstanding. The pending bit is
+       seen only at E2, when two younger bundles are already accepted. Holding
+       A there holds all three for the whole load latency and stops every
+       other warp, which breaks the 6-cycle issue latency and the rate of one
+       bundle a cycle.
+     - high
+     - An accepted bundle is never held. A hit on a clause start cancels it
+       and its warp's younger bundles, reports the replay and blocks the warp
+       until the register clears, and the scheduler reissues the clause. The
+       compiler starts a clause at each first use of a long-latency result,
+       and a hit elsewhere sets a status bit.
+     - replay
+   * - R2
+     - A texture fetch and a load both target r9 and share its one pending
+       bit. The first beat clears the bit, so a reader gets half its lanes
+       stale, or the older beat overwrites the newer one.
+     - high
+     - The long-latency destination is checked like the slots. Each
+       destination returns in exactly one beat, so a register has at most one
+       long-latency write outstanding.
+     - loads
+   * - R3
+     - The clause-end bit is known only after the clause buffer read at E2,
+       when two bundles of the next clause are already accepted. The bubble
+       for a waiting return then falls inside a clause, or the clause is
+       stretched to a 7-cycle latency.
+     - medium
+     - A 128-flop clause-end table, written at fill and read with the issue
+       index, lowers ``issue_ready`` for exactly the cycle after a clause-end
+       bundle.
+     - waiting_returns
+   * - R4
+     - A clause that reads banks 0, 1 and 2 in every bundle leaves no free read
+       port for a debug read of bank 0. ``ahb_hreadyout`` stays low and the
+       fabric bus hangs.
+     - high
+     - A waiting debug read raises the issue hold like a waiting return beat,
+       and its bound is stated. A waiting read is dropped when the
+       synchronized request falls.
+     - debug_load
+   * - R5
+     - With active mask 0xFFFE lane 0 carries no valid result, so a uniform
+       write taken from lane 0 writes garbage or nothing.
+     - low
+     - A 33-bit chain from slice 3 through every slice to the decoder finds
+       the first active lane.
+     - uniform
+   * - R6
+     - A core reset during an AHB read clears the read-data register after
+       the acknowledge and before the fabric captures it, and the read returns
+       0 with OKAY. A fabric reset can zero a warp-base write in flight the
+       same way.
+     - high
+     - The held address and data registers have no reset and load only when
+       their own side starts a transfer. Only request, acknowledge and control
+       state are reset. The minimum reset length covers the far synchronizer
+       and one handshake phase.
+     - reset_crossings, core_reset, fabric_reset
+   * - R7
+     - A clock gate held open by case analysis passes no clock edge in the
+       timer. With ``scan_en`` fixed in the flow, the gated registers are
+       unclocked in shift, their chains get no hold repair, and the sign-off
+       shift mode misses hold at FF.
+     - low
+     - The flow's constraints leave ``scan_en`` and ``test_mode`` free. Only
+       the sign-off mode constraints hold them by case analysis.
+     - sign-off shift mode at FF, hold slack
+   * - R8
+     - Eight macros in one row are 66.9 um wide in a slice of 77 to 88 um.
+       That leaves 1.3 to 2.6 um at a pin edge for 148 to 210 nets and no room
+       for taps, hold buffers or clock buffers.
+     - high
+     - Two rows of four macros a slice, each row two facing pairs around a
+       channel of about 22 um. One channel serves lanes 0 and 1 of the four
+       banks and the other lanes 2 and 3.
+     - placed slice: global route overflow, congestion map and picture
+   * - R9
+     - At about 100 mW (2.2 W/mm2 on average, 2.8 W/mm2 over the slices) and
+       bumps at 50 um, the top's drop scales to about 2.3%, above a 1.75%
+       share, while a partition needs only about 0.2%.
+     - medium
+     - The share is 2.2% for the top and 0.3% for each partition. Bumps are
+       modelled as pad-sized feed points, the M8 and M9 mesh is denser over
+       the slice row, and a grid-only drop run comes before placement.
+     - grid-only drop run, then signoff ir at every level
+   * - R10
+     - The top's strips and channels hold few cells, so at 53% for the block
+       the partitions start near 58 to 65%, and a netlist at the cells limit
+       would not place.
+     - medium
+     - The north strip is about 8 um and the channels about 5 um, with no
+       cells in the channels. The utilization script reports every level and
+       the block. The cells limits stay at twice the planned size, since they
+       are a ceiling and the sizing parameter sets the real count.
+     - utilization script at the floorplan of every level
+   * - R11
+     - A budget of 250 ps for the trunk and 300 ps in the partitions is
+       577.5 ps derated, 17.5 ps under the insertion limit. A 50 ps spread
+       inside the partitions gives 98.5 ps of flat skew before any trunk
+       mismatch.
+     - medium
+     - 290 ps nominal in the partitions (567 ps derated), at most 25 ps spread
+       in each partition and 15 ps between trunk pins, and a common trunk
+       spine.
+     - flat insertion and skew script after clock tree synthesis
+   * - R12
+     - 649 south pins on about 77 um fill 81% of the M5 slots, or 98% with
+       the straps reaching the edge.
+     - low
+     - South and north pins use M5 and M3, and the M5 straps stop short of
+       the south edge.
+     - floorplan check script and global route at the slice
+   * - C1
+     - A clause is cancelled at c+2, but the scheduler learns of it only
+       after it has offered the warp's next bundle at c+3. That bundle is
+       accepted and runs alone out of its cancelled clause.
+     - high
+     - Every bundle of a warp accepted while its ``issue_blocked`` bit is high
+       is cancelled, which covers the one at c+3, and the scheduler stops
+       issuing the warp by c+4 (interface, section 5.6).
+     - replay
+   * - C2
+     - No rule says when a written bank register can be read, so a reader
+       just after a writer can get either value and neither the compiler nor
+       the bench can tell which is right.
+     - medium
+     - A read-after-write table gives the distances (K+3 cycles for banks) and
+       the old value when one edge both reads and writes a row. The compiler
+       keeps the distances (interface, section 5.1).
+     - ordering, debug_load
+   * - C3
+     - An AHB transfer in the first cycle after a fabric reset meets a slave
+       still held by its synchronized reset. The transfer is lost and
+       answered OKAY.
+     - high
+     - The address phase is captured by registers outside the synchronized
+       reset, and ``ahb_hreadyout`` is held low until the slave leaves reset
+       (interface, section 6).
+     - fabric_reset
+   * - C4
+     - A return beat for a load issued before a core reset arrives after it
+       and clears the pending bit of a new load to the same register, which is
+       then read before its own data arrive.
+     - high
+     - The load/store and texture units discard every outstanding return
+       before ``core_rst_n`` is released (interface, section 6).
+     - core_reset
+   * - C5
+     - A bundle with two uniform write slots has only one write path to the
+       uniform macro, so one of the writes is lost without a trace.
+     - low
+     - Two uniform writes in one bundle are a write conflict. The lower slot
+       writes and bit 1 of ``CONFLICT_STATUS`` is set (interface, section
+       5.2).
+     - uniform

@@ -1,0 +1,253 @@
+.. ===========================================================================
+.. integration.rst : notes for chip integration of regbank
+.. ===========================================================================
+
+=========================================
+Register bank integration notes
+=========================================
+
+1. Block
+========
+
+The register bank (``regbank``) is a hard block of 420 x 105 um in ASAP7. It
+holds the registers of one shader execution engine and is placed once for every
+engine, 24 times on the GPU. It contains one decoder partition, four copies
+of one lane-slice partition and a top level that joins them. The decoder and
+the slice are hardened separately. The top routes signals on M1 to M7 and
+leaves M8 and M9 to the power grid. The ports, registers and ordering rules
+are given in the interface specification (Register bank interface), and the
+floorplan and clocking in the Register bank specification.
+
+2. Edges and connections
+========================
+
+Every edge of the block faces one neighbour. The connections are listed below
+with the share of each period that the block leaves to the outside, for input
+and output delays alike.
+
+.. list-table:: Edges
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - connects to
+     - outside share
+   * - west
+     - ``issue_*``
+     - warp scheduler
+     - 45% of ``core_clk`` (421.9 ps)
+   * - west
+     - ``fill_*``
+     - instruction cache link (128-bit valid/ready)
+     - 45% of ``core_clk`` (421.9 ps)
+   * - south
+     - ``quad0_*`` to ``quad3_*``, west to east
+     - lane quads 0 to 3, which abut the block
+     - 35% of ``core_clk`` (328.1 ps)
+   * - east
+     - ``return_*``
+     - load/store and texture return units, across the core
+     - 55% of ``core_clk`` (515.6 ps)
+   * - north
+     - ``ahb_*``
+     - AHB-Lite fabric (32-bit)
+     - 50% of ``fabric_clk`` (1250 ps)
+   * - north
+     - ``core_clk``, ``fabric_clk``, ``core_rst_n``, ``fabric_rst_n``
+     - clock and reset distribution
+     - none (section 3)
+   * - north
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - test controller
+     - shift mode only (section 6)
+
+The ports of lane quad q sit on the south edge under slice q, in lane order
+from west to east, and face that quad. The budgets assume a
+``BUFx4_ASAP7_75t_R`` driving every input and a load of 5 fF on every output.
+The return units sit across the core, which is why the east edge has the
+largest outside share.
+
+The west and east pins are on M4 and M6, and the north and south pins on M5
+and M3.
+
+3. Clocks
+=========
+
+The block's clocks are listed below. Both enter at the north edge, and
+``core_clk`` enters at its middle.
+
+.. table:: Clocks
+
+   ==============  ========  ======================================
+   clock           period    relation
+   ==============  ========  ======================================
+   ``core_clk``    937.5 ps  from the common PLL (LPDDR5X rate / 8)
+   ``fabric_clk``  2500 ps   asynchronous to ``core_clk``
+   both in shift   10 ns     scan shift
+   ==============  ========  ======================================
+
+The insertion delay of ``core_clk`` from the block pin to every flop and macro
+clock pin is at most 595 ps, measured flat at the slow corner with the 5% late
+derate. The lane quads and the warp scheduler build their trees to the same
+insertion, which keeps the port budgets valid without clock offsets. The tree
+is planned at 540 ps nominal (567 ps derated), and its skew is at most
+100 ps. The Liberty view reflects the measured insertion.
+
+``fabric_clk`` has no insertion target. It reaches only the AHB-Lite slave and
+the fabric halves of the crossings in the north strip, and every path between
+the two clocks passes a synchronizer inside the block.
+
+4. Resets
+=========
+
+Both resets are asynchronous, active-low inputs, synchronized inside the block
+in their own domains. Each must be held low for the minimum length of the
+interface specification (section 6), with both clocks running, because every
+register has a synchronous reset. The order of a full reset is given below.
+
+.. list-table:: Reset order
+   :header-rows: 1
+
+   * - step
+     - action
+   * - 1
+     - Assert ``core_rst_n`` and ``fabric_rst_n`` with both clocks running.
+   * - 2
+     - Have the load/store and texture units discard every outstanding return
+       and stop offering beats for the old loads.
+   * - 3
+     - Release ``core_rst_n`` and ``fabric_rst_n`` after at least the minimum
+       length, in either order.
+   * - 4
+     - Fill the clause buffer through ``fill_*``. Its contents, like those of
+       the banks and the uniform registers, are undefined after power-up.
+   * - 5
+     - Program ``WARP_BASE`` where the reset values do not suit, while the
+       warps have nothing in flight.
+   * - 6
+     - Start issue.
+
+Step 2 must be complete before ``core_rst_n`` rises, because the block cannot
+tell a beat from before the reset from one after it. Either reset can also be
+applied alone. A core reset alone leaves the AHB-Lite slave running, and it
+answers accesses to core registers with ERROR meanwhile. A fabric reset alone
+keeps the core state. The memories keep their contents through both resets.
+
+``issue_ready``, ``fill_ready`` and ``return_ready`` are low while the core
+logic is in reset, so no transfer is accepted then.
+
+5. Obligations of the neighbours
+================================
+
+The block relies on the scheduler, the compiler, the return units and the
+software for the rules below. The block neither checks nor enforces them,
+except where the table says it flags a breach.
+
+.. list-table:: Obligations
+   :header-rows: 1
+
+   * - party
+     - obligation
+     - interface section
+   * - compiler
+     - Keeps bank conflicts out of every bundle. The block flags a conflict
+       in ``CONFLICT_STATUS`` and resolves it by slot order.
+     - 5.2
+   * - compiler
+     - Keeps the read-after-write distances for banks, temporaries and
+       uniform registers, across clause boundaries too.
+     - 5.1
+   * - compiler
+     - Places every bundle that reads, writes or loads again a register with
+       a long-latency write outstanding at the start of a clause. A breach is
+       flagged in ``CONFLICT_STATUS``.
+     - 5.6
+   * - compiler
+     - Gives every long-latency destination exactly one return beat.
+     - 5.4
+   * - scheduler
+     - Never issues another warp inside a clause.
+     - 3.4
+   * - scheduler
+     - Stops issuing a warp within the stated cycles of its replay, and
+       reissues the clause from its first bundle once the warp's
+       ``issue_blocked`` bit falls. Other warps may issue meanwhile.
+     - 5.6
+   * - scheduler
+     - Issues a bundle only after its fill has been accepted.
+     - 4.1
+   * - return units
+     - Send one beat for each outstanding long-latency destination and none
+       for a register without one. Discard outstanding returns before
+       ``core_rst_n`` is released.
+     - 5.4, 6
+   * - software
+     - Changes a warp's base only while the warp has no bundle in flight and
+       no return outstanding.
+     - 7.2
+
+6. Scan and test
+================
+
+The block has full scan and clock gating. It has 24 chains, four in the top,
+four in the decoder and four in each slice. Every chain holds registers of one
+clock domain. In shift mode both clocks run at 10 ns, ``scan_en`` and
+``test_mode`` are 1, every clock gate is open, and the reset ports act on the
+registers without their synchronizers. In functional mode ``scan_en`` and
+``test_mode`` must be 0.
+
+The chains are stitched in the layout, so ``scan_out`` is 0 in the RTL. The
+order and length of every chain, and the ``scan_in`` bit that feeds it, are
+taken from the stitched netlist that is handed over.
+
+7. Power
+========
+
+The block has one supply pair, VDD and VSS, with no power domains. Its supply
+pins are the M9 straps, and the top's grid runs on M7, M8 and M9 above the
+partitions' M5 and M6 grids. The grid is designed for bumps at a pitch of 50 um
+a rail, each a pad-sized feed point on an M9 strap. A different bump pitch or
+offset must be checked with a new drop run. The block draws about 100 mW
+(estimate), most of it over the slice row. The static drop limit is divided
+between the top and the partitions as given in the Register bank
+specification, section 5.5.
+
+8. Views handed over
+====================
+
+The Makefile builds every view from a clean checkout. The views are listed
+below.
+
+.. list-table:: Views
+   :header-rows: 1
+
+   * - view
+     - contents
+   * - GDS
+     - the block with both partitions merged in
+   * - LEF
+     - abstract of the block (outline, pins, obstructions on M1 to M7, supply
+       pins)
+   * - Liberty
+     - timing view of the block at the slow and fast corners
+   * - netlist
+     - Verilog netlist after routing, with scan stitched
+   * - SPEF
+     - extracted parasitics of the top and of each partition
+   * - SDC
+     - constraints of the block for the func and shift modes
+
+The partitions' own GDS, abstracts and port budgets are handed over as
+well.
+
+9. Estimates
+============
+
+The following figures are estimates and will change with the layout. The
+macros' timing rests on a typical-only model derated by 10%, so the Liberty
+arcs that pass through a macro, and the slice's critical cycle, are estimates.
+The power of about 100 mW takes 1.5 mW a macro and an estimate for the logic,
+and the IR figures follow from it and from the assumed bump grid. The planned
+clock insertion of 540 ps is replaced by the measured figure in the Liberty
+view. Measured figures, and whether each target is met, are given in the
+README and the run records.
