@@ -32,7 +32,7 @@ The sizes below are those of ``regbank_pkg``.
      - 4
      - execution depth of the lane quads, in cycles
    * - ``TEMPS_PER_LANE``
-     - 8
+     - 12
      - flop temporaries in each lane
    * - warps
      - 8

@@ -5,7 +5,7 @@
 package regbank_pkg;
 
   // ---------------------------------------------------------------- sizes
-  localparam int TEMPS_PER_LANE = 8;
+  localparam int TEMPS_PER_LANE = 12;
   localparam int K              = 4;
   localparam int WARPS          = 8;
   localparam int LANES          = 16;
