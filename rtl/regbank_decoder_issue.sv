@@ -77,22 +77,27 @@ module regbank_decoder_issue
   // Clause-start tracking
   // --------------------------------------------------------------------------
 
-  // A bundle cancelled at acceptance leaves the state alone, so that the
-  // first bundle of another warp after a replay still counts as a start.
-  logic next_start;
-  logic start;
+  // Tracked for each warp, because a replayed warp's clause may already have
+  // ended while another warp's clause runs. A bundle cancelled at acceptance
+  // leaves the state alone, and a replay wins over an acceptance at one edge.
+  logic [WARPS-1:0] warp_start;
+  logic             start;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      next_start <= 1'b1;
-    end else if (accept_live) begin
-      next_start <= clause_end;
-    end else if (replay_valid) begin
-      next_start <= 1'b1;
+      warp_start <= '1;
+    end else begin
+      for (int w = 0; w < WARPS; w++) begin
+        if (replay_valid & (replay_warp == 3'(w))) begin
+          warp_start[w] <= 1'b1;
+        end else if (accept_live & (issue_warp == 3'(w))) begin
+          warp_start[w] <= clause_end;
+        end
+      end
     end
   end
 
-  assign start = next_start | replay_valid;
+  assign start = warp_start[issue_warp];
 
   // --------------------------------------------------------------------------
   // E0 registers

@@ -206,9 +206,11 @@ module regbank_decoder_scoreboard
     end
   end
 
+  // Taken from the held lists alone, so the output leaves a register stage
+  // and falls one edge after the last clear.
   always_comb begin
     for (int w = 0; w < WARPS; w++) begin
-      issue_blocked[w] = |waiting[w];
+      issue_blocked[w] = |waiting_held[w];
     end
   end
 
