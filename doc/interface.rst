@@ -560,9 +560,9 @@ and a clear at edge X is seen by bundles whose E1 is X or later.
 - A hit on a clause start at edge c+2 (bundle accepted at c) cancels that
   bundle, raises ``issue_replay_valid`` for the cycle after c+2 with its warp
   and index, and raises that warp's ``issue_blocked`` bit from c+2 until one
-  edge after the last register that hit has been cleared. Where a register
-  that hit is cleared at c+2 itself, the replay is reported and the bit does
-  not rise.
+  edge after the last register that hit has been cleared. A register that
+  hit and is cleared at c+2 itself does not count, so where every such
+  register is cleared then, the replay is reported and the bit does not rise.
 - Bundles of the same warp accepted at c+1 and c+2 are cancelled too. So is
   every bundle of a warp accepted while its ``issue_blocked`` bit is high, which
   covers the bundle accepted at c+3. The scheduler stops issuing the warp by
