@@ -1,0 +1,100 @@
+# ============================================================================
+# regbank_slice.sdc : lane-slice partition constraints
+# ============================================================================
+
+# ---------------------------------------------------------------- mode
+# Sign-off names the mode. The flow has none and times the functional clock
+# with scan_en free, because an open clock gate under case analysis passes no
+# edge and its registers would get no hold repair on their shift paths.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+} else {
+  set mode flow
+}
+
+# ---------------------------------------------------------------- core_clk
+if {$mode eq "shift"} {
+  set period 10000.0
+} else {
+  set period 937.5
+}
+
+set setup_uncertainty 30.0
+
+create_clock -name core_clk -period $period [get_ports core_clk]
+set_clock_uncertainty -setup $setup_uncertainty [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# ---------------------------------------------------------------- variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The bank macros have a typical view only.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_128x64]
+
+# ---------------------------------------------------------------- test
+if {$mode eq "func"} {
+  # Functional mode runs with scan_en low.
+  set_case_analysis 0 [get_ports scan_en]
+} elseif {$mode eq "shift"} {
+  # Shift mode runs with scan_en high, which opens every clock gate.
+  set_case_analysis 1 [get_ports scan_en]
+}
+
+# ---------------------------------------------------------------- drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# ---------------------------------------------------------------- budgets
+# Port delays are in ps of the 937.5 ps cycle in both modes, against the mean
+# clock arrival at the registers.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+
+set north_budget    468.75
+set south_budget    375.0
+set bcast_arrival   450.0
+set return_arrival  450.0
+set chain_required  468.75
+set feedthrough     110.0
+
+# ---------------------------------------------------------------- north: reset, scan, debug
+set north_inputs  [get_ports {core_rst_n scan_en scan_in* slice_index*}]
+set north_outputs [get_ports {scan_out* debug_data* debug_valid}]
+
+set_input_delay  {*}$outside -max $north_budget $north_inputs
+set_input_delay  {*}$outside -min 0 $north_inputs
+set_output_delay {*}$outside -max $north_budget $north_outputs
+set_output_delay {*}$outside -min 0 $north_outputs
+
+# ---------------------------------------------------------------- south: lane quad
+set_input_delay  {*}$outside -max $south_budget [get_ports result*]
+set_input_delay  {*}$outside -min 0 [get_ports result*]
+set_output_delay {*}$outside -max $south_budget [get_ports operand*]
+set_output_delay {*}$outside -min 0 [get_ports operand*]
+
+# ---------------------------------------------------------------- west and east: partition buses
+set_input_delay  {*}$outside -max $bcast_arrival [get_ports bcast_in*]
+set_input_delay  {*}$outside -min 0 [get_ports bcast_in*]
+set_input_delay  {*}$outside -max $return_arrival [get_ports ret_in_*]
+set_input_delay  {*}$outside -min 0 [get_ports ret_in_*]
+set_output_delay {*}$outside -max $chain_required [get_ports chain_out*]
+set_output_delay {*}$outside -min 0 [get_ports chain_out*]
+
+# ---------------------------------------------------------------- feedthroughs
+# The four copies share these budgets, so the arrival of the last copy and the
+# need of the first cannot both hold on one path. The passes are bounded alone
+# instead. A path from bcast_in or ret_in_* starts at its input delay plus the
+# clock arrival at the reference register, so those bounds add both.
+set bound [expr {$bcast_arrival + $feedthrough + [mean_clock_arrival core_clk]}]
+set_max_delay $bound -from [get_ports bcast_in*] -to [get_ports bcast_out*] ;# unregistered broadcast pass, 110 ps a slice
+
+set bound [expr {$return_arrival + $feedthrough + [mean_clock_arrival core_clk]}]
+set_max_delay $bound -from [get_ports ret_in_*] -to [get_ports ret_out_*] ;# unregistered return pass, 110 ps a slice
+
+# chain_in feeds only the pass, so it has no input delay. The bound ends at
+# the output delay of chain_out, where the timer also takes off the setup
+# uncertainty.
+set bound [expr {$feedthrough + $chain_required + $setup_uncertainty}]
+set_max_delay $bound -from [get_ports chain_in*] -to [get_ports chain_out*] ;# first-lane chain pass, 110 ps a slice

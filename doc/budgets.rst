@@ -1,0 +1,194 @@
+.. ===========================================================================
+.. budgets.rst : port budgets of the partitions
+.. ===========================================================================
+
+=========================================
+Partition port budgets
+=========================================
+
+1. Basis
+========
+
+Each partition is timed alone against port delays that stand for the rest of
+the block. Every delay counts from the mean clock arrival at the registers, so
+it holds before and after the clock tree. All four slices share one netlist
+and one abstract, so a slice port carries the budget of the copy that has the
+least time at that port. The delays below are in ps of the 937.5 ps core_clk
+cycle and are used in the functional and the shift mode alike.
+
+Each one-cycle trip has 907.5 ps, which is the cycle less the 30 ps setup
+uncertainty. A slice passes a bus from one edge to the other in at most 110 ps
+(its 77.76 um, the 5 um channel beyond it, an input and an output buffer).
+The placed slice passes the broadcast and return buses in about 95 ps.
+
+2. Broadcast, E3 to E4
+======================
+
+The decoder launches the broadcast from registers at its east edge. Slice 3
+registers it last, after three passes, about 255 um from the decoder. The top's
+east column registers it behind slice 3. The parts of the trip are given in the
+following table.
+
+.. list-table:: Broadcast trip
+   :header-rows: 1
+
+   * - part
+     - time (ps)
+     - arrival (ps)
+   * - decoder: launch register to bcast_out
+     - 120
+     - 120
+   * - slices 0 to 2: bcast_in to bcast_out
+     - 3 x 110
+     - 450
+   * - slice 3: bcast_in to its tap register
+     - 457.5
+     - 907.5
+   * - top: slice 3 bcast_out to the east column register
+     - 347.5
+     - 907.5
+
+3. Return, R1 to R2
+===================
+
+The top's east column launches the return beat. Slice 0 registers its lanes
+after three passes, and the decoder registers the control behind slice 0,
+about 340 um from the launch registers. The parts are given in the following
+table.
+
+.. list-table:: Return trip
+   :header-rows: 1
+
+   * - part
+     - time (ps)
+     - arrival (ps)
+   * - top: launch register to slice 3 ret_in
+     - 120
+     - 120
+   * - slices 3 to 1: ret_in to ret_out
+     - 3 x 110
+     - 450
+   * - slice 0: ret_in to its tap register
+     - 457.5
+     - 907.5
+   * - slice 0 pass and decoder: ret_in to the scoreboard register
+     - 110 + 347.5
+     - 907.5
+
+4. First-lane chain, E6+K to E6+K+1
+===================================
+
+Slice 3 starts the chain from its result registers, each slice offers its
+lowest writing lane or passes the chain on, and the decoder registers it. The
+parts are given in the following table.
+
+.. list-table:: First-lane chain trip
+   :header-rows: 1
+
+   * - part
+     - time (ps)
+     - arrival (ps)
+   * - slice 3: result register to chain_out
+     - 438.75
+     - 438.75
+   * - slices 2 to 0: chain_in to chain_out
+     - 3 x 110
+     - 768.75
+   * - decoder: chain_in to its register
+     - 138.75
+     - 907.5
+
+5. Port delays
+==============
+
+The port delays of the slice are given in the following table. Every minimum
+delay is 0.
+
+.. list-table:: Slice port delays
+   :header-rows: 1
+
+   * - ports
+     - direction
+     - max delay (ps)
+     - reason
+   * - bcast_in, ret_in_*
+     - in
+     - 450
+     - arrival at slice 3 and at slice 0
+   * - chain_out
+     - out
+     - 468.75
+     - three passes and the decoder's 138.75 after slice 3
+   * - bcast_out, ret_out_*, chain_in
+     - out, out, in
+     - none
+     - bounded by the pass alone (section 6)
+   * - operand*, result*
+     - out, in
+     - 375
+     - the top's 35% and 46.9 ps for its port buffer
+   * - core_rst_n, scan_en, scan_in, slice_index, scan_out, debug_*
+     - in, out
+     - 468.75
+     - half the cycle to the top's north strip
+
+The port delays of the decoder are given in the following table.
+
+.. list-table:: Decoder port delays
+   :header-rows: 1
+
+   * - ports
+     - direction
+     - max delay (ps)
+     - reason
+   * - bcast_out
+     - out
+     - 787.5
+     - 120 ps for the decoder (section 2)
+   * - ret_ctrl
+     - in
+     - 562.5
+     - arrival after four passes, 560 ps, rounded up
+   * - chain_in
+     - in
+     - 768.75
+     - arrival after slice 0 (section 4)
+   * - issue_*, fill_*
+     - in, out
+     - 468.75
+     - the top's 45% and 5% for its port buffer
+   * - core_rst_n, scan_*, warp_base, issue_hold, debug_*, conflict_*
+     - in, out
+     - 468.75
+     - half the cycle to the top's north strip
+
+6. Pass bounds
+==============
+
+A pass cannot be timed through the port delays, because the arrival of the
+last copy and the need of the first one add up to more than a cycle. Each pass
+is bounded by a maximum delay instead. The timer starts such a path at the
+input delay, adds the clock arrival at the reference register where the input
+has one, and takes the output delay and the setup uncertainty off the bound
+where the output has a delay. The bounds are therefore written as the sums in
+the following table, in which L is the mean clock arrival at the slice's
+registers (0 before the clock tree, about 290 ps after it).
+
+.. list-table:: Pass bounds of the slice
+   :header-rows: 1
+
+   * - from
+     - to
+     - bound (ps)
+   * - bcast_in
+     - bcast_out
+     - 450 + 110 + L
+   * - ret_in_*
+     - ret_out_*
+     - 450 + 110 + L
+   * - chain_in
+     - chain_out
+     - 110 + 468.75 + 30
+
+Each bound stays under the one-cycle limit of the specification on a maximum
+delay while L is under 377 ps.

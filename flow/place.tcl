@@ -1,0 +1,44 @@
+# ============================================================================
+# place.tcl : timing-driven placement at the slow corner
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+read_db $build/4_scan.odb
+read_sdc $sdc
+source $platform/setRC.tcl
+
+# ---------------------------------------------------------------- ports
+# LVT buffers, which repair sizes where a path needs it.
+buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
+
+# ---------------------------------------------------------------- global placement
+global_placement -timing_driven -density 0.65
+
+# ---------------------------------------------------------------- repair and legalize
+# Setup is repaired towards 60 ps of slack, because global routes read up to
+# 180 ps slower than these estimates on the slice's forwarding paths.
+estimate_parasitics -placement
+repair_design
+detailed_placement
+improve_placement
+
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 60
+detailed_placement
+check_placement -verbose
+
+# ---------------------------------------------------------------- timing
+estimate_parasitics -placement
+report_design_area
+report_cell_usage
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $build/5_place.setup.rpt
+report_checks -path_delay max -from [all_registers] -to [all_registers] -group_path_count 10 -format full_clock_expanded > $build/5_place.internal.rpt
+report_checks -path_delay min -group_path_count 10 > $build/5_place.hold.rpt
+report_check_types -max_slew -max_capacitance -violators > $build/5_place.limits.rpt
+
+write_db $build/5_place.odb
+write_def $build/5_place.def

@@ -1,0 +1,60 @@
+# ============================================================================
+# pins.tcl : lane slice pins by edge
+# ============================================================================
+
+# ---------------------------------------------------------------- west and east
+# Both edges share one list of heights, so that a bus leaves one copy at the
+# height where it enters the next. The return buses shift by one lane quad
+# inside the slice, and their top bits on the east edge have no west twin.
+set west {}
+set east {}
+foreach {west_bus east_bus} {
+  bcast_in     bcast_out
+  ret_out_ctrl ret_in_ctrl
+  ret_out_mask ret_in_mask
+  ret_out_data ret_in_data
+  chain_out    chain_in
+} {
+  set west_bits [bus_bits $west_bus]
+  set east_bits [bus_bits $east_bus]
+  for {set i 0} {$i < [llength $east_bits]} {incr i} {
+    lappend west [lindex $west_bits $i]
+    lappend east [lindex $east_bits $i]
+  }
+}
+
+set slots [spread [bus_slots] [llength $east]]
+place_side west $west $slots
+place_side east $east $slots
+
+# ---------------------------------------------------------------- south
+# Lane j of each bus faces its quarter of the edge, above the lane channel
+# that holds its operand registers.
+set lane_width [expr {$width / 4}]
+for {set lane 0} {$lane < 4} {incr lane} {
+  set ports {}
+  for {set bit [expr {32 * $lane}]} {$bit < 32 * ($lane + 1)} {incr bit} {
+    foreach bus {operand0 operand1 operand2 result0 result1} {
+      lappend ports "$bus\[$bit\]"
+    }
+  }
+  lappend ports "result0_mask\[$lane\]" "result1_mask\[$lane\]"
+  if {$lane == 2} {
+    lappend ports operand_valid
+  }
+  set low  [expr {$lane * $lane_width + 0.2}]
+  set high [expr {($lane + 1) * $lane_width - 0.2}]
+  place_side south $ports [spread [cross_slots $low $high] [llength $ports]]
+}
+
+# ---------------------------------------------------------------- north
+# The clock enters in the middle, in the gap between the two macros that
+# stand back to back. The other pins keep to the lane channels.
+set slots [cross_slots 1.0 [expr {$width - 1.0}] [north_macro_spans]]
+set clock_slot [nearest_slot $slots [expr {$width / 2}]]
+place_side north core_clk [list $clock_slot]
+
+set ports [concat core_rst_n scan_en [bus_bits scan_in] [bus_bits scan_out] [bus_bits slice_index] \
+  debug_valid [bus_bits debug_data]]
+set slots [lsearch -all -inline -not -exact $slots $clock_slot]
+place_side north $ports [spread $slots [llength $ports]]

@@ -1,0 +1,219 @@
+# ============================================================================
+# regbank.toml : sign-off configuration of the register bank top
+# ============================================================================
+
+include = "signoff/regbank.limits.toml"
+design  = "designs/regbank.json"
+patience = 3
+
+[files]
+synth = "build/regbank/1_synth.v"
+def   = "build/regbank/final.def"
+gds   = "build/regbank/final.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/regbank.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/regbank.sdc"]
+
+# ============================================================================
+# Port budgets beyond the specification's
+# ============================================================================
+
+# Scan chain ports take half a period in every mode.
+[[timing.port]]
+name      = "scan_in*"
+input_pct = [0, 50]
+
+[[timing.port]]
+name       = "scan_out*"
+output_pct = [0, 50]
+
+# In shift every port keeps at least the smallest functional share.
+[[timing.port]]
+name       = "*"
+modes      = ["shift"]
+input_pct  = [0, 35]
+output_pct = [0, 35]
+
+# ============================================================================
+# Partitions and macros
+# ============================================================================
+
+[[macro]]
+name = "regbank_decoder"
+lef  = "build/regbank_decoder/views/regbank_decoder.lef"
+gds  = "build/regbank_decoder/final.gds"
+
+[macro.lib]
+slow    = "build/regbank_decoder/views/regbank_decoder_slow.lib"
+typical = "build/regbank_decoder/views/regbank_decoder_typical.lib"
+fast    = "build/regbank_decoder/views/regbank_decoder_fast.lib"
+
+[[macro]]
+name = "regbank_slice"
+lef  = "build/regbank_slice/views/regbank_slice.lef"
+gds  = "build/regbank_slice/final.gds"
+
+[macro.lib]
+slow    = "build/regbank_slice/views/regbank_slice_slow.lib"
+typical = "build/regbank_slice/views/regbank_slice_typical.lib"
+fast    = "build/regbank_slice/views/regbank_slice_fast.lib"
+
+# The kit's models of these register files have the wrong ports.
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.sv"]
+
+# ============================================================================
+# Power
+# ============================================================================
+
+# Bumps on a 50 um grid a rail (VDD at x = 25 + 50i, VSS at x = 50i, rows at
+# y = 27.65 and 77.65), each a 16 um pad fed at three points on the M9 strap
+# centred under it. The list is written by the top's grid-only drop run.
+[power]
+sources.VDD = [
+    ["M9", 25.000, 21.650],
+    ["M9", 25.000, 27.650],
+    ["M9", 25.000, 33.650],
+    ["M9", 25.000, 71.650],
+    ["M9", 25.000, 77.650],
+    ["M9", 25.000, 83.650],
+    ["M9", 75.000, 21.650],
+    ["M9", 75.000, 27.650],
+    ["M9", 75.000, 33.650],
+    ["M9", 75.000, 71.650],
+    ["M9", 75.000, 77.650],
+    ["M9", 75.000, 83.650],
+    ["M9", 125.000, 21.650],
+    ["M9", 125.000, 27.650],
+    ["M9", 125.000, 33.650],
+    ["M9", 125.000, 71.650],
+    ["M9", 125.000, 77.650],
+    ["M9", 125.000, 83.650],
+    ["M9", 175.000, 21.650],
+    ["M9", 175.000, 27.650],
+    ["M9", 175.000, 33.650],
+    ["M9", 175.000, 71.650],
+    ["M9", 175.000, 77.650],
+    ["M9", 175.000, 83.650],
+    ["M9", 225.000, 21.650],
+    ["M9", 225.000, 27.650],
+    ["M9", 225.000, 33.650],
+    ["M9", 225.000, 71.650],
+    ["M9", 225.000, 77.650],
+    ["M9", 225.000, 83.650],
+    ["M9", 275.000, 21.650],
+    ["M9", 275.000, 27.650],
+    ["M9", 275.000, 33.650],
+    ["M9", 275.000, 71.650],
+    ["M9", 275.000, 77.650],
+    ["M9", 275.000, 83.650],
+    ["M9", 325.000, 21.650],
+    ["M9", 325.000, 27.650],
+    ["M9", 325.000, 33.650],
+    ["M9", 325.000, 71.650],
+    ["M9", 325.000, 77.650],
+    ["M9", 325.000, 83.650],
+    ["M9", 375.000, 21.650],
+    ["M9", 375.000, 27.650],
+    ["M9", 375.000, 33.650],
+    ["M9", 375.000, 71.650],
+    ["M9", 375.000, 77.650],
+    ["M9", 375.000, 83.650],
+]
+sources.VSS = [
+    ["M9", 50.000, 21.650],
+    ["M9", 50.000, 27.650],
+    ["M9", 50.000, 33.650],
+    ["M9", 50.000, 71.650],
+    ["M9", 50.000, 77.650],
+    ["M9", 50.000, 83.650],
+    ["M9", 100.000, 21.650],
+    ["M9", 100.000, 27.650],
+    ["M9", 100.000, 33.650],
+    ["M9", 100.000, 71.650],
+    ["M9", 100.000, 77.650],
+    ["M9", 100.000, 83.650],
+    ["M9", 150.000, 21.650],
+    ["M9", 150.000, 27.650],
+    ["M9", 150.000, 33.650],
+    ["M9", 150.000, 71.650],
+    ["M9", 150.000, 77.650],
+    ["M9", 150.000, 83.650],
+    ["M9", 200.000, 21.650],
+    ["M9", 200.000, 27.650],
+    ["M9", 200.000, 33.650],
+    ["M9", 200.000, 71.650],
+    ["M9", 200.000, 77.650],
+    ["M9", 200.000, 83.650],
+    ["M9", 250.000, 21.650],
+    ["M9", 250.000, 27.650],
+    ["M9", 250.000, 33.650],
+    ["M9", 250.000, 71.650],
+    ["M9", 250.000, 77.650],
+    ["M9", 250.000, 83.650],
+    ["M9", 300.000, 21.650],
+    ["M9", 300.000, 27.650],
+    ["M9", 300.000, 33.650],
+    ["M9", 300.000, 71.650],
+    ["M9", 300.000, 77.650],
+    ["M9", 300.000, 83.650],
+    ["M9", 350.000, 21.650],
+    ["M9", 350.000, 27.650],
+    ["M9", 350.000, 33.650],
+    ["M9", 350.000, 71.650],
+    ["M9", 350.000, 77.650],
+    ["M9", 350.000, 83.650],
+]
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after the first placement"
+
+# ============================================================================
+# Crossings
+# ============================================================================
+
+# In shift, test_mode passes both raw resets straight to the registers. The
+# reset ports are held for all of shift and capture.
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "fabric_rst_n"]
+modes  = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, and the resets are static in test"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["core_rst_n", "fabric_rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset ports, each into the two-flop reset synchronizer of its own clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb_slave.request", "u_core_registers.acknowledge", "u_core_registers.core_in_reset"]
+reason = "request and acknowledge of the AHB handshake and the core's reset state, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_slave.request_address", "u_ahb_slave.request_write", "u_ahb_slave.request_data",
+          "u_core_registers.acknowledge_data"]
+reason = "held by their own side from the start of a transfer, and loaded on the far side only after its synchronized request or acknowledge"

@@ -1,0 +1,82 @@
+# regbank_decoder: implementation settings of the decoder partition
+
+include = "signoff/regbank_decoder.limits.toml"
+design  = "designs/regbank_decoder.json"
+
+[files]
+synth = "build/regbank_decoder/1_synth.v"
+def   = "build/regbank_decoder/final.def"
+gds   = "build/regbank_decoder/final.gds"
+
+# modes: one constraints file, which reads SIGNOFF_MODE
+[[mode]]
+name = "func"
+sdc  = ["constraints/regbank_decoder.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/regbank_decoder.sdc"]
+
+# clause buffer and uniform macros, with models that have the macros' own ports
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops replace the plain ones after the floorplan, and the chains are stitched after placement"
+
+# port budgets, in ns of the 0.9375 ns cycle in both modes
+[[timing.port]]
+name      = "issue_*"
+input_ns  = [0, 0.46875]
+output_ns = [0, 0.46875]
+
+[[timing.port]]
+name      = "fill_*"
+input_ns  = [0, 0.46875]
+output_ns = [0, 0.46875]
+
+[[timing.port]]
+name     = "core_rst_n"
+input_ns = [0, 0.46875]
+
+[[timing.port]]
+name      = "scan_*"
+input_ns  = [0, 0.46875]
+output_ns = [0, 0.46875]
+
+[[timing.port]]
+name     = "warp_base*"
+input_ns = [0, 0.46875]
+
+[[timing.port]]
+name     = "issue_hold"
+input_ns = [0, 0.46875]
+
+[[timing.port]]
+name      = "debug_*"
+input_ns  = [0, 0.46875]
+output_ns = [0, 0.46875]
+
+[[timing.port]]
+name      = "conflict_*"
+output_ns = [0, 0.46875]
+
+[[timing.port]]
+name      = "bcast_out*"
+output_ns = [0, 0.7875]
+
+[[timing.port]]
+name     = "ret_ctrl*"
+input_ns = [0, 0.5625]
+
+[[timing.port]]
+name     = "chain_in*"
+input_ns = [0, 0.76875]

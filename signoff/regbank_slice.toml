@@ -1,0 +1,74 @@
+# regbank_slice: implementation settings of the lane-slice partition
+
+include = "signoff/regbank_slice.limits.toml"
+design  = "designs/regbank_slice.json"
+
+[files]
+synth = "build/regbank_slice/1_synth.v"
+def   = "build/regbank_slice/final.def"
+gds   = "build/regbank_slice/final.gds"
+
+# modes: one constraints file, which reads SIGNOFF_MODE
+[[mode]]
+name = "func"
+sdc  = ["constraints/regbank_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/regbank_slice.sdc"]
+
+# bank macros, with a model that has the macro's own ports
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops replace the plain ones after the floorplan, and the chains are stitched after placement"
+
+# port budgets, in ns of the 0.9375 ns cycle in both modes
+[[timing.port]]
+name     = "core_rst_n"
+input_ns = [0, 0.46875]
+
+[[timing.port]]
+name     = "scan_en"
+input_ns = [0, 0.46875]
+
+[[timing.port]]
+name     = "scan_in*"
+input_ns = [0, 0.46875]
+
+[[timing.port]]
+name     = "slice_index*"
+input_ns = [0, 0.46875]
+
+[[timing.port]]
+name      = "scan_out*"
+output_ns = [0, 0.46875]
+
+[[timing.port]]
+name      = "debug_*"
+output_ns = [0, 0.46875]
+
+[[timing.port]]
+name     = "result*"
+input_ns = [0, 0.375]
+
+[[timing.port]]
+name      = "operand*"
+output_ns = [0, 0.375]
+
+[[timing.port]]
+name     = "bcast_in*"
+input_ns = [0, 0.45]
+
+[[timing.port]]
+name     = "ret_in_*"
+input_ns = [0, 0.45]
+
+[[timing.port]]
+name      = "chain_out*"
+output_ns = [0, 0.46875]
