@@ -51,7 +51,13 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_rtl -top $top $sources
+# The top takes its partitions as hardened blocks: their RTL gives the ports
+# alone.
+set boxes {}
+if {$top eq "regbank"} {
+  set boxes {-blackbox regbank_decoder -blackbox regbank_slice}
+}
+read_rtl -top $top {*}$boxes $sources
 
 # ---------------------------------------------------------------- constraints
 read_sdc -read_dir /opt/signoff $sdc
