@@ -561,8 +561,9 @@ and a clear at edge X is seen by bundles whose E1 is X or later.
   bundle, raises ``issue_replay_valid`` for the cycle after c+2 with its warp
   and index, and raises that warp's ``issue_blocked`` bit from c+2 until one
   edge after the last register that hit has been cleared. A register that
-  hit and is cleared at c+2 itself does not count, so where every such
-  register is cleared then, the replay is reported and the bit does not rise.
+  hit and is cleared at c+2 itself still raises the bit for the one cycle
+  from c+2 to c+3, so that the bundle accepted at c+3 is cancelled with the
+  rest of its clause.
 - Bundles of the same warp accepted at c+1 and c+2 are cancelled too. So is
   every bundle of a warp accepted while its ``issue_blocked`` bit is high, which
   covers the bundle accepted at c+3. The scheduler stops issuing the warp by
