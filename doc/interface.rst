@@ -526,7 +526,10 @@ probing bundles are not clause starts, so they proceed past the scoreboard and
 set bit 2 of ``CONFLICT_STATUS`` (section 5.6).
 
 Each long-latency destination returns in exactly one beat. The load/store and
-texture units send no beat for a register that has none outstanding.
+texture units send no beat for a register that has none outstanding, and offer
+the beat of a destination named by the bundle accepted at E0 no earlier than
+E0+K+4. Every result write of an older bundle has then landed, so it cannot
+overwrite the returned data.
 
 5.5 Issue ready
 ---------------
