@@ -27,18 +27,34 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.9375, "target_ns": 0.9375},
-    {"port": "fabric_clk", "period_ns": 2.5, "target_ns": 2.5}
+    {
+      "port": "core_clk",
+      "period_ns": 0.9375,
+      "target_ns": 0.9375
+    },
+    {
+      "port": "fabric_clk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "fabric_rst_n", "active": "low", "sync": false}
+    {
+      "port": "fabric_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "regbank_tb",
     "files": [
-      "tb/regbank_model.sv",
       "tb/regbank_tb_random.sv",
+      "tb/regbank_model.sv",
       "tb/regbank_tb_program.sv",
       "tb/regbank_tb.sv"
     ],
@@ -69,9 +85,14 @@
   "platform": "asap7",
   "flow": {
     "config": "flow/top.mk",
-    "sdc": ["constraints/regbank.sdc"]
+    "sdc": [
+      "constraints/regbank.sdc"
+    ]
   },
-  "goal": {"figure": "bench_bundles_per_cycle", "claimed": null},
+  "goal": {
+    "figure": "bench_bundles_per_cycle",
+    "claimed": null
+  },
   "lineage": {
     "kind": "own",
     "documents": []

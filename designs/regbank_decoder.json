@@ -41,7 +41,9 @@
       "rtl/regbank_slice_temps.sv",
       "rtl/regbank_slice_write.sv",
       "rtl/regbank_sync.sv",
+      "tb/regbank_tb_random.sv",
       "tb/regbank_model.sv",
+      "tb/regbank_tb_program.sv",
       "tb/regbank_tb.sv"
     ],
     "inc": [],

@@ -41,7 +41,10 @@
       "rtl/regbank_return.sv",
       "rtl/regbank_sram_64x64.sv",
       "rtl/regbank_sync.sv",
+      "rtl/models/fakeregfile_64x64.sv",
+      "tb/regbank_tb_random.sv",
       "tb/regbank_model.sv",
+      "tb/regbank_tb_program.sv",
       "tb/regbank_tb.sv"
     ],
     "inc": [],
