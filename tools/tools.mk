@@ -16,3 +16,5 @@ SYNTHESIZE     = THREADS=$(THREADS) $(SYNTH_TOOL) tools/synth.tcl
 LAYOUT_TOOL    := laypnr
 LAYOUT_VERSION := $(shell $(LAYOUT_TOOL) -version 2>/dev/null)
 LAYOUT          = $(LAYOUT_TOOL) -threads $(THREADS) -no_init -no_splash -exit
+-include tools/sim.mk
+-include tools/scan.mk
