@@ -29,3 +29,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,util_pct,cells,commi
 033,regbank_decoder,global route,33.59,0,,0,,,,,59ae628,scratch look at run 031
 034,regbank_slice,early sign-off,,,,,,,,13956,59ae628,on run 030's DEF: lock placement exceptions constrained sdc passed; rest not run
 035,regbank_decoder,early sign-off,,,,,,,,7465,59ae628,on run 031's DEF: lock placement exceptions constrained sdc passed; rest not run
+090,regbank_slice,scan shift,,,,,,,,17030,0b3165b,final netlist; 4 chains of 732 733 733 733 flops return the pattern; SLVT 10.3% of cells
+091,regbank_decoder,scan shift,,,,,,,,8391,0b3165b,final netlist; 4 chains of 433 434 433 434 flops return the pattern; SLVT 13.0% of cells
+092,regbank,scan shift,,,,,,,,14252,0b3165b,final netlist with the partitions' own; 24 chains and 15883 flops pass; SLVT 4.2% of the top and 9.6% of the block's 90763 cells
+093,regbank_decoder,scan cases,,,,,,,,,0b3165b,cut link and dropped flop fail in trace and simulation; slvt_share_heavy.v fails at 37.5%
