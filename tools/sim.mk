@@ -1,0 +1,63 @@
+# ============================================================================
+# sim.mk : testbench runs and four-state check in poppy
+# ============================================================================
+
+SIM_TOOL    := poppy
+SIM_DIR     := $(BUILD)/sim
+SIM_PERIOD  := 0.9375
+SIMULATE     = $(SIM_TOOL) sim --threads $(THREADS) --build-threads $(THREADS) \
+               --timescale 1ns/1ps --cache $(SIM_DIR)/cache
+
+.PHONY: sim xcheck xcheck-rtl xcheck-cases
+
+# ---------------------------------------------------------------- bench runs
+# Every plusargs entry of the design description, each with its own log.
+# SIM_SEED, when given, takes the place of every run's seed.
+SIM_SEED ?=
+
+sim:
+	@mkdir -p $(SIM_DIR)/logs
+	@python3 -c 'import json; print("\n".join(json.load(open("designs/regbank.json"))["bench"]["plusargs"]))' \
+	| { failed=0; \
+	    while read -r words; do \
+	      if [ -n "$(SIM_SEED)" ]; then words=$$(echo "$$words" | sed 's/+seed=[0-9]*/+seed=$(SIM_SEED)/'); fi; \
+	      name=$$(echo "$$words" | sed 's/+test=//; s/ +seed=/-/; s/ .*//'); \
+	      log=$(SIM_DIR)/logs/$$name.log; \
+	      start=$$(date +%s.%N); \
+	      $(SIMULATE) -f tb/bench.f --top regbank_tb $$words +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
+	      status=$$?; \
+	      seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
+	      last=$$(tail -n 1 $$log); \
+	      if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then result=pass; else result=FAIL; failed=$$((failed + 1)); fi; \
+	      printf '%-24s %-5s %6.1f s  %s\n' "$$name" "$$result" "$$seconds" "$$last"; \
+	    done; \
+	    test $$failed -eq 0; }
+
+# ---------------------------------------------------------------- four-state check
+# The RTL with the memory and clock gate models, from an unknown start.
+XCHECK_FILES = $(call design_key,regbank,["files"]) rtl/models/fakeregfile_128x64.sv \
+               rtl/models/fakeregfile_64x64.sv tb/cells/ICGx1_ASAP7_75t_L.sv tb/regbank_xcheck_tb.sv
+XCHECK_CASES := $(wildcard tests/cases/xcheck_*.sv)
+
+xcheck: xcheck-rtl xcheck-cases
+
+xcheck-rtl:
+	@mkdir -p $(SIM_DIR)/logs
+	@$(SIMULATE) $(XCHECK_FILES) --top regbank_xcheck_tb > $(SIM_DIR)/logs/xcheck.log 2>&1; \
+	  status=$$?; \
+	  grep -E '^(xcheck:|XCHECK|ERROR)' $(SIM_DIR)/logs/xcheck.log | head -20; \
+	  test $$status -eq 0 && test "$$(tail -n 1 $(SIM_DIR)/logs/xcheck.log)" = "XCHECK PASS"
+
+# Every case must run to its end and fail the check.
+xcheck-cases:
+	@mkdir -p $(SIM_DIR)/logs
+	@for input in $(XCHECK_CASES); do \
+	  case=$$(basename $${input%.sv}); \
+	  log=$(SIM_DIR)/logs/$$case.log; \
+	  $(SIMULATE) $(XCHECK_FILES) $$input --top $$case > $$log 2>&1; \
+	  if [ "$$(tail -n 1 $$log)" != "XCHECK FAIL" ]; then \
+	    echo "$$input: the check does not fail as it must"; tail -3 $$log; exit 1; \
+	  fi; \
+	  echo "$$input: fails as it must"; \
+	  grep -E '^ERROR' $$log | head -5; \
+	done
