@@ -125,7 +125,8 @@ The block has two clocks, asynchronous to each other.
    * - ``issue_replay_valid``
      - out
      - 1
-     - one-cycle pulse: a clause was cancelled (section 5.6)
+     - one-cycle pulse: a clause was cancelled (section 5.6). The warp and
+       index outputs below hold their values until the next replay
    * - ``issue_replay_warp``
      - out
      - 3
