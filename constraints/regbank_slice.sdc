@@ -86,11 +86,16 @@ set_output_delay {*}$outside -min 0 [get_ports chain_out*]
 # The four copies share these budgets, so the arrival of the last copy and the
 # need of the first cannot both hold on one path. The passes are bounded alone
 # instead. A path from bcast_in or ret_in_* starts at its input delay plus the
-# clock arrival at the reference register, so those bounds add both.
-set bound [expr {$bcast_arrival + $feedthrough + [mean_clock_arrival core_clk]}]
+# clock arrival at the reference register, so those bounds add both. The
+# layout flow times the slow and fast corners in one session, and the slow
+# corner's arrival sets the bound there. Sign-off loads one corner, whose
+# arrival is then taken whatever the name.
+set arrival [mean_clock_arrival core_clk slow]
+
+set bound [expr {$bcast_arrival + $feedthrough + $arrival}]
 set_max_delay $bound -from [get_ports bcast_in*] -to [get_ports bcast_out*] ;# unregistered broadcast pass, 110 ps a slice
 
-set bound [expr {$return_arrival + $feedthrough + [mean_clock_arrival core_clk]}]
+set bound [expr {$return_arrival + $feedthrough + $arrival}]
 set_max_delay $bound -from [get_ports ret_in_*] -to [get_ports ret_out_*] ;# unregistered return pass, 110 ps a slice
 
 # chain_in feeds only the pass, so it has no input delay. The bound ends at

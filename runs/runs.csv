@@ -29,20 +29,20 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,util_pct,cells,commi
 033,regbank_decoder,global route,33.59,0,,0,,,,,59ae628,scratch look at run 031
 034,regbank_slice,early sign-off,,,,,,,,13956,59ae628,on run 030's DEF: lock placement exceptions constrained sdc passed; rest not run
 035,regbank_decoder,early sign-off,,,,,,,,7465,59ae628,on run 031's DEF: lock placement exceptions constrained sdc passed; rest not run
-080,regbank,bench,,,,,,,,,0b3165b,7 of 12 runs pass in Verilator; the model drops a register cleared at the replay edge
-081,regbank,bench,,,,,,,,,0b3165b,model fixed and beats from E0+K+4; sign-off lock design bench pass; 12 of 12 in the simulator and 72 of 72 at six more seeds
-082,regbank,coverage and mutants,,,,,,,,,0b3165b,bench of run 081; lines 541 of 541; branches 152 of 154; mutants 27 of 30 and 19 of 20; 47 s and 183 s
-083,regbank,coverage and mutants,,,,,,,,,0b3165b,new tests; lines 541 of 541; branches 153 of 154; mutants 29 of 30 and 19 of 20; 56 s and 200 s
-084,regbank,mutants,,,,,,,,,0b3165b,bench of run 081 at draws 2 and 3: 28 and 27 of 30; 19 and 19 of 20
-085,regbank,mutants,,,,,,,,,0b3165b,new tests at draws 2 and 3: 29 and 30 of 30; 19 and 20 of 20; survivors left change no output
-086,regbank,four-state check,,,,,,,,,0b3165b,RTL from an unknown start; no unknown control output at 37059 samples
-087,regbank,four-state check case,,,,,,,,,0b3165b,xcheck_short_reset.sv fails as meant with unknown AHB and core outputs
-088,regbank_decoder,coverage and mutants,,,,,,,,,0b3165b,through the top's bench; lines 227 of 227; branches 54 of 54; mutants 27 then 28 of 30 and 16 then 18 of 20 with the conflict and load tests
-089,regbank_slice,coverage and mutants,,,,,,,,,0b3165b,through the top's bench; lines 152 of 152; branches 44 of 44; mutants 29 of 30 and 19 of 20; both survivors change no output
-090,regbank_slice,scan shift,,,,,,,,17030,0b3165b,final netlist; 4 chains of 732 733 733 733 flops return the pattern; SLVT 10.3% of cells
-091,regbank_decoder,scan shift,,,,,,,,8391,0b3165b,final netlist; 4 chains of 433 434 433 434 flops return the pattern; SLVT 13.0% of cells
-092,regbank,scan shift,,,,,,,,14252,0b3165b,final netlist with the partitions' own; 24 chains and 15883 flops pass; SLVT 4.2% of the top and 9.6% of the block's 90763 cells
-093,regbank_decoder,scan cases,,,,,,,,,0b3165b,cut link and dropped flop fail in trace and simulation; slvt_share_heavy.v fails at 37.5%
+080,regbank,bench,,,,,,,,,dc77bf1,7 of 12 runs pass in Verilator; the model drops a register cleared at the replay edge
+081,regbank,bench,,,,,,,,,dc77bf1,model fixed and beats from E0+K+4; sign-off lock design bench pass; 12 of 12 in the simulator and 72 of 72 at six more seeds
+082,regbank,coverage and mutants,,,,,,,,,dc77bf1,bench of run 081; lines 541 of 541; branches 152 of 154; mutants 27 of 30 and 19 of 20; 47 s and 183 s
+083,regbank,coverage and mutants,,,,,,,,,dc77bf1,new tests; lines 541 of 541; branches 153 of 154; mutants 29 of 30 and 19 of 20; 56 s and 200 s
+084,regbank,mutants,,,,,,,,,dc77bf1,bench of run 081 at draws 2 and 3: 28 and 27 of 30; 19 and 19 of 20
+085,regbank,mutants,,,,,,,,,dc77bf1,new tests at draws 2 and 3: 29 and 30 of 30; 19 and 20 of 20; survivors left change no output
+086,regbank,four-state check,,,,,,,,,dc77bf1,RTL from an unknown start; no unknown control output at 37059 samples
+087,regbank,four-state check case,,,,,,,,,dc77bf1,xcheck_short_reset.sv fails as meant with unknown AHB and core outputs
+088,regbank_decoder,coverage and mutants,,,,,,,,,dc77bf1,through the top's bench; lines 227 of 227; branches 54 of 54; mutants 27 then 28 of 30 and 16 then 18 of 20 with the conflict and load tests
+089,regbank_slice,coverage and mutants,,,,,,,,,dc77bf1,through the top's bench; lines 152 of 152; branches 44 of 44; mutants 29 of 30 and 19 of 20; both survivors change no output
+090,regbank_slice,scan shift,,,,,,,,17030,dc77bf1,final netlist; 4 chains of 732 733 733 733 flops return the pattern; SLVT 10.3% of cells
+091,regbank_decoder,scan shift,,,,,,,,8391,dc77bf1,final netlist; 4 chains of 433 434 433 434 flops return the pattern; SLVT 13.0% of cells
+092,regbank,scan shift,,,,,,,,14252,dc77bf1,final netlist with the partitions' own; 24 chains and 15883 flops pass; SLVT 4.2% of the top and 9.6% of the block's 90763 cells
+093,regbank_decoder,scan cases,,,,,,,,,dc77bf1,cut link and dropped flop fail in trace and simulation; slvt_share_heavy.v fails at 37.5%
 040,regbank_slice,global route,-24.68,-282.8,8.12,3569,,,,,59ae628,scratch on run 030; M1 to M6 derated 25%; M6 over the middle macros full; return passes lost their input buffers
 041,regbank_slice,detailed route,,,,33,1748,,,,59ae628,scratch; 11 west M6 pins inside a strap first (DRT-0073); 1003 of the markers on M4 at the east pin edge of the middle macros
 042,regbank_slice,detailed route,,,,46,1,,,,59ae628,scratch; M5 strips over the macro pin edges; M1 corner spacing at an HB4xp67 input pin left
@@ -56,3 +56,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,util_pct,cells,commi
 050,regbank_decoder,finish,4.91,0,8.31,0,0,2073,64,8337,beeec29,signals M2 to M6 so that no signal wire runs on M1
 051,regbank_decoder,sign-off,8.44,,7.97,,0,1236,,6556,beeec29,FAIL: ir 0.72% at the uniform macro only; 26 checks passed; drc clean with signals from M2
 052,regbank_slice,finish,7.33,0,8.72,0,0,4880,66,17062,beeec29,signals M2 to M6; repair reads its constraints on extracted wires and looks at slew again after routing
+053,regbank_slice,sign-off,8.03,,8.16,,0,2593,,11877,beeec29,OPEN: ir 0.40% of 0.3% listed in signoff/pending; 26 checks passed; 70.4 mW; latency 0.200 ns; skew 0.021 ns
+054,regbank_decoder,finish,4.91,0,8.31,0,0,2073,64,8337,beeec29,final scripts; the second slew look after routing changed nothing
+055,regbank_decoder,sign-off,8.44,,7.97,,0,1236,,6556,beeec29,OPEN: ir 0.72% of 0.3% listed in signoff/pending; 26 checks passed; 26.8 mW; latency 0.132 ns; skew 0.017 ns

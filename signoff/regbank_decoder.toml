@@ -26,6 +26,13 @@ model = ["rtl/models/fakeregfile_128x64.sv"]
 name  = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.sv"]
 
+# return control bits that the scoreboard does not use
+[[allow]]
+what   = "unread_input"
+names  = ["ret_ctrl[9]", "ret_ctrl[10]", "ret_ctrl[11]", "ret_ctrl[12]", "ret_ctrl[13]",
+          "ret_ctrl[14]", "ret_ctrl[15]", "ret_ctrl[16]", "ret_ctrl[17]"]
+reason = "the return beat's bank and row (ret_ctrl[17:9]) serve the slices; the scoreboard clears by warp and register alone, and the port keeps the whole return control so that the decoder's east pins line up with slice 0's"
+
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]

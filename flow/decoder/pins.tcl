@@ -2,6 +2,12 @@
 # pins.tcl : decoder pins by edge
 # ============================================================================
 
+# ---------------------------------------------------------------- strap model
+# pdngen centres the first strap of a set on its offset, where the slot
+# search takes the offset for the lower edge of the set. Moving the offset
+# down by half a strap keeps the edge pins clear of the lower strap too.
+set m6_strap [dict replace $m6_strap offset [expr {[dict get $m6_strap offset] - [dict get $m6_strap width] / 2}]]
+
 # ---------------------------------------------------------------- east
 # The buses to slice 0 take the heights of its west pins. The slice's list
 # also holds the heights of its 16 return mask and 512 return data bits,

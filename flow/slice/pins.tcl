@@ -2,6 +2,12 @@
 # pins.tcl : lane slice pins by edge
 # ============================================================================
 
+# ---------------------------------------------------------------- strap model
+# pdngen centres the first strap of a set on its offset, where the slot
+# search takes the offset for the lower edge of the set. Moving the offset
+# down by half a strap keeps the edge pins clear of the lower strap too.
+set m6_strap [dict replace $m6_strap offset [expr {[dict get $m6_strap offset] - [dict get $m6_strap width] / 2}]]
+
 # ---------------------------------------------------------------- west and east
 # Both edges share one list of heights, so that a bus leaves one copy at the
 # height where it enters the next. The return buses shift by one lane quad

@@ -1,0 +1,165 @@
+# ============================================================================
+# cts.tcl : clock tree, macro clocks and timing repair
+# ============================================================================
+
+source [file join [file dirname [info script]] corners.tcl]
+
+read_db $build/7_feedthrough.odb
+read_sdc $sdc
+source $platform/setRC.tcl
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+# ---------------------------------------------------------------- clock wires
+# The tree is routed on M5, whose resistance is under half the platform's
+# clock estimate.
+set_wire_rc -clock -layer M5
+
+# ---------------------------------------------------------------- macro clocks off
+# The tree builder would put the macros on a tree of their own, clocked well
+# apart from the registers that feed them. Their clock pins leave the tree
+# here and join the register tree once it stands.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin {rclk wclk} {
+    set iterm [$inst findITerm $pin]
+    dict lappend macro_clocks $inst $pin
+    $iterm disconnect
+  }
+}
+
+# ---------------------------------------------------------------- tree
+# Skew is held to 20 ps of the 25 ps that a partition may spread, and the
+# slew at register clock pins to 55 ps at the slow corner, which keeps it
+# under the 60 ps limit at the typical one.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_net [[$block findBTerm core_clk] getNet]
+
+clock_tree_synthesis \
+  -buf_list $clock_buffers \
+  -root_buf BUFx16f_ASAP7_75t_L \
+  -max_skew 20 \
+  -max_slew 55
+
+# ---------------------------------------------------------------- macro clocks on
+# Each macro gets a leaf buffer of its own beside its clock pins, so that it
+# is clocked with its registers. The two clock pins load that buffer with
+# 50 fF, twice a register leaf's load, which takes a strong cell and one
+# stage more of delay. The buffer is therefore fed from the net one level
+# above the nearest register leaf, not from that leaf's own input.
+set macro_leaf [$db findMaster BUFx12f_ASAP7_75t_L]
+proc centre {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Leaf buffers of the ungated tree: buffers that drive register clock pins
+# and stand on a path of buffers from the clock port.
+proc ungated {net} {
+  global clock_net
+  while {$net ne $clock_net} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 1
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf [$iterm getInst]
+      if {![dict exists $leaves $leaf] && [string match BUF* [[$leaf getMaster] getName]] && [ungated $net]} {
+        dict set leaves $leaf [centre [$leaf getBBox]]
+      }
+    }
+  }
+}
+puts "cts: [dict size $leaves] ungated leaf buffers"
+
+dict for {inst pins} $macro_clocks {
+  lassign [centre [[$inst findITerm [lindex $pins 0]] getBBox]] pin_x pin_y
+  set nearest ""
+  set distance 0
+  dict for {leaf place} $leaves {
+    lassign $place x y
+    set d [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest eq "" || $d < $distance} {
+      set nearest $leaf
+      set distance $d
+    }
+  }
+
+  set name  [string map {\\ {} . _ [ _ ] {}} [$inst getName]]
+  set buffer [odb::dbInst_create $block $macro_leaf clock_leaf_$name]
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  set feed [[$nearest findITerm A] getNet]
+  foreach iterm [$feed getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set feed [[[$iterm getInst] findITerm A] getNet]
+    }
+  }
+  [$buffer findITerm A] connect $feed
+  set leaf_net [odb::dbNet_create $block clock_leaf_net_$name]
+  $leaf_net setSigType CLOCK
+  [$buffer findITerm Y] connect $leaf_net
+  foreach pin $pins {
+    [$inst findITerm $pin] connect $leaf_net
+  }
+}
+global_connect
+detailed_placement
+
+# ---------------------------------------------------------------- constraints behind the tree
+# Port delays now count from the mean register arrival, which is measured
+# on the wires of the placement, so the estimate comes first.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+
+# ---------------------------------------------------------------- repair
+# Hold is padded 8 ps past zero at both corners, because the flat timing of
+# the block reads hold inside a partition a few ps worse than the partition
+# alone. Macro inputs and ports with no minimum delay need most of the cells.
+repair_design
+repair_timing -setup -setup_margin 40
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin 8 -max_buffer_percent 40
+set_dont_use $delay_cells
+detailed_placement
+check_placement -verbose
+
+# ---------------------------------------------------------------- timing
+estimate_parasitics -placement
+report_design_area
+report_cell_usage
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $build/8_cts.setup.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $build/8_cts.hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/8_cts.limits.rpt
+
+write_db $build/8_cts.odb

@@ -1,0 +1,14 @@
+# ============================================================================
+# final_picture.tcl : layout picture of a routed partition
+# ============================================================================
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+read_lef $platform/lef/fakeregfile_128x64.lef
+read_lef $platform/lef/fakeregfile_64x64.lef
+read_def $::env(BUILD_DIR)/final.def
+
+save_image -resolution 0.2 $::env(PICTURE)
