@@ -189,3 +189,4 @@ $(foreach level,$(LEVELS),$(eval $(call partition_rules,$(level))))
 # ---------------------------------------------------------------- top level
 -include flow/top.mk
 include flow/ci.mk
+include flow/signoff.mk

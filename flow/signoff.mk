@@ -1,0 +1,41 @@
+# ============================================================================
+# signoff.mk : whole sign-off of every level and own checks
+# ============================================================================
+
+SIGNOFF_DIR   := $(BUILD)/signoff
+SIGNOFF_STEPS := signoff-regbank_slice signoff-regbank_decoder signoff-regbank \
+                 scan-shift slvt-share xcheck flat-timing clock-flat \
+                 check-floorplan utilization
+
+# ---------------------------------------------------------------- top level
+# The partitions run first, because the top's levels check reads their
+# verdicts on the same GDS and RTL.
+.PHONY: signoff signoff-regbank
+signoff-regbank: gds-regbank
+	signoff run signoff/regbank.toml -j $(THREADS) --out $(SIGNOFF_DIR)/regbank
+
+# ---------------------------------------------------------------- every step
+# Each step runs even when an earlier one fails, one at a time, so that a
+# single run lists every miss. A sign-off that ends OPEN counts as a miss
+# here, though the command exits 0 for it. The summary is in
+# build/signoff/steps.tsv.
+signoff:
+	@mkdir -p $(SIGNOFF_DIR)
+	@rm -f $(SIGNOFF_DIR)/steps.tsv
+	@failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step > $(SIGNOFF_DIR)/$$step.log 2>&1; then \
+	    result=pass; \
+	  else \
+	    result=fail; \
+	  fi; \
+	  verdict=$$(grep -o 'SIGNOFF [A-Z]*' $(SIGNOFF_DIR)/$$step.log | tail -n 1); \
+	  case "$$verdict" in \
+	    "SIGNOFF OPEN") result=open ;; \
+	    "SIGNOFF PARTIAL") result=partial ;; \
+	  esac; \
+	  test $$result = pass || failed=$$((failed + 1)); \
+	  printf '%s\t%s\t%d s\n' $$step $$result $$(( $$(date +%s) - start )) | tee -a $(SIGNOFF_DIR)/steps.tsv; \
+	done; \
+	test $$failed -eq 0
