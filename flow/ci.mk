@@ -63,8 +63,14 @@ check-place-cases: $(BUILD)/regbank_slice/5_place.odb
 .PHONY: ci $(CI_STEPS)
 
 # ---------------------------------------------------------------- testbench
+# Coverage and mutants count every module's instances once, so the top's
+# run alone covers the partitions too.
+CI_CHECKS_regbank         := lock,design,bench,coverage,mutants
+CI_CHECKS_regbank_decoder := lock,design,bench
+CI_CHECKS_regbank_slice   := lock,design,bench
+
 $(addprefix ci-bench-,$(CI_LEVELS)): ci-bench-%:
-	signoff run signoff/$*.toml --only lock,design,bench -j $(THREADS) --out $(CI_DIR)/signoff-$*
+	signoff run signoff/$*.toml --only $(CI_CHECKS_$*) -j $(THREADS) --out $(CI_DIR)/signoff-$*
 
 # ---------------------------------------------------------------- slice through placement
 ci-place: check-place-regbank_slice

@@ -268,8 +268,19 @@ def check_layers(report, level, design):
     top = limits["routing"]["top_layer"]
     number = int(top[1:])
     settings = []
-    for path in sorted((ROOT / FLOW_FOLDERS[level]).glob("*.tcl")) + sorted((ROOT / "flow").glob("*.tcl")):
-        for low, high in re.findall(r"set_routing_layers\s+.*?-signal\s+(M\d+)-(M\d+)", path.read_text()):
+    # The top has a flow of its own, and the partitions share flow/ with a
+    # folder each.
+    paths = sorted((ROOT / FLOW_FOLDERS[level]).glob("*.tcl"))
+    if level != "regbank":
+        paths += sorted((ROOT / "flow").glob("*.tcl"))
+    # Layers may be given by Tcl variables set in any of these scripts.
+    values = {}
+    for path in paths:
+        for name, value in re.findall(r"^\s*set\s+(\w+)\s+(M\d+)\s*$", path.read_text(), re.M):
+            values[name] = value
+    for path in paths:
+        text = re.sub(r"\$(\w+)", lambda match: values.get(match.group(1), match.group(0)), path.read_text())
+        for low, high in re.findall(r"set_routing_layers\s+.*?-signal\s+(M\d+)-(M\d+)", text):
             settings.append((path.relative_to(ROOT), high))
     if not settings:
         report.item("layers/flow", False, f"no set_routing_layers -signal in {FLOW_FOLDERS[level]} or flow/")
@@ -334,26 +345,43 @@ def clock_of(design, masters, at, instance):
 
 
 def trace(design, masters, at, start, end):
-    """The scan flops from port start to port end, or None if the chain is open."""
+    """The scan flops from port start to port end, or None if the chain is open.
+
+    Repairs buffer a flop's output into a tree, so each step searches every
+    net behind buffers and inverters for the next scan input.
+    """
     net, flops = design.pins[start].net, []
     for _ in range(100000):
-        ends = design.nets.get(net, [])
-        if ("PIN", end) in ends:
+        found, reached, frontier = None, False, [net]
+        seen = {net}
+        while frontier and found is None and not reached:
+            following = []
+            for current in frontier:
+                ends = design.nets.get(current, [])
+                if ("PIN", end) in ends:
+                    reached = True
+                    break
+                for instance, pin in ends:
+                    if instance == "PIN":
+                        continue
+                    cell = design.components[instance].master
+                    if SCAN_FLOP.match(cell) and pin == "SI":
+                        found = instance
+                        break
+                    if PASS_THROUGH.match(cell) and pin == "A":
+                        behind = output_net(design, masters, at, instance)
+                        if behind and behind not in seen:
+                            seen.add(behind)
+                            following.append(behind)
+                if found is not None:
+                    break
+            frontier = following
+        if reached:
             return flops
-        step = None
-        for instance, pin in ends:
-            if instance == "PIN":
-                continue
-            cell = design.components[instance].master
-            if SCAN_FLOP.match(cell) and pin == "SI":
-                flops.append(instance)
-                step = output_net(design, masters, at, instance)
-                break
-            if PASS_THROUGH.match(cell) and pin == "A":
-                step = output_net(design, masters, at, instance)
-        if step is None:
+        if found is None:
             return None
-        net = step
+        flops.append(found)
+        net = output_net(design, masters, at, found)
     return None
 
 
@@ -378,6 +406,12 @@ def check_chains(report, level, design, masters):
         return
     report.item("chains/count", not open_chains, f"{len(stitched)} of {len(CHAINS[level])} chains stitched"
                 + (f", open: {open_chains}" if open_chains else ""))
+    # A chain that ends on a synchronizer's first stage carries its
+    # metastable value to scan_out.
+    ends = [f"chain {chain} ends on {flops[-1]}" for chain, flops in stitched.items()
+            if flops and "first_stage" in flops[-1]]
+    report.item("chains/ends", not ends, "no chain ends on a synchronizer's first stage" if not ends
+                else "; ".join(ends))
     report.item("chains/domains", not domains, "each chain on its own clock ("
                 + ", ".join(f"{chain}: {len(flops)} flops" for chain, flops in stitched.items()) + ")"
                 if not domains else "; ".join(domains))
