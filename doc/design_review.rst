@@ -23,7 +23,8 @@ interface). The plan was changed for every finding as stated below.
 
 Each finding is listed with its failing case, its severity, the fix and the
 bench run or layout run that covers it. Bench runs are those of the top-level
-testbench.
+testbench, and every one named below passed in run 081. A finding that no run
+has closed yet is marked open, with its best figure.
 
 .. list-table:: Findings and their coverage
    :header-rows: 1
@@ -46,7 +47,7 @@ testbench.
        until the register clears, and the scheduler reissues the clause. The
        compiler starts a clause at each first use of a long-latency result,
        and a hit elsewhere sets a status bit.
-     - replay
+     - replay (run 081)
    * - R2
      - A texture fetch and a load both target r9 and share its one pending
        bit. The first beat clears the bit, so a reader gets half its lanes
@@ -55,7 +56,7 @@ testbench.
      - The long-latency destination is checked like the slots. Each
        destination returns in exactly one beat, so a register has at most one
        long-latency write outstanding.
-     - loads
+     - loads (run 081)
    * - R3
      - The clause-end bit is known only after the clause buffer read at E2,
        when two bundles of the next clause are already accepted. The bubble
@@ -65,7 +66,7 @@ testbench.
      - A 128-flop clause-end table, written at fill and read with the issue
        index, lowers ``issue_ready`` for exactly the cycle after a clause-end
        bundle.
-     - waiting_returns
+     - waiting_returns (run 081)
    * - R4
      - A clause that reads banks 0, 1 and 2 in every bundle leaves no free read
        port for a debug read of bank 0. ``ahb_hreadyout`` stays low and the
@@ -74,14 +75,14 @@ testbench.
      - A waiting debug read raises the issue hold like a waiting return beat,
        and its bound is stated. A waiting read is dropped when the
        synchronized request falls.
-     - debug_load
+     - debug_load (run 081)
    * - R5
      - With active mask 0xFFFE lane 0 carries no valid result, so a uniform
        write taken from lane 0 writes garbage or nothing.
      - low
      - A 33-bit chain from slice 3 through every slice to the decoder finds
        the first active lane.
-     - uniform
+     - uniform (run 081)
    * - R6
      - A core reset during an AHB read clears the read-data register after
        the acknowledge and before the fabric captures it, and the read returns
@@ -92,7 +93,7 @@ testbench.
        their own side starts a transfer. Only request, acknowledge and control
        state are reset. The minimum reset length covers the far synchronizer
        and one handshake phase.
-     - reset_crossings, core_reset, fabric_reset
+     - reset_crossings, core_reset, fabric_reset (run 081)
    * - R7
      - A clock gate held open by case analysis passes no clock edge in the
        timer. With ``scan_en`` fixed in the flow, the gated registers are
@@ -101,7 +102,9 @@ testbench.
      - low
      - The flow's constraints leave ``scan_en`` and ``test_mode`` free. Only
        the sign-off mode constraints hold them by case analysis.
-     - sign-off shift mode at FF, hold slack
+     - Sign-off shift mode at FF, hold slack +8.2 ps in the slice (run 053)
+       and +8.0 ps in the decoder (run 055). Open at the top, whose sign-off
+       has no run record yet.
    * - R8
      - Eight macros in one row are 66.9 um wide in a slice of 77 to 88 um.
        That leaves 1.3 to 2.6 um at a pin edge for 148 to 210 nets and no room
@@ -110,16 +113,21 @@ testbench.
      - Two rows of four macros a slice, each row two facing pairs around a
        channel of about 22 um. One channel serves lanes 0 and 1 of the four
        banks and the other lanes 2 and 3.
-     - placed slice: global route overflow, congestion map and picture
+     - Global route overflow 18 tracks, none short of real tracks (run
+       046), then 0 with no router marker (run 052). Picture
+       ``runs/regbank_slice_final.png``. Closed.
    * - R9
      - At about 100 mW (2.2 W/mm2 on average, 2.8 W/mm2 over the slices) and
        bumps at 50 um, the top's drop scales to about 2.3%, above a 1.75%
        share, while a partition needs only about 0.2%.
      - medium
      - The share is 2.2% for the top and 0.3% for each partition. Bumps are
-       modelled as pad-sized feed points, the M8 and M9 mesh is denser over
-       the slice row, and a grid-only drop run comes before placement.
-     - grid-only drop run, then signoff ir at every level
+       modelled as pad-sized feed points, the M9 straps are wider over the
+       slice row, and a grid-only drop run comes before placement.
+     - Grid-only drop of the top 0.58% against 2.2% (run 021). Partition
+       drop 0.40% in the slice and 0.72% in the decoder against 0.3% (runs
+       053 and 055, estimates). Open, listed in ``signoff/pending``, and the
+       top's drop at the measured power has not been run.
    * - R10
      - The top's strips and channels hold few cells, so at 53% for the block
        the partitions start near 58 to 65%, and a netlist at the cells limit
@@ -129,7 +137,8 @@ testbench.
        cells in the channels. The utilization script reports every level and
        the block. The cells limits stay at twice the planned size, since they
        are a ceiling and the sizing parameter sets the real count.
-     - utilization script at the floorplan of every level
+     - Utilization at placement 60.7% in the slice and the decoder, 33.5%
+       in the top's own rows and 53.4% for the block (run 023). Closed.
    * - R11
      - A budget of 250 ps for the trunk and 300 ps in the partitions is
        577.5 ps derated, 17.5 ps under the insertion limit. A 50 ps spread
@@ -139,14 +148,18 @@ testbench.
      - 290 ps nominal in the partitions (567 ps derated), at most 25 ps spread
        in each partition and 15 ps between trunk pins, and a common trunk
        spine.
-     - flat insertion and skew script after clock tree synthesis
+     - Partition trees 200 ps and 132 ps with 21 ps and 17 ps of skew
+       (runs 053 and 055). Open, because the flat insertion and skew have
+       not been measured.
    * - R12
      - 649 south pins on about 77 um fill 81% of the M5 slots, or 98% with
        the straps reaching the edge.
      - low
      - South and north pins use M5 and M3, and the M5 straps stop short of
        the south edge.
-     - floorplan check script and global route at the slice
+     - Pin edges and layers pass the floorplan check at every placed level
+       (run 024), and the slice routed with no overflow and no router marker
+       (run 052). Closed.
    * - C1
      - A clause is cancelled at c+2, but the scheduler learns of it only
        after it has offered the warp's next bundle at c+3. That bundle is
@@ -155,7 +168,7 @@ testbench.
      - Every bundle of a warp accepted while its ``issue_blocked`` bit is high
        is cancelled, which covers the one at c+3, and the scheduler stops
        issuing the warp by c+4 (interface, section 5.6).
-     - replay
+     - replay (runs 080 and 081)
    * - C2
      - No rule says when a written bank register can be read, so a reader
        just after a writer can get either value and neither the compiler nor
@@ -164,7 +177,7 @@ testbench.
      - A read-after-write table gives the distances (K+3 cycles for banks) and
        the old value when one edge both reads and writes a row. The compiler
        keeps the distances (interface, section 5.1).
-     - ordering, debug_load
+     - ordering, debug_load (run 081)
    * - C3
      - An AHB transfer in the first cycle after a fabric reset meets a slave
        still held by its synchronized reset. The transfer is lost and
@@ -173,7 +186,7 @@ testbench.
      - The address phase is captured by registers outside the synchronized
        reset, and ``ahb_hreadyout`` is held low until the slave leaves reset
        (interface, section 6).
-     - fabric_reset
+     - fabric_reset (run 081)
    * - C4
      - A return beat for a load issued before a core reset arrives after it
        and clears the pending bit of a new load to the same register, which is
@@ -181,7 +194,7 @@ testbench.
      - high
      - The load/store and texture units discard every outstanding return
        before ``core_rst_n`` is released (interface, section 6).
-     - core_reset
+     - core_reset (run 081)
    * - C5
      - A bundle with two uniform write slots has only one write path to the
        uniform macro, so one of the writes is lost without a trace.
@@ -189,4 +202,4 @@ testbench.
      - Two uniform writes in one bundle are a write conflict. The lower slot
        writes and bit 1 of ``CONFLICT_STATUS`` is set (interface, section
        5.2).
-     - uniform
+     - uniform (run 081)

@@ -9,13 +9,13 @@ Register bank integration notes
 1. Block
 ========
 
-The register bank (``regbank``) is a hard block of 420 x 105 um in ASAP7. It
-holds the registers of one shader execution engine and is placed once for every
-engine, 24 times on the GPU. It contains one decoder partition, four copies
-of one lane-slice partition and a top level that joins them. The decoder and
-the slice are hardened separately. The top routes signals on M1 to M7 and
-leaves M8 and M9 to the power grid. The ports, registers and ordering rules
-are given in the interface specification (Register bank interface), and the
+The register bank (``regbank``) is a hard block of 391.392 x 105.300 um in
+ASAP7. It holds the registers of one shader execution engine and is placed once
+for every engine, 24 times on the GPU. It contains one decoder partition, four
+copies of one lane-slice partition and a top level that joins them. The decoder
+and the slice are hardened separately. The top routes signals on M1 to M7 and
+leaves M8 and M9 to the power grid. The ports, registers and ordering rules are
+given in the interface specification (Register bank interface), and the
 floorplan and clocking in the Register bank specification.
 
 2. Edges and connections
@@ -74,7 +74,7 @@ and M3.
 =========
 
 The block's clocks are listed below. Both enter at the north edge, and
-``core_clk`` enters at its middle.
+``core_clk`` enters at its middle (x = 195.7 um).
 
 .. table:: Clocks
 
@@ -89,9 +89,12 @@ The block's clocks are listed below. Both enter at the north edge, and
 The insertion delay of ``core_clk`` from the block pin to every flop and macro
 clock pin is at most 595 ps, measured flat at the slow corner with the 5% late
 derate. The lane quads and the warp scheduler build their trees to the same
-insertion, which keeps the port budgets valid without clock offsets. The tree
-is planned at 540 ps nominal (567 ps derated), and its skew is at most
-100 ps. The Liberty view reflects the measured insertion.
+insertion, which keeps the port budgets valid without clock offsets. Its skew
+is at most 100 ps. The tree was planned at 540 ps nominal (567 ps derated). The
+partitions' own trees measure 200 ps in the slice (run 053) and 132 ps in the
+decoder (run 055) at the slow corner. The flat insertion and skew of the whole
+block have not been measured yet. The Liberty view reflects the measured
+insertion.
 
 ``fabric_clk`` has no insertion target. It reaches only the AHB-Lite slave and
 the fabric halves of the crossings in the north strip, and every path between
@@ -207,10 +210,15 @@ The block has one supply pair, VDD and VSS, with no power domains. Its supply
 pins are the M9 straps, and the top's grid runs on M7, M8 and M9 above the
 partitions' M5 and M6 grids. The grid is designed for bumps at a pitch of 50 um
 a rail, each a pad-sized feed point on an M9 strap. A different bump pitch or
-offset must be checked with a new drop run. The block draws about 100 mW
-(estimate), most of it over the slice row. The static drop limit is divided
-between the top and the partitions as given in the Register bank
-specification, section 5.5.
+offset must be checked with a new drop run. The partitions draw 308.4 mW at
+the workload's activity, 70.4 mW in each slice and 26.8 mW in the decoder
+(runs 053 and 055), most of it in the bank macros over the slice row. The top's
+own power is not yet measured. These figures rest on the macros' typical-only
+view and are estimates. The static drop limit is divided between the top and
+the partitions as given in the Register bank specification, section 5.5. The
+partitions' own drop is over its share (0.40% in the slice and 0.72% in the
+decoder against 0.3%, runs 053 and 055) and is listed as open in
+``signoff/pending``.
 
 8. Views handed over
 ====================
@@ -243,11 +251,10 @@ well.
 9. Estimates
 ============
 
-The following figures are estimates and will change with the layout. The
-macros' timing rests on a typical-only model derated by 10%, so the Liberty
-arcs that pass through a macro, and the slice's critical cycle, are estimates.
-The power of about 100 mW takes 1.5 mW a macro and an estimate for the logic,
-and the IR figures follow from it and from the assumed bump grid. The planned
-clock insertion of 540 ps is replaced by the measured figure in the Liberty
-view. Measured figures, and whether each target is met, are given in the
-README and the run records.
+The following figures are estimates. The macros' timing rests on a
+typical-only model derated by 10%, so the Liberty arcs that pass through a
+macro, and the slice's critical cycle, are estimates. The partitions' power
+and drop figures above rest on the same model. The top's drop has been solved
+only on its grid, with 1.5 mW a macro (run 021), and must be solved again with
+the measured power and the assumed bump grid. Measured figures, and whether
+each target is met, are given in the README and the run records.

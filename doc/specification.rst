@@ -36,33 +36,54 @@ main sizes and margins.
 ----------
 
 The block is a hierarchy of one decoder partition, four copies of one lane-slice
-partition and the top. The planned sizes below are those the floorplan is sized
-from. The cell limits are twice the planned sizes, because synthesis settings
-alone can move a count by half.
+partition and the top. The planned sizes are the targets that the floorplan was
+first sized from. The cell limits are twice the planned sizes, because synthesis
+settings alone can move a count by half. The planned, synthesized and laid-out
+counts are compared below. A laid-out count includes the scan flops, clock tree,
+buffers and hold cells of the final netlist, without fill and tap cells.
 
-.. list-table:: Levels and planned sizes
+.. list-table:: Levels and their sizes
    :header-rows: 1
 
    * - level (module)
      - instances
      - planned cells
+     - synthesized cells
+     - laid-out cells (run 092)
      - cells limit
      - macros
    * - ``regbank`` (top)
      - one
      - 14,000 of its own
+     - 8,534 (run 020)
+     - 14,252
      - 28,000
      - none
    * - ``regbank_decoder``
      - ``u_decoder``
      - 19,000
+     - 6,556 (runs 049 to 055)
+     - 8,391
      - 38,000
      - 3
    * - ``regbank_slice``
      - ``u_slice0`` to ``u_slice3``
      - 20,000 each
+     - 11,877 each (runs 047 and 053)
+     - 17,030 each
      - 40,000
      - 8 each
+   * - block
+     -
+     - 113,000
+     - 62,598
+     - 90,763
+     -
+     - 35
+
+The laid-out block is 80% of the planned count. The decoder and the slice came
+out well under their plans at synthesis. The layout adds repeaters, the clock
+trees and hold cells, about 43% to the slice and 28% to the decoder.
 
 Slice q serves lane quad q (lanes 4q to 4q+3). All four copies share one
 netlist and one abstract, and a slice learns its position only from its tied
@@ -72,10 +93,12 @@ slave with its crossings, the warp bases, the conflict status and the debug
 read unit.
 
 The number of flop temporaries per lane (``TEMPS_PER_LANE`` in
-``regbank_pkg``) sizes the slice more than any other choice. It is planned at 8
-and may be set from 4 to 12 after the first synthesis, to bring the slice
-nearest its planned size. It is a package constant, because a hardened
-partition is instantiated without parameter overrides.
+``regbank_pkg``) sizes the slice more than any other choice. It was planned at
+8, with 4 to 12 accepted, and is set to 12. The first synthesis, at 12, gave a
+slice of 11,905 cells (run 001), far short of the planned 20,000, so the top of
+the accepted range is the value nearest the planned size. It is a package
+constant, because a hardened partition is instantiated without parameter
+overrides.
 
 1.3 Memories
 ------------
@@ -237,84 +260,97 @@ no hold repair on their shift paths.
 3.1 Outline and regions
 -----------------------
 
-The outline is a rectangle of 420 x 105 um (4:1), sized in section 5.1 and
-fixed at RTL freeze. The decoder and the four slices stand in one row from west
-to east in lane-quad order, with their south edges on the block's south edge.
-Each slice thus sits above its own lane quad. The top's own logic lives in a
-north strip and an east column. The regions are listed below, with x measured
-from the west edge and y from the south edge.
+The outline is a rectangle of 391.392 x 105.300 um (3.72:1), derived in section
+5.1 and fixed at RTL freeze. The decoder and the four slices stand in one row
+from west to east in lane-quad order, with their south edges on the block's
+south edge. Each slice thus sits above its own lane quad. The top's own logic
+lives in a north strip and an east column. The regions are listed below, with x
+measured from the west edge and y from the south edge. The coordinates follow
+from the partition outlines and channel of ``flow/outline.tcl`` and from the
+top's floorplan script.
 
 .. table:: Regions of the outline
 
    =============  ==================  =================  ===========================================
    region         x (um)              y (um)             contents
    =============  ==================  =================  ===========================================
-   ``u_decoder``  0 to 54.000         0 to 97.200        clause buffer, decode, scoreboard, uniforms
-   channel        54.000 to 59.000    0 to 97.200        wires and grid only
-   ``u_slice0``   59.000 to 140.648   0 to 97.200        lane quad 0
-   channel        140.648 to 145.648  0 to 97.200        wires and grid only
-   ``u_slice1``   145.648 to 227.296  0 to 97.200        lane quad 1
-   channel        227.296 to 232.296  0 to 97.200        wires and grid only
-   ``u_slice2``   232.296 to 313.944  0 to 97.200        lane quad 2
-   channel        313.944 to 318.944  0 to 97.200        wires and grid only
-   ``u_slice3``   318.944 to 400.592  0 to 97.200        lane quad 3
-   east column    400.592 to 420.000  0 to 97.200        return station, staging, arbiter
-   north strip    0 to 420.000        97.200 to 105.000  AHB slave, crossings, clock trunk, scan
+   ``u_decoder``  0 to 34.128         0 to 97.200        clause buffer, decode, scoreboard, uniforms
+   channel        34.128 to 39.312    0 to 97.200        wires and grid only
+   ``u_slice0``   39.312 to 117.072   0 to 97.200        lane quad 0
+   channel        117.072 to 122.256  0 to 97.200        wires and grid only
+   ``u_slice1``   122.256 to 200.016  0 to 97.200        lane quad 1
+   channel        200.016 to 205.200  0 to 97.200        wires and grid only
+   ``u_slice2``   205.200 to 282.960  0 to 97.200        lane quad 2
+   channel        282.960 to 288.144  0 to 97.200        wires and grid only
+   ``u_slice3``   288.144 to 365.904  0 to 97.200        lane quad 3
+   channel        365.904 to 371.088  0 to 97.200        wires and grid only
+   east column    371.088 to 391.392  0 to 97.200        return station, staging, arbiter
+   north strip    0 to 391.392        97.200 to 105.300  AHB slave, crossings, clock trunk, scan
    =============  ==================  =================  ===========================================
 
-Partition widths are multiples of 0.432 um (eight 0.054 um sites and nine
-0.048 um M5 tracks) and their height is 360 rows of 0.27 um. The channels are
-5 um wide (10 um at most) and contain no cells, because standard-cell rows that
-narrow beside a block get no tap cells. The north strip also carries the warp
-bases, the conflict status, the debug collection and the scan routing. The east
-column stands next to the return pins, so that the return station and the
-launch registers are one short hop from the port.
+Partition origins, widths and the die width are multiples of 0.432 um, the
+common step of the 0.054 um site, the 0.036 um M3 pitch and the 0.048 um M5
+pitch, so that partition pins land on the top's tracks. The partitions are 360
+rows of 0.27 um high, and the die height is rounded to the row. The planned
+5 um channel is rounded up to 5.184 um (10 um at most). The channels contain no
+cells, because standard-cell rows that narrow beside a block get no tap cells.
+The east column is 20 um rounded up to the die's step, 20.304 um. The north
+strip is 8.1 um high and also carries the warp bases, the conflict status, the
+debug collection and the scan routing. The east column stands next to the
+return pins, so that the return station and the launch registers are one short
+hop from the port.
 
 3.2 Slice
 ---------
 
-Each slice holds its eight bank macros in two rows of four, stacked against the
+Each slice holds its eight bank macros in two rows of four, flush with the
 north edge. A row is two pairs, each pair a macro in MY followed by one in R0,
-so the pin edges of a pair face each other across a channel of 22 um. The two
-channels of a slice run through both rows. The four macros that hold lanes 0
-and 1 of the four banks face the west channel, and those of lanes 2 and 3 face
-the east channel, which matches the lane order of the south pins. Each lane's
-temporaries, operand select and port registers are placed in its channel and
-in the band below it, next to its south pins. The broadcast tap registers are
-placed at the west side and the return tap registers at the east side.
+so the pin edges of a pair face each other across a lane channel. Banks 0 and 1
+stand in the upper row and banks 2 and 3 in the lower one. The four macros that
+hold lanes 0 and 1 of the four banks face the west channel, and those of lanes
+2 and 3 face the east channel, which matches the lane order of the south pins.
+Each lane's temporaries, operand select and port registers are placed in its
+channel and in the band below it, next to its south pins. The broadcast tap
+registers are placed at the west side and the return tap registers at the east
+side.
 
-The horizontal arrangement of a slice is given below, from west to east.
+The horizontal arrangement of a slice is given below, from west to east. The
+outer macros are flush with the slice edges, so no row beside a macro is
+narrower than a channel, and the two middle macros stand back to back.
 
 .. table:: Slice columns
 
    ============  ==========  ====================================
    column        width (um)  contents
    ============  ==========  ====================================
-   west halo     1.000       no cells
    macro, MY     8.360       lanes 0 and 1, pins east
-   west channel  22.000      lanes 0 and 1
+   west channel  21.620      lanes 0 and 1
    macro, R0     8.360       lanes 0 and 1, pins west
-   middle gap    2.208       halo between the backs of two macros
+   middle gap    1.080       clock pin, no rows
    macro, MY     8.360       lanes 2 and 3, pins east
-   east channel  22.000      lanes 2 and 3
+   east channel  21.620      lanes 2 and 3
    macro, R0     8.360       lanes 2 and 3, pins west
-   east halo     1.000       no cells
-   total         81.648
+   total         77.760
    ============  ==========  ====================================
 
-The two macro rows are 2 x 33.6 = 67.2 um high. With a halo of about 1 um at the
-north edge, a band of about 29 um remains along the south edge for the operand
-and result registers, the delay lines and the repeaters of the feedthrough
-buses.
+The two macro rows take 2 x 33.6 um with a gap of 0.96 um between them, 68.16 um
+in all. A band of 29.04 um remains along the south edge for the operand and
+result registers, the delay lines and the repeaters of the feedthrough buses.
+Its lowest 1.89 um hold no rows and keep the south pins clear.
 
 3.3 Decoder
 -----------
 
-The two clause buffer macros are placed in R0 near the west edge, their pins
-facing the fill port. The uniform macro is placed in MY near the east edge, its
-pins facing the broadcast launch registers. The issue registers and the
-clause-end table sit near the west pins, and the slot decode and scoreboard
-fill the middle.
+The decoder is 34.128 um wide. Its three macros stand in one column, 95.2 um
+high in a core of 95.31 um, so the partition height of 97.2 um cannot shrink
+while the decoder keeps a single column. The two clause buffer macros are placed
+in R0 under the north edge, 14.04 um from the west edge, their pins facing the
+fill port across a 14.04 um channel. The uniform macro is placed in MY on the
+south band, 0.11 um below the lower clause buffer and 14.04 um from the east
+edge, its pins facing the broadcast launch registers. The issue registers and
+the clause-end table sit near the west pins, and the slot decode and scoreboard
+fill the rest. The column has no height left for a gap between the clause buffer
+halves, so they abut (run 007 record).
 
 3.4 Pins
 --------
@@ -383,43 +419,54 @@ edge, to leave every M5 track there to the pins.
 3.5 Routing layers and power grid
 ---------------------------------
 
-The partitions route signals on M1 to M6 and the top on M1 to M7. M8 and M9
-carry power only.
+The partitions route signals on M2 to M6 and the top on M1 to M7. M8 and M9
+carry power only. The partitions keep signal wires off M1 and reach cell pins
+there only, because an M1 signal wire beside a cell pin left a DRC marker in
+the decoder (run 049, fixed in runs 050 and 052).
 
 Each partition has M1 rails along its rows and M5 and M6 straps. The M5 straps
-run over the macros to reach the macros' M4 supply pins, and the M6 straps are
-the partition's supply pins. The top adds M7, M8 and M9 straps, joins the
-partitions' M6 pins from M7, and feeds its own rows in the north strip and the
-east column. The M8 and M9 straps are wider and denser over the slice row than
-over the rest of the outline, because the slices draw most of the current.
+run over the macros at a 2.7 um pitch to reach the macros' M4 supply pins (run
+009), and the M6 straps are the partition's supply pins. The top adds M7, M8
+and M9 straps, continues the partitions' M6 straps through the channels, joins
+them from M7, and feeds its own rows in the north strip and the east column.
+The M9 straps stand in pairs every 10 um from the die's origin, one strap
+centred under every bump column, and are 1.6 um wide over the slice row and
+1.2 um over the decoder and the east column, because the slices draw most of
+the current (run 021).
 
 Power enters from the die's bump grid, which is assumed at a pitch of 50 um a
-rail. Each bump is modelled as a pad-sized feed point on the M9 straps above
-it. A grid-only drop run with 1.5 mW at each macro is made before the first
-placement.
+rail (VDD at x = 25 + 50i, VSS at x = 50i, on two rows). Each bump is modelled
+as a pad-sized feed point on the M9 strap under it. The grid-only drop run with
+1.5 mW at each macro was made before the first placement of the top (run 021).
 
 3.6 Clock tree
 --------------
 
-The ``core_clk`` pin is at the middle of the north edge. From there the trunk
-runs as one spine along the north strip, so that the common part of every path
-is as long as possible and common-path pessimism removal gives it back. Each
-partition's clock pin is at the middle of its north edge and is fed by a short
-drop from the spine. The top's own registers in the north strip and the east
-column hang on branches of the same spine. The lengths of spine to be balanced
-are listed below.
+The ``core_clk`` pin is at the middle of the north edge (x = 195.7 um). From
+there the trunk runs as one spine along the north strip, so that the common
+part of every path is as long as possible and common-path pessimism removal
+gives it back. Each partition's clock pin is on its north edge and is fed by a
+short drop from the spine. The slice's pin is in the middle gap between its
+back-to-back macros, and the decoder's is beside the clause buffer, as near its
+middle as the pins allow. The top's own registers in the north strip and the
+east column hang on branches of the same spine. The lengths of spine to be
+balanced are listed below.
 
-.. table:: Trunk lengths from the clock pin at x = 210 um
+.. table:: Trunk lengths from the clock pin at x = 195.7 um
 
    =============  ================  ==========
    partition      clock pin x (um)  spine (um)
    =============  ================  ==========
-   ``u_decoder``  27.0              183
-   ``u_slice0``   99.8              110
-   ``u_slice1``   186.5             24
-   ``u_slice2``   273.1             63
-   ``u_slice3``   359.8             150
+   ``u_decoder``  13.8              181.9
+   ``u_slice0``   78.2              117.5
+   ``u_slice1``   161.1             34.6
+   ``u_slice2``   244.1             48.4
+   ``u_slice3``   327.0             131.3
    =============  ================  ==========
+
+The decoder's tree is 68 ps shorter than the slice's (section 5.4), and the
+trunk must make up that difference at the decoder's pin. Its spine is the
+longest, which supplies part of it.
 
 The ``fabric_clk`` tree stays in the north strip and reaches only the AHB slave
 and the fabric halves of the crossings.
@@ -440,7 +487,8 @@ section 4.
 
 Feedthroughs of a slice are unregistered, so each slice's feedthrough delay is
 bounded in its own constraints. The partition port budgets are derived for the
-worst copy, because the four slices share one abstract.
+worst copy, because the four slices share one abstract. Through the placed
+views, each slice passes the broadcast in 72 to 74 ps (run 023 record).
 
 5. Derived sizes and margins
 ============================
@@ -448,194 +496,247 @@ worst copy, because the four slices share one abstract.
 5.1 Outline and utilization
 ---------------------------
 
-The outline is sized at 53% utilization of all cells and macros of every level.
-The cell area takes an average of 0.12 um2 a cell, which is an assumption until
-the first synthesis. Macro areas come from the kit's views (8.36 x 33.6 um for
-the 128 x 64 macro, 8.36 x 28.0 um for the 64 x 64 macro).
+The outline is sized at a starting utilization of 53% of all cells and macros
+of every level. The plan assumed an average of 0.12 um2 a cell. The areas of
+the first synthesized netlists replace that assumption. They are given below,
+with the macro areas from the kit's views (8.36 x 33.6 um for the 128 x 64
+macro, 8.36 x 28.0 um for the 64 x 64 macro).
 
-.. table:: Area from the planned sizes
+.. table:: Area, planned and synthesized
 
-   ===========  =======  ===========  ===============  ===========
-   level        cells    cells (um2)  macros (um2)     total (um2)
-   ===========  =======  ===========  ===============  ===========
-   slice, each  20,000   2,400        8 x 280.9        4,647
-   decoder      19,000   2,280        2 x 280.9 + 234  3,076
-   top          14,000   1,680        0                1,680
-   block        113,000  13,560       9,785            23,345
-   ===========  =======  ===========  ===============  ===========
+   ===========  =======  ===============  ===========  ================
+   level        planned  planned          synthesized  run
+                cells    total (um2)      total (um2)
+   ===========  =======  ===============  ===========  ================
+   slice, each  20,000   4,647            4,077.2      001
+   decoder      19,000   3,076            1,822.7      003
+   top          14,000   1,680            1,235.2      020
+   block        113,000  23,345           19,366.7     001, 003 and 020
+   ===========  =======  ===============  ===========  ================
 
-At 53% the block needs 23,345 / 0.53 = 44,046 um2. A 4:1 rectangle of that area
-is 419.7 x 104.9 um, which is taken as 420 x 105 um (44,100 um2, 52.9%).
+At 53% the synthesized block needs 19,366.7 / 0.53 = 36,541 um2, and a 4:1
+rectangle of that area would be 382.3 x 95.6 um. The height cannot go below
+that of the partition row, though. The decoder stacks its three macros in a
+95.2 um column, and the slice carries two macro rows above the band of its
+port registers, so the partitions are 97.2 um high, and the north strip adds
+8.1 um. With the height fixed at 105.3 um, the width is the sum of the
+partition widths, the five channels and the east column, 34.128 + 4 x 77.760 +
+5 x 5.184 + 20.304 = 391.392 um.
 
-The top's regions hold few cells and the channels none, so the partitions start
-denser than the block. The partition widths are split in proportion to their
-areas, and the utilization of each region follows.
+The outline is therefore 391.392 x 105.300 um (41,214 um2), 3.72:1 instead of
+4:1. The partition widths come from their synthesized areas and macros. The
+slice width is four macro columns, the 1.08 um middle gap and two lane channels
+of 21.62 um, which is 55.0% of its core at run 001's area. The decoder width
+is the 14.04 um fill channel, the clause buffer column and 11.73 um beside it,
+56% of its core at run 003's area (run 013, run 007 record). The decoder cannot be made
+much narrower, because its rows beside the macros would fall under the 10 um
+that a row piece needs.
 
-.. table:: Utilization by region
+The partitions grow at placement, and the utilization script reports every
+level and the block on the placed top. The figures are given below. The
+placed areas include the macros.
 
-   ===============================  ==========  ============  ===========
-   region                           area (um2)  filled (um2)  utilization
-   ===============================  ==========  ============  ===========
-   decoder, 54.000 x 97.200         5,249       3,076         58.6%
-   slice, 81.648 x 97.200, each     7,936       4,647         58.6%
-   north strip and east column      5,162       1,680         32.5%
-   the same with the four channels  7,106       1,680         23.6%
-   block                            44,100      23,345        52.9%
-   ===============================  ==========  ============  ===========
+.. table:: Utilization at placement
 
-The east column will be the densest part of the top. It holds the return
-station, the launch registers and two staging entries, about 2,200 scan flops
-or some 800 um2 of its 1,886 um2 before any logic or buffers. The utilization
-script reports every level and the block at the floorplan.
+   ==============================  ==========  ============  ===========  ========
+   region                          area (um2)  placed (um2)  utilization  run
+   ==============================  ==========  ============  ===========  ========
+   decoder, 34.128 x 97.200        3,317.2     2,012         60.7%        031, 023
+   slice, 77.760 x 97.200, each    7,558.3     4,588         60.7%        030, 023
+   top's own rows                              1,657         33.5%        023
+   block, 391.392 x 105.300        41,213.6    22,021        53.4%        023
+   ==============================  ==========  ============  ===========  ========
 
-The slice's macro columns and channels take 4 x 8.36 + 2 x 22 = 77.44 um of its
-81.648 um width, which leaves 4.2 um for the two edge halos and the middle gap.
+The block starts at 53.4%, on the 53% target. The partitions start at 60.7%,
+near the plan's 58.6%, and the top's own rows at 33.5%. The east column
+(20.304 x 97.200 um) is the densest part of the top and keeps 2,179 of the
+2,207 return registers next to the return pins (run 023).
 
 5.2 Pin edges
 -------------
 
-Pins are counted at two tracks a pin. A slice has 2,137 pins. Their use of the
-edges is shown below.
+Pins are counted at two tracks a pin, and the slots of an edge are the mean of
+its two layers' tracks. A slice has 2,137 signal pins and the decoder 540.
+Their use of the edges at the built widths is shown below.
 
 .. table:: Pin slots of the partitions
 
-   =====================  ====  ========  ========  =====  ====
-   edge                   pins  track 1   track 2   slots  used
-   =====================  ====  ========  ========  =====  ====
-   slice south (81.6 um)  649   M5 1,700  M3 2,268  1,984  33%
-   slice east (97.2 um)   787   M4 2,025  M6 1,518  1,771  44%
-   slice west (97.2 um)   655   M4 2,025  M6 1,518  1,771  37%
-   slice north (81.6 um)  46    M5 1,700  M3 2,268  1,984  2%
-   decoder west           184   M4 2,025  M6 1,518  1,771  10%
-   decoder east           259   M4 2,025  M6 1,518  1,771  15%
-   decoder north (54 um)  97    M5 1,125  M3 1,500  1,312  7%
-   =====================  ====  ========  ========  =====  ====
+   =========================  ====  ========  ========  =====  ====
+   edge                       pins  track 1   track 2   slots  used
+   =========================  ====  ========  ========  =====  ====
+   slice south (77.760 um)    649   M5 1,620  M3 2,160  1,890  34%
+   slice east (97.200 um)     787   M4 2,025  M6 1,518  1,771  44%
+   slice west (97.200 um)     655   M4 2,025  M6 1,518  1,771  37%
+   slice north (77.760 um)    46    M5 1,620  M3 2,160  1,890  2%
+   decoder west               184   M4 2,025  M6 1,518  1,771  10%
+   decoder east               259   M4 2,025  M6 1,518  1,771  15%
+   decoder north (34.128 um)  97    M5 711    M3 948    829    12%
+   =========================  ====  ========  ========  =====  ====
 
 The slice's east edge carries the broadcast out (207), the full return in
 (512 data, 16 mask, 19 control) and the chain in (33). Its west edge carries the
 broadcast in, 384 data and 12 mask bits of return out, the control and the
-chain out.
+chain out. The south edge is the tightest on M5 alone, where its 649 pins
+would take 80% of 810 two-track slots, so the south pins use M3 as well.
 
-The macros block M1 to M4 over their area, so over the macro rows (67.2 um) the
-buses cross a slice on M6 alone, about 1,050 tracks, while M4 and M6 are both
-free in the band below (about 1,090 tracks). The 655 nets that cross every
-slice (207 broadcast, 415 return and 33 chain) therefore take about 31% of the
-horizontal tracks before straps and local wiring.
+The macros block M1 to M4 over their area, so over the macro rows (68.16 um)
+the buses cross a slice on M6 alone, about 1,065 tracks, while M4 and M6 are
+both free in the 29.04 um band below (about 1,058 tracks). The 655 nets that
+cross every slice (207 broadcast, 415 return and 33 chain) therefore take about
+31% of the horizontal tracks before straps and local wiring. The middle pair of
+macros is the narrow place in practice. There 745 nets, 238 of them passes,
+cross on M6 against about 880 free tracks, and the global route overflowed
+until M6 kept its whole capacity (run 040 record). The slice then routed with
+no overflow and no marker (run 052).
 
 5.3 Long trips
 --------------
 
 Both long trips have exactly one core cycle. Distances are taken along the row
-between the launching and capturing registers, since the feedthrough pins of a
-bus are at one height.
+between the edges of the launching and capturing regions, since the
+feedthrough pins of a bus are at one height. The slack of each trip, estimated
+through the partitions' placed views with ideal clocks, is given beside it.
 
 .. table:: One-cycle trips
 
-   =============================  ====  ================  ================  ========
-   trip                           bits  launch            capture           distance
-   =============================  ====  ================  ================  ========
-   broadcast to slice 0           207   decoder east, E3  slice 0 west, E4  8 um
-   broadcast to slice 3           207   decoder east, E3  slice 3 west, E4  270 um
-   write banks to the arbiter     9     decoder east, E3  east column, E4   350 um
-   return to slice 3              151   east column, R1   slice 3 east, R2  5 um
-   return to slice 0              151   east column, R1   slice 0 east, R2  265 um
-   return control to the decoder  19    east column, R1   decoder east, R2  350 um
-   =============================  ====  ================  ================  ========
+   =============================  ====  ================  ================  ========  ==================
+   trip                           bits  launch            capture           distance  slack, run 023
+   =============================  ====  ================  ================  ========  ==================
+   broadcast to slice 0           207   decoder east, E3  slice 0 west, E4  5 um      743.5 ps
+   broadcast to slice 3           207   decoder east, E3  slice 3 west, E4  254 um    523.5 ps
+   write banks to the arbiter     9     decoder east, E3  east column, E4   337 um    377.2 ps
+   return to slice 3              151   east column, R1   slice 3 east, R2  5 um      693.1 ps
+   return to slice 0              151   east column, R1   slice 0 east, R2  254 um    461.6 ps
+   return control to the decoder  19    east column, R1   decoder east, R2  337 um    428.5 ps
+   =============================  ====  ================  ================  ========  ==================
 
 The 9 arbiter bits are the valid bit and the kind and bank of the two write
 targets. The 151 return bits a slice takes are 128 data, 4 mask and 19
 control.
 
 Each trip has 820 ps (937.5 ps less 30 ps of setup uncertainty and 88 ps of
-flat skew) for the launch register, the wire with its repeaters and the capture
-setup. That is about 2.3 ps a micron on the 350 um trips. The buses run on M4 and M6,
-with repeaters inside each slice and none in the channels.
+planned flat skew) for the launch register, the wire with its repeaters and the
+capture setup. That is about 2.4 ps a micron on the 337 um trips. The buses run
+on M4 and M6, with repeaters inside each slice and none in the channels. The
+slacks above include the 30 ps uncertainty but no clock skew, and they rest on
+placed views and the typical-only macro model, so they are estimates. Every
+trip keeps more than 370 ps, well beyond the planned 88 ps of skew.
 
 5.4 Clock insertion and skew
 ----------------------------
 
 The insertion limit of 595 ps is measured flat, from the block's clock pin to
 every flop and macro clock pin, at the slow corner with the 5% late derate. It
-is divided between the trunk and the partitions as follows.
+was divided between the trunk and the partitions as follows. The partitions'
+own trees, measured at the slow corner in their sign-off runs, are shown
+beside the plan.
 
 .. table:: Clock insertion
 
-   ==============================================  =======  ==========
-   part                                            nominal  derated 5%
-   ==============================================  =======  ==========
-   trunk, block pin to the partitions' clock pins  250 ps   262.5 ps
-   partition, clock pin to flop and macro pins     290 ps   304.5 ps
-   insertion                                       540 ps   567 ps
+   ==============================================  =======  ==========  ===================================
+   part                                            nominal  derated 5%  measured
+   ==============================================  =======  ==========  ===================================
+   trunk, block pin to the partitions' clock pins  250 ps   262.5 ps    not yet measured
+   partition, clock pin to flop and macro pins     290 ps   304.5 ps    slice 200 ps (run 053),
+                                                                        decoder 132 ps (run 055)
+   insertion                                       540 ps   567 ps      pending (flat script)
    limit                                                    595 ps
    margin                                                   28 ps
-   ==============================================  =======  ==========
+   ==============================================  =======  ==========  ===================================
 
-Skew is at most 100 ps flat. Each partition's sinks lie within 25 ps of one
-another in a range that contains its 290 ps nominal, so two partitions can
-differ by up to 50 ps. The skew is built up as follows.
+Both partition trees are well short of the 290 ps planned. After the slice's
+200 ps, up to 395 ps of the limit is left for the trunk to a slice's clock pin,
+against 262.5 ps planned. The decoder's tree is 68 ps shorter than the slice's,
+and the trunk must add that delay at the decoder's pin to keep the partitions
+aligned (run 044 record).
+
+Skew is at most 100 ps flat. Each partition's sinks were planned to lie within
+25 ps of one another in a range that contains its nominal insertion, so two
+partitions can differ by up to 50 ps. The skew is built up as follows.
 
 .. table:: Flat skew
 
-   ======================================================  ===
-   part                                                    ps
-   ======================================================  ===
-   spread inside the launching partition                   25
-   spread inside the capturing partition                   25
-   mismatch between the trunk's partition pins             15
-   nominal                                                 65
-   5% late derate on the unshared path, 0.05 x (540 - 80)  23
-   flat                                                    88
-   limit                                                   100
-   ======================================================  ===
+   ======================================================  =======  =========================
+   part                                                    planned  measured
+   ======================================================  =======  =========================
+   spread inside the launching partition                   25 ps    21 ps (run 053)
+   spread inside the capturing partition                   25 ps    21 ps (run 053)
+   mismatch between the trunk's partition pins             15 ps    not yet measured
+   nominal                                                 65 ps
+   5% late derate on the unshared path, 0.05 x (540 - 80)  23 ps
+   flat                                                    88 ps    pending (flat script)
+   limit                                                   100 ps
+   ======================================================  =======  =========================
 
 The derate line takes the first 80 ps of the spine as common to every sink.
 Without that credit the derate adds 27 ps and the skew is 92 ps. The flat
 insertion and skew script applies the 5% derate on the late side only, as for
-the insertion limit.
+the insertion limit. The measured column takes the worst pair, two slices with
+21 ps of spread each. The decoder's spread is 17 ps (run 055). Both partitions
+are inside their 25 ps, but the top's clock tree and the flat insertion and
+skew have not been measured yet, so both flat limits stand open.
 
 5.5 IR drop and power
 ---------------------
 
 The static drop limit is 2.5% a rail. The drops of the levels add along the
-path from the bumps to a cell, so the limit is divided between them.
+path from the bumps to a cell, so the limit is divided between them. The
+shares and the worst drops measured so far are given below, on the worse rail
+of each level.
 
 .. table:: IR-drop shares
 
-   ==============  =====  =================================================
-   level           share  path
-   ==============  =====  =================================================
-   top             2.2%   bumps through M9, M8 and M7 to the partition pins
-   each partition  0.3%   M6 pins through M5 to the M1 rails and macro pins
+   ==============  =====  =================================================  ==============================
+   level           share  path                                               measured
+   ==============  =====  =================================================  ==============================
+   top             2.2%   bumps through M9, M8 and M7 to the partition pins  0.58%, grid only (run 021)
+   each slice      0.3%   M6 pins through M5 to the M1 rails and macro pins  0.40% (run 053), over
+   decoder         0.3%   M6 pins through M5 to the M1 rails and macro pins  0.72% (run 055), over
    total           2.5%
-   ==============  =====  =================================================
+   ==============  =====  =================================================  ==============================
 
 A partition's path is short, one strap pitch from any cell to its M6 pin, and
-its drop is expected near 0.2%. The top carries the whole block's current over
-the bump pitch and gets the rest.
+its drop was expected near 0.2%. The grid estimate at 1.5 mW a macro gave
+0.11% in the slice and 0.14% in the decoder (run 009). In sign-off the macros'
+typical view draws about 5.7 mW each at the workload, and the limits add
+1.5 mW, so the drop lands on the macros. The slice's worst points are at and
+beside the upper bank macros. The decoder's worst point is at the uniform
+macro, which takes its current through 19 M4 supply bars where a 128 x 64
+macro has 45. Both partition drops exceed their 0.3% share and are listed in
+``signoff/pending``. They rest on the typical-only macro view and are
+estimates.
 
-The power that the grid is sized for is given below.
+The top's figure is the grid-only run with 1.5 mW at each macro and no other
+load. With the plan's 47.5 mW of logic added by area, the same grid read 1.16%
+(run 021). The partitions now draw about three times the planned power, so the
+top's drop must be solved again with the measured power before it can be held
+against its 2.2% share. That has not been run.
+
+The power that the grid was sized for is given below, beside the partitions'
+power at the workload's activity from their sign-off runs.
 
 .. table:: Power
 
-   ====================================  ===================
-   item                                  value
-   ====================================  ===================
-   two-port macro                        1.5 mW
-   macros, 35 x 1.5 mW                   52.5 mW
-   logic, 113,000 cells (estimate)       47.5 mW
-   block (estimate)                      about 100 mW
-   current at 0.63 V                     about 159 mA a rail
-   block density, 100 mW / 0.0441 mm2    2.27 W/mm2
-   slice row, 81.6 mW / 0.0317 mm2       2.6 W/mm2
-   bumps under the outline, 50 um pitch  about 16 a rail
-   current a bump                        about 10 mA
-   ====================================  ===================
+   =================================  ===================  ==================================
+   item                               planned              measured (estimate)
+   =================================  ===================  ==================================
+   macros of a slice                  8 x 1.5 = 12 mW      59.4 mW (run 053)
+   slice                              20.4 mW              70.4 mW (run 053)
+   macros of the decoder              3 x 1.5 = 4.5 mW     22.3 mW (run 055)
+   decoder                            12.5 mW              26.8 mW (run 055)
+   top's own logic                    5.9 mW               not yet measured
+   block                              about 100 mW         308.4 mW without the top
+   block density, over 0.0412 mm2     2.4 W/mm2            7.5 W/mm2 without the top
+   slice row, over 0.0302 mm2         2.7 W/mm2            9.3 W/mm2
+   bumps under the outline            about 16 a rail      16 VDD and 14 VSS (run 021)
+   =================================  ===================  ==================================
 
-At about 100 mW the block averages about 2.2 to 2.3 W/mm2. The slice row's
-figure takes 32 macros and 80,000 cells at the same power a cell. The number of
-bumps depends on where the block falls under the die's bump grid and is an
-assumption. The logic power will be replaced by the figure from the
-workload's activity.
+The planned logic power of 47.5 mW was spread over the 113,000 cells, which
+gives the planned partition figures. The logic itself came out near the plan,
+11.0 mW in each slice and 4.5 mW in the decoder (runs 053 and 055). The macros
+make the difference. Every measured figure in the table rests on the
+typical-only macro view and is an estimate. The bump count depends on where
+the block falls under the die's bump grid and is an assumption.
 
 5.6 Slice cycle and macro hold
 ------------------------------
@@ -655,43 +756,76 @@ the operand registers at E6. Its budget is shown below.
    left for wires, operand select and register setup  642.7
    =================================================  ======
 
-Operand select chooses, for every lane of every read slot, among the four
-banks, the temporaries, the uniform half and the immediate. That is
-4 + ``TEMPS_PER_LANE`` + 2 sources a slot, 14 at the planned 8 (10 at 4, 18 at
-12). The bank data enter only the last AND-OR level, whose selects come from
+Operand select chooses, for every lane of every read slot, among the sources
+listed below. At ``TEMPS_PER_LANE`` = 12 a slot has 20 sources.
+
+.. table:: Operand select sources of one slot
+
+   ==============================  =========================  =======
+   source                          selected by                count
+   ==============================  =========================  =======
+   banks                           one-hot bank select        4
+   temporaries of the lane         one-hot temporary select   12
+   result 0 forwarded              write slot 0 to the same   1
+                                   temporary in that cycle
+   result 1 forwarded              write slot 1, likewise     1
+   uniform word half               slot kind and half bit     1
+   immediate                       slot kind                  1
+   total                                                      20
+   ==============================  =========================  =======
+
+The temporaries and the two forwarded results are merged into one value a
+lane, and the uniform half and the immediate into one constant registered at
+E5. The bank data enter only the last AND-OR level, whose selects come from
 registers, so one gate level and the wire from the macro pins follow the bank
-read.
+read. The slice met setup with 8.0 ps to spare at sign-off (run 053). That
+figure rests on the typical-only macro view and is an estimate.
 
 The macros' inputs need about 50 ps of hold at every corner, because the
 typical model is applied unchanged at FF. With the 8 ps hold uncertainty, every
 path into a macro input needs at least 58 ps at FF. A slice has 8 x 144 = 1,152
 macro input pins (address, data, mask and enables), and the hold repair on them
-is placed in the channels. These figures are estimates.
+is placed in the channels. At sign-off the worst hold slack at FF is 8.2 ps in
+the slice (run 053) and 8.0 ps in the decoder (run 055). These figures are
+estimates.
 
 5.7 Threshold voltage mix
 -------------------------
 
 SLVT cells are at most 25% of the cells of every level, which also bounds the
 block. LVT is unrestricted. Synthesis maps to LVT first and uses SLVT only where
-a path needs it. The bound at the planned sizes is given below.
+a path needs it. The bound at the planned sizes and the share counted in the
+final netlists are given below.
 
-.. table:: SLVT bound
+.. table:: SLVT bound and share
 
-   ===========  =============  ============
-   level        planned cells  SLVT at most
-   ===========  =============  ============
-   top          14,000         3,500
-   decoder      19,000         4,750
-   slice, each  20,000         5,000
-   block        113,000        28,250
-   ===========  =============  ============
+   ===========  =============  ============  ===============  ======  ==========  ===
+   level        planned cells  SLVT at most  laid-out cells   SLVT    share       run
+   ===========  =============  ============  ===============  ======  ==========  ===
+   top          14,000         3,500         14,252           603     4.2%        092
+   decoder      19,000         4,750         8,391            1,087   13.0%       091
+   slice, each  20,000         5,000         17,030           1,754   10.3%       090
+   block        113,000        28,250        90,763           8,706   9.6%        092
+   ===========  =============  ============  ===============  ======  ==========  ===
+
+Every level is well inside the 25% bound.
 
 6. Status of the figures
 ========================
 
-Every figure in this document is planned from the cell estimates and the kit's
-views, and none has been measured. The outline and utilization rest on an
-assumed average cell area. The slice cycle and the macro hold rest on the
-typical-only SRAM model, and the power and IR figures on 1.5 mW a macro and an
-estimate for the logic. These are estimates until the layout runs replace them.
-Measured figures are kept in the run records.
+The planned figures in this document were derived from the cell estimates and
+the kit's views before the first synthesis, and they remain the targets. The
+measured figures beside them come from the runs named with them. Every level
+has been synthesized (runs 001, 003 and 020) and placed (runs 023, 030 and
+031), both partitions have been routed and signed off except for the drop (runs
+052 to 055), and the final netlists have been counted and shifted (runs 090 to
+092).
+
+The following remain open. The partitions' static drop exceeds its 0.3% share
+(runs 053 and 055) and stands in ``signoff/pending``. Beyond the count of its
+final netlist (run 092), the top's clock tree, routing and sign-off have no
+run record yet. Neither have the flat insertion, skew and timing across the
+levels, nor a drop run of the top with the measured power. Every
+figure that rests on the typical-only SRAM model is an estimate. These are the
+bank read and the slice cycle, the hold at the macro inputs, the macro power
+and the drops, and the trips, which were estimated through placed views.

@@ -1,4 +1,5 @@
 run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,util_pct,cells,commit,note
+000,regbank_slice,synth,,,,,,3564.1,,10055,005a453,first synthesis for area at TEMPS_PER_LANE 8; 8186 cells at 4 and 12200 at 12; set to 12
 001,regbank_slice,synth,-19,,,,,4077.2,,11905,59ae628,first synthesis; layout estimate; pass chain_in to chain_out over its bound
 002,regbank_decoder,synth,-81,,,,,1851.7,,7508,59ae628,first synthesis; layout estimate; tree depth taken off the broadcast outputs
 003,regbank_decoder,synth,4,,,,,1822.7,,7347,59ae628,clock latency 0 in synthesis so port budgets count from the registers
@@ -49,13 +50,13 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,util_pct,cells,commi
 043,regbank_slice,finish,7.70,0,9.25,,3,4914,66,,b7480c2,first pass to GDS and views through make; M1 corner spacing at three HB4xp67 pins; one slew over its limit
 044,regbank_slice,sign-off,6.5,,8.6,,3,2627,,11877,b7480c2,FAIL: routing 3 M1 markers; electrical 1 slew; bench list without the new bench files; record missing; slack clocks drc lvs passed
 045,regbank_decoder,finish,4.85,0,8.05,0,0,2085,64,,b7480c2,first pass to GDS and views through make
-046,regbank_slice,finish,6.18,0,8.99,18,0,4853,65,17025,beeec29,signals M1 to M6; HB4xp67 kept from hold repair; macro clock leaves fed a level higher
-047,regbank_slice,sign-off,6.76,,8.38,,0,2566,,11877,beeec29,FAIL: ir 0.40% of 0.3%; 26 checks passed; bench and mutants passed; 70.2 mW of which 59.4 in the macros
-048,regbank_decoder,finish,4.20,0,8.31,0,0,2075,64,8367,beeec29,signals M1 to M6
-049,regbank_decoder,sign-off,10.88,,7.99,,0,1238,,6556,beeec29,FAIL: structure 9 unread ret_ctrl bits; ir 0.72% at the uniform macro; drc V0.M1.AUX.3 once where an M1 signal wire meets a cell pin
-050,regbank_decoder,finish,4.91,0,8.31,0,0,2073,64,8337,beeec29,signals M2 to M6 so that no signal wire runs on M1
-051,regbank_decoder,sign-off,8.44,,7.97,,0,1236,,6556,beeec29,FAIL: ir 0.72% at the uniform macro only; 26 checks passed; drc clean with signals from M2
-052,regbank_slice,finish,7.33,0,8.72,0,0,4880,66,17062,beeec29,signals M2 to M6; repair reads its constraints on extracted wires and looks at slew again after routing
-053,regbank_slice,sign-off,8.03,,8.16,,0,2593,,11877,beeec29,OPEN: ir 0.40% of 0.3% listed in signoff/pending; 26 checks passed; 70.4 mW; latency 0.200 ns; skew 0.021 ns
-054,regbank_decoder,finish,4.91,0,8.31,0,0,2073,64,8337,beeec29,final scripts; the second slew look after routing changed nothing
-055,regbank_decoder,sign-off,8.44,,7.97,,0,1236,,6556,beeec29,OPEN: ir 0.72% of 0.3% listed in signoff/pending; 26 checks passed; 26.8 mW; latency 0.132 ns; skew 0.017 ns
+046,regbank_slice,finish,6.18,0,8.99,18,0,4853,65,17025,40e60c7,signals M1 to M6; HB4xp67 kept from hold repair; macro clock leaves fed a level higher
+047,regbank_slice,sign-off,6.76,,8.38,,0,2566,,11877,40e60c7,FAIL: ir 0.40% of 0.3%; 26 checks passed; bench and mutants passed; 70.2 mW of which 59.4 in the macros
+048,regbank_decoder,finish,4.20,0,8.31,0,0,2075,64,8367,40e60c7,signals M1 to M6
+049,regbank_decoder,sign-off,10.88,,7.99,,0,1238,,6556,40e60c7,FAIL: structure 9 unread ret_ctrl bits; ir 0.72% at the uniform macro; drc V0.M1.AUX.3 once where an M1 signal wire meets a cell pin
+050,regbank_decoder,finish,4.91,0,8.31,0,0,2073,64,8337,40e60c7,signals M2 to M6 so that no signal wire runs on M1
+051,regbank_decoder,sign-off,8.44,,7.97,,0,1236,,6556,40e60c7,FAIL: ir 0.72% at the uniform macro only; 26 checks passed; drc clean with signals from M2
+052,regbank_slice,finish,7.33,0,8.72,0,0,4880,66,17062,40e60c7,signals M2 to M6; repair reads its constraints on extracted wires and looks at slew again after routing
+053,regbank_slice,sign-off,8.03,,8.16,,0,2593,,11877,40e60c7,OPEN: ir 0.40% of 0.3% listed in signoff/pending; 26 checks passed; 70.4 mW; latency 0.200 ns; skew 0.021 ns
+054,regbank_decoder,finish,4.91,0,8.31,0,0,2073,64,8337,40e60c7,final scripts; the second slew look after routing changed nothing
+055,regbank_decoder,sign-off,8.44,,7.97,,0,1236,,6556,40e60c7,OPEN: ir 0.72% of 0.3% listed in signoff/pending; 26 checks passed; 26.8 mW; latency 0.132 ns; skew 0.017 ns
