@@ -12,16 +12,22 @@ PARTITIONS := regbank_slice regbank_decoder
 # RTL for the ports and keeps them as black boxes.
 regbank_SDC      := $(call design_key,$(TOP),["flow"]["sdc"])
 regbank_RTL      := $(call design_key,$(TOP),["files"])
-regbank_SETUP    := flow/setup.tcl flow/top/setup.tcl flow/outline.tcl tools/tools.mk
-regbank_VIEWS    := $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/views/$(part).lef \
-                      $(foreach corner,$(CORNERS),$(BUILD)/$(part)/views/$(part)_$(corner).lib))
+regbank_SETUP    := flow/setup.tcl flow/corners.tcl flow/top/setup.tcl flow/outline.tcl tools/tools.mk
+
+# A partition's views are those that its flow writes from the routed
+# database, and those from its placed database until then.
+routed_views     = $(wildcard $(BUILD)/$(1)/views/routed/$(1).lef)
+part_views       = $(if $(call routed_views,$(1)),$(BUILD)/$(1)/views/routed,$(BUILD)/$(1)/views)
+regbank_VIEWS    := $(foreach part,$(PARTITIONS),$(TOP_DIR)/abstracts/$(part).lef \
+                      $(foreach corner,$(CORNERS),$(call part_views,$(part))/$(part)_$(corner).lib))
+regbank_STAGES   := $(TOP_DIR)/6_cts.odb $(TOP_DIR)/7_route.odb $(TOP_DIR)/final.odb
 
 # ============================================================================
 # Partition views
 # ============================================================================
 
 # An abstract and one Liberty view a corner, each written in a session of its
-# own from the partition's placed database.
+# own from the partition's placed database, until the routed views exist.
 define view_rules
 $(BUILD)/$(1)/views/$(1)_$(2).lib: $(BUILD)/$(1)/5_place.odb flow/top/views.tcl $$($(1)_SDC)
 	@mkdir -p $(BUILD)/$(1)/views $(BUILD)/$(1)/logs
@@ -30,9 +36,19 @@ $(BUILD)/$(1)/views/$(1)_$(2).lib: $(BUILD)/$(1)/5_place.odb flow/top/views.tcl 
 	  || { tail -20 $(BUILD)/$(1)/logs/views_$(2).log; exit 1; }
 endef
 
-$(foreach part,$(PARTITIONS),$(foreach corner,$(CORNERS),$(eval $(call view_rules,$(part),$(corner)))))
-$(foreach part,$(PARTITIONS),$(eval $(BUILD)/$(part)/views/$(part).lef: $(BUILD)/$(part)/views/$(part)_slow.lib ; \
+placed_views = $(if $(call routed_views,$(1)),,$(1))
+$(foreach part,$(foreach part,$(PARTITIONS),$(call placed_views,$(part))), \
+  $(foreach corner,$(CORNERS),$(eval $(call view_rules,$(part),$(corner)))))
+$(foreach part,$(foreach part,$(PARTITIONS),$(call placed_views,$(part))), \
+  $(eval $(BUILD)/$(part)/views/$(part).lef: $(BUILD)/$(part)/views/$(part)_slow.lib ; \
   @test -f $$@ || { echo "$$@ is written with the slow view: remove that and make again"; exit 1; }))
+
+# The top works with its own copy of each abstract (flow/top/abstract.py),
+# made with the partition's DEF of the same stage.
+part_def = $(if $(call routed_views,$(1)),$(BUILD)/$(1)/final.def,$(BUILD)/$(1)/5_place.def)
+$(foreach part,$(PARTITIONS),$(eval $(TOP_DIR)/abstracts/$(part).lef: $(call part_views,$(part))/$(part).lef \
+  $(call part_def,$(part)) flow/top/abstract.py ; \
+  @mkdir -p $$(@D) && python3 flow/top/abstract.py $$< $(call part_def,$(part)) $$@))
 
 .PHONY: views
 views: $(regbank_VIEWS)
@@ -72,7 +88,7 @@ $(TOP_DIR)/4_scan.odb: $(TOP_DIR)/scan.stamp
 	  || { tail -20 $(TOP_DIR)/logs/4_scan.log; exit 1; }
 
 $(TOP_DIR)/place.stamp: $(TOP_DIR)/4_scan.odb FORCE
-	$(call stamp,$< $(regbank_VIEWS) $(regbank_SDC) $(regbank_SETUP) flow/top/place.tcl,$(LAYOUT_VERSION))
+	$(call stamp,$< $(regbank_VIEWS) $(regbank_SDC) $(regbank_SETUP) flow/top/place.tcl flow/top/stitch.tcl,$(LAYOUT_VERSION))
 $(TOP_DIR)/5_place.odb: $(TOP_DIR)/place.stamp
 	$(call layout_env,$(TOP)) $(LAYOUT) flow/top/place.tcl > $(TOP_DIR)/logs/5_place.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/logs/5_place.log; exit 1; }
@@ -83,12 +99,114 @@ $(TOP_DIR)/5_place.trips.rpt: $(TOP_DIR)/5_place.odb $(regbank_VIEWS) flow/top/t
 	$(call layout_env,$(TOP)) $(LAYOUT) flow/top/trips.tcl > $(TOP_DIR)/logs/trips.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/logs/trips.log; exit 1; }
 
+# ---------------------------------------------------------------- tree, route and fill
+# Each stage reads the database of the one before and saves its own.
+$(TOP_DIR)/cts.stamp: $(TOP_DIR)/5_place.odb FORCE
+	$(call stamp,$< $(regbank_VIEWS) $(regbank_SDC) $(regbank_SETUP) flow/top/cts.tcl,$(LAYOUT_VERSION))
+$(TOP_DIR)/6_cts.odb: $(TOP_DIR)/cts.stamp
+	$(call layout_env,$(TOP)) $(LAYOUT) flow/top/cts.tcl > $(TOP_DIR)/logs/6_cts.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/logs/6_cts.log; exit 1; }
+
+$(TOP_DIR)/route.stamp: $(TOP_DIR)/6_cts.odb FORCE
+	$(call stamp,$< $(regbank_SDC) $(regbank_SETUP) flow/top/route.tcl,$(LAYOUT_VERSION))
+$(TOP_DIR)/7_route.odb: $(TOP_DIR)/route.stamp
+	$(call layout_env,$(TOP)) $(LAYOUT) flow/top/route.tcl > $(TOP_DIR)/logs/7_route.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/logs/7_route.log; exit 1; }
+
+$(TOP_DIR)/final.stamp: $(TOP_DIR)/7_route.odb FORCE
+	$(call stamp,$< $(regbank_SETUP) flow/top/final.tcl,$(LAYOUT_VERSION))
+$(TOP_DIR)/final.odb: $(TOP_DIR)/final.stamp
+	$(call layout_env,$(TOP)) $(LAYOUT) flow/top/final.tcl > $(TOP_DIR)/logs/final.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/logs/final.log; exit 1; }
+$(TOP_DIR)/final.def: $(TOP_DIR)/final.odb
+
+# ---------------------------------------------------------------- GDS
+# The top's layout with the kit's cells and each partition's own GDS.
+PLATFORM    := $(FLOW_HOME)/platforms/asap7
+KIT_LEFS    := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+               $(foreach vt,L SL R,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+KIT_GDS     := $(foreach vt,L SL R,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+PART_GDS    := $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/final.gds)
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(PART_GDS) flow/top/gds.py
+	python3 flow/top/gds.py --def $< --layer-map $(PLATFORM)/KLayout/asap7.lyt --output $@ \
+	  $(foreach lef,$(KIT_LEFS) $(filter %.lef,$(regbank_VIEWS)),--lef $(lef)) \
+	  $(foreach gds,$(KIT_GDS) $(PART_GDS),--gds $(gds)) > $(TOP_DIR)/logs/gds.log 2>&1 \
+	  || { tail -5 $(TOP_DIR)/logs/gds.log; exit 1; }
+
+# ---------------------------------------------------------------- hand-off views
+# Netlist, parasitics and abstract with the slow view, then the other corners.
+TOP_VIEWS := $(TOP_DIR)/views
+
+$(TOP_VIEWS)/$(TOP)_slow.lib: $(TOP_DIR)/final.odb $(regbank_SDC) flow/top/handoff.tcl
+	$(call layout_env,$(TOP)) CORNER=slow $(LAYOUT) flow/top/handoff.tcl > $(TOP_DIR)/logs/views_slow.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/logs/views_slow.log; exit 1; }
+$(TOP_VIEWS)/$(TOP).v $(TOP_VIEWS)/$(TOP).spef $(TOP_VIEWS)/$(TOP).lef: $(TOP_VIEWS)/$(TOP)_slow.lib
+$(TOP_VIEWS)/$(TOP)_%.lib: $(TOP_VIEWS)/$(TOP)_slow.lib
+	$(call layout_env,$(TOP)) CORNER=$* $(LAYOUT) flow/top/handoff.tcl > $(TOP_DIR)/logs/views_$*.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/logs/views_$*.log; exit 1; }
+
+.PHONY: views-$(TOP)
+views-$(TOP): $(foreach corner,$(CORNERS),$(TOP_VIEWS)/$(TOP)_$(corner).lib)
+
+# ============================================================================
+# Flat timing and clocks
+# ============================================================================
+
+# Both levels linked flat from their final netlists and SPEF, at the slow and
+# fast corners, in each mode. FLAT_EXTRA_SDC adds constraints for a test.
+FLAT_DIR      := $(TOP_DIR)/flat
+FLAT_MODES    := func shift
+FLAT_PARTS    := $(foreach part,$(PARTITIONS),$(part) $(BUILD)/$(part)/views/routed/$(part).v \
+                   $(BUILD)/$(part)/views/routed/$(part)_slow.spef)
+FLAT_INPUTS   := $(TOP_VIEWS)/$(TOP).v $(TOP_VIEWS)/$(TOP).spef $(filter-out $(PARTITIONS),$(FLAT_PARTS))
+FLAT_INSTANCES := u_decoder regbank_decoder u_slice0 regbank_slice u_slice1 regbank_slice \
+                  u_slice2 regbank_slice u_slice3 regbank_slice
+flat_env = $(call layout_env,$(TOP)) SIGNOFF_MODE=$(1) FLAT_REPORTS=$(FLAT_DIR) \
+  FLAT_INSTANCES="$(FLAT_INSTANCES)" \
+  FLAT_LEVELS="$(TOP) $(TOP_VIEWS)/$(TOP).v $(TOP_VIEWS)/$(TOP).spef $(FLAT_PARTS)"
+
+.PHONY: flat-timing clock-flat
+flat-timing: $(FLAT_INPUTS) scripts/flat_design.tcl scripts/flat_timing.tcl
+	@mkdir -p $(FLAT_DIR)
+	@status=0; for mode in $(FLAT_MODES); do \
+	  $(call flat_env,$$mode) $(LAYOUT) scripts/flat_timing.tcl > $(FLAT_DIR)/timing_$$mode.log 2>&1 || status=1; \
+	  grep -E '^flat:|^Error' $(FLAT_DIR)/timing_$$mode.log; \
+	done; exit $$status
+
+clock-flat: $(FLAT_INPUTS) scripts/flat_design.tcl scripts/clock_flat.tcl
+	@mkdir -p $(FLAT_DIR)
+	@status=0; for mode in $(FLAT_MODES); do \
+	  $(call flat_env,$$mode) $(LAYOUT) scripts/clock_flat.tcl > $(FLAT_DIR)/clock_$$mode.log 2>&1 || status=1; \
+	  grep -E '^clock:|^Error' $(FLAT_DIR)/clock_$$mode.log; \
+	done; exit $$status
+
+# ---------------------------------------------------------------- bad inputs
+# Each case adds constraints that the layout must miss, and its script must
+# then fail: a core clock too fast for the trips, and a clock-path slew limit
+# and late clock derate that no tree meets.
+.PHONY: flat-cases
+flat-cases: $(FLAT_INPUTS)
+	@mkdir -p $(BUILD)/cases/flat
+	@if $(call flat_env,func) FLAT_REPORTS=$(BUILD)/cases/flat FLAT_EXTRA_SDC=tests/cases/flat_timing_fast_clock.sdc \
+	    $(LAYOUT) scripts/flat_timing.tcl > $(BUILD)/cases/flat/timing.log 2>&1; then \
+	  echo "flat_timing passed tests/cases/flat_timing_fast_clock.sdc"; exit 1; fi
+	@grep '^Error' $(BUILD)/cases/flat/timing.log
+	@if $(call flat_env,func) FLAT_REPORTS=$(BUILD)/cases/flat FLAT_EXTRA_SDC=tests/cases/clock_flat_slow_tree.sdc \
+	    $(LAYOUT) scripts/clock_flat.tcl > $(BUILD)/cases/flat/clock.log 2>&1; then \
+	  echo "clock_flat passed tests/cases/clock_flat_slow_tree.sdc"; exit 1; fi
+	@grep '^clock:\|^Error' $(BUILD)/cases/flat/clock.log
+
+runs/$(TOP)_final.png: $(TOP_DIR)/final.def flow/top/picture.tcl
+	LEVEL=$(TOP) BUILD_DIR=$(TOP_DIR) STAGE=final PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/top/picture.tcl > $(TOP_DIR)/logs/picture_final.log 2>&1
+
 runs/$(TOP)_place.png: $(TOP_DIR)/5_place.def flow/top/picture.tcl
 	LEVEL=$(TOP) BUILD_DIR=$(TOP_DIR) PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit flow/top/picture.tcl > $(TOP_DIR)/logs/picture.log 2>&1
 
 .PHONY: synth-$(TOP) floorplan-$(TOP) pdn-$(TOP) grid-ir-$(TOP) scan-$(TOP) place-$(TOP) trips-$(TOP) \
-  picture-$(TOP) early-$(TOP)
+  picture-$(TOP) early-$(TOP) cts-$(TOP) route-$(TOP) final-$(TOP) gds-$(TOP)
 synth-$(TOP): $(TOP_DIR)/1_synth.v
 floorplan-$(TOP): $(TOP_DIR)/2_floorplan.odb
 pdn-$(TOP): $(TOP_DIR)/3_pdn.odb
@@ -96,14 +214,18 @@ grid-ir-$(TOP): $(TOP_DIR)/grid_ir/drop.log
 scan-$(TOP): $(TOP_DIR)/4_scan.odb
 place-$(TOP): $(TOP_DIR)/5_place.odb
 trips-$(TOP): $(TOP_DIR)/5_place.trips.rpt
-picture-$(TOP): runs/$(TOP)_place.png
+cts-$(TOP): $(TOP_DIR)/6_cts.odb
+route-$(TOP): $(TOP_DIR)/7_route.odb
+final-$(TOP): $(TOP_DIR)/final.odb
+gds-$(TOP): $(TOP_DIR)/final.gds
+picture-$(TOP): runs/$(TOP)_place.png runs/$(TOP)_final.png
 early-$(TOP): $(TOP_DIR)/5_place.def
 	signoff run signoff/$(TOP).toml --early $<
 
 # The top stays out of the shared stage targets until synthesis can keep the
 # partitions as black boxes, because it would otherwise be synthesized flat.
 .PHONY: top
-top: place-$(TOP) grid-ir-$(TOP) trips-$(TOP)
+top: place-$(TOP) grid-ir-$(TOP) trips-$(TOP) gds-$(TOP) views-$(TOP)
 
 # ============================================================================
 # Floorplan rules and utilization
@@ -113,7 +235,7 @@ top: place-$(TOP) grid-ir-$(TOP) trips-$(TOP)
 check-floorplan: $(foreach level,$(PARTITIONS) $(TOP),check-floorplan-$(level))
 
 check-floorplan-$(TOP): $(TOP_DIR)/5_place.def $(regbank_VIEWS)
-	python3 scripts/check_floorplan.py $(TOP) $< $(foreach part,$(PARTITIONS),--lef $(BUILD)/$(part)/views/$(part).lef)
+	python3 scripts/check_floorplan.py $(TOP) $< $(foreach part,$(PARTITIONS),--lef $(TOP_DIR)/abstracts/$(part).lef)
 
 $(foreach part,$(PARTITIONS),$(eval .PHONY: check-floorplan-$(part)))
 $(foreach part,$(PARTITIONS),$(eval check-floorplan-$(part): $(BUILD)/$(part)/5_place.def ; \

@@ -416,11 +416,22 @@ def check_chains(report, level, design, masters):
                 + ", ".join(f"{chain}: {len(flops)} flops" for chain, flops in stitched.items()) + ")"
                 if not domains else "; ".join(domains))
     if level == "regbank":
+        # Port, repair and hold buffers may stand between the port and the
+        # partition pin.
         loose = []
         for chain in PARTITION_CHAINS:
             for port in (f"scan_in[{chain}]", f"scan_out[{chain}]"):
-                ends = design.nets.get(design.pins[port].net, []) if port in design.pins else []
-                if not any(instance in PARTITION_ROW and pin.startswith("scan_") for instance, pin in ends):
+                nets = [design.pins[port].net] if port in design.pins else []
+                reached = False
+                for _ in range(12):
+                    ends = [end for net in nets for end in design.nets.get(net, [])]
+                    if any(instance in PARTITION_ROW and pin.startswith("scan_") for instance, pin in ends):
+                        reached = True
+                        break
+                    nets = [at.get((instance, other)) for instance, _ in ends if instance != "PIN"
+                            and PASS_THROUGH.match(design.components[instance].master)
+                            for other in ("A", "Y") if at.get((instance, other)) not in nets]
+                if not reached:
                     loose.append(port)
         report.item("chains/partitions", not loose, "chains 4 to 23 reach the partitions' scan pins" if not loose
                     else f"not joined to a partition: {', '.join(loose[:6])}")

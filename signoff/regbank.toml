@@ -47,25 +47,28 @@ output_pct = [0, 35]
 # Partitions and macros
 # ============================================================================
 
+# Each partition is placed and routed by its abstract as the top copies it
+# (flow/top/abstract.py), with its M3 obstructions cut back to the outline.
+
 [[macro]]
 name = "regbank_decoder"
-lef  = "build/regbank_decoder/views/regbank_decoder.lef"
+lef  = "build/regbank/abstracts/regbank_decoder.lef"
 gds  = "build/regbank_decoder/final.gds"
 
 [macro.lib]
-slow    = "build/regbank_decoder/views/regbank_decoder_slow.lib"
-typical = "build/regbank_decoder/views/regbank_decoder_typical.lib"
-fast    = "build/regbank_decoder/views/regbank_decoder_fast.lib"
+slow    = "build/regbank_decoder/views/routed/regbank_decoder_slow.lib"
+typical = "build/regbank_decoder/views/routed/regbank_decoder_typical.lib"
+fast    = "build/regbank_decoder/views/routed/regbank_decoder_fast.lib"
 
 [[macro]]
 name = "regbank_slice"
-lef  = "build/regbank_slice/views/regbank_slice.lef"
+lef  = "build/regbank/abstracts/regbank_slice.lef"
 gds  = "build/regbank_slice/final.gds"
 
 [macro.lib]
-slow    = "build/regbank_slice/views/regbank_slice_slow.lib"
-typical = "build/regbank_slice/views/regbank_slice_typical.lib"
-fast    = "build/regbank_slice/views/regbank_slice_fast.lib"
+slow    = "build/regbank_slice/views/routed/regbank_slice_slow.lib"
+typical = "build/regbank_slice/views/routed/regbank_slice_typical.lib"
+fast    = "build/regbank_slice/views/routed/regbank_slice_fast.lib"
 
 # The kit's models of these register files have the wrong ports.
 [[macro]]

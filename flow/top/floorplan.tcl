@@ -9,7 +9,7 @@ read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
 foreach partition $partitions {
-    read_lef $views($partition)/$partition.lef
+    read_lef $abstracts/$partition.lef
 }
 
 read_verilog $build/1_synth.v

@@ -1,5 +1,5 @@
 # ============================================================================
-# place.tcl : top pins, global and detailed placement
+# place.tcl : top pins, scan chains, global and detailed placement
 # ============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
@@ -10,22 +10,138 @@ source $platform/setRC.tcl
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# ---------------------------------------------------------------- nets between pins
+# A net that joins only partition pins, or a partition pin and a port that
+# was promoted onto it at the die edge, crosses a channel or has no wire at
+# all. A buffer on it could stand only in the north strip or the east column,
+# far from both ends, so repairs leave these nets alone. Nets to the north
+# ports (the partitions' scan chains) run in the north strip and are kept
+# open to buffers.
+set fixed_nets 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {SIGNAL}} continue
+    set iterms [$net getITerms]
+    if {![llength $iterms]} continue
+    set on_blocks 1
+    foreach iterm $iterms {
+        if {![[[$iterm getInst] getMaster] isBlock]} {
+            set on_blocks 0
+            break
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+            set on_blocks 0
+        }
+    }
+    if {$on_blocks} {
+        $net setDoNotTouch 1
+        incr fixed_nets
+    }
+}
+puts "place: $fixed_nets nets join only partition pins and the ports on them"
+
 # ============================================================================
-# Pins
+# Pins and chains
 # ============================================================================
 
-# A first placement without pins shows where the logic behind each port sits,
-# and the pins then follow it along their edges.
+# A first placement without pins shows where the logic behind each port sits.
+# The chains are stitched by it, and the pins then follow it along their edges.
 global_placement -skip_io -density 0.70
+source [file join [file dirname [info script]] stitch.tcl]
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M3}
 
 # ============================================================================
 # Placement
 # ============================================================================
 
+# ---------------------------------------------------------------- port buffers
+# Every port that meets the top's own logic gets a buffer. Ports on nets that
+# join only partition pins stay as they are (see above).
+buffer_ports -inputs -outputs
+
 global_placement -timing_driven -density 0.70
+
+# ---------------------------------------------------------------- ties into partitions
+# The upper return inputs of slices 0 to 2, slice 3's first-lane chain input
+# and the slice_index pins are tied in the top. A channel pin can lie 97 um
+# below the north strip, and a tie placed by distance alone can land at the
+# foot of the east column with its wire round slice 3. So the tied partition
+# pins are taken by edge in pairs, since each return input of a slice loads
+# 13 to 19 fF at the far end of the channel, and each pair gets its own tie
+# in the north strip above it, driving the pins through a buffer beside it.
+# Repairs leave these cells and nets alone, and the router keeps them on the
+# upper layers (route.tcl).
+set block    [ord::get_db_block]
+set strip_y  [expr {[ord::dbu_to_microns [[[$block findInst u_slice0] getBBox] yMax]] + 2 * 0.270}]
+set groups   0
+set loads    {}
+set old_ties {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match TIE* [$master getName]]} continue
+    set output [lindex [lmap iterm [$inst getITerms] { if {![$iterm isOutputSignal]} continue; set iterm }] 0]
+    set net [$output getNet]
+    if {$net eq "NULL"} continue
+    foreach load [$net getITerms] {
+        if {[[[$load getInst] getMaster] isBlock]} {
+            set box [$load getBBox]
+            dict lappend loads [$master getName] [list $load [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+            dict set old_ties [$inst getName] [list $inst $net]
+        }
+    }
+}
+
+dict for {master_name tied} $loads {
+    set master [[ord::get_db] findMaster $master_name]
+    set pin    [lindex [lmap mterm [$master getMTerms] { if {[$mterm getIoType] ne "OUTPUT"} continue; $mterm getName }] 0]
+    set group  {}
+    set batches {}
+    foreach load [lsort -real -index 1 [lsort -real -index 2 $tied]] {
+        if {[llength $group] == 2 || ([llength $group] && abs([lindex $load 1] - [lindex $group 0 1]) > 3.0)} {
+            lappend batches $group
+            set group {}
+        }
+        lappend group $load
+    }
+    lappend batches $group
+    set batches [lsort -real -index {0 1} $batches]
+
+    foreach batch $batches {
+        set x [expr {[tcl::mathop::+ {*}[lmap load $batch { lindex $load 1 }]] / [llength $batch]}]
+        incr groups
+        set tie [odb::dbInst_create $block $master tie_group_$groups]
+        set tie_net [odb::dbNet_create $block tie_group_net_$groups]
+        [$tie findITerm $pin] connect $tie_net
+        foreach load $batch {
+            set iterm [lindex $load 0]
+            $iterm disconnect
+            $iterm connect $tie_net
+        }
+        $tie setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $strip_y]
+        $tie setPlacementStatus PLACED
+        set buffer [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net [get_nets [$tie_net getName]] \
+            -buffer_name tie_buffer_$groups -net_name tie_buffer_net_$groups -location [list $x $strip_y]]
+        set_dont_touch [list [get_cells [$tie getName]] $buffer]
+        set_dont_touch [get_nets -of_objects [get_pins [get_name $buffer]/A]]
+        set_dont_touch [get_nets -of_objects [get_pins [get_name $buffer]/Y]]
+    }
+}
+
+# Old ties left with no load go.
+dict for {name entry} $old_ties {
+    lassign $entry inst net
+    if {[llength [$net getITerms]] <= 1} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+    }
+}
+puts "place: $groups tie groups drive partition pins from the north strip"
+
 estimate_parasitics -placement
 repair_design
+
 detailed_placement
 check_placement
 

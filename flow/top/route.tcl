@@ -1,0 +1,70 @@
+# ============================================================================
+# route.tcl : top global and detailed routing
+# ============================================================================
+
+set use_corners 1
+source [file join [file dirname [info script]] setup.tcl]
+
+read_db $build/6_cts.odb
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+# ============================================================================
+# Global route
+# ============================================================================
+
+# Signals use M2 to M7, and M8 and M9 carry the bump straps alone. Over the
+# partitions only M7 is free, and the channels and the north strip carry the
+# rest.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# The tied partition pins in the channels hang up to 97 um below their
+# buffers (place.tcl). On M3 that wire alone takes their slew over the
+# slices' limit, so these nets run on M5 to M7.
+set tie_nets [get_nets -quiet tie_group_net_*]
+if {[llength $tie_nets]} {
+    set_net_routing -layers M5-M7 $tie_nets
+}
+global_route -congestion_report_file $build/7_congestion.rpt -verbose
+
+# The mean register arrival moves with the routed clock wires, and the port
+# delays follow it.
+estimate_parasitics -global_routing
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+report_worst_slack -max
+report_worst_slack -min
+
+# ---------------------------------------------------------------- repair
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 8
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $build/7_congestion.rpt
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $build/7_global_route.setup.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $build/7_global_route.hold.rpt
+
+write_db $build/7_global_route.odb
+
+# ============================================================================
+# Detailed route
+# ============================================================================
+
+detailed_route \
+    -output_drc $build/7_route.drc.rpt \
+    -bottom_routing_layer M1 \
+    -top_routing_layer M7 \
+    -verbose 1
+write_db $build/7_route.odb

@@ -1,0 +1,148 @@
+# ============================================================================
+# flat_timing.tcl : setup and hold across the partition edges
+# ============================================================================
+
+source [file join [file dirname [info script]] flat_design.tcl]
+
+set report_dir $::env(FLAT_REPORTS)
+file mkdir $report_dir
+set report [open $report_dir/timing_$mode.rpt w]
+set scenes [lmap scene [sta::scenes] { $scene name }]
+
+# ============================================================================
+# Path classes
+# ============================================================================
+
+# Data pins of the registers and macros inside one partition instance, or in
+# the top when the instance is empty.
+set all_data [all_registers -data_pins]
+proc data_pins {instance} {
+    global all_data instances
+    set kept {}
+    foreach pin $all_data {
+        set name [get_full_name $pin]
+        if {$instance eq ""} {
+            set inside 0
+            foreach {other -} $instances {
+                if {[string match $other/* $name]} {
+                    set inside 1
+                    break
+                }
+            }
+            if {!$inside} {
+                lappend kept $pin
+            }
+        } elseif {[string match $instance/* $name]} {
+            lappend kept $pin
+        }
+    }
+    return $kept
+}
+
+foreach {instance -} $instances {
+    set inside($instance) [data_pins $instance]
+}
+set inside(top) [data_pins ""]
+
+# {name through-lists to} of each long trip. A class with an empty "to"
+# takes every endpoint.
+set classes {}
+for {set q 0} {$q < 4} {incr q} {
+    lappend classes "broadcast to slice $q" \
+        [list [get_pins u_decoder/bcast_out*] [get_pins u_slice$q/bcast_in*]] $inside(u_slice$q)
+}
+lappend classes "broadcast to the east column" \
+    [list [get_pins u_decoder/bcast_out*] [get_pins u_slice3/bcast_out*]] $inside(top)
+for {set q 3} {$q >= 0} {incr q -1} {
+    lappend classes "return to slice $q" [list [get_pins u_slice3/ret_in_*] [get_pins u_slice$q/ret_in_*]] \
+        $inside(u_slice$q)
+}
+lappend classes "return to the decoder" [list [get_pins u_slice3/ret_in_*] [get_pins u_decoder/ret_ctrl*]] \
+    $inside(u_decoder)
+lappend classes "first-lane chain" [list [get_pins u_slice3/chain_out*] [get_pins u_decoder/chain_in*]] \
+    $inside(u_decoder)
+
+# Every other bus across a partition edge, by instance and port name.
+foreach {instance -} $instances {
+    set buses {}
+    foreach pin [get_pins $instance/*] {
+        regsub {\[\d+\]$} [get_name $pin] {} bus
+        dict lappend buses $bus $pin
+    }
+    foreach bus [lsort [dict keys $buses]] {
+        lappend classes "$instance/$bus" [list [dict get $buses $bus]] {}
+    }
+}
+
+# ============================================================================
+# Worst path of each class
+# ============================================================================
+
+proc worst {delay scene throughs to} {
+    set options [list -path_delay $delay -scenes $scene -group_path_count 1]
+    foreach through $throughs {
+        lappend options -through $through
+    }
+    if {[llength $to]} {
+        lappend options -to $to
+    }
+    set found {}
+    foreach path [find_timing_paths {*}$options] {
+        if {[$path is_unconstrained]} continue
+        if {$found eq "" || [$path slack] < [$found slack]} {
+            set found $path
+        }
+    }
+    return $found
+}
+
+proc describe {path} {
+    if {$path eq ""} {
+        return [list "" "" ""]
+    }
+    list [format %.1f [sta::time_sta_ui [$path slack]]] \
+        [get_full_name [$path startpoint]] [get_full_name [$path pin]]
+}
+
+set misses 0
+puts $report "Flat timing, mode $mode, with each level's extracted parasitics"
+puts $report [format "\n%-36s %-5s %9s %9s  %s" class scene setup hold "worst setup path (start, end)"]
+foreach {name throughs to} $classes {
+    foreach scene $scenes {
+        lassign [describe [worst max $scene $throughs $to]] setup start end
+        lassign [describe [worst min $scene $throughs $to]] hold
+        if {$setup eq "" && $hold eq ""} continue
+        foreach slack [list $setup $hold] {
+            if {$slack ne "" && $slack < 0} {
+                incr misses
+            }
+        }
+        puts $report [format "%-36s %-5s %9s %9s  %s -> %s" $name $scene $setup $hold $start $end]
+    }
+}
+
+# ============================================================================
+# Worst paths overall
+# ============================================================================
+
+foreach scene $scenes {
+    foreach delay {max min} {
+        set path [worst $delay $scene {} {}]
+        lassign [describe $path] slack
+        if {$slack ne "" && $slack < 0} {
+            incr misses
+        }
+        puts [format "flat: %s %s %s worst slack %s" $mode $scene [dict get {max setup min hold} $delay] $slack]
+        puts $report "\nWorst [dict get {max setup min hold} $delay] path at $scene"
+        close $report
+        report_checks -path_delay $delay -scenes $scene -group_path_count 1 -format full_clock_expanded \
+            -fields {slew cap fanout} >> $report_dir/timing_$mode.rpt
+        set report [open $report_dir/timing_$mode.rpt a]
+    }
+}
+close $report
+
+if {$misses} {
+    error "flat: $misses slacks under zero in mode $mode, see $report_dir/timing_$mode.rpt"
+}
+puts "flat: mode $mode meets setup and hold on every class"
