@@ -60,3 +60,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,util_pct,cells,commi
 053,regbank_slice,sign-off,8.03,,8.16,,0,2593,,11877,40e60c7,OPEN: ir 0.40% of 0.3% listed in signoff/pending; 26 checks passed; 70.4 mW; latency 0.200 ns; skew 0.021 ns
 054,regbank_decoder,finish,4.91,0,8.31,0,0,2073,64,8337,40e60c7,final scripts; the second slew look after routing changed nothing
 055,regbank_decoder,sign-off,8.44,,7.97,,0,1236,,6556,40e60c7,OPEN: ir 0.72% of 0.3% listed in signoff/pending; 26 checks passed; 26.8 mW; latency 0.132 ns; skew 0.017 ns
+100,regbank_decoder,finish,1.14,0,1.04,,0,2071,64,8309,a25ea5e,scratch build with the new flow/pdn.tcl: macro M5 pairs of 0.216 um at 1.8 um and straps over the row ends beside the macros; setup and hold read at the slow and fast corners
+101,regbank_decoder,sign-off,1.61,,1.54,,0,,,,a25ea5e,PARTIAL on run 100 (power ir slack routing drc only): ir 0.215% VDD and 0.230% VSS of 0.3%; 26.7 mW
+102,regbank_slice,finish,-0.92,-0.92,-0.58,,0,4879,66,17286,a25ea5e,scratch build with the new flow/pdn.tcl; flow report 0.92 ps short on feedthrough ret_in_data[223] to ret_out_data[95] and 0.58 ps short in hold at u_write.return_data[41]
+103,regbank_slice,sign-off,0.99,,0.45,,0,,,,a25ea5e,PARTIAL on run 102 (power ir slack routing drc only): ir 0.222% VDD and 0.227% VSS of 0.3%; 70.4 mW; setup and hold met with under 1 ps
