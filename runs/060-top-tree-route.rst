@@ -59,7 +59,7 @@ over 54 ps. The worst case is the decoder's fill inputs.
 
 .. code-block:: text
 
-   u_decoder/fill_data   fast   hold   -1.9 ps   (run before the last)
+   u_decoder/fill_data   fast   hold   -1.9 ps   (build with ties in fours)
    u_decoder/fill_data   fast   hold   +0.4 ps   (run 064)
 
 Sign-off also found the tied upper return inputs of slices 0 to 2 slow. Each
@@ -135,7 +135,7 @@ fast one. fabric_clk has 95.5 ps and 11.0 ps.
 drc, lvs, power, ir and levels were not run on the top, and neither were the
 function and logic groups. The partitions have not yet passed a whole run,
 so levels would fail. No constraint file limits the clock-path slew, so
-``clock_flat`` judges none. The abutting ports and the decoder's fill inputs
-stay on the pending list. The bad-input cases of both scripts
+``clock_flat`` judges none. The abutting ports stay on the pending list, and
+the decoder's fill inputs meet hold flat by 0.4 ps only. The bad-input cases of both scripts
 (``make flat-cases``) failed as they must on an earlier build of the same
 flow.

@@ -64,3 +64,11 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,util_pct,cells,commi
 101,regbank_decoder,sign-off,1.61,,1.54,,0,,,,a25ea5e,PARTIAL on run 100 (power ir slack routing drc only): ir 0.215% VDD and 0.230% VSS of 0.3%; 26.7 mW
 102,regbank_slice,finish,-0.92,-0.92,-0.58,,0,4879,66,17286,a25ea5e,scratch build with the new flow/pdn.tcl; flow report 0.92 ps short on feedthrough ret_in_data[223] to ret_out_data[95] and 0.58 ps short in hold at u_write.return_data[41]
 103,regbank_slice,sign-off,0.99,,0.45,,0,,,,a25ea5e,PARTIAL on run 102 (power ir slack routing drc only): ir 0.222% VDD and 0.227% VSS of 0.3%; 70.4 mW; setup and hold met with under 1 ps
+060,regbank,place,-20.30,-113.39,7.98,,,,,,721a119,chains stitched by location 780 780 780 and 85 flops; 606 port buffers; tied partition pins in pairs from the north strip
+061,regbank,cts,8.93,0,3.26,,,,,,721a119,hand-built trunk on the routed partition views of 00:43; flat latency middles 305 to 334 ps at SS; partitions moved for hold on abutting ports
+062,regbank,global route,31.94,0,4.57,0,,,,,721a119,signals M2 to M7; tied channel nets on M5 to M7
+063,regbank,final,,,,,0,1937,,15032,721a119,fill; GDS merged with both partitions; netlist SPEF LEF and three Liberty views; abstract copies with M3 to M6 obstructions held to the outline
+064,regbank,flat timing,62.8,,0.4,,,,,,721a119,both modes at SS and FF; worst hold u_decoder/fill_data at FF; tests/cases/flat_timing_fast_clock.sdc fails as meant
+065,regbank,clock flat,,,,,,,,,721a119,core_clk insertion 335.0 ps skew 86.4 ps at SS; 206.3 and 59.3 at FF; tests/cases/clock_flat_slow_tree.sdc fails as meant
+066,regbank,sign-off subset,51.1,,2.1,,0,1908,,,721a119,FAIL: parasitics and port_buffers on the 2780 ports that abut partition pins; slack clocks routing placement grid macros sdc constrained exceptions corners passed
+067,regbank,sign-off,51.1,,2.1,,0,1908,,15032,acef356,FAIL: structure (38 ignored AHB inputs; listed since) crossings ir 3.02% parasitics port_buffers record; 23 passed incl. slack clocks drc lvs bench coverage mutants gatesim equiv rtl; levels open

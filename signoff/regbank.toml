@@ -205,7 +205,7 @@ modes  = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, and the resets are static in test"
 
 [[crossing]]
-scheme = "synchroniser"
+scheme = "reset"
 from   = ["core_rst_n", "fabric_rst_n"]
 modes  = ["func"]
 reason = "asynchronous reset ports, each into the two-flop reset synchronizer of its own clock"
@@ -220,3 +220,8 @@ scheme = "qualified"
 from   = ["u_ahb_slave.request_address", "u_ahb_slave.request_write", "u_ahb_slave.request_data",
           "u_core_registers.acknowledge_data"]
 reason = "held by their own side from the start of a transfer, and loaded on the far side only after its synchronized request or acknowledge"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hburst", "ahb_hprot", "ahb_hsize", "ahb_hwdata[7]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "AHB-Lite fields that the slave ignores: every access acts on the whole word, bursts and protection are not used, HTRANS[1] alone tells a transfer, and no register holds more than seven bits"
