@@ -11,7 +11,7 @@ source $platform/setRC.tcl
 set ::clock_tree_built 1
 set_routing_layers -signal $signal_bottom-$signal_top
 
-# ---------------------------------------------------------------- helpers
+# ---------------------------------------------------------------- procedures
 # Where each cell stands and what it is, to find the nets whose pins move.
 proc cell_states {} {
   set states {}
