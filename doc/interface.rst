@@ -728,3 +728,9 @@ The testbench reports these figures from its workload run.
      - as in section 5.4; the largest over beats and quads
    * - ``return_latency_spread_cycles``
      - largest minus smallest return latency over the four quads
+   * - ``issue_latency_cycles_sliceq``
+     - the largest issue latency at slice q (q = 0 to 3); a slice with no
+       sample fails the run
+   * - ``return_latency_cycles_sliceq``
+     - the largest return latency at slice q; a slice with no settled probe
+       fails the run
