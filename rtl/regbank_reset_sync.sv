@@ -20,6 +20,21 @@ module regbank_reset_sync (
     .data_out (synced_reset_n)
   );
 
-  assign reset_n_out = test_mode ? reset_n_in : synced_reset_n;
+  // Bypass select
+  // The select is a kept kit cell, so that test_mode held low blocks the raw
+  // reset. Synthesis made the plain mux an OA222 whose third term took the
+  // raw reset past the select, and the crossings check followed it in the
+  // functional mode.
+  logic test_mode_n;
+
+  assign test_mode_n = ~test_mode;
+
+  AO22x1_ASAP7_75t_L u_cell (
+    .A1 (test_mode),
+    .A2 (reset_n_in),
+    .B1 (test_mode_n),
+    .B2 (synced_reset_n),
+    .Y  (reset_n_out)
+  );
 
 endmodule
