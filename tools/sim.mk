@@ -36,7 +36,8 @@ sim:
 # ---------------------------------------------------------------- four-state check
 # The RTL with the memory and clock gate models, from an unknown start.
 XCHECK_FILES = $(call design_key,regbank,["files"]) rtl/models/fakeregfile_128x64.sv \
-               rtl/models/fakeregfile_64x64.sv tb/cells/ICGx1_ASAP7_75t_L.sv tb/regbank_xcheck_tb.sv
+               rtl/models/fakeregfile_64x64.sv tb/cells/ICGx1_ASAP7_75t_L.sv \
+               tb/cells/AO22x1_ASAP7_75t_L.sv tb/regbank_xcheck_tb.sv
 XCHECK_CASES := $(wildcard tests/cases/xcheck_*.sv)
 
 xcheck: xcheck-rtl xcheck-cases
