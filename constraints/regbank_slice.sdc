@@ -26,8 +26,9 @@ set_clock_uncertainty -setup $setup_uncertainty [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 # ---------------------------------------------------------------- variation
+set late_derate 1.05
 set_timing_derate -early 0.95
-set_timing_derate -late 1.05
+set_timing_derate -late $late_derate
 
 # The bank macros have a typical view only.
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_128x64]
@@ -86,11 +87,12 @@ set_output_delay {*}$outside -min 0 [get_ports chain_out*]
 # The four copies share these budgets, so the arrival of the last copy and the
 # need of the first cannot both hold on one path. The passes are bounded alone
 # instead. A path from bcast_in or ret_in_* starts at its input delay plus the
-# clock arrival at the reference register, so those bounds add both. The
-# layout flow times the slow and fast corners in one session, and the slow
-# corner's arrival sets the bound there. Sign-off loads one corner, whose
-# arrival is then taken whatever the name.
-set arrival [mean_clock_arrival core_clk slow]
+# late clock arrival at the reference register, which is the mean arrival
+# with the late derate on it, so the bound adds both. With the mean alone the
+# pass lost about 10 ps of its budget. The layout flow times the slow and fast
+# corners in one session, and the slow corner's arrival sets the bound there.
+# Sign-off loads one corner, whose arrival is then taken whatever the name.
+set arrival [expr {$late_derate * [mean_clock_arrival core_clk slow]}]
 
 set bound [expr {$bcast_arrival + $feedthrough + $arrival}]
 set_max_delay $bound -from [get_ports bcast_in*] -to [get_ports bcast_out*] ;# unregistered broadcast pass, 110 ps a slice

@@ -170,9 +170,10 @@ last copy and the need of the first one add up to more than a cycle. Each pass
 is bounded by a maximum delay instead. The timer starts such a path at the
 input delay, adds the clock arrival at the reference register where the input
 has one, and takes the output delay and the setup uncertainty off the bound
-where the output has a delay. The bounds are therefore written as the sums in
-the following table, in which L is the mean clock arrival at the slice's
-registers (0 before the clock tree, about 290 ps after it).
+where the output has a delay. At the launch that arrival is the late one, so
+the bound adds the mean clock arrival L with the 5% late derate on it. With L
+alone the pass lost about 10 ps of its 110 ps. The bounds are given in the
+following table.
 
 .. list-table:: Pass bounds of the slice
    :header-rows: 1
@@ -182,13 +183,25 @@ registers (0 before the clock tree, about 290 ps after it).
      - bound (ps)
    * - bcast_in
      - bcast_out
-     - 450 + 110 + L
+     - 450 + 110 + 1.05 L
    * - ret_in_*
      - ret_out_*
-     - 450 + 110 + L
+     - 450 + 110 + 1.05 L
    * - chain_in
      - chain_out
      - 110 + 468.75 + 30
 
 Each bound stays under the one-cycle limit of the specification on a maximum
-delay while L is under 377 ps.
+delay while L is under 359 ps.
+
+6.1 Pins of the passes
+----------------------
+
+The return data and mask shift down by one lane quad in every slice. Their
+pins on both edges are interleaved by quad, so that bit k of quad q stands in
+slot 4k + q. Bit i + 128 of ret_in_data then enters one slot above the slot
+where it leaves as bit i of ret_out_data, and every pass runs straight across
+the slice. With the bits in plain order each pass jogged 128 slots (about
+22 um) across the macro rows, and the worst pass took 83 ps from its input
+buffer to its output pin (slice run 113), against 62 ps with the interleaved
+pins (slice run 114).

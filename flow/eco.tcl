@@ -73,9 +73,9 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 set before [cell_states]
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10 -feeder_margin 10
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin 10
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 2 -max_buffer_percent 10
+repair_timing -hold -hold_margin 8 -max_buffer_percent 10
 set_dont_use $delay_cells
 detailed_placement
 check_placement -verbose

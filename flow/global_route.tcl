@@ -64,13 +64,9 @@ report_worst_slack -min
 report_tns
 
 # ---------------------------------------------------------------- repair
-# The pass buffers were held through placement and the tree. On routed wires
-# repair may size them.
-foreach object [concat [$block getInsts] [$block getNets]] {
-  if {[string match feedthrough_* [$object getName]]} {
-    $object setDoNotTouch 0
-  }
-}
+# The pass buffers stay held. Released here, repair_design sized them down
+# to their pin loads and repair_timing then could not win the 78 um wire
+# back (-0.92 ps on the return pass after the grid change).
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 20

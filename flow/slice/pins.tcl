@@ -10,19 +10,36 @@ set m6_strap [dict replace $m6_strap offset [expr {[dict get $m6_strap offset] -
 
 # ---------------------------------------------------------------- west and east
 # Both edges share one list of heights, so that a bus leaves one copy at the
-# height where it enters the next. The return buses shift by one lane quad
-# inside the slice, and their top bits on the east edge have no west twin.
+# height where it enters the next. The return buses shift down by one lane
+# quad inside the slice, so their bits are interleaved by quad: bit k of quad
+# q takes slot 4k + q. A return bit then leaves a copy one slot from where it
+# entered, and every pass runs straight across the slice. With the bits in
+# plain order each pass had to jog 128 slots across the macro rows, and the
+# router took the jogs far round.
+proc quad_order {bits quad_width} {
+  set slots [lrepeat [expr {4 * $quad_width}] ""]
+  foreach bit $bits {
+    regexp {\[(\d+)\]$} $bit -> index
+    lset slots [expr {($index % $quad_width) * 4 + $index / $quad_width}] $bit
+  }
+  return $slots
+}
+
 set west {}
 set east {}
-foreach {west_bus east_bus} {
-  bcast_in     bcast_out
-  ret_out_ctrl ret_in_ctrl
-  ret_out_mask ret_in_mask
-  ret_out_data ret_in_data
-  chain_out    chain_in
+foreach {west_bus east_bus quad_width} {
+  bcast_in     bcast_out    0
+  ret_out_ctrl ret_in_ctrl  0
+  ret_out_mask ret_in_mask  16
+  ret_out_data ret_in_data  128
+  chain_out    chain_in     0
 } {
   set west_bits [bus_bits $west_bus]
   set east_bits [bus_bits $east_bus]
+  if {$quad_width} {
+    set west_bits [quad_order $west_bits $quad_width]
+    set east_bits [quad_order $east_bits $quad_width]
+  }
   for {set i 0} {$i < [llength $east_bits]} {incr i} {
     lappend west [lindex $west_bits $i]
     lappend east [lindex $east_bits $i]
