@@ -52,9 +52,9 @@ set outside [at_mean_arrival core_clk]
 
 set west_budget      468.75
 set north_budget     468.75
-set bcast_required   787.5
-set return_arrival   562.5
-set chain_arrival    768.75
+set bcast_required   777.5
+set return_arrival   620.0
+set chain_arrival    748.75
 
 # ---------------------------------------------------------------- west: issue and fill
 set west_inputs  [get_ports {issue_valid issue_warp* issue_index* issue_active_mask* fill_valid fill_index* fill_data*}]

@@ -55,10 +55,11 @@ set outside [at_mean_arrival core_clk]
 
 set north_budget    468.75
 set south_budget    375.0
-set bcast_arrival   450.0
-set return_arrival  450.0
-set chain_required  468.75
-set feedthrough     110.0
+set bcast_arrival   505.0
+set return_arrival  495.0
+set chain_required  488.75
+set pass_budget     125.0
+set chain_pass      110.0
 
 # ---------------------------------------------------------------- north: reset, scan, debug
 set north_inputs  [get_ports {core_rst_n scan_en scan_in* slice_index*}]
@@ -94,14 +95,14 @@ set_output_delay {*}$outside -min 0 [get_ports chain_out*]
 # Sign-off loads one corner, whose arrival is then taken whatever the name.
 set arrival [expr {$late_derate * [mean_clock_arrival core_clk slow]}]
 
-set bound [expr {$bcast_arrival + $feedthrough + $arrival}]
-set_max_delay $bound -from [get_ports bcast_in*] -to [get_ports bcast_out*] ;# unregistered broadcast pass, 110 ps a slice
+set bound [expr {$bcast_arrival + $pass_budget + $arrival}]
+set_max_delay $bound -from [get_ports bcast_in*] -to [get_ports bcast_out*] ;# unregistered broadcast pass, 125 ps a slice
 
-set bound [expr {$return_arrival + $feedthrough + $arrival}]
-set_max_delay $bound -from [get_ports ret_in_*] -to [get_ports ret_out_*] ;# unregistered return pass, 110 ps a slice
+set bound [expr {$return_arrival + $pass_budget + $arrival}]
+set_max_delay $bound -from [get_ports ret_in_*] -to [get_ports ret_out_*] ;# unregistered return pass, 125 ps a slice
 
 # chain_in feeds only the pass, so it has no input delay. The bound ends at
 # the output delay of chain_out, where the timer also takes off the setup
 # uncertainty.
-set bound [expr {$feedthrough + $chain_required + $setup_uncertainty}]
+set bound [expr {$chain_pass + $chain_required + $setup_uncertainty}]
 set_max_delay $bound -from [get_ports chain_in*] -to [get_ports chain_out*] ;# first-lane chain pass, 110 ps a slice

@@ -17,9 +17,15 @@ least time at that port. The delays below are in ps of the 937.5 ps core_clk
 cycle and are used in the functional and the shift mode alike.
 
 Each one-cycle trip has 907.5 ps, which is the cycle less the 30 ps setup
-uncertainty. A slice passes a bus from one edge to the other in at most 110 ps
-(its 77.76 um, the 5 um channel beyond it, an input and an output buffer).
-The placed slice passes the broadcast and return buses in about 95 ps.
+uncertainty. A slice passes the broadcast and the return from one edge to the
+other in at most 125 ps (its 77.76 um, the 3.024 um channel beyond it, an input
+and an output buffer), and the first-lane chain in at most 110 ps. The pass
+budget was 110 ps for every bus at first. Some return passes whose pins stand
+in the logic band under the macros took 90 to 100 ps of buffer and wire there,
+because the router runs them round the band's crowded M6 tracks, and one
+missed its bound by 0.2 ps (slice run 114). The registers behind the broadcast
+and return inputs had 190 ps or more of slack, and the decoder's return
+control 164 ps, so those trips give 15 ps a pass to the passes (run 117).
 
 2. Broadcast, E3 to E4
 ======================
@@ -36,17 +42,23 @@ following table.
      - time (ps)
      - arrival (ps)
    * - decoder: launch register to bcast_out
-     - 120
-     - 120
+     - 130
+     - 130
    * - slices 0 to 2: bcast_in to bcast_out
-     - 3 x 110
-     - 450
+     - 3 x 125
+     - 505
    * - slice 3: bcast_in to its tap register
-     - 457.5
+     - 402.5
      - 907.5
    * - top: slice 3 bcast_out to the east column register
-     - 347.5
+     - 125 + 277.5
      - 907.5
+
+The decoder's part was 120 ps at first. Its launch registers are scan flops
+with only an inverted output, so the path is a flop, an inverter and the port
+buffer, and it met its budget by -1.5 to +1.7 ps from one build to the next
+(decoder runs 111 and 117). Slice 3's tap register had 167 ps of slack, so
+10 ps of it go to the decoder.
 
 3. Return, R1 to R2
 ===================
@@ -66,13 +78,13 @@ table.
      - 120
      - 120
    * - slices 3 to 1: ret_in to ret_out
-     - 3 x 110
-     - 450
+     - 3 x 125
+     - 495
    * - slice 0: ret_in to its tap register
-     - 457.5
+     - 412.5
      - 907.5
    * - slice 0 pass and decoder: ret_in to the scoreboard register
-     - 110 + 347.5
+     - 125 + 287.5
      - 907.5
 
 4. First-lane chain, E6+K to E6+K+1
@@ -89,14 +101,20 @@ parts are given in the following table.
      - time (ps)
      - arrival (ps)
    * - slice 3: result register to chain_out
-     - 438.75
-     - 438.75
+     - 418.75
+     - 418.75
    * - slices 2 to 0: chain_in to chain_out
      - 3 x 110
-     - 768.75
+     - 748.75
    * - decoder: chain_in to its register
-     - 138.75
+     - 158.75
      - 907.5
+
+The decoder's part was 138.75 ps at first. Its chain registers need about
+100 ps of hold cells at the slow corner behind an input with no minimum delay,
+and with 138.75 ps they met setup and hold by 1 to 3 ps, or missed hold by
+3 ps after the ECO (decoder run 117). Slice 3's own part had 30 ps of slack,
+so 20 ps of it go to the decoder.
 
 5. Port delays
 ==============
@@ -111,14 +129,18 @@ delay is 0.
      - direction
      - max delay (ps)
      - reason
-   * - bcast_in, ret_in_*
+   * - bcast_in
      - in
-     - 450
-     - arrival at slice 3 and at slice 0
+     - 505
+     - arrival at slice 3
+   * - ret_in_*
+     - in
+     - 495
+     - arrival at slice 0
    * - chain_out
      - out
-     - 468.75
-     - three passes and the decoder's 138.75 after slice 3
+     - 488.75
+     - three passes and the decoder's 158.75 after slice 3
    * - bcast_out, ret_out_*, chain_in
      - out, out, in
      - none
@@ -143,15 +165,15 @@ The port delays of the decoder are given in the following table.
      - reason
    * - bcast_out
      - out
-     - 787.5
-     - 120 ps for the decoder (section 2)
+     - 777.5
+     - 130 ps for the decoder (section 2)
    * - ret_ctrl
      - in
-     - 562.5
-     - arrival after four passes, 560 ps, rounded up
+     - 620
+     - arrival after four passes
    * - chain_in
      - in
-     - 768.75
+     - 748.75
      - arrival after slice 0 (section 4)
    * - issue_*, fill_*
      - in, out
@@ -172,7 +194,7 @@ input delay, adds the clock arrival at the reference register where the input
 has one, and takes the output delay and the setup uncertainty off the bound
 where the output has a delay. At the launch that arrival is the late one, so
 the bound adds the mean clock arrival L with the 5% late derate on it. With L
-alone the pass lost about 10 ps of its 110 ps. The bounds are given in the
+alone the pass lost about 10 ps of its budget. The bounds are given in the
 following table.
 
 .. list-table:: Pass bounds of the slice
@@ -183,16 +205,16 @@ following table.
      - bound (ps)
    * - bcast_in
      - bcast_out
-     - 450 + 110 + 1.05 L
+     - 505 + 125 + 1.05 L
    * - ret_in_*
      - ret_out_*
-     - 450 + 110 + 1.05 L
+     - 495 + 125 + 1.05 L
    * - chain_in
      - chain_out
-     - 110 + 468.75 + 30
+     - 110 + 488.75 + 30
 
 Each bound stays under the one-cycle limit of the specification on a maximum
-delay while L is under 359 ps.
+delay while L is under 292 ps.
 
 6.1 Pins of the passes
 ----------------------
