@@ -2,7 +2,7 @@
 # tools.mk : synthesis and layout tool commands
 # ============================================================================
 
-THREADS ?= 4
+THREADS ?= 8
 
 # ---------------------------------------------------------------- synthesis
 # gatesyn runs tools/synth.tcl with the level, its folder, its constraints
