@@ -134,6 +134,43 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
+# ---------------------------------------------------------------- macro clock delay
+# A macro's leaf buffer hangs two levels above the register leaves near it.
+# In the decoder, whose registers mostly stand behind clock gates, that
+# clocked the macros about 70 ps before the registers, and the block's skew
+# came to 97 ps of its 100 (run 118). Buffers go in front of a macro's leaf
+# until it is clocked within 10 ps of the median register at the slow corner.
+proc late_arrival {pin} {
+  with_output_to_variable text {report_arrival -scene slow -digits 3 $pin}
+  if {![regexp {\(core_clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+    error "cts: no rising clock edge at [get_full_name $pin]"
+  }
+  return $late
+}
+
+set register_arrivals {}
+foreach pin [all_registers -clock_pins] {
+  lappend register_arrivals [late_arrival $pin]
+}
+set register_arrivals [lsort -real $register_arrivals]
+set target [lindex $register_arrivals [expr {[llength $register_arrivals] / 2}]]
+set delay_buffers 0
+dict for {inst pins} $macro_clocks {
+  set name [string map {\\ {} . _ [ _ ] {}} [$inst getName]]
+  set clock_pin [get_pins [get_name [get_cells [$inst getName]]]/[lindex $pins 0]]
+  for {set round 0} {$round < 8 && [late_arrival $clock_pin] < $target - 10.0} {incr round} {
+    lassign [centre [[$block findInst clock_leaf_$name] getBBox]] x y
+    insert_buffer -load_pins [get_pins clock_leaf_$name/A] -buffer_cell BUFx4_ASAP7_75t_L \
+      -buffer_name clock_delay_${name}_$round -net_name clock_delay_net_${name}_$round \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    incr delay_buffers
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  puts [format "cts: %s clocked at %.1f ps, median register %.1f ps" [$inst getName] [late_arrival $clock_pin] $target]
+}
+puts "cts: $delay_buffers delay buffers in front of the macro leaves"
+
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
