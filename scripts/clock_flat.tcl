@@ -125,6 +125,7 @@ foreach clock [lmap clock [all_clocks] { get_name $clock }] {
         set latest ""
         set insertion -1e9
         array unset span
+        array unset level_late
         dict for {sink node} $leaf_of {
             set times [arrival $clock $scene [get_pins $sink]]
             if {$times eq ""} {
@@ -132,6 +133,9 @@ foreach clock [lmap clock [all_clocks] { get_name $clock }] {
                 continue
             }
             lassign $times early late
+            set level top
+            regexp {^(u_[a-z]+[0-9]*)/} $sink -> level
+            lappend level_late($level) $late
             if {$late > $insertion} {
                 set insertion $late
                 set latest $sink
@@ -182,6 +186,22 @@ foreach clock [lmap clock [all_clocks] { get_name $clock }] {
         }
         puts $report [format "%-11s %-5s %10d %10.1f %10.1f  %s" $clock $scene [dict size $leaf_of] \
             $insertion $skew $latest]
+
+        # Spread of the late arrivals inside each level, and the arrival at
+        # each partition's clock pin, against the shares of the skew budget.
+        foreach level [lsort [array names level_late]] {
+            set times [lsort -real $level_late($level)]
+            set pin_arrival ""
+            set clock_pin [get_pins -quiet $level/core_clk]
+            if {$level ne "top" && [llength $clock_pin]} {
+                set pin_arrival [lindex [arrival $clock $scene $clock_pin] 1]
+            }
+            puts $report [format "    %-10s %5d sinks, late arrival %7.1f to %7.1f ps, spread %5.1f ps%s" $level \
+                [llength $times] [lindex $times 0] [lindex $times end] [expr {[lindex $times end] - [lindex $times 0]}] \
+                [expr {$pin_arrival eq "" ? "" : [format ", clock pin %.1f ps" $pin_arrival]}]]
+            puts [format "clock: %s %s %s %s spread %.1f ps" $mode $clock $scene $level \
+                [expr {[lindex $times end] - [lindex $times 0]}]]
+        }
         puts [format "clock: %s %s %s insertion %.1f ps (limit %.0f), skew %.1f ps (limit %.0f) at %s" \
             $mode $clock $scene $insertion $insertion_limit $skew $skew_limit $skew_at]
     }
