@@ -78,12 +78,12 @@ output_ns = [0, 0.46875]
 
 [[timing.port]]
 name      = "bcast_out*"
-output_ns = [0, 0.7875]
+output_ns = [0, 0.7775]
 
 [[timing.port]]
 name     = "ret_ctrl*"
-input_ns = [0, 0.5625]
+input_ns = [0, 0.62]
 
 [[timing.port]]
 name     = "chain_in*"
-input_ns = [0, 0.76875]
+input_ns = [0, 0.74875]

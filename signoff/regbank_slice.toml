@@ -63,12 +63,12 @@ output_ns = [0, 0.375]
 
 [[timing.port]]
 name     = "bcast_in*"
-input_ns = [0, 0.45]
+input_ns = [0, 0.505]
 
 [[timing.port]]
 name     = "ret_in_*"
-input_ns = [0, 0.45]
+input_ns = [0, 0.495]
 
 [[timing.port]]
 name      = "chain_out*"
-output_ns = [0, 0.46875]
+output_ns = [0, 0.48875]
