@@ -232,10 +232,28 @@ top: place-$(TOP) grid-ir-$(TOP) trips-$(TOP) gds-$(TOP) views-$(TOP)
 # ============================================================================
 
 .PHONY: check-floorplan check-floorplan-$(TOP) utilization
-check-floorplan: $(foreach level,$(PARTITIONS) $(TOP),check-floorplan-$(level))
+check-floorplan: $(foreach level,$(PARTITIONS) $(TOP),check-floorplan-$(level)) check-floorplan-cases
 
 check-floorplan-$(TOP): $(TOP_DIR)/5_place.def $(regbank_VIEWS)
 	python3 scripts/check_floorplan.py $(TOP) $< $(foreach part,$(PARTITIONS),--lef $(TOP_DIR)/abstracts/$(part).lef)
+
+# Each bad floorplan must fail the rules it names.
+FLOORPLAN_CASES := tests/cases/floorplan_top_bad.def:partitions/south_strip \
+                   tests/cases/floorplan_top_access_bad.def:keepouts/partition_row \
+                   tests/cases/floorplan_top_access_bad.def:rows/west_column
+
+.PHONY: check-floorplan-cases
+check-floorplan-cases: $(regbank_VIEWS)
+	@mkdir -p $(BUILD)/cases
+	@for entry in $(FLOORPLAN_CASES); do \
+	  input=$${entry%%:*}; rule=$${entry#*:}; \
+	  if python3 scripts/check_floorplan.py $(TOP) $$input \
+	      $(foreach part,$(PARTITIONS),--lef $(TOP_DIR)/abstracts/$(part).lef) > $(BUILD)/cases/floorplan.log 2>&1; then \
+	    echo "check_floorplan passed $$input"; exit 1; fi; \
+	  grep -q "^FAIL  $$rule:" $(BUILD)/cases/floorplan.log \
+	    || { echo "$$input does not fail $$rule"; exit 1; }; \
+	  grep "^FAIL  $$rule:" $(BUILD)/cases/floorplan.log; \
+	done
 
 $(foreach part,$(PARTITIONS),$(eval .PHONY: check-floorplan-$(part)))
 $(foreach part,$(PARTITIONS),$(eval check-floorplan-$(part): $(BUILD)/$(part)/5_place.def ; \

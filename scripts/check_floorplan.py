@@ -77,6 +77,9 @@ FLOW_FOLDERS = {"regbank": "flow/top", "regbank_slice": "flow/slice", "regbank_d
 
 PARTITION_ROW = ["u_decoder", "u_slice0", "u_slice1", "u_slice2", "u_slice3"]
 CHANNEL_MOST = 10.0
+SOUTH_STRIP = 6 * 0.27
+ACCESS_ROWS = 2 * 0.27
+ROW_PIECE_LEAST = 10.0
 MACRO_HALO = (1.0, 0.5)
 BANK_CHANNEL = (20.0, 24.0)
 
@@ -191,8 +194,10 @@ def check_partition_row(report, design, masters):
         report.item("partitions/placed", False, f"not placed: {', '.join(missing)}")
         return
     boxes = {name: box_of(component, masters) for name, component in placed.items()}
-    south = [name for name, box in boxes.items() if abs(box[1] - design.die[1]) > 1e-3]
-    report.item("partitions/south_edge", not south, "every partition on the south edge" if not south else f"off it: {', '.join(south)}")
+    strip = design.die[1] + SOUTH_STRIP
+    off = [f"{name} at y = {box[1]:.3f}" for name, box in boxes.items() if abs(box[1] - strip) > 1e-3]
+    report.item("partitions/south_strip", not off, f"every partition on the {SOUTH_STRIP:.2f} um south strip" if not off
+                else f"off it: {', '.join(off)}")
     turned = [f"{name} {normal(component.orient)}" for name, component in placed.items() if normal(component.orient) != "R0"]
     report.item("partitions/orientation", not turned, "all R0" if not turned else ", ".join(turned))
     order = sorted(PARTITION_ROW, key=lambda name: boxes[name][0])
@@ -204,19 +209,22 @@ def check_partition_row(report, design, masters):
 
 def check_top_keepouts(report, design, masters):
     cells, macros = cells_and_macros(design, masters)
-    boxes = [box_of(macro, masters) for macro in macros]
-    top = max(box[3] for box in boxes)
-    west, east = min(box[0] for box in boxes), max(box[2] for box in boxes)
-    inside = []
-    for cell in cells:
-        if cell.status == "UNPLACED":
-            continue
-        box = box_of(cell, masters)
-        if box[1] < top - 1e-6 and box[0] < east - 1e-6 and box[2] > west + 1e-6:
-            inside.append(cell.name)
+    boxes = sorted((box_of(macro, masters) for macro in macros), key=lambda box: box[0])
+    gaps = [east[0] - west[2] for west, east in zip(boxes, boxes[1:])]
+    halo = min(gaps) if gaps else 0.0
+    west, east = boxes[0][0] - halo, boxes[-1][2] + halo
+    low, high = min(box[1] for box in boxes) - ACCESS_ROWS, max(box[3] for box in boxes)
+    keepout = (west, low, east, high)
+    inside = [cell.name for cell in cells if cell.status != "UNPLACED" and overlaps(box_of(cell, masters), keepout)]
     report.item("keepouts/partition_row", not inside,
-                "no top cell beside or over a partition below its north edge" if not inside
-                else f"{len(inside)} cells there, such as {', '.join(inside[:5])}")
+                f"no top cell over the partition row, its channels, the channel halo beside it or the access rows under it"
+                if not inside else f"{len(inside)} cells there, such as {', '.join(inside[:5])}")
+
+    pieces = [x1 - x0 for site, x0, y, x1 in design.rows if x1 <= boxes[0][0] + 1e-6 and low - 1e-6 <= y < high]
+    short = [length for length in pieces if length < ROW_PIECE_LEAST]
+    report.item("rows/west_column", pieces and not short,
+                f"{len(pieces)} row pieces west of the partitions, the shortest {min(pieces):.3f} um, at least {ROW_PIECE_LEAST:g} wanted"
+                if pieces else "no row west of the partitions")
 
 
 def check_macros(report, level, design, masters):

@@ -197,10 +197,12 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 # ============================================================================
 
 # In shift, test_mode passes both raw resets straight to the registers. The
-# reset ports are held for all of shift and capture.
+# reset ports are held for all of shift and capture. The check searches no
+# crossing in shift and reports fabric_rst_n there as unmatched, so the entry
+# names the core reset alone.
 [[crossing]]
 scheme = "other"
-from   = ["core_rst_n", "fabric_rst_n"]
+from   = ["core_rst_n"]
 modes  = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, and the resets are static in test"
 

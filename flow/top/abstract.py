@@ -18,9 +18,16 @@ import sys
 CLIPPED = {"M3", "M4", "M5", "M6"}
 VIA_REACH = 0.08
 
+# The south pins stand on M3 and M5 inside the obstruction, and the top's
+# router met them with spacing faults to it (run 116). In a band along the
+# south edge, which holds only the pins and the wires up from them, these
+# two layers keep only the supply metal that the partition's DEF shows there.
+SOUTH_CLIPPED = {"M3", "M5"}
+SOUTH_BAND = 0.3
 
-def edge_metal(def_file, height):
-    """{layer: [(x0, x1)]} of the supply metal of the DEF past the north edge.
+
+def edge_metal(def_file, low, high):
+    """{layer: [(x0, x1)]} of the supply metal of the DEF between low and high.
 
     A stripe or fill shape keeps its width and the half-width extension of a
     DEF path at each end, and a via its metal as the DEF's VIAS section draws
@@ -63,9 +70,9 @@ def edge_metal(def_file, height):
                 shapes = vias.get(via.group(1)) or {
                     name: [-VIA_REACH, -VIA_REACH, VIA_REACH, VIA_REACH] for name in (layer, f"M{number + 1}")}
                 for name, (x0, y0, x1, y1) in shapes.items():
-                    if ys[0] + y1 > height:
+                    if ys[0] + y1 > low and ys[0] + y0 < high:
                         windows.setdefault(name, set()).add((round(xs[0] + x0, 4), round(xs[0] + x1, 4)))
-            elif max(ys) + width / 2 > height:
+            elif max(ys) + width / 2 > low and min(ys) - width / 2 < high:
                 reach = width / 2
                 windows.setdefault(layer, set()).add((round(min(xs) - reach, 4), round(max(xs) + reach, 4)))
     return {layer: sorted(ranges) for layer, ranges in windows.items()}
@@ -82,7 +89,8 @@ def main():
         print(f"abstract: {source} has no SIZE", file=sys.stderr)
         return 1
     width, height = float(size.group(1)), float(size.group(2))
-    windows = edge_metal(def_file, height)
+    north = edge_metal(def_file, height, float("inf"))
+    south = edge_metal(def_file, float("-inf"), SOUTH_BAND)
 
     output, layer, in_obstructions, clipped = [], None, False, 0
     for line in lines:
@@ -95,22 +103,28 @@ def main():
             if named:
                 layer = named.group(1)
             rect = re.match(r"(\s*RECT\s+)(\S+)\s+(\S+)\s+(\S+)\s+(\S+)(\s*;.*)$", line)
-            if rect and layer in CLIPPED:
+            cut_north = rect and layer in CLIPPED and float(rect.group(5)) > height
+            cut_south = rect and layer in SOUTH_CLIPPED and float(rect.group(3)) < SOUTH_BAND
+            if cut_north or cut_south:
                 x0, y0, x1, y1 = (float(value) for value in rect.group(2, 3, 4, 5))
-                if y1 > height:
-                    output.append(f"{rect.group(1)}{x0:g} {y0:g} {x1:g} {height:g}{rect.group(6)}")
-                    for low, high in windows.get(layer, []):
+                bottom = max(y0, SOUTH_BAND) if cut_south else y0
+                top = min(y1, height) if cut_north else y1
+                output.append(f"{rect.group(1)}{x0:g} {bottom:g} {x1:g} {top:g}{rect.group(6)}")
+                for ranges, y_low, y_high in ((north if cut_north else {}, height, y1),
+                                              (south if cut_south else {}, y0, SOUTH_BAND)):
+                    for low, high in ranges.get(layer, []):
                         if high > x0 and low < x1:
-                            output.append(f"{rect.group(1)}{max(low, x0):g} {height:g} {min(high, x1):g} "
-                                          f"{y1:g}{rect.group(6)}")
-                    clipped += 1
-                    continue
+                            output.append(f"{rect.group(1)}{max(low, x0):g} {y_low:g} {min(high, x1):g} "
+                                          f"{y_high:g}{rect.group(6)}")
+                clipped += 1
+                continue
         output.append(line)
 
     with open(target, "w") as stream:
         stream.write("\n".join(output))
-    print(f"abstract: {clipped} obstructions cut back to the {width:g} x {height:g} um outline, "
-          f"{sum(len(ranges) for ranges in windows.values())} windows kept past it")
+    print(f"abstract: {clipped} obstructions cut back to the {width:g} x {height:g} um outline and above the "
+          f"{SOUTH_BAND:g} um south band, {sum(len(ranges) for ranges in north.values())} windows kept past the "
+          f"north edge and {sum(len(ranges) for ranges in south.values())} in the band")
     return 0
 
 

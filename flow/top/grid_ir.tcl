@@ -13,34 +13,88 @@ file mkdir $out
 # Loads
 # ============================================================================
 
-# Every two-port macro draws 1.5 mW, and no other cell is counted. A share of
-# the estimated logic power can be spread over the partitions by area with
-# GRID_IR_LOGIC_MW.
-set supply_volts  0.70
-set macro_mw      1.5
-set macros        {regbank_slice 8 regbank_decoder 3}
-set logic_mw      [expr {[info exists ::env(GRID_IR_LOGIC_MW)] ? $::env(GRID_IR_LOGIC_MW) : 0.0}]
+# Each partition draws its own measured power, with no macro power added on
+# top: the sum of its sign-off instance table where that exists, else the last
+# measured figure. GRID_IR_SLICE_MW, GRID_IR_DECODER_MW and GRID_IR_TOP_MW
+# override both. The instance table is read rather than the report's total,
+# which includes any macro power that the partition's configuration adds.
+set supply_volts 0.70
+set block        [ord::get_db_block]
+set signoff_dir  [file join [file dirname $build] signoff]
 
-set block [ord::get_db_block]
-set partition_area 0.0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set box [$inst getBBox]
-        set partition_area [expr {$partition_area + [$box getDX] * [$box getDY]}]
+set load_mw      {regbank_slice 58.0 regbank_decoder 22.0 top 7.0}
+set load_from    {regbank_slice default regbank_decoder default top default}
+foreach {name variable} {regbank_slice GRID_IR_SLICE_MW regbank_decoder GRID_IR_DECODER_MW top GRID_IR_TOP_MW} {
+    set table [file join $signoff_dir $name power instances.tsv]
+    if {[info exists ::env($variable)]} {
+        dict set load_mw   $name $::env($variable)
+        dict set load_from $name $variable
+    } elseif {$name ne "top" && [file exists $table]} {
+        set stream [open $table]
+        gets $stream
+        set watts 0.0
+        while {[gets $stream line] >= 0} {
+            set watts [expr {$watts + [lindex [split $line \t] 5]}]
+        }
+        close $stream
+        dict set load_mw   $name [expr {$watts * 1e3}]
+        dict set load_from $name $table
     }
+    puts [format "load %-16s %7.2f mW from %s" $name [dict get $load_mw $name] [dict get $load_from $name]]
 }
 
+# ---------------------------------------------------------------- partitions
+# A partition's current enters the top's grid at its supply pins, the M6 bars
+# that the top's M7 lands on.
 set total_mw 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isBlock]} continue
-    set box [$inst getBBox]
-    set mw [expr {[dict get $macros [$master getName]] * $macro_mw \
-        + $logic_mw * [$box getDX] * [$box getDY] / $partition_area}]
+    set mw [dict get $load_mw [$master getName]]
     set_pdnsim_inst_power -inst [$inst getName] -power [expr {$mw * 1e-3}]
     set total_mw [expr {$total_mw + $mw}]
 }
-puts [format "load %.1f mW in the partitions, %.1f mW of it logic" $total_mw $logic_mw]
+
+# ---------------------------------------------------------------- top rows
+# Before placement the top's own logic is known only as a total. It is spread
+# over the top's rows by length, and within a row evenly over its tap cells,
+# which are the only placed cells yet.
+set row_cells {}
+foreach inst [$block getInsts] {
+    if {![$inst isPlaced] || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    dict lappend row_cells [$box yMin] [list [$box xMin] $inst]
+}
+set top_rows {}
+set row_length 0
+foreach row [$block getRows] {
+    set box   [$row getBBox]
+    set cells {}
+    if {[dict exists $row_cells [$box yMin]]} {
+        foreach cell [dict get $row_cells [$box yMin]] {
+            lassign $cell x inst
+            if {$x >= [$box xMin] && $x < [$box xMax]} {
+                lappend cells $inst
+            }
+        }
+    }
+    if {![llength $cells]} {
+        error "row [$row getName] at y = [ord::dbu_to_microns [$box yMin]] um holds no placed cell to carry the top's power"
+    }
+    set length [expr {[$box xMax] - [$box xMin]}]
+    lappend top_rows [list $length $cells]
+    incr row_length $length
+}
+set top_mw [dict get $load_mw top]
+foreach row $top_rows {
+    lassign $row length cells
+    set watts [expr {$top_mw * 1e-3 * $length / $row_length / [llength $cells]}]
+    foreach inst $cells {
+        set_pdnsim_inst_power -inst [$inst getName] -power $watts
+    }
+}
+set total_mw [expr {$total_mw + $top_mw}]
+puts [format "load %.1f mW in all, %.1f mW of it over %d rows of the top" $total_mw $top_mw [llength $top_rows]]
 
 # ============================================================================
 # Resistance
@@ -123,24 +177,62 @@ close $toml
 # Drop
 # ============================================================================
 
+# The worst pin of every partition and of each region of the top's own rows
+# goes to worst.txt, which shows where the drop builds up.
+set west_edge [ord::dbu_to_microns [[[$block findInst u_decoder] getBBox] xMin]]
+set east_edge [ord::dbu_to_microns [[[$block findInst u_slice3] getBBox] xMax]]
+set low_edge  [ord::dbu_to_microns [[[$block findInst u_slice0] getBBox] yMin]]
+set high_edge [ord::dbu_to_microns [[[$block findInst u_slice0] getBBox] yMax]]
+
+set lines [list [format "%-4s %-14s %9s %8s %9s %9s" net place drop_mv drop_pct x_um y_um]]
 foreach net {VDD VSS} {
     analyze_power_grid -net $net -vsrc $out/$net.vsrc \
         -voltage_file $out/$net.voltage.csv -error_file $out/$net.errors.txt
 
     set stream [open $out/$net.voltage.csv]
     gets $stream
-    set worst 0.0
-    set worst_at ""
+    set worst {}
     while {[gets $stream line] >= 0} {
-        set fields [split $line ,]
-        set volts [lindex $fields end]
+        lassign [split $line ,] name pin layer x y volts
         set drop [expr {abs($volts - ($net eq "VDD" ? $supply_volts : 0.0))}]
-        if {$drop > $worst} {
-            set worst $drop
-            set worst_at [lrange $fields 0 2]
+        set inst [$block findInst $name]
+        if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+            set place $name
+        } elseif {$y < $low_edge} {
+            set place south_strip
+        } elseif {$y >= $high_edge} {
+            set place north_strip
+        } elseif {$x < $west_edge} {
+            set place west_column
+        } elseif {$x > $east_edge} {
+            set place east_column
+        } else {
+            set place channel
+        }
+        if {![dict exists $worst $place] || $drop > [lindex [dict get $worst $place] 0]} {
+            dict set worst $place [list $drop $x $y]
         }
     }
     close $stream
-    puts [format "drop %s %.2f mV %.3f %% of %.2f V at %s" $net [expr {$worst * 1e3}] \
-        [expr {100 * $worst / $supply_volts}] $supply_volts $worst_at]
+    if {![dict size $worst]} {
+        error "$out/$net.voltage.csv holds no pin of $net"
+    }
+
+    set worst_drop -1.0
+    foreach place [lsort [dict keys $worst]] {
+        lassign [dict get $worst $place] drop x y
+        lappend lines [format "%-4s %-14s %9.2f %8.3f %9.3f %9.3f" $net $place [expr {$drop * 1e3}] \
+            [expr {100 * $drop / $supply_volts}] $x $y]
+        if {$drop > $worst_drop} {
+            set worst_drop $drop
+            set worst_at   $place
+        }
+    }
+    puts [format "drop %s %.2f mV %.3f %% of %.2f V at %s" $net [expr {$worst_drop * 1e3}] \
+        [expr {100 * $worst_drop / $supply_volts}] $supply_volts $worst_at]
 }
+
+set report [open $out/worst.txt w]
+puts $report [join $lines \n]
+close $report
+puts [join $lines \n]

@@ -11,12 +11,10 @@ source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # ---------------------------------------------------------------- nets between pins
-# A net that joins only partition pins, or a partition pin and a port that
-# was promoted onto it at the die edge, crosses a channel or has no wire at
-# all. A buffer on it could stand only in the north strip or the east column,
-# far from both ends, so repairs leave these nets alone. Nets to the north
-# ports (the partitions' scan chains) run in the north strip and are kept
-# open to buffers.
+# A net that joins only partition pins crosses a channel on one track. A
+# buffer on it could stand only in the strips or the columns, far from both
+# ends, so repairs leave these nets alone. Every block port has a net of its
+# own to a buffer in the top (below).
 set fixed_nets 0
 foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ni {SIGNAL}} continue
@@ -29,17 +27,15 @@ foreach net [[ord::get_db_block] getNets] {
             break
         }
     }
-    foreach bterm [$net getBTerms] {
-        if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
-            set on_blocks 0
-        }
+    if {[llength [$net getBTerms]]} {
+        set on_blocks 0
     }
     if {$on_blocks} {
         $net setDoNotTouch 1
         incr fixed_nets
     }
 }
-puts "place: $fixed_nets nets join only partition pins and the ports on them"
+puts "place: $fixed_nets nets join only partition pins"
 
 # ============================================================================
 # Pins and chains
@@ -56,8 +52,9 @@ place_pins -hor_layers {M4 M6} -ver_layers {M5 M3}
 # ============================================================================
 
 # ---------------------------------------------------------------- port buffers
-# Every port that meets the top's own logic gets a buffer. Ports on nets that
-# join only partition pins stay as they are (see above).
+# Every block port gets a buffer of the top: the south ports in the lower
+# four rows of the south strip, the issue and fill ports in the west column,
+# the rest in the north strip and the east column.
 buffer_ports -inputs -outputs
 
 global_placement -timing_driven -density 0.70

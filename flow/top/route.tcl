@@ -40,11 +40,45 @@ set_propagated_clock [all_clocks]
 report_worst_slack -max
 report_worst_slack -min
 
+# ---------------------------------------------------------------- port nets
+# The nets of the block's ports, and those from the port cells of the south
+# strip and the west column to the partitions' south and west pins, are under
+# 2 um long. Their drivers and hold cells were chosen at the tree stage.
+# Repair on global routes buffered 1,366 of them again for sharper edges
+# against crosstalk, which no limit asks for, and the four strip rows had no
+# room for those cells (run 115). These nets are held from here on.
+set block [ord::get_db_block]
+set port_nets 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || ![llength [$net getBTerms]]} continue
+    $net setDoNotTouch 1
+    incr port_nets
+}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+        set pin [$iterm getBBox]
+        if {[$pin yMin] == [$box yMin] || ([$inst getName] eq "u_decoder" && [$pin xMin] == [$box xMin])} {
+            $net setDoNotTouch 1
+            incr port_nets
+        }
+    }
+}
+puts "route: $port_nets nets of the ports and of the south and west port cells held"
+
 # ---------------------------------------------------------------- repair
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 8
+
+# Hold was padded 10 ps past zero at the tree stage. On global routes the
+# partitions' clock pins come a few ps later, and a margin of 8 ps here asked
+# for 1,293 more cells on the south inputs (run 115), so only the last 2 ps
+# are made up.
+repair_timing -hold -hold_margin 2
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build/7_congestion.rpt
