@@ -72,3 +72,15 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,util_pct,cells,commi
 065,regbank,clock flat,,,,,,,,,721a119,core_clk insertion 335.0 ps skew 86.4 ps at SS; 206.3 and 59.3 at FF; tests/cases/clock_flat_slow_tree.sdc fails as meant
 066,regbank,sign-off subset,51.1,,2.1,,0,1908,,,721a119,FAIL: parasitics and port_buffers on the 2780 ports that abut partition pins; slack clocks routing placement grid macros sdc constrained exceptions corners passed
 067,regbank,sign-off,51.1,,2.1,,0,1908,,15032,acef356,FAIL: structure (38 ignored AHB inputs; listed since) crossings ir 3.02% parasitics port_buffers record; 23 passed incl. slack clocks drc lvs bench coverage mutants gatesim equiv rtl; levels open
+110,regbank,crossings probe,,,,,,,,,ebcc770,reset/core_rst_n fails through the OA222 third term of the bypass mux; with C1 held at 0 as a probe the reset entry passes with 2 crossings; shift entry passes with core_rst_n alone
+111,regbank_decoder,sign-off,1.6,,2.1,,0,,,6549,ebcc770,grid of run 100: every check passes but the two stale drop rows and record; chain_in meets setup and hold by under 2.1 ps
+112,regbank_slice,route,-0.22,,10.5,0,0,,,,ebcc770,pass buffers held through global route; a jog buffer in each of 384 passes overflowed global routing (GRT-0116)
+113,regbank_slice,route,-215.6,,10.4,0,0,,,,ebcc770,pass bound without clock latency keeps the reference arrival in the input delay; worst pass 83 ps of buffer and wire
+114,regbank_slice,sign-off,-0.2,,19.9,0,0,2775,,,8431070,pins interleaved by quad and bound with 1.05 L; only ret_in_data[402] to ret_out_data[274] misses, 0.2 ps; drop 0.228% and 0.233%; 58.5 mW
+115,regbank,global route,12.5,,8.3,5516,,,,,8431070,south strip and west column; repair put 1635 crosstalk buffers and 1293 hold cells on the port nets and overflowed the strip
+116,regbank,route,12.5,,8.3,0,126,,,,8431070,port nets held and hold padded to 2 ps on global routes; 100 spacing faults at the south pins against the abstract obstruction and M6 faults at the decoder's west pins
+117,regbank_decoder,finish,-1.51,,-2.94,0,0,,,,b27b5a4,chain_in hold -2.94 ps after the ECO and bcast_out launch setup -1.51 ps in two builds; budgets moved 20 and 10 ps
+118,regbank_slice,finish,8.23,,11.43,0,0,,,,41e0327,pass budget 125 ps and macro leaf delay; decoder +3.50 and +9.95 ps with nine macro delay buffers
+119,regbank,route,12.5,,8.3,0,0,,,,025ac5b,abstract band and M6 strap offset: no router violation; flat setup +47.7 and hold +8.8 ps; insertion 327.6 ps and skew 72.0 ps at SS
+120,regbank_decoder,sign-off,4.6,,9.6,0,0,1275.2,,6715,6d11c49,SIGNOFF PASS; drop 0.215% VDD 0.199% VSS; 22.3 mW; recorded
+121,regbank_slice,sign-off,6.5,,11.3,0,0,2805.8,,11870,6d11c49,SIGNOFF PASS; drop 0.218% VDD 0.203% VSS; 58.9 mW; recorded
