@@ -223,38 +223,189 @@ decoder against 0.3%, runs 053 and 055) and is listed as open in
 8. Views handed over
 ====================
 
-The Makefile builds every view from a clean checkout. The views are listed
-below.
+``make handoff`` builds the views of the decoder, the slice and the top from
+their routed databases and places them in ``build/handoff/LEVEL/``, where
+LEVEL is ``regbank_decoder``, ``regbank_slice`` or ``regbank``. A view is
+written again when its database, its script or the constraints change. The
+views are build results and are not committed. The port budgets of the
+partitions are given in Partition port budgets.
 
-.. list-table:: Views
+8.1 Views
+---------
+
+Every level is handed over with the views in the following table. The
+abstract, the netlist, the Liberty views and the parasitics are those of the
+level's own view rules (``routed-views-LEVEL`` for a partition,
+``views-regbank`` for the top), copied into the hand-off folder.
+
+.. list-table:: Views of each level
    :header-rows: 1
 
    * - view
-     - contents
+     - file in ``build/handoff/LEVEL/``
+     - script
+     - how it is made
    * - GDS
-     - the block with both partitions merged in
-   * - LEF
-     - abstract of the block (outline, pins, obstructions on M1 to M7, supply
-       pins)
+     - ``LEVEL.gds``
+     - ``flow/gds.py``, ``flow/top/gds.py``
+     - A partition's final DEF streamed with the kit's cells. The top's GDS
+       merges its own layout, the kit's cells and the GDS of both partitions.
+   * - LEF abstract
+     - ``LEVEL.lef``
+     - ``flow/views.tcl``, ``flow/top/handoff.tcl``
+     - Written from the routed database in the slow corner's session, with
+       the outline, signal and supply pins, and obstructions over every layer
+       that the level occupies.
    * - Liberty
-     - timing view of the block at the slow and fast corners
+     - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - ``flow/views.tcl``, ``flow/top/handoff.tcl``
+     - ``write_timing_model`` in a session of its own for each corner, with
+       only that corner's libraries loaded, on the level's parasitics and with
+       propagated clocks. The constraints are read without their
+       ``set_driving_cell`` lines, whose delay would otherwise enter every arc
+       from a clock port. The top's session reads the partitions' Liberty of
+       the same corner.
    * - netlist
-     - Verilog netlist after routing, with scan stitched
+     - ``LEVEL.v``
+     - ``flow/views.tcl``, ``flow/top/handoff.tcl``
+     - Verilog of the routed database with the scan chains stitched. It
+       contains the fill and tap cells, which have no Liberty view, so a
+       timer reads them as empty black boxes.
    * - SPEF
-     - extracted parasitics of the top and of each partition
+     - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
+     - ``flow/views.tcl``, ``flow/top/handoff.tcl``
+     - ``extract_parasitics`` on the routed database with the kit's rule
+       file (section 8.2).
    * - SDC
-     - constraints of the block for the func and shift modes
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - ``flow/handoff.tcl``
+     - ``write_sdc`` of the timer, from the level's constraints with
+       ``SIGNOFF_MODE`` set to the mode (section 8.3).
 
-The partitions' own GDS, abstracts and port budgets are handed over as
-well.
+The Liberty views are written with the constraints of the layout flow, which
+time the functional clocks with ``scan_en`` and ``test_mode`` free.
+
+8.2 Parasitics and corners
+--------------------------
+
+ASAP7 gives a single extraction rule file (``rcx_patterns.rules`` of the
+platform), with no separate minimum and maximum RC. The three SPEF files of a
+level therefore hold the same parasitics. Sign-off works the same way: it
+extracts once with that file and times the slow, typical and fast corners on
+the one result. A partition's file is extracted in each corner's own view
+session. The top's is extracted once, in its slow session, and copied for the
+typical and fast corners.
+
+The corners differ only in the cell libraries, which are the kit's SS, TT and
+FF views. The macros have one typical view, which every corner reads and the
+constraints derate by 10%.
+
+8.3 Constraints
+---------------
+
+The level's constraints (``constraints/LEVEL.sdc``) set each port budget
+against the mean clock arrival at the registers, which the sign-off command's
+script ``/opt/signoff/sdc.tcl`` measures on the built clock tree. The
+hand-off SDC of each mode is written by the timer after that script has run,
+in one session with the slow and fast corners loaded, on the routed database
+and the SPEF of each corner. Each budget then stands as a plain input or
+output delay with the clock pin of a reference register (``-reference_pin``),
+and each bound as a number, so the file reads in a plain OpenSTA session
+without that script. The clocks are propagated in the file.
+
+In the file, the reference of each clock is the register that is clocked
+through buffers and inverters alone and whose arrival lies nearest the mean at
+both corners. A reference pin carries the integrator's own parasitics, derates
+and corner into every port path, so one file for each mode serves every
+corner, where a mean arrival written as a number would need a file for each
+corner and would leave the derates out. The session log
+(``build/LEVEL/logs/handoff_MODE.log``) names the register of each clock and
+its distance from the mean.
+
+The bounds that the slice's constraints derive from the clock arrival (its
+feedthrough passes) hold the slow corner's mean, as in the flow's own
+sessions. At the fast corner they are looser than sign-off's, which takes
+that corner's arrival. With two corners loaded the timer names the slow
+library in every ``set_driving_cell``. The name is taken out of the file,
+because a file that names it fails at the other corners.
+
+In shift mode ``scan_en`` is 1, and OpenSTA passes no rising edge through a
+clock gate (ICG) whose ``SE`` is held at 1. The ASAP7 cell's Liberty view gives
+conditions to its falling-edge arcs only. A plain session would therefore
+leave every register behind a gate untimed without a warning. The shift SDC
+of the decoder and the slice holds ``scan_en`` at 1 on the ``SE`` pin of every
+register (``set_case_analysis`` on each pin) in place of the port. The scan
+paths are timed as in shift mode, the gates see ``scan_en`` free and pass both
+edges, and ``scan_en`` is timed into the gates with its north budget. The top
+has no clock gates of its own and keeps the case on its port.
+
+8.4 Check of the constraints
+----------------------------
+
+``make handoff`` ends with a check of every SDC (``scripts/handoff_sdc.tcl``,
+also ``make handoff-sdc``). Each file is read in a plain OpenSTA session with
+the level's hand-off netlist and SPEF, the kit's libraries and, for the top,
+the partitions' hand-off Liberty, once at the slow and once at the fast
+corner. The typical corner is not checked. The check fails on any of the
+following:
+
+- an error that stops the reading;
+- a warning while the file is read, because the timer skips a command whose
+  objects it cannot find and only warns;
+- a ``source`` command in the file, which is refused during the check even
+  where ``/opt/signoff/sdc.tcl`` is installed;
+- a file that defines no clock;
+- a reference register that gets no rising clock edge, because the timer
+  then drops every port delay on it without a warning;
+- a register clock pin that gets no rising clock edge, because the timer then
+  leaves that register's paths untimed without a warning.
+
+Otherwise the check prints the worst setup and hold slack of the level, mode
+and corner, and the number of endpoints that the timer finds unconstrained, on
+a line that begins with ``sdc:``. Its log is kept in
+``build/LEVEL/logs/handoff_sdc_MODE_CORNER.log``. These figures come from the
+hand-off views alone. The sign-off figures are those of the README and the
+run records. Endpoints that only a bound from an asynchronous reset port
+reaches are counted as unconstrained. At the top these are the first stages
+of the reset synchronizers and, in shift mode with ``test_mode`` at 1, a few
+registers and partition reset pins that the raw resets reach.
+
+The check is itself tested on the bad files in the following table, each read
+as the slice's shift SDC at the slow corner (``make handoff-sdc-cases``, also
+part of ``make handoff``). Each must fail with its own message.
+
+.. list-table:: Bad hand-off constraints
+   :header-rows: 1
+
+   * - file in ``tests/cases/``
+     - fault
+     - failure
+   * - ``handoff_sdc_gated_reference.sdc``
+     - ``scan_en`` held at 1 on the port, budgets on a register behind a
+       clock gate
+     - reference register gets no rising clock edge
+   * - ``handoff_sdc_gated_registers.sdc``
+     - ``scan_en`` held at 1 on the port, budgets on an ungated register
+     - register clock pins without a rising clock edge
+   * - ``handoff_sdc_source.sdc``
+     - budgets through ``/opt/signoff/sdc.tcl``
+     - the file stops the timer where it sources another
 
 9. Estimates
 ============
 
 The following figures are estimates. The macros' timing rests on a
-typical-only model derated by 10%, so the Liberty arcs that pass through a
-macro, and the slice's critical cycle, are estimates. The partitions' power
-and drop figures above rest on the same model. The top's drop has been solved
-only on its grid, with 1.5 mW a macro (run 021), and must be solved again with
-the measured power and the assumed bump grid. Measured figures, and whether
-each target is met, are given in the README and the run records.
+typical-only model derated by 10% at every corner, so the figures below rest
+on it:
+
+- every arc of the Liberty views that passes through a macro, at all three
+  corners and at every level, since the top's views carry the partitions'
+  arcs;
+- the slice's critical cycle;
+- the slack that the hand-off check prints (section 8.4).
+
+The partitions' power and drop figures above rest on the same model. The
+top's drop has been solved only on its grid, with 1.5 mW a macro (run 021),
+and must be solved again with the measured power and the assumed bump grid.
+Measured figures, and whether each target is met, are given in the README and
+the run records.

@@ -1,0 +1,102 @@
+# ============================================================================
+# handoff.mk : views of every level for chip integration
+# ============================================================================
+
+HANDOFF        := $(BUILD)/handoff
+HANDOFF_LEVELS := $(PARTITIONS) $(TOP)
+HANDOFF_MODES  := func shift
+CHECK_CORNERS  := slow fast
+
+# ---------------------------------------------------------------- sources
+# Abstract, netlist, Liberty and parasitics come from the views' own rules:
+# the routed views of a partition, one session a corner, and the top's views
+# (top.mk). The top's sessions read the routed partition views of their
+# corner, and its one extraction serves every corner.
+views_of    = $(if $(filter $(TOP),$(1)),$(TOP_VIEWS),$(BUILD)/$(1)/views/routed)
+spef_of     = $(if $(filter $(TOP),$(1)),$(TOP_VIEWS)/$(TOP).spef,$(BUILD)/$(1)/views/routed/$(1)_$(2).spef)
+routed_libs = $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/views/routed/$(part)_$(1).lib)
+
+$(foreach part,$(PARTITIONS),$(foreach corner,$(CORNERS), \
+  $(eval $(BUILD)/$(part)/views/routed/$(part)_$(corner).spef: $(BUILD)/$(part)/views/routed/$(part)_$(corner).lib)))
+$(foreach corner,$(CORNERS),$(eval $(TOP_VIEWS)/$(TOP)_$(corner).lib: $(call routed_libs,$(corner))))
+
+# ============================================================================
+# Views of a level
+# ============================================================================
+
+define handoff_rules
+$(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$(1)/final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1).v \
+$(foreach corner,$(CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib): $(HANDOFF)/$(1)/%: $(call views_of,$(1))/%
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(foreach corner,$(CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef): $(HANDOFF)/$(1)/$(1)_%.spef: $(call spef_of,$(1),%)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+# ---------------------------------------------------------------- constraints
+# One session a mode, at the slow and fast corners, which are those of the
+# flow's own sessions.
+$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(1)_$(mode).sdc): \
+$(HANDOFF)/$(1)/$(1)_%.sdc: $(BUILD)/$(1)/final.odb $(foreach corner,$(CHECK_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef) \
+  $$($(1)_SDC) flow/handoff.tcl \
+  $(if $(filter $(TOP),$(1)),$(foreach corner,$(CHECK_CORNERS),$(call routed_libs,$(corner))) $(regbank_SETUP),$$($(1)_CORNERS))
+	$$(call layout_env,$(1)) MODE=$$* HANDOFF_DIR=$$(@D) \
+	  $(LAYOUT) flow/handoff.tcl > $(BUILD)/$(1)/logs/handoff_$$*.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/logs/handoff_$$*.log; exit 1; }
+
+# ---------------------------------------------------------------- stand-alone check
+# Each mode's constraints in a plain timer at the slow and fast corners. The
+# log is kept under its own name only when the check passes.
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CHECK_CORNERS),$(BUILD)/$(1)/logs/handoff_sdc_$(mode)_$(corner).log)): \
+$(BUILD)/$(1)/logs/handoff_sdc_%.log: scripts/handoff_sdc.tcl \
+  $(HANDOFF)/$(1)/$(1).v $(foreach corner,$(CHECK_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(1)_$(mode).sdc) \
+  $(if $(filter $(TOP),$(1)),$(foreach part,$(PARTITIONS),$(foreach corner,$(CHECK_CORNERS),$(HANDOFF)/$(part)/$(part)_$(corner).lib)))
+	@rm -f $$@
+	LEVEL=$(1) MODE=$$(word 1,$$(subst _, ,$$*)) CORNER=$$(word 2,$$(subst _, ,$$*)) HANDOFF_DIR=$(HANDOFF)/$(1) \
+	  $(if $(filter $(TOP),$(1)),PARTITION_LIBS="$$(filter %_$$(word 2,$$(subst _, ,$$*)).lib,$$^)") \
+	  sta -no_init -no_splash -threads $(THREADS) -exit scripts/handoff_sdc.tcl > $$@.new 2>&1 \
+	  || { tail -20 $$@.new; exit 1; }
+	@mv $$@.new $$@
+
+HANDOFF_VIEWS += $(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1).v \
+  $(foreach corner,$(CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib $(HANDOFF)/$(1)/$(1)_$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(1)_$(mode).sdc)
+HANDOFF_CHECKS += $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CHECK_CORNERS),$(BUILD)/$(1)/logs/handoff_sdc_$(mode)_$(corner).log))
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_rules,$(level))))
+
+# ---------------------------------------------------------------- bad inputs
+# Each case stands in for the slice's shift constraints and must fail the
+# check with the message given: budgets on a register behind a clock gate,
+# gated registers left unclocked, and a file that sources another.
+HANDOFF_CASES    := $(BUILD)/cases/handoff
+HANDOFF_CASE_ENV := LEVEL=regbank_slice MODE=shift CORNER=slow HANDOFF_DIR=$(HANDOFF)/regbank_slice
+
+handoff_sdc_case = \
+  if CHECK_SDC=$(1) $(HANDOFF_CASE_ENV) sta -no_init -no_splash -threads $(THREADS) -exit scripts/handoff_sdc.tcl \
+      > $(HANDOFF_CASES)/$(notdir $(1)).log 2>&1; then \
+    echo "handoff_sdc passed $(1)"; exit 1; fi; \
+  grep -m 1 '^Error.*$(2)' $(HANDOFF_CASES)/$(notdir $(1)).log \
+    || { echo "$(1) does not fail on: $(2)"; tail -3 $(HANDOFF_CASES)/$(notdir $(1)).log; exit 1; }
+
+# ============================================================================
+# Targets
+# ============================================================================
+
+.PHONY: handoff handoff-views handoff-sdc handoff-sdc-cases
+handoff-views: $(HANDOFF_VIEWS)
+handoff-sdc: $(HANDOFF_CHECKS)
+	@grep -h '^sdc:' $^
+handoff-sdc-cases: scripts/handoff_sdc.tcl $(HANDOFF)/regbank_slice/regbank_slice.v $(HANDOFF)/regbank_slice/regbank_slice_slow.spef
+	@mkdir -p $(HANDOFF_CASES)
+	@$(call handoff_sdc_case,tests/cases/handoff_sdc_gated_reference.sdc,gets no rising clock edge)
+	@$(call handoff_sdc_case,tests/cases/handoff_sdc_gated_registers.sdc,without a rising clock edge)
+	@$(call handoff_sdc_case,tests/cases/handoff_sdc_source.sdc,stopped the timer:.* sources)
+handoff: handoff-views handoff-sdc handoff-sdc-cases
