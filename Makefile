@@ -190,3 +190,5 @@ $(foreach level,$(LEVELS),$(eval $(call partition_rules,$(level))))
 -include flow/top.mk
 include flow/ci.mk
 include flow/signoff.mk
+include flow/handoff.mk
+include flow/bus_plan.mk

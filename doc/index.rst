@@ -29,6 +29,9 @@ documents are listed below.
    * - Port budgets
      - ``budgets.rst``
      - timing budgets of the partition ports
+   * - Bus plan
+     - ``bus_plan.rst``
+     - stations, pins, layers, feedthroughs and flat slack of the long buses
    * - Register bank integration notes
      - ``integration.rst``
      - edges, clocks, resets, obligations, scan and views for chip integration
