@@ -203,3 +203,70 @@ has closed yet is marked open, with its best figure.
        writes and bit 1 of ``CONFLICT_STATUS`` is set (interface, section
        5.2).
      - uniform (run 081)
+
+3. Review of the changes after the first full pass
+==================================================
+
+The change of the top's floorplan for its port cells and the drop analysis
+without added macro power were reviewed in the same way, by reading the plan
+and the built design. Findings R13 to R17 came from that reading, and each
+names the run or check that covers it.
+
+.. list-table:: Findings on the port cells and the drop
+   :header-rows: 1
+   :widths: 5 40 8 35 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R13
+     - The top's drop of run 067 (3.02% at 315 mW) scales to about 2.5% at
+       the partitions' measured power, against the top's 2.2% share, before
+       the port cells are counted.
+     - high
+     - A grid-only drop run at the measured load chooses the M7 to M9
+       straps of the top; the bump assumption stays.
+     - Grid-only drop 1.15% VDD and 1.79% VSS at the measured load (run 119);
+       sign-off at the top 1.17% VDD and 1.50% VSS at 266.7 mW (run 122).
+       Closed.
+   * - R14
+     - After the 1.62 um lift the partitions' M6 bars no longer reach the
+       south strip, whose rails would be fed only at the channels, 80 um
+       apart.
+     - medium
+     - The strip has its own M6 pair in its lower rows, with M7 landing on
+       it and the M5 straps joining it to the rails. Under the partitions
+       the M5 straps stop at the access rows.
+     - Grid-only drop in the south strip 1.03% VDD and 1.66% VSS (run 119);
+       sign-off's worst points lie at slice 2 and in the east column, not in
+       the strip (run 122). Closed.
+   * - R15
+     - The lift takes every east and west partition pin off the top's M4 and
+       M6 tracks, and M6 straps continued at the master's offset land on the
+       partitions' M6 pins.
+     - medium
+     - The top's M4 and M6 tracks are laid at the partitions' phase, and the
+       continued straps take the placed instance's offset. The straps were
+       also found half a strap low, since pdngen centres a strap on its
+       offset; they now sit on the partitions' bars.
+     - No router violation at the top (run 119); 1,963 of the 1,965 nets
+       between slices cross their channel on one track (run 119). DRC of
+       run 122 finds no fault at a partition pin.
+   * - R16
+     - Rows of a 10.8 um west column keep 7.8 um after the channel halo and
+       get no taps.
+     - low
+     - The west column is 13.392 um wide and the channels 3.024 um, so each
+       of its rows keeps 10.368 um.
+     - Floorplan check rows/west_column on the placed top (run 119) and its
+       bad case tests/cases/floorplan_top_access_bad.def. Closed.
+   * - R17
+     - The floorplan check would fail every new top: it wants the partitions
+       at y = 0 and no top cell below their north edge.
+     - low
+     - The check wants the partitions on the 1.62 um south strip and no top
+       cell over the row, its channels, the halo beside it or the access
+       rows under it. Both bad cases fail it as they must.
+     - make check-floorplan-cases (run 119). Closed.

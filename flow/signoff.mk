@@ -4,7 +4,7 @@
 
 SIGNOFF_DIR   := $(BUILD)/signoff
 SIGNOFF_STEPS := signoff-regbank_slice signoff-regbank_decoder signoff-regbank \
-                 scan-shift slvt-share xcheck flat-timing clock-flat \
+                 check-macro-pads scan-shift slvt-share xcheck flat-timing clock-flat \
                  check-floorplan utilization
 
 # ---------------------------------------------------------------- top level
@@ -13,6 +13,23 @@ SIGNOFF_STEPS := signoff-regbank_slice signoff-regbank_decoder signoff-regbank \
 .PHONY: signoff signoff-regbank
 signoff-regbank: gds-regbank
 	signoff run signoff/regbank.toml -j $(THREADS) --out $(SIGNOFF_DIR)/regbank
+
+# ---------------------------------------------------------------- macro pads
+# The kit's register files have no layout, so at the top the deck sees the
+# M4 pads of the partitions' vias onto their supply bars without the bars.
+# Every M4.W.3 marker of the top's run must lie on a register file's M4 pin.
+MACRO_PADS = python3 scripts/check_macro_pads.py \
+  --partition regbank_slice=$(BUILD)/regbank_slice/final.def \
+  --partition regbank_decoder=$(BUILD)/regbank_decoder/final.def \
+  --macro-lef $(PLATFORM)/lef/fakeregfile_128x64.lef --macro-lef $(PLATFORM)/lef/fakeregfile_64x64.lef
+
+.PHONY: check-macro-pads check-macro-pads-cases
+check-macro-pads: check-macro-pads-cases
+	$(MACRO_PADS) $(SIGNOFF_DIR)/regbank/drc/violations.txt $(BUILD)/regbank/final.def
+
+check-macro-pads-cases:
+	@if $(MACRO_PADS) tests/cases/macro_pads_stray.txt $(BUILD)/regbank/final.def; then \
+	  echo "check_macro_pads passed tests/cases/macro_pads_stray.txt"; exit 1; fi
 
 # ---------------------------------------------------------------- every step
 # Each step runs even when an earlier one fails, one at a time, so that a

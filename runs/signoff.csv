@@ -1,46 +1,93 @@
 name,figure,value
+regbank,bench_bundles_per_cycle,1
+regbank,bench_cycles,6640
+regbank,bench_issue_latency_cycles,6
+regbank,bench_issue_latency_cycles_slice0,6
+regbank,bench_issue_latency_cycles_slice1,6
+regbank,bench_issue_latency_cycles_slice2,6
+regbank,bench_issue_latency_cycles_slice3,6
+regbank,bench_issue_latency_spread_cycles,0
+regbank,bench_operand_bits_per_cycle,1536
+regbank,bench_result_bits_per_cycle,1024
+regbank,bench_return_latency_cycles,3
+regbank,bench_return_latency_cycles_slice0,3
+regbank,bench_return_latency_cycles_slice1,3
+regbank,bench_return_latency_cycles_slice2,3
+regbank,bench_return_latency_cycles_slice3,3
+regbank,bench_return_latency_spread_cycles,0
+regbank,bench_workload_end_ns,6160.8
+regbank,bench_workload_start_ns,532.8
+regbank,cell_area_um2,2074.12
+regbank,core_area_um2,41213.6
+regbank,die_area_um2,41213.6
+regbank,excepted_endpoints,551
+regbank,exceptions,11
+regbank,hold_slack_ns,0.008611
+regbank,max_delays_ns,0.9375
+regbank,period_ns,0.9375
+regbank,power_mw,266.734
+regbank,setup_slack_ns,0.04834
+regbank,synth_cells,8519
+regbank,timed_endpoints,18434
+regbank,wire_length_um,127051
 regbank_decoder,bench_bundles_per_cycle,1
 regbank_decoder,bench_cycles,6640
 regbank_decoder,bench_issue_latency_cycles,6
+regbank_decoder,bench_issue_latency_cycles_slice0,6
+regbank_decoder,bench_issue_latency_cycles_slice1,6
+regbank_decoder,bench_issue_latency_cycles_slice2,6
+regbank_decoder,bench_issue_latency_cycles_slice3,6
 regbank_decoder,bench_issue_latency_spread_cycles,0
 regbank_decoder,bench_operand_bits_per_cycle,1536
 regbank_decoder,bench_result_bits_per_cycle,1024
 regbank_decoder,bench_return_latency_cycles,3
+regbank_decoder,bench_return_latency_cycles_slice0,3
+regbank_decoder,bench_return_latency_cycles_slice1,3
+regbank_decoder,bench_return_latency_cycles_slice2,3
+regbank_decoder,bench_return_latency_cycles_slice3,3
 regbank_decoder,bench_return_latency_spread_cycles,0
 regbank_decoder,bench_workload_end_ns,6160.8
 regbank_decoder,bench_workload_start_ns,532.8
-regbank_decoder,cell_area_um2,1236.3
+regbank_decoder,cell_area_um2,1275.17
 regbank_decoder,core_area_um2,3252.74
 regbank_decoder,die_area_um2,3317.24
 regbank_decoder,excepted_endpoints,0
 regbank_decoder,exceptions,2
-regbank_decoder,hold_slack_ns,0.007974
+regbank_decoder,hold_slack_ns,0.009633
 regbank_decoder,period_ns,0.9375
-regbank_decoder,power_mw,26.7849
-regbank_decoder,setup_slack_ns,0.008441
-regbank_decoder,synth_cells,6556
+regbank_decoder,power_mw,22.2912
+regbank_decoder,setup_slack_ns,0.0046
+regbank_decoder,synth_cells,6715
 regbank_decoder,timed_endpoints,8042
-regbank_decoder,wire_length_um,49303
+regbank_decoder,wire_length_um,52125.7
 regbank_slice,bench_bundles_per_cycle,1
 regbank_slice,bench_cycles,6640
 regbank_slice,bench_issue_latency_cycles,6
+regbank_slice,bench_issue_latency_cycles_slice0,6
+regbank_slice,bench_issue_latency_cycles_slice1,6
+regbank_slice,bench_issue_latency_cycles_slice2,6
+regbank_slice,bench_issue_latency_cycles_slice3,6
 regbank_slice,bench_issue_latency_spread_cycles,0
 regbank_slice,bench_operand_bits_per_cycle,1536
 regbank_slice,bench_result_bits_per_cycle,1024
 regbank_slice,bench_return_latency_cycles,3
+regbank_slice,bench_return_latency_cycles_slice0,3
+regbank_slice,bench_return_latency_cycles_slice1,3
+regbank_slice,bench_return_latency_cycles_slice2,3
+regbank_slice,bench_return_latency_cycles_slice3,3
 regbank_slice,bench_return_latency_spread_cycles,0
 regbank_slice,bench_workload_end_ns,6160.8
 regbank_slice,bench_workload_start_ns,532.8
-regbank_slice,cell_area_um2,2593.1
+regbank_slice,cell_area_um2,2805.78
 regbank_slice,core_area_um2,7411.31
 regbank_slice,die_area_um2,7558.27
 regbank_slice,excepted_endpoints,1310
 regbank_slice,exceptions,5
-regbank_slice,hold_slack_ns,0.008157
-regbank_slice,max_delays_ns,1.3686
+regbank_slice,hold_slack_ns,0.011282
+regbank_slice,max_delays_ns,2.28627
 regbank_slice,period_ns,0.9375
-regbank_slice,power_mw,70.404
-regbank_slice,setup_slack_ns,0.008027
-regbank_slice,synth_cells,11877
+regbank_slice,power_mw,58.8672
+regbank_slice,setup_slack_ns,0.006521
+regbank_slice,synth_cells,11870
 regbank_slice,timed_endpoints,16304
-regbank_slice,wire_length_um,254461
+regbank_slice,wire_length_um,255562
