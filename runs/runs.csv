@@ -84,3 +84,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,util_pct,cells,commi
 119,regbank,route,12.5,,8.3,0,0,,,,025ac5b,abstract band and M6 strap offset: no router violation; flat setup +47.7 and hold +8.8 ps; insertion 327.6 ps and skew 72.0 ps at SS
 120,regbank_decoder,sign-off,4.6,,9.6,0,0,1275.2,,6715,6d11c49,SIGNOFF PASS; drop 0.215% VDD 0.199% VSS; 22.3 mW; recorded
 121,regbank_slice,sign-off,6.5,,11.3,0,0,2805.8,,11870,6d11c49,SIGNOFF PASS; drop 0.218% VDD 0.203% VSS; 58.9 mW; recorded
+122,regbank,sign-off,48.3,,8.6,0,0,2074.1,,16333,fa7cca7,FAIL on drc alone: 3952 M4.W.3 markers on the register files' M4 bars (tool row); crossings parasitics port buffers ir 1.17%/1.50% levels pass; 266.7 mW; recorded
