@@ -227,3 +227,141 @@ the slice. With the bits in plain order each pass jogged 128 slots (about
 22 um) across the macro rows, and the worst pass took 83 ps from its input
 buffer to its output pin (slice run 113), against 62 ps with the interleaved
 pins (slice run 114).
+
+7. Margins measured flat
+========================
+
+The budgets above were checked on the assembled block. The top and both
+partitions were timed flat in the functional mode, each level with its
+extracted parasitics and the clock trees as built (run 119). The margin of a
+group is the slack of the worst path through any of its pins in any slice, at
+SS for setup and at FF for hold. A pass group takes the whole trip through it,
+so the broadcast and return passes show the slack of their longest trips. The
+margins are given in the following table.
+
+.. list-table:: Flat margins of the port groups (run 119)
+   :header-rows: 1
+
+   * - level
+     - group
+     - budget (ps)
+     - setup at SS (ps)
+     - hold at FF (ps)
+   * - slice
+     - operand0 to operand2, out
+     - 375
+     - +365.8
+     - +25.6
+   * - slice
+     - operand_valid, out
+     - 375
+     - +291.5
+     - +75.8
+   * - slice
+     - result0 and result1, in
+     - 375
+     - +334.5
+     - +13.2
+   * - slice
+     - result0_mask and result1_mask, in
+     - 375
+     - +334.9
+     - +14.8
+   * - slice
+     - bcast_in
+     - 505
+     - +278.7
+     - +63.1
+   * - slice
+     - bcast_out, pass
+     - 505 + 125 + 1.05 L
+     - +278.7
+     - +88.2
+   * - slice
+     - ret_in_*
+     - 495
+     - +271.6
+     - +60.2
+   * - slice
+     - ret_out_*, pass
+     - 495 + 125 + 1.05 L
+     - +271.6
+     - +93.4
+   * - slice
+     - chain_in, pass
+     - 110 + 488.75 + 30
+     - +102.7
+     - +137.6
+   * - slice
+     - chain_out
+     - 488.75
+     - +102.7
+     - +88.6
+   * - slice
+     - core_rst_n, scan_*, debug_*
+     - 468.75
+     - +155.4
+     - +21.6
+   * - decoder
+     - issue_valid, issue_warp, issue_index, issue_active_mask, in
+     - 468.75
+     - +50.2
+     - +17.0
+   * - decoder
+     - issue_ready, issue_blocked, issue_replay_*, out
+     - 468.75
+     - +134.3
+     - +33.6
+   * - decoder
+     - fill_valid, fill_index, fill_data, in
+     - 468.75
+     - +113.7
+     - +15.9
+   * - decoder
+     - fill_ready, out
+     - 468.75
+     - +295.6
+     - +29.9
+   * - decoder
+     - bcast_out
+     - 777.5
+     - +278.7
+     - +63.1
+   * - decoder
+     - ret_ctrl
+     - 620
+     - +277.0
+     - +209.9
+   * - decoder
+     - chain_in
+     - 748.75
+     - +102.7
+     - +88.6
+   * - decoder
+     - core_rst_n, scan_*, warp_base, issue_hold, debug_*, conflict_*
+     - 468.75
+     - +213.2
+     - +19.5
+   * - top
+     - ahb_* inputs, north
+     - 1250
+     - +811.7
+     - +10.2
+   * - top
+     - return_* inputs, east
+     - 515.6
+     - +47.7
+     - not reported
+
+All groups meet setup and hold. The thinnest setup margins are at the
+block's east return inputs and the decoder's issue_index, and the thinnest
+hold margins at the AHB inputs and the slice's result inputs. The decoder's
+fill inputs, which met hold by +0.4 ps when they lay on the block's pins (run
+064), now have a port buffer and a wire of the top in front of them. For the
+top's groups the budget column gives the input delay left to the outside, and
+the margins are read from the worst path of each clock, since the report has
+no class for them. The worst hold path of ``core_clk`` at FF lies
+inside the east column, so the hold margin of the return inputs is not reported.
+In the shift mode no group has less hold margin than in the table, and each
+group has at least 4.6 ns of setup. The partitions' core_rst_n pins have no
+group in that mode's report.

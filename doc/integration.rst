@@ -13,10 +13,11 @@ The register bank (``regbank``) is a hard block of 391.392 x 105.300 um in
 ASAP7. It holds the registers of one shader execution engine and is placed once
 for every engine, 24 times on the GPU. It contains one decoder partition, four
 copies of one lane-slice partition and a top level that joins them. The decoder
-and the slice are hardened separately. The top routes signals on M1 to M7 and
-leaves M8 and M9 to the power grid. The ports, registers and ordering rules are
-given in the interface specification (Register bank interface), and the
-floorplan and clocking in the Register bank specification.
+and the slice are hardened separately and are signed off. The top routes
+signals on M1 to M7 and leaves M8 and M9 to the power grid. The ports,
+registers and ordering rules are given in the interface specification
+(Register bank interface), and the floorplan and clocking in the Register bank
+specification. The block is not yet signed off as a whole (section 10).
 
 2. Edges and connections
 ========================
@@ -67,8 +68,63 @@ from west to east, and face that quad. The budgets assume a
 The return units sit across the core, which is why the east edge has the
 largest outside share.
 
-The west and east pins are on M4 and M6, and the north and south pins on M5
-and M3.
+2.1 Pins
+--------
+
+Each signal port has one pin on the edge of its group, on a layer of that
+edge's preferred direction. The pins of the block's abstract (build of run 119)
+are counted below by edge and layer.
+
+.. table:: Signal pins by edge and layer
+
+   ======  ===========================================  =====  =====  =====  =====  =====
+   edge    ports                                        M3     M4     M5     M6     total
+   ======  ===========================================  =====  =====  =====  =====  =====
+   west    ``issue_*``, ``fill_*``                             150           34     184
+   south   ``quad0_*`` to ``quad3_*``, 649 each         2,168         428           2,596
+   east    ``return_*``                                        360           179    539
+   north   ``ahb_*``, clocks, resets, ``scan_*``,       104           47            151
+           ``test_mode``
+   total                                                2,272  510    475    213    3,470
+   ======  ===========================================  =====  =====  =====  =====  =====
+
+``core_clk`` is on M5 at the middle of the north edge (x = 195.7 um). The
+south and west ports each have a buffer of the top close to their pin, the
+south ones in a strip of four rows under the partitions and the west ones in a
+column beside the decoder. The supply pins are given in section 7.
+
+2.2 Abstracts
+-------------
+
+Each abstract obstructs the layers that its level occupies, and the signal
+pins lie inside that obstruction at the edge. The obstructions are listed
+below.
+
+.. list-table:: Obstructions of the abstracts
+   :header-rows: 1
+
+   * - abstract
+     - used by
+     - obstruction
+   * - ``regbank.lef``
+     - the chip
+     - M1 to M9 and the implant layers over the whole outline, and 0.023 um
+       past the north and south edges
+   * - ``regbank_slice.lef``, ``regbank_decoder.lef``, as handed over
+     - a flow that places the partitions
+     - M1 to M6 and the implant layers over the outline, and 0.023 um past the
+       north edge, where the partition's M5 straps, their via stacks and some
+       M3 fill reach
+   * - the top's copies of the partition abstracts (``flow/top/abstract.py``)
+     - the top's placement, routing and sign-off
+     - as handed over, but M3 to M6 are cut back to the outline at the north
+       edge, with a window kept past it around each strap end and fill shape,
+       and M3 and M5 keep only the supply metal in a 0.3 um band along the
+       south edge
+
+The top's router met its wires at the partitions' south pins with 100 spacing
+faults against the full obstruction (run 116), which the south band cleared
+(run 119). The block's abstract has no such band (section 10).
 
 3. Clocks
 =========
@@ -88,13 +144,24 @@ The block's clocks are listed below. Both enter at the north edge, and
 
 The insertion delay of ``core_clk`` from the block pin to every flop and macro
 clock pin is at most 595 ps, measured flat at the slow corner with the 5% late
-derate. The lane quads and the warp scheduler build their trees to the same
-insertion, which keeps the port budgets valid without clock offsets. Its skew
-is at most 100 ps. The tree was planned at 540 ps nominal (567 ps derated). The
-partitions' own trees measure 200 ps in the slice (run 053) and 132 ps in the
-decoder (run 055) at the slow corner. The flat insertion and skew of the whole
-block have not been measured yet. The Liberty view reflects the measured
-insertion.
+derate, and its skew is at most 100 ps. The lane quads and the warp scheduler
+build their trees to the insertion of the block, which keeps the port budgets
+valid without clock offsets. The insertion and skew measured flat on the
+assembled block are given below (run 119).
+
+.. table:: Clock insertion at the block pin (run 119)
+
+   ==============  ======  =========  ===================  ========
+   clock           corner  insertion  late arrivals (ps)   skew
+   ==============  ======  =========  ===================  ========
+   ``core_clk``    SS      327.6 ps   290.4 to 327.6       72.0 ps
+   ``core_clk``    FF      201.9 ps   177.8 to 201.9       46.0 ps
+   ``fabric_clk``  SS      79.2 ps    75.9 to 79.2         9.1 ps
+   ``fabric_clk``  FF      47.1 ps    43.8 to 47.1         6.9 ps
+   ==============  ======  =========  ===================  ========
+
+The neighbours' trees must match the ``core_clk`` insertion of this table at
+both corners. The Liberty view reflects the measured insertion.
 
 ``fabric_clk`` has no insertion target. It reaches only the AHB-Lite slave and
 the fabric halves of the crossings in the north strip, and every path between
@@ -104,9 +171,26 @@ the two clocks passes a synchronizer inside the block.
 =========
 
 Both resets are asynchronous, active-low inputs, synchronized inside the block
-in their own domains. Each must be held low for the minimum length of the
-interface specification (section 6), with both clocks running, because every
-register has a synchronous reset. The order of a full reset is given below.
+in their own domains. All registers have a synchronous reset, so both clocks
+must run while a reset is held. The rules for each reset are given below.
+
+.. list-table:: Reset rules
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - release
+   * - ``core_rst_n``
+     - 15 ns (16 ``core_clk`` and 6 ``fabric_clk`` periods)
+     - only after the load/store and texture units have discarded all
+       outstanding returns
+   * - ``fabric_rst_n``
+     - 15 ns
+     - at any time after the minimum
+
+The minimum covers the synchronizers of both sides, the pipelines and one
+handshake phase between the clocks (Register bank interface, section 6). The
+order of a full reset is given below.
 
 .. list-table:: Reset order
    :header-rows: 1
@@ -197,28 +281,65 @@ four in the decoder and four in each slice. Every chain holds registers of one
 clock domain. In shift mode both clocks run at 10 ns, ``scan_en`` and
 ``test_mode`` are 1, every clock gate is open, and the reset ports act on the
 registers without their synchronizers. In functional mode ``scan_en`` and
-``test_mode`` must be 0.
+``test_mode`` must be 0. All test ports (``scan_en``, ``test_mode``,
+``scan_in[23:0]`` and ``scan_out[23:0]``) are on the north edge.
 
-The chains are stitched in the layout, so ``scan_out`` is 0 in the RTL. The
-order and length of every chain, and the ``scan_in`` bit that feeds it, are
+The chains are stitched in the layout, so ``scan_out`` is 0 in the RTL. Chain
+n runs from ``scan_in[n]`` to ``scan_out[n]``. The chains of the stitched
+netlists of the run 119 build are listed below. The order of each chain is
 taken from the stitched netlist that is handed over.
+
+.. table:: Scan chains (run 119 build)
+
+   ==============  ===============  ==============  ==================
+   chains          instance         clock           flops
+   ==============  ===============  ==============  ==================
+   0 to 2          top              ``core_clk``    780 each
+   3               top              ``fabric_clk``  85
+   4 to 7          ``u_decoder``    ``core_clk``    433, 434, 433, 434
+   4q+8 to 4q+11   ``u_sliceq``     ``core_clk``    732, 733, 733, 733
+   total                                            15,883
+   ==============  ===============  ==============  ==================
 
 7. Power
 ========
 
 The block has one supply pair, VDD and VSS, with no power domains. Its supply
-pins are the M9 straps, and the top's grid runs on M7, M8 and M9 above the
-partitions' M5 and M6 grids. The grid is designed for bumps at a pitch of 50 um
-a rail, each a pad-sized feed point on an M9 strap. A different bump pitch or
-offset must be checked with a new drop run. The partitions draw 308.4 mW at
-the workload's activity, 70.4 mW in each slice and 26.8 mW in the decoder
-(runs 053 and 055), most of it in the bank macros over the slice row. The top's
-own power is not yet measured. These figures rest on the macros' typical-only
-view and are estimates. The static drop limit is divided between the top and
-the partitions as given in the Register bank specification, section 5.5. The
-partitions' own drop is over its share (0.40% in the slice and 0.72% in the
-decoder against 0.3%, runs 053 and 055) and is listed as open in
-``signoff/pending``.
+pins are the M9 straps, 54 of each net, 2 um wide in seven pairs to each
+50 um. The top's grid runs on M7, M8 and M9 above the partitions' M5 and M6
+grids. The grid is designed for the bump grid below, and a different bump
+pitch or offset must be checked with a new drop run.
+
+.. table:: Bumps assumed over the block
+
+   ====  ========  ===============  ======================================  =====
+   rail  x (um)    y (um)           model                                   bumps
+   ====  ========  ===============  ======================================  =====
+   VDD   25 + 50i  27.65 and 77.65  16 um pad on the M9 strap centred       16
+                                    under it, fed at its middle and 6 um
+                                    either side
+   VSS   50i       27.65 and 77.65  as for VDD                              14
+   ====  ========  ===============  ======================================  =====
+
+Pads that would cross the die's edge are left out. The static drop limit of
+2.5% a rail is divided between the top and the partitions, whose drops add.
+The shares and the worst drops measured at sign-off are given below.
+
+.. table:: Drop shares
+
+   ==========  =====  =============  =============  =====
+   level       share  VDD            VSS            run
+   ==========  =====  =============  =============  =====
+   top         2.2%   1.17%          1.50%          122
+   each slice  0.3%   0.218%         0.203%         121
+   decoder     0.3%   0.215%         0.199%         120
+   total       2.5%   1.39% at most  1.71% at most
+   ==========  =====  =============  =============  =====
+
+The block draws 266.7 mW at the workload's activity (run 122), 58.9 mW in each
+slice and 22.3 mW in the decoder (runs 121 and 120), most of it in the bank
+macros under the slice row. These figures and the drops rest on the macros'
+typical-only view and are estimates.
 
 8. Views handed over
 ====================
@@ -404,8 +525,40 @@ on it:
 - the slice's critical cycle;
 - the slack that the hand-off check prints (section 8.4).
 
-The partitions' power and drop figures above rest on the same model. The
-top's drop has been solved only on its grid, with 1.5 mW a macro (run 021),
-and must be solved again with the measured power and the assumed bump grid.
+The power and drop figures of section 7 rest on the same model.
 Measured figures, and whether each target is met, are given in the README and
 the run records.
+
+10. Known limits
+================
+
+The limits that an integrator should know are listed below.
+
+.. list-table:: Known limits
+   :header-rows: 1
+
+   * - limit
+     - effect
+   * - typical-only macro view
+     - The register files have a timing and power view at the typical corner
+       only, which all corners read with a 10% derate. Any figure that
+       passes through a macro is an estimate (section 9).
+   * - block size
+     - The block as laid out has 98,958 cells against the first estimate of
+       113,000, which was made before synthesis. The laid-out count is the
+       corrected size, and no logic was added to reach a size.
+   * - drc rule M4.W.3
+     - The top's sign-off (run 122) passes all checks but drc, which marks
+       3,952 edges of rule M4.W.3. All markers lie on the M4 supply bars of
+       the 35 register files, which the kit ships without layout, so the deck
+       sees the partitions' via pads without the bars under them. The item
+       stands in ``signoff/pending`` as a tool row, and the top ends SIGNOFF
+       OPEN with it.
+   * - south pins of the abstract
+     - The block's abstract keeps its obstruction over the south pins
+       (section 2.2). The top's router met spacing faults at the partitions'
+       south pins under such an obstruction (run 116), and no chip router has
+       been tried on the block's south pins.
+   * - sign-off from a clean checkout
+     - ``make signoff`` rebuilds all levels from the checkout and signs it
+       off. Its run (run 123) is not yet recorded here.

@@ -49,41 +49,46 @@ buffers and hold cells of the final netlist, without fill and tap cells.
      - instances
      - planned cells
      - synthesized cells
-     - laid-out cells (run 092)
+     - laid-out cells (run 119)
      - cells limit
      - macros
    * - ``regbank`` (top)
      - one
      - 14,000 of its own
      - 8,534 (run 020)
-     - 14,252
+     - 16,333
      - 28,000
      - none
    * - ``regbank_decoder``
      - ``u_decoder``
      - 19,000
      - 6,556 (runs 049 to 055)
-     - 8,391
+     - 9,009
      - 38,000
      - 3
    * - ``regbank_slice``
      - ``u_slice0`` to ``u_slice3``
      - 20,000 each
      - 11,877 each (runs 047 and 053)
-     - 17,030 each
+     - 18,404 each
      - 40,000
      - 8 each
    * - block
      -
      - 113,000
      - 62,598
-     - 90,763
+     - 98,958
      -
      - 35
 
-The laid-out block is 80% of the planned count. The decoder and the slice came
+The laid-out block is 88% of the planned count. The decoder and the slice came
 out well under their plans at synthesis. The layout adds repeaters, the clock
-trees and hold cells, about 43% to the slice and 28% to the decoder.
+trees and hold cells, about 55% to the slice and 37% to the decoder. The top
+nearly doubles, and its added cells include a buffer at each south and west
+port (section 3.1).
+The first estimate of 113,000 cells was made before any synthesis. The block as
+laid out, 98,958 cells, is the corrected size, and no logic was added to reach
+a size.
 
 Slice q serves lane quad q (lanes 4q to 4q+3). All four copies share one
 netlist and one abstract, and a slice learns its position only from its tied
@@ -262,43 +267,60 @@ no hold repair on their shift paths.
 
 The outline is a rectangle of 391.392 x 105.300 um (3.72:1), derived in section
 5.1 and fixed at RTL freeze. The decoder and the four slices stand in one row
-from west to east in lane-quad order, with their south edges on the block's
-south edge. Each slice thus sits above its own lane quad. The top's own logic
-lives in a north strip and an east column. The regions are listed below, with x
-measured from the west edge and y from the south edge. The coordinates follow
-from the partition outlines and channel of ``flow/outline.tcl`` and from the
-top's floorplan script.
+from west to east in lane-quad order, on a strip of six rows along the block's
+south edge, so each slice sits above its lane quad. The top's logic is
+placed in that south strip, in a column at each end of the row and in a strip
+along the north edge. The regions are listed below, with x measured from the
+west edge and y from the south edge. The coordinates follow from the partition
+outlines of ``flow/outline.tcl`` and from the top's floorplan script (commit
+025ac5b, run 119).
 
 .. table:: Regions of the outline
 
-   =============  ==================  =================  ===========================================
+   =============  ==================  =================  ==============================================
    region         x (um)              y (um)             contents
-   =============  ==================  =================  ===========================================
-   ``u_decoder``  0 to 34.128         0 to 97.200        clause buffer, decode, scoreboard, uniforms
-   channel        34.128 to 39.312    0 to 97.200        wires and grid only
-   ``u_slice0``   39.312 to 117.072   0 to 97.200        lane quad 0
-   channel        117.072 to 122.256  0 to 97.200        wires and grid only
-   ``u_slice1``   122.256 to 200.016  0 to 97.200        lane quad 1
-   channel        200.016 to 205.200  0 to 97.200        wires and grid only
-   ``u_slice2``   205.200 to 282.960  0 to 97.200        lane quad 2
-   channel        282.960 to 288.144  0 to 97.200        wires and grid only
-   ``u_slice3``   288.144 to 365.904  0 to 97.200        lane quad 3
-   channel        365.904 to 371.088  0 to 97.200        wires and grid only
-   east column    371.088 to 391.392  0 to 97.200        return station, staging, arbiter
-   north strip    0 to 391.392        97.200 to 105.300  AHB slave, crossings, clock trunk, scan
-   =============  ==================  =================  ===========================================
+   =============  ==================  =================  ==============================================
+   south strip    0 to 391.392        0 to 1.620         south port buffers, access rows
+   west column    0 to 13.392         1.620 to 98.820    issue and fill port buffers
+   ``u_decoder``  13.392 to 47.520    1.620 to 98.820    clause buffer, decode, scoreboard, uniforms
+   channel        47.520 to 50.544    1.620 to 98.820    wires and grid only
+   ``u_slice0``   50.544 to 128.304   1.620 to 98.820    lane quad 0
+   channel        128.304 to 131.328  1.620 to 98.820    wires and grid only
+   ``u_slice1``   131.328 to 209.088  1.620 to 98.820    lane quad 1
+   channel        209.088 to 212.112  1.620 to 98.820    wires and grid only
+   ``u_slice2``   212.112 to 289.872  1.620 to 98.820    lane quad 2
+   channel        289.872 to 292.896  1.620 to 98.820    wires and grid only
+   ``u_slice3``   292.896 to 370.656  1.620 to 98.820    lane quad 3
+   channel        370.656 to 373.680  1.620 to 98.820    wires and grid only
+   east column    373.680 to 391.392  1.620 to 98.820    return station, staging, arbiter
+   north strip    0 to 391.392        98.820 to 105.300  AHB slave, crossings, clock trunk, scan
+   =============  ==================  =================  ==============================================
 
 Partition origins, widths and the die width are multiples of 0.432 um, the
 common step of the 0.054 um site, the 0.036 um M3 pitch and the 0.048 um M5
-pitch, so that partition pins land on the top's tracks. The partitions are 360
-rows of 0.27 um high, and the die height is rounded to the row. The planned
-5 um channel is rounded up to 5.184 um (10 um at most). The channels contain no
-cells, because standard-cell rows that narrow beside a block get no tap cells.
-The east column is 20 um rounded up to the die's step, 20.304 um. The north
-strip is 8.1 um high and also carries the warp bases, the conflict status, the
-debug collection and the scan routing. The east column stands next to the
-return pins, so that the return station and the launch registers are one short
-hop from the port.
+pitch, so that the north and south pins of every copy land on the top's tracks.
+In y the partitions stand on a row. They are 360 rows of 0.27 um high, and the
+die is 390 rows. The lift of 1.620 um would move the partitions' east and west
+pins off the kit's M4 and M6 tracks, so the top lays those two layers' tracks
+at the partitions' phase after the lift.
+
+Each block port has a buffer and a wire of the top. In the first top (run
+067) the 2,780 west and south ports lay on the partitions' pins, and
+sign-off found no wire or cell of the top on their nets. The lower four rows of
+the south strip now hold the 2,596 south port buffers under their pins, and
+the upper two are kept clear under the partitions for access to their south
+pins. The west column holds the buffers of the 184 issue and fill ports. Its
+rows keep 10.368 um after the 3.024 um halo beside the decoder, which is enough
+for tap cells. The room was taken from the north strip (8.100 to 6.480 um),
+the channels (5.184 to 3.024 um, against 10 um at most) and the east column
+(20.304 to 17.712 um) inside the frozen outline (run 115 record).
+
+The channels contain no cells, because the halo removes their rows, and
+standard-cell rows that narrow beside a block would get no tap cells. The east
+column stands next to the return pins, so that the return station and the
+launch registers are one short hop from the port. The north strip also carries
+the warp bases, the conflict status, the debug collection and the scan
+routing.
 
 3.2 Slice
 ---------
@@ -412,9 +434,19 @@ are listed below.
      - ``ahb_*``, clocks, resets, ``scan_*``, ``test_mode``
 
 Every bus that crosses a slice uses feedthrough pins. The west and east pins of
-one bus sit at the same height, so that neighbouring copies join with straight
-wires across the channel. The M5 straps of a partition stop short of its south
-edge, to leave every M5 track there to the pins.
+one bit of a bus sit at the same height, so that neighbouring copies join with
+straight wires across the channel. The return data and mask pins are
+interleaved by lane quad on both edges, so that bit k of quad q stands in slot
+4k + q. A return bit then leaves each slice one slot from where it entered, and
+no pass jogs across the macro rows (Partition port budgets, section 6.1). The
+pin counts of both partitions are those of section 5.2. The M5 straps of a
+partition stop short of its south edge, to leave every M5 track there to the
+pins.
+
+The top's pins are placed with its first placement, each in the span of the
+logic behind it. The ``quadq_*`` pins stand in the span of slice q and the
+issue and fill pins beside the decoder, each within 0.14 um of its partition
+pin along the edge (run 115 record).
 
 3.5 Routing layers and power grid
 ---------------------------------
@@ -424,52 +456,94 @@ carry power only. The partitions keep signal wires off M1 and reach cell pins
 there only, because an M1 signal wire beside a cell pin left a DRC marker in
 the decoder (run 049, fixed in runs 050 and 052).
 
-Each partition has M1 rails along its rows and M5 and M6 straps. The M5 straps
-run over the macros at a 2.7 um pitch to reach the macros' M4 supply pins (run
-009), and the M6 straps are the partition's supply pins. The top adds M7, M8
-and M9 straps, continues the partitions' M6 straps through the channels, joins
-them from M7, and feeds its own rows in the north strip and the east column.
-The M9 straps stand in pairs every 10 um from the die's origin, one strap
-centred under every bump column, and are 1.6 um wide over the slice row and
-1.2 um over the decoder and the east column, because the slices draw most of
-the current (run 021).
+The straps of both levels are listed below. Apart from the rails, each set is
+a VSS and VDD pair at the pitch given, and the partitions' sets are laid from
+the partition's origin.
+
+.. table:: Power straps
+
+   =====  =========================  ==========  ============  ==========  ================================================
+   layer  level                      width (um)  spacing (um)  pitch (um)  use
+   =====  =========================  ==========  ============  ==========  ================================================
+   M1     both                       0.018                     row         rails, doubled on M2
+   M5     both                       0.120       0.072         2.7         from the M6 straps down to the rails
+   M5     partitions, over a macro   0.216       0.072         1.8         to the macro's M4 supply bars
+   M6     partitions                 0.288       0.096         5.4         supply pins of the partition
+   M6     top                        0.288       0.096         5.4         partition straps continued through the channels
+   M6     top, south strip           0.288       0.096         one pair    at y = 0.15 and 0.53 um
+   M7     top                        0.544       0.072         5.4         a pair within 0.54 um of each partition middle
+   M8     top                        2.000       1.000         6.0
+   M9     top                        2.000       1.571         7.143       a strap centred under each bump column
+   =====  =========================  ==========  ============  ==========  ================================================
+
+The macros' supply pins are M4 bars across their width, and the drop analysis
+feeds each bar at its middle. Over a macro the core straps therefore give way
+to wider pairs at 1.8 um, with the middle pair across the centre line, and a
+pair of core straps is added over the row ends beside each macro, where its
+clock leaf stands (run 100 record).
+
+The top continues the partitions' M6 straps through the channels and the north
+strip at the placed partitions' phase, and M7 lands on them. The offset adds
+half a strap width, because pdngen centres a strap on its offset. Without it
+the straps sat 0.144 um below the partitions' bars and met the decoder's west
+pins (run 116). The continued straps start above the south strip, so the strip
+has a separate M6 pair, with M7 on it and M5 straps down to its rails. Under the
+partitions those M5 straps stop at y = 1.18 um, clear of the partitions' south
+pins. The drop analysis draws a partition's current at the middle of each of
+its M6 bars, so the M7 pairs stand at their least spacing and are phased to
+pass within 0.54 um of the middle of each partition. Seven M9 pairs to the
+50 um bump pitch keep a strap centred under each bump column and are the most
+that 2 um straps allow at the 1 um spacing that the kit asks between wide M8
+or M9 wires. The pair at x = 0 would cross the die's west edge and is left
+out.
 
 Power enters from the die's bump grid, which is assumed at a pitch of 50 um a
-rail (VDD at x = 25 + 50i, VSS at x = 50i, on two rows). Each bump is modelled
-as a pad-sized feed point on the M9 strap under it. The grid-only drop run with
-1.5 mW at each macro was made before the first placement of the top (run 021).
+rail (VDD at x = 25 + 50i, VSS at x = 50i), on two rows at y = 27.65 and
+77.65 um. Each bump is modelled as a 16 um pad on the M9 strap centred under
+it, fed at the pad's middle and 6 um either side. Pads that would cross the
+die's edge are left out, which leaves 16 VDD and 14 VSS bumps. The drop of the
+grid is given in section 5.5.
 
 3.6 Clock tree
 --------------
 
-The ``core_clk`` pin is at the middle of the north edge (x = 195.7 um). From
-there the trunk runs as one spine along the north strip, so that the common
-part of every path is as long as possible and common-path pessimism removal
-gives it back. Each partition's clock pin is on its north edge and is fed by a
-short drop from the spine. The slice's pin is in the middle gap between its
-back-to-back macros, and the decoder's is beside the clause buffer, as near its
-middle as the pins allow. The top's own registers in the north strip and the
-east column hang on branches of the same spine. The lengths of spine to be
-balanced are listed below.
+The ``core_clk`` pin is on M5 at the middle of the north edge (x = 195.7 um).
+From there the trunk runs along the north strip at y = 102.6 um. A root buffer
+under the pin drives one branch buffer in the middle of each half (x = 98.7
+and 314.0 um). Each branch drives a tap buffer just above each partition clock
+pin of its half and one tap for the top's registers of that half, which hang on
+a separate tree. The root and the branch are common to all paths of a half,
+and common-path pessimism removal gives them back.
 
-.. table:: Trunk lengths from the clock pin at x = 195.7 um
+Each partition's clock pin is on its north edge. The slice's pin is 38.888 um
+from its west edge, in the middle gap between its back-to-back macros, and the
+decoder's is 13.8 um from its west edge, beside the clause buffer. The trunk to
+each partition is listed below. The trunk length is the wire from the root to
+the branch and on to the tap, and the arrival at the pin is that of run 119 at
+the slow corner.
 
-   =============  ================  ==========
-   partition      clock pin x (um)  spine (um)
-   =============  ================  ==========
-   ``u_decoder``  13.8              181.9
-   ``u_slice0``   78.2              117.5
-   ``u_slice1``   161.1             34.6
-   ``u_slice2``   244.1             48.4
-   ``u_slice3``   327.0             131.3
-   =============  ================  ==========
+.. table:: Trunk from the clock pin at x = 195.7 um
 
-The decoder's tree is 68 ps shorter than the slice's (section 5.4), and the
-trunk must make up that difference at the decoder's pin. Its spine is the
-longest, which supplies part of it.
+   =============  ================  ======  ==========  ===============
+   partition      clock pin x (um)  branch  trunk (um)  arrival at SS
+   =============  ================  ======  ==========  ===============
+   ``u_decoder``  27.2              west    168.5       172.4 ps
+   ``u_slice0``   89.4              west    106.3       113.1 ps
+   ``u_slice1``   170.2             west    168.5       119.2 ps
+   ``u_slice2``   251.0             east    181.3       120.7 ps
+   ``u_slice3``   331.8             east    136.1       118.9 ps
+   =============  ================  ======  ==========  ===============
+
+Each group of sinks, a partition behind its tap or the top's registers of one
+half, is brought to the latest group's flat latency at the slow corner by delay
+buffers between its branch and its tap. The decoder's tree is about 59 ps
+shorter than a slice's (section 5.4), so its tap has two of them (a BUFx4 and a
+BUFx2) and its pin is clocked 52 to 59 ps after the slices' pins. The top's
+west tap has four, and the block has six in all.
 
 The ``fabric_clk`` tree stays in the north strip and reaches only the AHB slave
-and the fabric halves of the crossings.
+and the fabric halves of the crossings. Its insertion is 79.2 ps and its skew
+9.1 ps at the slow corner (run 119).
 
 4. Buses between levels
 =======================
@@ -487,8 +561,10 @@ section 4.
 
 Feedthroughs of a slice are unregistered, so each slice's feedthrough delay is
 bounded in its own constraints. The partition port budgets are derived for the
-worst copy, because the four slices share one abstract. Through the placed
-views, each slice passes the broadcast in 72 to 74 ps (run 023 record).
+worst copy, because the four slices share one abstract. A slice passes the
+broadcast and the return in at most 125 ps and the chain in at most 110 ps
+(Partition port budgets, section 6). The worst return pass of the routed
+slice meets its bound by 8.2 ps (run 118).
 
 5. Derived sizes and margins
 ============================
@@ -518,39 +594,52 @@ At 53% the synthesized block needs 19,366.7 / 0.53 = 36,541 um2, and a 4:1
 rectangle of that area would be 382.3 x 95.6 um. The height cannot go below
 that of the partition row, though. The decoder stacks its three macros in a
 95.2 um column, and the slice carries two macro rows above the band of its
-port registers, so the partitions are 97.2 um high, and the north strip adds
-8.1 um. With the height fixed at 105.3 um, the width is the sum of the
-partition widths, the five channels and the east column, 34.128 + 4 x 77.760 +
-5 x 5.184 + 20.304 = 391.392 um.
+port registers, so the partitions are 97.2 um high. At RTL freeze an 8.1 um
+north strip was added above them, and the width was the sum of the partition
+widths, five channels of 5.184 um and an east column of 20.304 um. The outline
+was therefore fixed at 391.392 x 105.300 um (41,214 um2), 3.72:1 instead of
+4:1.
 
-The outline is therefore 391.392 x 105.300 um (41,214 um2), 3.72:1 instead of
-4:1. The partition widths come from their synthesized areas and macros. The
-slice width is four macro columns, the 1.08 um middle gap and two lane channels
-of 21.62 um, which is 55.0% of its core at run 001's area. The decoder width
-is the 14.04 um fill channel, the clause buffer column and 11.73 um beside it,
-56% of its core at run 003's area (run 013, run 007 record). The decoder cannot be made
-much narrower, because its rows beside the macros would fall under the 10 um
-that a row piece needs.
+The same outline now also holds the south strip and the west column of the
+port buffers (section 3.1). It is divided as given below, from west to east
+(west column, decoder, slices, channels, east column) and from south to north
+(south strip, partition row, north strip).
 
-The partitions grow at placement, and the utilization script reports every
-level and the block on the placed top. The figures are given below. The
-placed areas include the macros.
+.. table:: Division of the outline
 
-.. table:: Utilization at placement
+   ======  ===================================================  ========
+   size    parts (um)                                           sum (um)
+   ======  ===================================================  ========
+   width   13.392 + 34.128 + 4 x 77.760 + 5 x 3.024 + 17.712    391.392
+   height  1.620 + 97.200 + 6.480                               105.300
+   ======  ===================================================  ========
 
-   ==============================  ==========  ============  ===========  ========
-   region                          area (um2)  placed (um2)  utilization  run
-   ==============================  ==========  ============  ===========  ========
-   decoder, 34.128 x 97.200        3,317.2     2,012         60.7%        031, 023
-   slice, 77.760 x 97.200, each    7,558.3     4,588         60.7%        030, 023
-   top's own rows                              1,657         33.5%        023
-   block, 391.392 x 105.300        41,213.6    22,021        53.4%        023
-   ==============================  ==========  ============  ===========  ========
+The partition widths come from their synthesized areas and macros. The slice
+width is four macro columns, the 1.08 um middle gap and two lane channels of
+21.62 um, which is 55.0% of its core at run 001's area. The decoder width is
+the 14.04 um fill channel, the clause buffer column and 11.73 um beside it, 56%
+of its core at run 003's area (run 013, run 007 record). The decoder cannot be
+made much narrower, because its rows beside the macros would fall under the
+10 um that a row piece needs.
 
-The block starts at 53.4%, on the 53% target. The partitions start at 60.7%,
-near the plan's 58.6%, and the top's own rows at 33.5%. The east column
-(20.304 x 97.200 um) is the densest part of the top and keeps 2,179 of the
-2,207 return registers next to the return pins (run 023).
+The partitions grow at placement. The utilization script reports each level
+and the block on the placed top, and its figures for the build of run 119 are
+given below. The placed areas include the macros, 2,247.2 um2 in a slice and
+795.9 um2 in the decoder.
+
+.. table:: Utilization at placement (run 119)
+
+   ==============================  ==========  ============  ===========
+   region                          area (um2)  placed (um2)  utilization
+   ==============================  ==========  ============  ===========
+   slice, 77.760 x 97.200, each    7,558.3     4,579.3       60.6%
+   decoder, 34.128 x 97.200        3,317.2     2,015.6       60.8%
+   top's own rows                  5,507.3     1,872.1       34.0%
+   block, 391.392 x 105.300        41,213.6    22,204.8      53.9%
+   ==============================  ==========  ============  ===========
+
+The block stands near its 53% target and the partitions near the plan's
+58.6%. The top's rows hold the port buffers as well as its logic.
 
 5.2 Pin edges
 -------------
@@ -592,149 +681,184 @@ no overflow and no marker (run 052).
 5.3 Long trips
 --------------
 
-Both long trips have exactly one core cycle. Distances are taken along the row
-between the edges of the launching and capturing regions, since the
-feedthrough pins of a bus are at one height. The slack of each trip, estimated
-through the partitions' placed views with ideal clocks, is given beside it.
+The two long trips and the first-lane chain each have one core cycle.
+Distances are taken along the row between the edges of the launching and
+capturing regions, since the feedthrough pins of a bus are at one height. The
+slack of each trip was timed flat across the levels, with each level's
+extracted parasitics and the clock trees as built (run 119). It is given below
+at SS for setup and at FF for hold.
 
 .. table:: One-cycle trips
 
-   =============================  ====  ================  ================  ========  ==================
-   trip                           bits  launch            capture           distance  slack, run 023
-   =============================  ====  ================  ================  ========  ==================
-   broadcast to slice 0           207   decoder east, E3  slice 0 west, E4  5 um      743.5 ps
-   broadcast to slice 3           207   decoder east, E3  slice 3 west, E4  254 um    523.5 ps
-   write banks to the arbiter     9     decoder east, E3  east column, E4   337 um    377.2 ps
-   return to slice 3              151   east column, R1   slice 3 east, R2  5 um      693.1 ps
-   return to slice 0              151   east column, R1   slice 0 east, R2  254 um    461.6 ps
-   return control to the decoder  19    east column, R1   decoder east, R2  337 um    428.5 ps
-   =============================  ====  ================  ================  ========  ==================
+   =============================  ====  ================  =================  ========  =========  ========
+   trip                           bits  launch            capture            distance  setup, SS  hold, FF
+   =============================  ====  ================  =================  ========  =========  ========
+   broadcast to slice 0           207   decoder east, E3  slice 0 west, E4   3 um      585.7 ps   63.1 ps
+   broadcast to slice 3           207   decoder east, E3  slice 3 west, E4   245 um    381.4 ps   146.5 ps
+   write banks to the arbiter     9     decoder east, E3  east column, E4    326 um    278.7 ps   189.3 ps
+   return to slice 3              151   east column, R1   slice 3 east, R2   3 um      474.2 ps   72.1 ps
+   return to slice 0              151   east column, R1   slice 0 east, R2   245 um    271.6 ps   162.2 ps
+   return control to the decoder  19    east column, R1   decoder east, R2   326 um    277.0 ps   209.9 ps
+   first-lane chain               33    slice 3, E6+K     decoder, E6+K+1    245 um    102.7 ps   221.5 ps
+   =============================  ====  ================  =================  ========  =========  ========
 
 The 9 arbiter bits are the valid bit and the kind and bank of the two write
 targets. The 151 return bits a slice takes are 128 data, 4 mask and 19
 control.
 
-Each trip has 820 ps (937.5 ps less 30 ps of setup uncertainty and 88 ps of
-planned flat skew) for the launch register, the wire with its repeaters and the
-capture setup. That is about 2.4 ps a micron on the 337 um trips. The buses run
-on M4 and M6, with repeaters inside each slice and none in the channels. The
-slacks above include the 30 ps uncertainty but no clock skew, and they rest on
-placed views and the typical-only macro model, so they are estimates. Every
-trip keeps more than 370 ps, well beyond the planned 88 ps of skew.
+Each trip has 907.5 ps (937.5 ps less 30 ps of setup uncertainty) for the
+launch register, the wire with its repeaters and the capture setup. The flat
+slack also takes the skew between the two registers as the trees were built.
+The buses run on M4 and M6, with repeaters inside each slice and none in the
+channels. Each trip across the block meets setup by at least 271.6 ps, and
+the first-lane chain, which passes the lane select of each slice, by
+102.7 ps. The least hold is 63.1 ps, on the broadcast to slice 0, whose wire
+is the shortest. These paths run from register to register and do not rest on
+the macro model. They replace the estimates of run 023, which were timed
+through placed views with ideal clocks. The flat margin of each port group of
+the partitions is given in Partition port budgets, section 7.
 
 5.4 Clock insertion and skew
 ----------------------------
 
 The insertion limit of 595 ps is measured flat, from the block's clock pin to
 every flop and macro clock pin, at the slow corner with the 5% late derate. It
-was divided between the trunk and the partitions as follows. The partitions'
-own trees, measured at the slow corner in their sign-off runs, are shown
-beside the plan.
+was divided between the trunk and the partitions as follows. The parts measured
+flat in run 119 are given beside the plan. A partition's part is the late
+arrival at its latest sink less the arrival at its clock pin.
 
 .. table:: Clock insertion
 
-   ==============================================  =======  ==========  ===================================
-   part                                            nominal  derated 5%  measured
-   ==============================================  =======  ==========  ===================================
-   trunk, block pin to the partitions' clock pins  250 ps   262.5 ps    not yet measured
-   partition, clock pin to flop and macro pins     290 ps   304.5 ps    slice 200 ps (run 053),
-                                                                        decoder 132 ps (run 055)
-   insertion                                       540 ps   567 ps      pending (flat script)
-   limit                                                    595 ps
-   margin                                                   28 ps
-   ==============================================  =======  ==========  ===================================
+   ==============================================  =======  ==========  ==============================
+   part                                            nominal  derated 5%  measured at SS (run 119)
+   ==============================================  =======  ==========  ==============================
+   trunk, block pin to the partitions' clock pins  250 ps   262.5 ps    113.1 to 120.7 ps at the
+                                                                        slices, 172.4 ps at the decoder
+   partition, clock pin to flop and macro pins     290 ps   304.5 ps    207.2 ps in a slice,
+                                                                        147.7 ps in the decoder
+   insertion                                       540 ps   567 ps      327.6 ps
+   limit                                                    595 ps      595 ps
+   margin                                                   28 ps       267.4 ps
+   ==============================================  =======  ==========  ==============================
 
-Both partition trees are well short of the 290 ps planned. After the slice's
-200 ps, up to 395 ps of the limit is left for the trunk to a slice's clock pin,
-against 262.5 ps planned. The decoder's tree is 68 ps shorter than the slice's,
-and the trunk must add that delay at the decoder's pin to keep the partitions
-aligned (run 044 record).
+Both parts are well short of the plan. The latest sink is a write clock pin of
+a bank macro in ``u_slice2``. At FF the insertion is 201.9 ps. The trunk makes
+up the difference between the two partition trees in front of the decoder's
+tap (section 3.6).
 
 Skew is at most 100 ps flat. Each partition's sinks were planned to lie within
-25 ps of one another in a range that contains its nominal insertion, so two
-partitions can differ by up to 50 ps. The skew is built up as follows.
+25 ps of one another in a range that contains its nominal insertion, so that
+two partitions could differ by up to 50 ps, with 15 ps more for the mismatch of
+the trunk's partition pins and 23 ps for the 5% late derate on the unshared
+path. The flat clock check reports the range of late arrivals inside each
+level, which is given below for the slow corner.
+
+.. table:: Late clock arrivals by level at SS (run 119)
+
+   =============  =====  =================  ===========
+   level          sinks  late arrival (ps)  spread (ps)
+   =============  =====  =================  ===========
+   top            2,340  296.3 to 313.2     16.9
+   ``u_decoder``  1,740  295.8 to 320.1     24.4
+   ``u_slice0``   2,947  290.4 to 320.3     29.9
+   ``u_slice1``   2,947  296.2 to 326.1     29.9
+   ``u_slice2``   2,947  297.7 to 327.6     29.9
+   ``u_slice3``   2,947  295.9 to 325.8     29.9
+   =============  =====  =================  ===========
+
+The skew is derived again below from these parts. The late arrivals of all
+15,868 sinks lie within 37.2 ps, from 290.4 ps in ``u_slice0`` to 327.6 ps in
+``u_slice2``. That is one slice's spread and the 7.3 ps by which the window of
+``u_slice2`` lies after that of ``u_slice0``. The rest of the flat skew is the
+gap between the late and the early arrival on the part of the tree that the
+worst pair does not share. The top's constraints derate that part by 5% on
+both sides, late and early, where the plan counted the late side alone.
 
 .. table:: Flat skew
 
-   ======================================================  =======  =========================
-   part                                                    planned  measured
-   ======================================================  =======  =========================
-   spread inside the launching partition                   25 ps    21 ps (run 053)
-   spread inside the capturing partition                   25 ps    21 ps (run 053)
-   mismatch between the trunk's partition pins             15 ps    not yet measured
-   nominal                                                 65 ps
-   5% late derate on the unshared path, 0.05 x (540 - 80)  23 ps
-   flat                                                    88 ps    pending (flat script)
-   limit                                                   100 ps
-   ======================================================  =======  =========================
+   ======================================================  =======  ==================
+   part                                                    planned  measured (run 119)
+   ======================================================  =======  ==================
+   spread inside the launching partition                   25 ps    29.9 ps
+   spread inside the capturing partition and pin mismatch  40 ps    7.3 ps
+   late arrivals of all sinks                              65 ps    37.2 ps
+   late less early on the unshared path                    23 ps    34.8 ps
+   flat                                                    88 ps    72.0 ps
+   limit                                                   100 ps   100 ps
+   ======================================================  =======  ==================
 
-The derate line takes the first 80 ps of the spine as common to every sink.
-Without that credit the derate adds 27 ps and the skew is 92 ps. The flat
-insertion and skew script applies the 5% derate on the late side only, as for
-the insertion limit. The measured column takes the worst pair, two slices with
-21 ps of spread each. The decoder's spread is 17 ps (run 055). Both partitions
-are inside their 25 ps, but the top's clock tree and the flat insertion and
-skew have not been measured yet, so both flat limits stand open.
+The slices' spread of 29.9 ps is over their 25 ps share. The decoder (24.4 ps)
+and the top (16.9 ps) are within theirs. The shares assumed that the windows of
+two partitions could lie apart, but in the layout they overlap, so the flat skew
+is 72.0 ps against the 100 ps limit (46.0 ps at FF).
+
+The macros' clock pins hang on the register tree of their partition. A macro's
+leaf buffer used to stand two levels above the register leaves near it, which
+clocked the decoder's macros well ahead of its mostly gated registers. Since
+commit 41e0327 delay buffers go in front of a macro's leaf until the macro is
+clocked within 10 ps of the median register at the slow corner, nine in the
+decoder and one in the slice.
 
 5.5 IR drop and power
 ---------------------
 
 The static drop limit is 2.5% a rail. The drops of the levels add along the
-path from the bumps to a cell, so the limit is divided between them. The
-shares and the worst drops measured so far are given below, on the worse rail
-of each level.
+path from the bumps to a cell, so the limit is divided between them. The shares
+and the worst drops measured at sign-off are given below for both rails.
 
 .. table:: IR-drop shares
 
-   ==============  =====  =================================================  ==============================
-   level           share  path                                               measured
-   ==============  =====  =================================================  ==============================
-   top             2.2%   bumps through M9, M8 and M7 to the partition pins  0.58%, grid only (run 021)
-   each slice      0.3%   M6 pins through M5 to the M1 rails and macro pins  0.40% (run 053), over
-   decoder         0.3%   M6 pins through M5 to the M1 rails and macro pins  0.72% (run 055), over
-   total           2.5%
-   ==============  =====  =================================================  ==============================
+   ==============  =====  =================================================  ============================
+   level           share  path                                               measured, VDD and VSS
+   ==============  =====  =================================================  ============================
+   top             2.2%   bumps through M9, M8 and M7 to the partition pins  1.17% and 1.50% (run 122)
+   each slice      0.3%   M6 pins through M5 to the M1 rails and macro pins  0.218% and 0.203% (run 121)
+   decoder         0.3%   M6 pins through M5 to the M1 rails and macro pins  0.215% and 0.199% (run 120)
+   total           2.5%                                                      at most 1.39% and 1.71%
+   ==============  =====  =================================================  ============================
 
-A partition's path is short, one strap pitch from any cell to its M6 pin, and
-its drop was expected near 0.2%. The grid estimate at 1.5 mW a macro gave
-0.11% in the slice and 0.14% in the decoder (run 009). In sign-off the macros'
-typical view draws about 5.7 mW each at the workload, and the limits add
-1.5 mW, so the drop lands on the macros. The slice's worst points are at and
-beside the upper bank macros. The decoder's worst point is at the uniform
-macro, which takes its current through 19 M4 supply bars where a 128 x 64
-macro has 45. Both partition drops exceed their 0.3% share and are listed in
-``signoff/pending``. They rest on the typical-only macro view and are
-estimates.
+All levels are within their shares. The total adds the worst point of the top to
+the worst point of a slice, which need not lie at the same place. The top's
+worst VDD point is over ``u_slice2`` and its worst VSS point in the east column.
+The partitions' worst points are at clock buffers (a leaf near the slice's
+south band, the decoder's root buffer) and no longer at the macros, since the
+macro straps of section 3.5 were added (run 100 record).
 
-The top's figure is the grid-only run with 1.5 mW at each macro and no other
-load. With the plan's 47.5 mW of logic added by area, the same grid read 1.16%
-(run 021). The partitions now draw about three times the planned power, so the
-top's drop must be solved again with the measured power before it can be held
-against its 2.2% share. That has not been run.
+The drops are solved with the power of the workload run. Each macro draws what
+its typical view gives at that activity, about 5.9 mW, which is more than the
+1.5 mW a macro that the limit takes, so no macro power is added. The top's
+sign-off counts each partition with the power of its sign-off run.
 
-The power that the grid was sized for is given below, beside the partitions'
-power at the workload's activity from their sign-off runs.
+The top's grid was also solved alone, before placement, with each partition's
+measured power at its M6 pins and 7.0 mW for the top's logic spread over its
+rows by length (run 119). It reads 1.15% VDD over ``u_slice2`` and 1.79% VSS at
+the west corner of the north strip, and 1.03% and 1.66% in the south strip.
+The sign-off figure of the placed top is the one held to the share.
+
+The power that the grid was sized for is given below, beside the power at the
+workload's activity from the sign-off runs.
 
 .. table:: Power
 
    =================================  ===================  ==================================
    item                               planned              measured (estimate)
    =================================  ===================  ==================================
-   macros of a slice                  8 x 1.5 = 12 mW      59.4 mW (run 053)
-   slice                              20.4 mW              70.4 mW (run 053)
-   macros of the decoder              3 x 1.5 = 4.5 mW     22.3 mW (run 055)
-   decoder                            12.5 mW              26.8 mW (run 055)
-   top's own logic                    5.9 mW               not yet measured
-   block                              about 100 mW         308.4 mW without the top
-   block density, over 0.0412 mm2     2.4 W/mm2            7.5 W/mm2 without the top
-   slice row, over 0.0302 mm2         2.7 W/mm2            9.3 W/mm2
-   bumps under the outline            about 16 a rail      16 VDD and 14 VSS (run 021)
+   macros of a slice                  8 x 1.5 = 12 mW      47.4 mW (run 121)
+   slice                              20.4 mW              58.9 mW (run 121)
+   macros of the decoder              3 x 1.5 = 4.5 mW     17.8 mW (run 120)
+   decoder                            12.5 mW              22.3 mW (run 120)
+   top's own logic                    5.9 mW               9.0 mW (run 122)
+   block                              about 100 mW         266.7 mW (run 122)
+   block density, over 0.0412 mm2     2.4 W/mm2            6.5 W/mm2
+   slice row, over 0.0302 mm2         2.7 W/mm2            7.8 W/mm2
+   bumps under the outline            about 16 a rail      16 VDD and 14 VSS (section 3.5)
    =================================  ===================  ==================================
 
 The planned logic power of 47.5 mW was spread over the 113,000 cells, which
 gives the planned partition figures. The logic itself came out near the plan,
-11.0 mW in each slice and 4.5 mW in the decoder (runs 053 and 055). The macros
-make the difference. Every measured figure in the table rests on the
+11.4 mW in each slice and 4.4 mW in the decoder (runs 121 and 120). The top's
+logic, which now includes a buffer on each port, is above its plan. The
+macros make the difference. Every measured figure in the table rests on the
 typical-only macro view and is an estimate. The bump count depends on where
 the block falls under the die's bump grid and is an assumption.
 
@@ -778,15 +902,30 @@ The temporaries and the two forwarded results are merged into one value a
 lane, and the uniform half and the immediate into one constant registered at
 E5. The bank data enter only the last AND-OR level, whose selects come from
 registers, so one gate level and the wire from the macro pins follow the bank
-read. The slice met setup with 8.0 ps to spare at sign-off (run 053). That
-figure rests on the typical-only macro view and is an estimate.
+read. The sign-off slack of both partitions is given below, at SS for setup
+and at FF for hold.
+
+.. table:: Partition slack at sign-off
+
+   =========  ===  =========  ========  ============================================
+   partition  run  setup, SS  hold, FF  worst paths
+   =========  ===  =========  ========  ============================================
+   slice      121  +6.5 ps    +11.3 ps  a return pass (setup), a scan input (hold)
+   decoder    120  +4.6 ps    +9.6 ps   ``chain_in`` to the chain registers (both)
+   =========  ===  =========  ========  ============================================
+
+In the slice all paths into an operand register, the bank reads included,
+keeps at least 157.4 ps at SS (run 121), and the level's worst slack lies on
+the passes instead. Paths through a macro rest on the typical-only macro view,
+and their slack is an estimate.
 
 The macros' inputs need about 50 ps of hold at every corner, because the
 typical model is applied unchanged at FF. With the 8 ps hold uncertainty, every
 path into a macro input needs at least 58 ps at FF. A slice has 8 x 144 = 1,152
 macro input pins (address, data, mask and enables), and the hold repair on them
-is placed in the channels. At sign-off the worst hold slack at FF is 8.2 ps in
-the slice (run 053) and 8.0 ps in the decoder (run 055). These figures are
+is placed in the channels. At sign-off the worst hold slack at a macro input
+at FF is 20.3 ps in the slice, on a read address (run 121), and 16.2 ps in the
+decoder, on the clause buffer's write data (run 120). These figures are
 estimates.
 
 5.7 Threshold voltage mix
@@ -795,18 +934,18 @@ estimates.
 SLVT cells are at most 25% of the cells of every level, which also bounds the
 block. LVT is unrestricted. Synthesis maps to LVT first and uses SLVT only where
 a path needs it. The bound at the planned sizes and the share counted in the
-final netlists are given below.
+final netlists of the run 119 build are given below.
 
-.. table:: SLVT bound and share
+.. table:: SLVT bound and share (run 119)
 
-   ===========  =============  ============  ===============  ======  ==========  ===
-   level        planned cells  SLVT at most  laid-out cells   SLVT    share       run
-   ===========  =============  ============  ===============  ======  ==========  ===
-   top          14,000         3,500         14,252           603     4.2%        092
-   decoder      19,000         4,750         8,391            1,087   13.0%       091
-   slice, each  20,000         5,000         17,030           1,754   10.3%       090
-   block        113,000        28,250        90,763           8,706   9.6%        092
-   ===========  =============  ============  ===============  ======  ==========  ===
+   ===========  =============  ============  ===============  =====  =====
+   level        planned cells  SLVT at most  laid-out cells   SLVT   share
+   ===========  =============  ============  ===============  =====  =====
+   top          14,000         3,500         16,333           599    3.7%
+   decoder      19,000         4,750         9,009            999    11.1%
+   slice, each  20,000         5,000         18,404           1,210  6.6%
+   block        113,000        28,250        98,958           6,438  6.5%
+   ===========  =============  ============  ===============  =====  =====
 
 Every level is well inside the 25% bound.
 
@@ -815,17 +954,20 @@ Every level is well inside the 25% bound.
 
 The planned figures in this document were derived from the cell estimates and
 the kit's views before the first synthesis, and they remain the targets. The
-measured figures beside them come from the runs named with them. Every level
-has been synthesized (runs 001, 003 and 020) and placed (runs 023, 030 and
-031), both partitions have been routed and signed off except for the drop (runs
-052 to 055), and the final netlists have been counted and shifted (runs 090 to
-092).
+measured figures beside them come from the runs named with them.
 
-The following remain open. The partitions' static drop exceeds its 0.3% share
-(runs 053 and 055) and stands in ``signoff/pending``. Beyond the count of its
-final netlist (run 092), the top's clock tree, routing and sign-off have no
-run record yet. Neither have the flat insertion, skew and timing across the
-levels, nor a drop run of the top with the measured power. Every
-figure that rests on the typical-only SRAM model is an estimate. These are the
-bank read and the slice cycle, the hold at the macro inputs, the macro power
-and the drops, and the trips, which were estimated through placed views.
+Both partitions are signed off. The decoder (run 120) and the slice (run 121)
+end SIGNOFF PASS. The top of run 119 passes all checks of its whole sign-off
+(run 122) except drc, which marks 3,952 edges of rule M4.W.3. All markers lie
+on the M4 supply bars of the kit's register files, which the kit ships without
+layout, and the item stands in ``signoff/pending`` as a tool row. Flat timing
+and flat clock insertion and skew across the levels meet their limits (run
+119). In the sign-off bench of runs 120 to 122, each slice shows an issue
+latency of 6 cycles and a return latency of 3.
+
+The whole ``make signoff`` from a clean checkout is run 123. Its figures are
+not yet given here.
+
+Every figure that rests on the typical-only SRAM model is an estimate. These
+are the bank read and the slack of paths through a macro, the hold at the
+macro inputs, the power and the drops.
