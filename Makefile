@@ -26,8 +26,9 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# Stage scripts run from the project root with these variables.
-layout_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_FILE=$($(1)_SDC)
+# Stage scripts run from the project root with these variables. The layout
+# tool's own commands that a stage needs are procedures of the hooks file.
+layout_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_FILE=$($(1)_SDC) LAYOUT_HOOKS=$(CURDIR)/tools/layout_hooks.tcl
 
 # KLayout's Python module streams the GDS.
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)

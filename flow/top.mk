@@ -12,7 +12,8 @@ PARTITIONS := regbank_slice regbank_decoder
 # RTL for the ports and keeps them as black boxes.
 regbank_SDC      := $(call design_key,$(TOP),["flow"]["sdc"])
 regbank_RTL      := $(call design_key,$(TOP),["files"])
-regbank_SETUP    := flow/setup.tcl flow/corners.tcl flow/top/setup.tcl flow/outline.tcl tools/tools.mk
+regbank_SETUP    := flow/setup.tcl flow/corners.tcl flow/top/setup.tcl flow/outline.tcl tools/tools.mk \
+                    tools/layout_hooks.tcl
 
 # A partition's views are those that its flow writes from the routed
 # database, and those from its placed database until then.

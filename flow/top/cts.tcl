@@ -399,16 +399,16 @@ proc attempt {instance script} {
     global spread_limit
     set before [port_score $instance]
     set spread_before [spread]
-    begin_trial
+    trial_begin
     uplevel 1 $script
     estimate_parasitics -placement
     set after [port_score $instance]
     set spread_after [spread]
     if {$after > $before + 0.1 && ($spread_after <= $spread_limit || $spread_after <= $spread_before)} {
-        end_trial -keep
+        trial_keep
         return 1
     }
-    end_trial -undo
+    trial_undo
     return 0
 }
 
@@ -438,7 +438,7 @@ proc imbalance {} {
 }
 
 for {set step 0} {$step < 4 && [imbalance] > 6.0} {incr step} {
-    begin_trial
+    trial_begin
     set made {}
     foreach side {west east} {
         if {![dict exists $tap_nets top_$side]} continue
@@ -451,12 +451,12 @@ for {set step 0} {$step < 4 && [imbalance] > 6.0} {incr step} {
     read_sdc $sdc
     set_propagated_clock [all_clocks]
     if {[spread] > $spread_limit} {
-        end_trial -undo
+        trial_undo
         puts [format "cts: the top's registers stay, since a BUFx2 more would spread the groups over %.0f ps" \
             $spread_limit]
         break
     }
-    end_trial -keep
+    trial_keep
     foreach {group pad} $made {
         lappend pads $pad
         dict lappend pad_groups $group $pad

@@ -22,9 +22,9 @@ check_placement -verbose
 # Checks
 # ============================================================================
 
-set faults [check_wiring]
+set faults [wiring_faults]
 if {$faults} {
-    error "final: check_wiring finds $faults faults"
+    error "final: the wiring check finds $faults faults"
 }
 detailed_route -check_only -output_drc $build/final.drc.rpt
 

@@ -28,7 +28,7 @@ set_global_routing_layer_adjustment M2-M7 0.25
 # slices' limit, so these nets run on M5 to M7.
 set tie_nets [get_nets -quiet tie_group_net_*]
 if {[llength $tie_nets]} {
-    set_net_routing -layers M5-M7 $tie_nets
+    route_nets_on_layers M5-M7 $tie_nets
 }
 global_route -congestion_report_file $build/7_congestion.rpt -verbose
 

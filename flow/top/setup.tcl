@@ -12,6 +12,12 @@ if {[info exists use_corners]} {
     set corners {slow}
 }
 
+# Commands that the layout tool has beyond OpenROAD's, as procedures.
+if {![info exists ::env(LAYOUT_HOOKS)]} {
+    error "LAYOUT_HOOKS names no file of the layout tool's own commands"
+}
+source $::env(LAYOUT_HOOKS)
+
 # A partition's views are those that its flow writes from the routed
 # database, and those from its placed database until then. Its abstract is
 # the top's own copy (abstract.py).
