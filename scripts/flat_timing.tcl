@@ -122,6 +122,34 @@ foreach {name throughs to} $classes {
 }
 
 # ============================================================================
+# Worst path of each trip
+# ============================================================================
+
+# The one-cycle trips between the levels get their worst setup path at the
+# slow corner and their worst hold path at the fast corner in full.
+close $report
+set trips [open $report_dir/timing_${mode}_trips.rpt w]
+puts $trips "Worst paths of the trips, mode $mode"
+close $trips
+foreach {name throughs to} $classes {
+    if {![regexp {^(broadcast|return|first-lane)} $name]} continue
+    foreach {delay scene} [list max [lindex $scenes 0] min [lindex $scenes end]] {
+        set options [list -path_delay $delay -scenes $scene -group_path_count 1 -format full_clock_expanded]
+        foreach through $throughs {
+            lappend options -through $through
+        }
+        if {[llength $to]} {
+            lappend options -to $to
+        }
+        set trips [open $report_dir/timing_${mode}_trips.rpt a]
+        puts $trips "\n$name, [dict get {max setup min hold} $delay] at $scene"
+        close $trips
+        report_checks {*}$options >> $report_dir/timing_${mode}_trips.rpt
+    }
+}
+set report [open $report_dir/timing_$mode.rpt a]
+
+# ============================================================================
 # Worst paths overall
 # ============================================================================
 
