@@ -16,37 +16,20 @@ regbank_SETUP    := flow/setup.tcl flow/corners.tcl flow/top/setup.tcl flow/outl
                     tools/layout_hooks.tcl
 
 # A partition's views are those that its flow writes from the routed
-# database, and those from its placed database until then.
-routed_views     = $(wildcard $(BUILD)/$(1)/views/routed/$(1).lef)
-part_views       = $(if $(call routed_views,$(1)),$(BUILD)/$(1)/views/routed,$(BUILD)/$(1)/views)
+# database, one session a corner (Makefile). The top waits for them, so that a
+# build from an empty folder places the top on the same views as any other.
+part_views       = $(BUILD)/$(1)/views/routed
 regbank_VIEWS    := $(foreach part,$(PARTITIONS),$(TOP_DIR)/abstracts/$(part).lef \
                       $(foreach corner,$(CORNERS),$(call part_views,$(part))/$(part)_$(corner).lib))
 regbank_STAGES   := $(TOP_DIR)/6_cts.odb $(TOP_DIR)/7_route.odb $(TOP_DIR)/final.odb
 
 # ============================================================================
-# Partition views
+# Partition abstracts
 # ============================================================================
 
-# An abstract and one Liberty view a corner, each written in a session of its
-# own from the partition's placed database, until the routed views exist.
-define view_rules
-$(BUILD)/$(1)/views/$(1)_$(2).lib: $(BUILD)/$(1)/5_place.odb flow/top/views.tcl $$($(1)_SDC)
-	@mkdir -p $(BUILD)/$(1)/views $(BUILD)/$(1)/logs
-	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_FILE=$$($(1)_SDC) CORNER=$(2) \
-	  $(LAYOUT) flow/top/views.tcl > $(BUILD)/$(1)/logs/views_$(2).log 2>&1 \
-	  || { tail -20 $(BUILD)/$(1)/logs/views_$(2).log; exit 1; }
-endef
-
-placed_views = $(if $(call routed_views,$(1)),,$(1))
-$(foreach part,$(foreach part,$(PARTITIONS),$(call placed_views,$(part))), \
-  $(foreach corner,$(CORNERS),$(eval $(call view_rules,$(part),$(corner)))))
-$(foreach part,$(foreach part,$(PARTITIONS),$(call placed_views,$(part))), \
-  $(eval $(BUILD)/$(part)/views/$(part).lef: $(BUILD)/$(part)/views/$(part)_slow.lib ; \
-  @test -f $$@ || { echo "$$@ is written with the slow view: remove that and make again"; exit 1; }))
-
 # The top works with its own copy of each abstract (flow/top/abstract.py),
-# made with the partition's DEF of the same stage.
-part_def = $(if $(call routed_views,$(1)),$(BUILD)/$(1)/final.def,$(BUILD)/$(1)/5_place.def)
+# made with the partition's routed DEF.
+part_def = $(BUILD)/$(1)/final.def
 $(foreach part,$(PARTITIONS),$(eval $(TOP_DIR)/abstracts/$(part).lef: $(call part_views,$(part))/$(part).lef \
   $(call part_def,$(part)) flow/top/abstract.py ; \
   @mkdir -p $$(@D) && python3 flow/top/abstract.py $$< $(call part_def,$(part)) $$@))
