@@ -42,7 +42,7 @@ def main():
     build = Path(arguments.build)
 
     masters = layout_reader.kit_masters()
-    layout_reader.read_lef([build / part / "views" / f"{part}.lef" for part in PARTITIONS], masters)
+    layout_reader.read_lef([build / part / "views" / "routed" / f"{part}.lef" for part in PARTITIONS], masters)
     found = {}
     for level in PARTITIONS + [TOP]:
         path = build / level / f"{arguments.stage}.def"
