@@ -35,6 +35,9 @@ documents are listed below.
    * - Register bank integration notes
      - ``integration.rst``
      - edges, clocks, resets, obligations, scan and views for chip integration
+   * - Register bank release 1.0
+     - ``release.rst``
+     - contents, verdicts and open items of the release
    * - Register bank design review
      - ``design_review.rst``
      - findings against the plan, their fixes and the runs that cover them

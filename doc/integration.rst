@@ -561,4 +561,4 @@ The limits that an integrator should know are listed below.
        been tried on the block's south pins.
    * - sign-off from a clean checkout
      - ``make signoff`` rebuilds all levels from the checkout and signs it
-       off. Its run (run 123) is not yet recorded here.
+       off. Run 124 did so from a fresh clone with the verdicts above.

@@ -965,8 +965,9 @@ and flat clock insertion and skew across the levels meet their limits (run
 119). In the sign-off bench of runs 120 to 122, each slice shows an issue
 latency of 6 cycles and a return latency of 3.
 
-The whole ``make signoff`` from a clean checkout is run 123. Its figures are
-not yet given here.
+The whole ``make signoff`` from a clean checkout is run 124. It gave the same
+verdicts, with every routed layout equal byte for byte to those of runs 119 to
+121.
 
 Every figure that rests on the typical-only SRAM model is an estimate. These
 are the bank read and the slack of paths through a macro, the hold at the

@@ -85,3 +85,8 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,util_pct,cells,commi
 120,regbank_decoder,sign-off,4.6,,9.6,0,0,1275.2,,6715,6d11c49,SIGNOFF PASS; drop 0.215% VDD 0.199% VSS; 22.3 mW; recorded
 121,regbank_slice,sign-off,6.5,,11.3,0,0,2805.8,,11870,6d11c49,SIGNOFF PASS; drop 0.218% VDD 0.203% VSS; 58.9 mW; recorded
 122,regbank,sign-off,48.3,,8.6,0,0,2074.1,,16333,fa7cca7,FAIL on drc alone: 3952 M4.W.3 markers on the register files' M4 bars (tool row); crossings parasitics port buffers ir 1.17%/1.50% levels pass; 266.7 mW; recorded
+123,all,clean make signoff,,,,,,,,,791de9e,fresh clone and empty build: both partitions SIGNOFF PASS with record passing and layouts equal to runs 120 and 121 byte for byte; the top was placed on the partitions' placed views, because the routed ones did not exist when make started, and its global route overflowed (GRT-0116)
+124,all,clean make signoff,48.3,,8.6,0,0,,,98958,6d42c61,fresh clone and empty build in 2286 s: slice and decoder SIGNOFF PASS with record passing; top SIGNOFF OPEN on the drc tool row alone; every layout equal byte for byte to runs 119 to 121; all own checks pass but utilization, which read the placed views (fixed in 2960352 and passed in the same build)
+125,all,make handoff,,,,,,,,,6d42c61,in the clean checkout of run 124: every view of the three levels built and every stand-alone SDC passes its plain STA check in both modes at SS and FF
+126,regbank_slice,sign-off --release,6.5,,11.3,0,0,,,,6d42c61,SIGNOFF PASS with the release bars in the clean checkout of run 124
+127,regbank_decoder,sign-off --release,4.6,,9.6,0,0,,,,6d42c61,SIGNOFF PASS with the release bars in the clean checkout of run 124
