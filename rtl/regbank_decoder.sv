@@ -206,6 +206,7 @@ module regbank_decoder
   regbank_decoder_uniform u_uniform (
     .core_clk    (core_clk),
     .core_rst_n  (core_rst_n),
+    .scan_en     (scan_en),
     .read_enable (e1_valid),
     .read_warp   (e1_warp),
     .read_word   (bundle.uniform_word),

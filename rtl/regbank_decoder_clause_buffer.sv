@@ -70,6 +70,7 @@ module regbank_decoder_clause_buffer
 
   regbank_sram_128x64 u_low (
     .clock         (core_clk),
+    .test_enable   (scan_en),
     .read_enable   (read_enable),
     .read_address  (read_address),
     .read_data     (read_low),
@@ -81,6 +82,7 @@ module regbank_decoder_clause_buffer
 
   regbank_sram_128x64 u_high (
     .clock         (core_clk),
+    .test_enable   (scan_en),
     .read_enable   (read_enable),
     .read_address  (read_address),
     .read_data     (read_high),

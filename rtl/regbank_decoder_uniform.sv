@@ -7,6 +7,7 @@ module regbank_decoder_uniform
 (
   input  logic                core_clk,
   input  logic                core_rst_n,
+  input  logic                scan_en,
 
   input  logic                read_enable,
   input  logic [2:0]          read_warp,
@@ -72,6 +73,7 @@ module regbank_decoder_uniform
 
   regbank_sram_64x64 u_uniform (
     .clock         (core_clk),
+    .test_enable   (scan_en),
     .read_enable   (read_enable),
     .read_address  ({read_warp, read_word}),
     .read_data     (read_data),

@@ -123,6 +123,7 @@ module regbank_slice
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     regbank_slice_bank u_bank (
       .core_clk    (core_clk),
+      .scan_en     (scan_en),
       .read_enable (bank_read_enable[bank]),
       .read_row    (bank_read_row[bank]),
       .read_data   (bank_data[bank]),

@@ -6,6 +6,7 @@ module regbank_slice_bank
   import regbank_pkg::*;
 (
   input  logic                          core_clk,
+  input  logic                          scan_en,
 
   input  logic                          read_enable,
   input  logic [6:0]                    read_row,
@@ -28,6 +29,7 @@ module regbank_slice_bank
 
     regbank_sram_128x64 u_sram (
       .clock         (core_clk),
+      .test_enable   (scan_en),
       .read_enable   (read_enable),
       .read_address  (read_row),
       .read_data     (read_data[64*macro +: 64]),
