@@ -8,12 +8,13 @@ SIM_PERIOD  := 0.9375
 SIMULATE     = $(SIM_TOOL) sim --threads $(THREADS) --build-threads $(THREADS) \
                --timescale 1ns/1ps --cache $(SIM_DIR)/cache
 
-.PHONY: sim xcheck xcheck-rtl xcheck-cases
+.PHONY: sim sim-gate-cases xcheck xcheck-rtl xcheck-cases
 
 # ---------------------------------------------------------------- bench runs
 # Every plusargs entry of the design description, each with its own log.
 # SIM_SEED, when given, takes the place of every run's seed.
-SIM_SEED ?=
+SIM_SEED     ?=
+BENCH_CHECKS := tests/bench/regbank_macro_clock_check.sv
 
 sim:
 	@mkdir -p $(SIM_DIR)/logs
@@ -24,14 +25,44 @@ sim:
 	      name=$$(echo "$$words" | sed 's/+test=//; s/ +seed=/-/; s/ .*//'); \
 	      log=$(SIM_DIR)/logs/$$name.log; \
 	      start=$$(date +%s.%N); \
-	      $(SIMULATE) -f tb/bench.f --top regbank_tb $$words +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
+	      $(SIMULATE) -f tb/bench.f $(BENCH_CHECKS) --top regbank_tb $$words +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
 	      status=$$?; \
 	      seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
 	      last=$$(tail -n 1 $$log); \
 	      if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then result=pass; else result=FAIL; failed=$$((failed + 1)); fi; \
 	      printf '%-24s %-5s %6.1f s  %s\n' "$$name" "$$result" "$$seconds" "$$last"; \
+	      grep -m 1 'macro clock [rw]clk' $$log || true; \
 	    done; \
 	    test $$failed -eq 0; }
+
+# ---------------------------------------------------------------- macro clock cases
+# Each case replaces the memory wrapper of its module name in the bench list,
+# and its workload run must fail on the macro clock checker's error.
+GATE_CASES := $(wildcard tests/cases/macro_clock_*.sv)
+
+sim-gate-cases:
+	@mkdir -p $(SIM_DIR)/logs $(SIM_DIR)/cases
+	@test -n "$(GATE_CASES)" || { echo "no macro clock cases in tests/cases"; exit 1; }
+	@for input in $(GATE_CASES); do \
+	  case=$$(basename $${input%.sv}); \
+	  log=$(SIM_DIR)/logs/$$case.log; \
+	  list=$(SIM_DIR)/cases/$$case.f; \
+	  wrapper=$$(sed -n 's/^module \(regbank_sram_[0-9x]*\).*/\1/p' $$input); \
+	  sed "s|^rtl/$$wrapper\.sv$$|$$input|" tb/bench.f > $$list; \
+	  if [ -z "$$wrapper" ] || ! grep -qxF "$$input" $$list; then \
+	    echo "$$input: replaces no memory wrapper of tb/bench.f"; exit 1; \
+	  fi; \
+	  $(SIMULATE) -f $$list $(BENCH_CHECKS) --top regbank_tb +test=workload +seed=1 +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
+	  status=$$?; \
+	  if ! grep -q 'macro clock [rw]clk \(had\|rose\)' $$log; then \
+	    echo "$$input: no macro clock error"; tail -3 $$log; exit 1; \
+	  fi; \
+	  if [ $$status -eq 0 ] && ! grep -qx 'BENCH FAIL' $$log; then \
+	    echo "$$input: the run does not fail as it must"; tail -3 $$log; exit 1; \
+	  fi; \
+	  echo "$$input: fails as it must"; \
+	  grep -m 1 'macro clock [rw]clk \(had\|rose\)' $$log; \
+	done
 
 # ---------------------------------------------------------------- four-state check
 # The RTL with the memory and clock gate models, from an unknown start.
