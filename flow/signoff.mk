@@ -4,7 +4,7 @@
 
 SIGNOFF_DIR   := $(BUILD)/signoff
 SIGNOFF_STEPS := signoff-regbank_slice signoff-regbank_decoder signoff-regbank \
-                 check-macro-pads scan-shift slvt-share xcheck flat-timing clock-flat \
+                 check-macro-pads scan-shift slvt-share xcheck sim-gate-cases flat-timing clock-flat \
                  check-floorplan utilization
 
 # ---------------------------------------------------------------- top level

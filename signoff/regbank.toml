@@ -227,3 +227,11 @@ reason = "held by their own side from the start of a transfer, and loaded on the
 what   = "unread_input"
 names  = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hburst", "ahb_hprot", "ahb_hsize", "ahb_hwdata[7]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
 reason = "AHB-Lite fields that the slave ignores: every access acts on the whole word, bursts and protection are not used, HTRANS[1] alone tells a transfer, and no register holds more than seven bits"
+
+# macro clock gates: a gate held open changes no output, so only the macro
+# clock checker, which runs with the bench in the simulator, can see it
+[[fault]]
+name    = "macro_clock_read_open"
+patch   = "tests/cases/macro_clock_read_open.patch"
+command = "make sim"
+says    = "macro clock rclk had"

@@ -87,3 +87,11 @@ input_ns = [0, 0.62]
 [[timing.port]]
 name     = "chain_in*"
 input_ns = [0, 0.74875]
+
+# macro clock gates: a gate held open changes no output, so only the macro
+# clock checker, which runs with the bench in the simulator, can see it
+[[fault]]
+name    = "macro_clock_uniform_write_open"
+patch   = "tests/cases/macro_clock_uniform_write_open.patch"
+command = "make sim"
+says    = "macro clock wclk had"

@@ -72,3 +72,11 @@ input_ns = [0, 0.495]
 [[timing.port]]
 name      = "chain_out*"
 output_ns = [0, 0.48875]
+
+# macro clock gates: a gate held open changes no output, so only the macro
+# clock checker, which runs with the bench in the simulator, can see it
+[[fault]]
+name    = "macro_clock_read_open"
+patch   = "tests/cases/macro_clock_read_open.patch"
+command = "make sim"
+says    = "macro clock rclk had"
