@@ -16,21 +16,40 @@ set db    [ord::get_db]
 # clock estimate.
 set_wire_rc -clock -layer M5
 
-# ---------------------------------------------------------------- macro clocks off
-# The tree builder would put the macros on a tree of their own, clocked well
-# apart from the registers that feed them. Their clock pins leave the tree
-# here and join the register tree once it stands.
-set macro_clocks {}
+# ---------------------------------------------------------------- macro clock gates off
+# Every macro clock pin has a clock gate of its own. The tree builder would
+# put the gates on a tree of their own, clocked well apart from the registers
+# that feed the macros, so the gates leave the tree here and join the register
+# tree once it stands. Each gate is moved beside the pin that it drives.
+proc centre {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+set macro_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   foreach pin {rclk wclk} {
     set iterm [$inst findITerm $pin]
-    dict lappend macro_clocks $inst $pin
-    $iterm disconnect
+    set gate ""
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isOutputSignal]} {
+        set gate [$load getInst]
+      }
+    }
+    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+      error "cts: [$inst getName]/$pin is not driven by a clock gate"
+    }
+    lassign [centre [$iterm getBBox]] pin_x pin_y
+    $gate setLocation $pin_x $pin_y
+    $gate setPlacementStatus PLACED
+    [$gate findITerm CLK] disconnect
+    dict set macro_gates $gate [list $inst $pin]
   }
 }
+puts "cts: [dict size $macro_gates] macro clock gates off the tree"
+detailed_placement
 
 # ---------------------------------------------------------------- tree
 # Skew is held to 20 ps of the 25 ps that a partition may spread, and the
@@ -45,16 +64,11 @@ clock_tree_synthesis \
   -max_skew 20 \
   -max_slew 55
 
-# ---------------------------------------------------------------- macro clocks on
-# Each macro gets a leaf buffer of its own beside its clock pins, so that it
-# is clocked with its registers. The two clock pins load that buffer with
-# 50 fF, twice a register leaf's load, which takes a strong cell and one
-# stage more of delay. The buffer is therefore fed from the net one level
-# above the nearest register leaf, not from that leaf's own input.
-set macro_leaf [$db findMaster BUFx12f_ASAP7_75t_L]
-proc centre {box} {
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
+# ---------------------------------------------------------------- macro clock gates on
+# Each gate takes the place of a leaf buffer beside its pin, so that the
+# macro is clocked with its registers. A gate is fed from the net one level
+# above the nearest register leaf, not from that leaf's own input, because
+# the gate's own delay comes on top of the leaf's.
 
 # Leaf buffers of the ungated tree: buffers that drive register clock pins
 # and stand on a path of buffers from the clock port.
@@ -92,8 +106,32 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [dict size $leaves] ungated leaf buffers"
 
-dict for {inst pins} $macro_clocks {
-  lassign [centre [[$inst findITerm [lindex $pins 0]] getBBox]] pin_x pin_y
+# Each macro gets a leaf buffer beside its clock pins, which drives its two
+# gates. A gate drives one 25 fF pin, which takes one of the strongest gate
+# cells to keep the pin's slew under that at the register pins. The leaf is
+# fed from the net one level above the nearest register leaf, as the macros'
+# own leaf buffers were before the gates, or from one level higher where the
+# gate's delay would clock the macro late.
+set macro_leaf [$db findMaster BUFx6f_ASAP7_75t_L]
+set macro_gate [$db findMaster ICGx6p67DC_ASAP7_75t_L]
+
+proc driver_input {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      return [[[$iterm getInst] findITerm A] getNet]
+    }
+  }
+  return $net
+}
+
+set macro_leaves {}
+dict for {gate target_pin} $macro_gates {
+  lassign $target_pin inst pin
+  dict lappend macro_leaves $inst $gate
+  $gate swapMaster $macro_gate
+}
+dict for {inst gates} $macro_leaves {
+  lassign [centre [[$inst findITerm rclk] getBBox]] pin_x pin_y
   set nearest ""
   set distance 0
   dict for {leaf place} $leaves {
@@ -105,22 +143,17 @@ dict for {inst pins} $macro_clocks {
     }
   }
 
-  set name  [string map {\\ {} . _ [ _ ] {}} [$inst getName]]
+  set name   [string map {\\ {} . _ [ _ ] {}} [$inst getName]]
   set buffer [odb::dbInst_create $block $macro_leaf clock_leaf_$name]
   $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
-  set feed [[$nearest findITerm A] getNet]
-  foreach iterm [$feed getITerms] {
-    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      set feed [[[$iterm getInst] findITerm A] getNet]
-    }
-  }
+  set feed [driver_input [[$nearest findITerm A] getNet]]
   [$buffer findITerm A] connect $feed
   set leaf_net [odb::dbNet_create $block clock_leaf_net_$name]
   $leaf_net setSigType CLOCK
   [$buffer findITerm Y] connect $leaf_net
-  foreach pin $pins {
-    [$inst findITerm $pin] connect $leaf_net
+  foreach gate $gates {
+    [$gate findITerm CLK] connect $leaf_net
   }
 }
 global_connect
@@ -135,11 +168,12 @@ read_sdc $sdc
 set_propagated_clock [all_clocks]
 
 # ---------------------------------------------------------------- macro clock delay
-# A macro's leaf buffer hangs two levels above the register leaves near it.
-# In the decoder, whose registers mostly stand behind clock gates, that
-# clocked the macros about 70 ps before the registers, and the block's skew
-# came to 97 ps of its 100 (run 118). Buffers go in front of a macro's leaf
-# until it is clocked within 10 ps of the median register at the slow corner.
+# A macro's leaf hangs two levels above the register leaves near it. In the
+# decoder, whose registers mostly stand behind clock gates, that clocked the
+# macros about 70 ps before the registers (run 118). Buffers go in front of a
+# leaf until its macro's read pin is clocked within 10 ps of the median
+# register at the slow corner. A leaf that clocks its macro more than 5 ps
+# after the median is first fed one level higher.
 proc late_arrival {pin} {
   with_output_to_variable text {report_arrival -scene slow -digits 3 $pin}
   if {![regexp {\(core_clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
@@ -155,9 +189,20 @@ foreach pin [all_registers -clock_pins] {
 set register_arrivals [lsort -real $register_arrivals]
 set target [lindex $register_arrivals [expr {[llength $register_arrivals] / 2}]]
 set delay_buffers 0
-dict for {inst pins} $macro_clocks {
-  set name [string map {\\ {} . _ [ _ ] {}} [$inst getName]]
-  set clock_pin [get_pins [get_name [get_cells [$inst getName]]]/[lindex $pins 0]]
+set raised 0
+dict for {inst gates} $macro_leaves {
+  set name      [string map {\\ {} . _ [ _ ] {}} [$inst getName]]
+  set clock_pin [get_pins [get_name [get_cells [$inst getName]]]/rclk]
+  set leaf_pin  [[$block findInst clock_leaf_$name] findITerm A]
+  if {[late_arrival $clock_pin] > $target + 5.0} {
+    set feed [driver_input [$leaf_pin getNet]]
+    if {$feed ne [$leaf_pin getNet]} {
+      $leaf_pin disconnect
+      $leaf_pin connect $feed
+      estimate_parasitics -placement
+      incr raised
+    }
+  }
   for {set round 0} {$round < 8 && [late_arrival $clock_pin] < $target - 10.0} {incr round} {
     lassign [centre [[$block findInst clock_leaf_$name] getBBox]] x y
     insert_buffer -load_pins [get_pins clock_leaf_$name/A] -buffer_cell BUFx4_ASAP7_75t_L \
@@ -167,9 +212,12 @@ dict for {inst pins} $macro_clocks {
     detailed_placement
     estimate_parasitics -placement
   }
-  puts [format "cts: %s clocked at %.1f ps, median register %.1f ps" [$inst getName] [late_arrival $clock_pin] $target]
+  foreach pin {rclk wclk} {
+    set clock_pin [get_pins [get_name [get_cells [$inst getName]]]/$pin]
+    puts [format "cts: %s/%s clocked at %.1f ps, median register %.1f ps" [$inst getName] $pin [late_arrival $clock_pin] $target]
+  }
 }
-puts "cts: $delay_buffers delay buffers in front of the macro leaves"
+puts "cts: $raised macro leaves fed one level higher, $delay_buffers delay buffers in front of them"
 
 report_clock_skew
 report_worst_slack -max
