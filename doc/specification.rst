@@ -201,9 +201,51 @@ return path. Setup uncertainty is 30 ps and hold uncertainty 8 ps on every clock
 signed off at SS (0.63 V, 100 C) with a 5% on-chip variation derate, and hold
 also at FF.
 
-Both macro clocks (read and write) of every macro are ``core_clk``. The macros'
-clock pins hang on the register clock tree of their partition, so no separate
-macro tree is built.
+Both macro clocks (read and write) of every macro are ``core_clk``, each
+through a clock gate of its own in the memory wrapper. The read gate of a macro
+is enabled by the signal on its ``ren_in`` pin and the write gate by the signal
+on its ``wen_in`` pin, so that a port that is not enabled in a cycle gets no
+edge. The enables still reach ``ren_in`` and ``wen_in``, and a gate adds no
+behaviour that the macro does not already have. The test enable of every gate
+is ``scan_en``, so every macro clock runs in shift. A slice has 16 gates (the
+read gates of both macros of a bank share that bank's read enable, and each
+write gate takes its macro's write enable, the OR of its two lanes), and the
+decoder has 6. The gates' clock pins hang on the register clock tree of their
+partition, so no separate macro tree is built.
+
+The gated edge comes in the same time step as the register edges and before
+any register is updated, in RTL simulation, in gate simulation and in the
+four-state check, so each macro samples its inputs as with an ungated clock.
+
+.. table:: Macro clock pins and their gates
+
+   ================================  ==========  =============================
+   pin                               gates       edge in a cycle when
+   ================================  ==========  =============================
+   ``rclk`` of a bank macro          8 a slice   the bank's read enable or
+                                                 ``scan_en`` is 1
+   ``wclk`` of a bank macro          8 a slice   the macro's write enable or
+                                                 ``scan_en`` is 1
+   ``rclk`` of a clause buffer       2           the clause read enable or
+   macro                                         ``scan_en`` is 1
+   ``wclk`` of a clause buffer       2           the fill write enable or
+   macro                                         ``scan_en`` is 1
+   ``rclk`` of the uniform macro     1           the uniform read enable or
+                                                 ``scan_en`` is 1
+   ``wclk`` of the uniform macro     1           the uniform write enable or
+                                                 ``scan_en`` is 1
+   ================================  ==========  =============================
+
+The macro clock checker (``tests/bench/regbank_macro_clock_check.sv``) holds
+every macro clock pin to the last column: an edge in each core cycle in which
+the enable at that macro's ``ren_in`` or ``wen_in``, or ``scan_en``, was 1 at
+the core clock edge, and no edge in any other cycle. The testbench alone cannot
+tell a gate held open from a working one, because ``ren_in`` and ``wen_in``
+still act. The checker is bound to both macro models and runs with the
+testbench in every simulator run (``make sim``). The sign-off command's bench
+accepts no file that binds into the design, so there the checker acts through
+the faults that each level's sign-off plants, a gate held open, which
+``make sim`` must catch.
 
 2.2 Resets
 ----------
@@ -862,7 +904,59 @@ macros make the difference. Every measured figure in the table rests on the
 typical-only macro view and is an estimate. The bump count depends on where
 the block falls under the die's bump grid and is an assumption.
 
-5.6 Slice cycle and macro hold
+5.6 Macro clock gating
+----------------------
+
+In release 1.0 every macro clock pin ran on every cycle. The macros' typical
+view charges 1.345 pJ on each edge of a clock pin, whether the port is used or
+not, so a free-running pin draws 2 x 1.345 pJ x 1.0667 GHz = 2.87 mW, and a
+macro 5.74 mW on its two pins. The power reports of release 1.0 (run 124) give
+47.4 mW for the eight macros of a slice (45.9 mW on their clock pins, the rest
+leakage and data pins) and 17.8 mW for the decoder's three (17.2 mW on their
+clock pins). The workload's own activity in the partitions' sign-off runs of
+release 1.0 gives the fraction of cycles in which each port is enabled.
+
+.. table:: Enabled fractions of the macro ports at the workload (run 124)
+
+   ==============================================  ===============
+   port                                            enabled
+   ==============================================  ===============
+   slice bank read (both macros of a bank)         0.477 to 0.506
+   slice bank macro write (by its lane pair)       0.352 to 0.374
+   decoder clause buffer read / write              0.98 / 0.62
+   decoder uniform macro read / write              0.98 / 0.06
+   ==============================================  ===============
+
+With each clock pin gated by its port's enable (section 2.1), a pin draws
+2.87 mW times its enabled fraction. The expected power of release 1.1 follows
+below. It takes the mean fractions, counts no power for the gates themselves
+and rests on the typical-only macro view, so every figure is an estimate.
+
+.. table:: Expected macro clock power with gated clocks (estimate)
+
+   =================================  ===========  =============  ========
+   item                               1.0          gated          1.1
+   =================================  ===========  =============  ========
+   slice read pins, 8 x 2.87 mW       23.0 mW      x 0.49         11.3 mW
+   slice write pins, 8 x 2.87 mW      23.0 mW      x 0.36         8.3 mW
+   slice                              58.9 mW      -26.3 mW       32.6 mW
+   decoder clause buffer read pins    5.74 mW      x 0.98         5.6 mW
+   decoder clause buffer write pins   5.74 mW      x 0.62         3.6 mW
+   decoder uniform read / write pin   2 x 2.87 mW  x 0.98 / 0.06  3.0 mW
+   decoder                            22.3 mW      -5.1 mW        17.2 mW
+   block (four slices, decoder, top)  266.7 mW     -110.3 mW      156.4 mW
+   =================================  ===========  =============  ========
+
+The goals are 36 mW for the slice, 18.5 mW for the decoder and 172 mW for the
+block, which leaves about 10% for the gates, the leaf buffers in front of them
+and the tree. The least loaded macro is a slice bank macro, at about
+2.87 mW x (0.48 + 0.35) + 0.19 mW of leakage and data pins, or 2.6 mW. That is
+still more than the 1.5 mW a macro that the drop limit takes, so the drop is
+still solved at the power that the view gives at the workload, and no macro
+power is added. A change that takes any macro below 1.5 mW at the workload
+must add the difference in the drop runs.
+
+5.7 Slice cycle and macro hold
 ------------------------------
 
 The cycle that binds inside a slice runs from the bank macros' clock at E5 to
