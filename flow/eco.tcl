@@ -70,6 +70,28 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+# ---------------------------------------------------------------- passes
+# The pass buffers and the wire between them are held from the feedthrough
+# stage on, so that repair leaves them alone. Where the router led a pass
+# round a full track (bcast_in[205] to bcast_out[205] after the macro clock
+# gates came in: 152 um of wire for a 54 um span), the pass can miss its
+# bound. Such a pass is released here, so that repair may size and buffer it.
+set released {}
+foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 10.0] {
+  foreach pin [[$path path] pins] {
+    if {[regexp {^feedthrough_out_(\d+)/A$} [get_full_name $pin] -> index]} {
+      dict set released $index 1
+    }
+  }
+}
+foreach index [dict keys $released] {
+  foreach inst [list feedthrough_in_$index feedthrough_out_$index] {
+    [$block findInst $inst] setDoNotTouch 0
+  }
+  [$block findNet feedthrough_$index] setDoNotTouch 0
+}
+puts "eco: [dict size $released] passes within 10 ps of their bound released"
+
 set before [cell_states]
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10 -feeder_margin 10
