@@ -30,6 +30,31 @@ set tie_nets [get_nets -quiet tie_group_net_*]
 if {[llength $tie_nets]} {
     route_nets_on_layers M5-M7 $tie_nets
 }
+# Top nets whose cells stand more than 100 um apart, the return controls
+# from the east port cells to the stations at the west end, run on M6 and M7.
+# Routed low, repair chained eight buffers on one of them and the stations
+# missed setup by 10.6 ps (run 128); M6 and M7 have half the resistance of
+# M2 to M4 a square.
+set block [ord::get_db_block]
+set long_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+    set xs {}
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            set xs {}
+            break
+        }
+        lappend xs [lindex [[$iterm getInst] getLocation] 0]
+    }
+    if {[llength $xs] > 1 && [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > 100 * [$block getDbUnitsPerMicron]} {
+        lappend long_nets [$net getName]
+    }
+}
+puts "route: [llength $long_nets] long top nets on M6 and M7: $long_nets"
+if {[llength $long_nets]} {
+    route_nets_on_layers M6-M7 [get_nets $long_nets]
+}
 global_route -congestion_report_file $build/7_congestion.rpt -verbose
 
 # The mean register arrival moves with the routed clock wires, and the port
@@ -47,7 +72,6 @@ report_worst_slack -min
 # Repair on global routes buffered 1,366 of them again for sharper edges
 # against crosstalk, which no limit asks for, and the four strip rows had no
 # room for those cells (run 115). These nets are held from here on.
-set block [ord::get_db_block]
 set port_nets 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || ![llength [$net getBTerms]]} continue
