@@ -185,6 +185,12 @@ runs/$(TOP)_final.png: $(TOP_DIR)/final.def flow/top/picture.tcl
 	LEVEL=$(TOP) BUILD_DIR=$(TOP_DIR) STAGE=final PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit flow/top/picture.tcl > $(TOP_DIR)/logs/picture_final.log 2>&1
 
+# The README's picture, from the merged GDS, in which the partitions' cells
+# and register files show.
+runs/$(TOP)_block.png: $(TOP_DIR)/final.gds scripts/gds_picture.py
+	$(KLAYOUT_PYTHON) scripts/gds_picture.py $< $@ \
+	  --macro-lef $(PLATFORM)/lef/fakeregfile_128x64.lef --macro-lef $(PLATFORM)/lef/fakeregfile_64x64.lef
+
 runs/$(TOP)_place.png: $(TOP_DIR)/5_place.def flow/top/picture.tcl
 	LEVEL=$(TOP) BUILD_DIR=$(TOP_DIR) PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit flow/top/picture.tcl > $(TOP_DIR)/logs/picture.log 2>&1
@@ -202,7 +208,7 @@ cts-$(TOP): $(TOP_DIR)/6_cts.odb
 route-$(TOP): $(TOP_DIR)/7_route.odb
 final-$(TOP): $(TOP_DIR)/final.odb
 gds-$(TOP): $(TOP_DIR)/final.gds
-picture-$(TOP): runs/$(TOP)_place.png runs/$(TOP)_final.png
+picture-$(TOP): runs/$(TOP)_place.png runs/$(TOP)_final.png runs/$(TOP)_block.png
 early-$(TOP): $(TOP_DIR)/5_place.def
 	signoff run signoff/$(TOP).toml --early $<
 
