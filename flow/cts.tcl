@@ -115,6 +115,15 @@ puts "cts: [dict size $leaves] ungated leaf buffers"
 set macro_leaf [$db findMaster BUFx6f_ASAP7_75t_L]
 set macro_gate [$db findMaster ICGx6p67DC_ASAP7_75t_L]
 
+proc driver_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "cts: net [$net getName] has no driver"
+}
+
 proc driver_input {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
@@ -170,10 +179,15 @@ set_propagated_clock [all_clocks]
 # ---------------------------------------------------------------- macro clock delay
 # A macro's leaf hangs two levels above the register leaves near it. In the
 # decoder, whose registers mostly stand behind clock gates, that clocked the
-# macros about 70 ps before the registers (run 118). Buffers go in front of a
-# leaf until its macro's read pin is clocked within 10 ps of the median
-# register at the slow corner. A leaf that clocks its macro more than 5 ps
-# after the median is first fed one level higher.
+# macros about 70 ps before the registers (run 118). The aim is the median
+# register at the slow corner plus 5 ps, because the register leaves' longer
+# nets come out about 6 ps later once routed, while a macro's leaf stands
+# beside its gates: macros padded to 10 ps before the median ended 15 ps
+# before it and widened the slice's spread from 29 to 40 ps (run 128).
+# A leaf that clocks its macro more than 8 ps after the aim is first fed one
+# level higher. Buffers then go in front of it while its macro's read pin is
+# clocked before the aim, and the last is taken out again where it leaves
+# the pin further after the aim than it was before.
 proc late_arrival {pin} {
   with_output_to_variable text {report_arrival -scene slow -digits 3 $pin}
   if {![regexp {\(core_clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
@@ -188,13 +202,15 @@ foreach pin [all_registers -clock_pins] {
 }
 set register_arrivals [lsort -real $register_arrivals]
 set target [lindex $register_arrivals [expr {[llength $register_arrivals] / 2}]]
+set aim [expr {$target + 5.0}]
 set delay_buffers 0
 set raised 0
 dict for {inst gates} $macro_leaves {
   set name      [string map {\\ {} . _ [ _ ] {}} [$inst getName]]
   set clock_pin [get_pins [get_name [get_cells [$inst getName]]]/rclk]
-  set leaf_pin  [[$block findInst clock_leaf_$name] findITerm A]
-  if {[late_arrival $clock_pin] > $target + 5.0} {
+  set leaf      [$block findInst clock_leaf_$name]
+  set leaf_pin  [$leaf findITerm A]
+  if {[late_arrival $clock_pin] > $aim + 8.0} {
     set feed [driver_input [$leaf_pin getNet]]
     if {$feed ne [$leaf_pin getNet]} {
       $leaf_pin disconnect
@@ -203,15 +219,31 @@ dict for {inst gates} $macro_leaves {
       incr raised
     }
   }
-  for {set round 0} {$round < 8 && [late_arrival $clock_pin] < $target - 10.0} {incr round} {
-    lassign [centre [[$block findInst clock_leaf_$name] getBBox]] x y
-    insert_buffer -load_pins [get_pins clock_leaf_$name/A] -buffer_cell BUFx4_ASAP7_75t_L \
+  for {set round 0} {$round < 8} {incr round} {
+    set before [late_arrival $clock_pin]
+    if {$before >= $aim} {
+      break
+    }
+    lassign [centre [$leaf getBBox]] x y
+    insert_buffer -load_pins [get_pins clock_leaf_$name/A] -buffer_cell BUFx2_ASAP7_75t_L \
       -buffer_name clock_delay_${name}_$round -net_name clock_delay_net_${name}_$round \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-    incr delay_buffers
-    detailed_placement
     estimate_parasitics -placement
+    if {[late_arrival $clock_pin] - $aim > $aim - $before} {
+      set delay_net [$leaf_pin getNet]
+      set delay     [[driver_iterm $delay_net] getInst]
+      set feed      [[$delay findITerm A] getNet]
+      $leaf_pin disconnect
+      $leaf_pin connect $feed
+      odb::dbInst_destroy $delay
+      odb::dbNet_destroy $delay_net
+      estimate_parasitics -placement
+      break
+    }
+    incr delay_buffers
   }
+  detailed_placement
+  estimate_parasitics -placement
   foreach pin {rclk wclk} {
     set clock_pin [get_pins [get_name [get_cells [$inst getName]]]/$pin]
     puts [format "cts: %s/%s clocked at %.1f ps, median register %.1f ps" [$inst getName] $pin [late_arrival $clock_pin] $target]
