@@ -235,3 +235,16 @@ name    = "macro_clock_read_open"
 patch   = "tests/cases/macro_clock_read_open.patch"
 command = "make sim"
 says    = "macro clock rclk had"
+
+# the bench with the macro clock checker, so that the mutant run sees a gate
+# held open; the design's own bench may not bind into the design
+[[extra_bench]]
+top      = "regbank_tb"
+plusargs = ["+test=workload +seed=1"]
+files    = [
+  "tb/regbank_tb_random.sv",
+  "tb/regbank_model.sv",
+  "tb/regbank_tb_program.sv",
+  "tb/regbank_tb.sv",
+  "tests/bench/regbank_macro_clock_check.sv"
+]

@@ -95,3 +95,28 @@ name    = "macro_clock_uniform_write_open"
 patch   = "tests/cases/macro_clock_uniform_write_open.patch"
 command = "make sim"
 says    = "macro clock wclk had"
+
+# the bench with the macro clock checker, so that the mutant run sees a gate
+# held open; the design's own bench may not bind into the design
+[[extra_bench]]
+top      = "regbank_tb"
+plusargs = ["+test=workload +seed=1"]
+files    = [
+  "rtl/regbank.sv",
+  "rtl/regbank_ahb_slave.sv",
+  "rtl/regbank_core_registers.sv",
+  "rtl/regbank_reset_sync.sv",
+  "rtl/regbank_return.sv",
+  "rtl/regbank_slice.sv",
+  "rtl/regbank_slice_bank.sv",
+  "rtl/regbank_slice_decode.sv",
+  "rtl/regbank_slice_operand.sv",
+  "rtl/regbank_slice_temps.sv",
+  "rtl/regbank_slice_write.sv",
+  "rtl/regbank_sync.sv",
+  "tb/regbank_tb_random.sv",
+  "tb/regbank_model.sv",
+  "tb/regbank_tb_program.sv",
+  "tb/regbank_tb.sv",
+  "tests/bench/regbank_macro_clock_check.sv"
+]

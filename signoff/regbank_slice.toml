@@ -80,3 +80,31 @@ name    = "macro_clock_read_open"
 patch   = "tests/cases/macro_clock_read_open.patch"
 command = "make sim"
 says    = "macro clock rclk had"
+
+# the bench with the macro clock checker, so that the mutant run sees a gate
+# held open; the design's own bench may not bind into the design
+[[extra_bench]]
+top      = "regbank_tb"
+plusargs = ["+test=workload +seed=1"]
+files    = [
+  "rtl/regbank.sv",
+  "rtl/regbank_ahb_slave.sv",
+  "rtl/regbank_core_registers.sv",
+  "rtl/regbank_decoder.sv",
+  "rtl/regbank_decoder_clause_buffer.sv",
+  "rtl/regbank_decoder_issue.sv",
+  "rtl/regbank_decoder_launch.sv",
+  "rtl/regbank_decoder_scoreboard.sv",
+  "rtl/regbank_decoder_slots.sv",
+  "rtl/regbank_decoder_uniform.sv",
+  "rtl/regbank_reset_sync.sv",
+  "rtl/regbank_return.sv",
+  "rtl/regbank_sram_64x64.sv",
+  "rtl/regbank_sync.sv",
+  "rtl/models/fakeregfile_64x64.sv",
+  "tb/regbank_tb_random.sv",
+  "tb/regbank_model.sv",
+  "tb/regbank_tb_program.sv",
+  "tb/regbank_tb.sv",
+  "tests/bench/regbank_macro_clock_check.sv"
+]
