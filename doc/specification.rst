@@ -242,10 +242,11 @@ the enable at that macro's ``ren_in`` or ``wen_in``, or ``scan_en``, was 1 at
 the core clock edge, and no edge in any other cycle. The testbench alone cannot
 tell a gate held open from a working one, because ``ren_in`` and ``wen_in``
 still act. The checker is bound to both macro models and runs with the
-testbench in every simulator run (``make sim``). The sign-off command's bench
-accepts no file that binds into the design, so there the checker acts through
-the faults that each level's sign-off plants, a gate held open, which
-``make sim`` must catch.
+testbench in every simulator run (``make sim``). The sign-off command's own
+bench accepts no file that binds into the design, so each level's sign-off
+runs the testbench with the checker as an extra bench, which its coverage and
+mutant runs use, and plants a gate held open as a fault that ``make sim`` must
+catch. The sign-off bench runs and gate simulation run without the checker.
 
 2.2 Resets
 ----------
