@@ -70,6 +70,38 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+# ---------------------------------------------------------------- clock leaves
+# A clock gate drives its registers with no tree of its own. Where the placer
+# spread a gate's registers over 45 um (u_temps.g_lane[2].g_temp[4] in run
+# 129), the routed net took seven clock pins to 62.3 ps at the typical
+# corner, over the 60 ps limit, and 75.7 ps at the slow one. Register clock
+# pins over 66 ps at the slow corner, which is about 55 ps at the typical
+# one, get a clock buffer of their own at their centre, on their net.
+set before [cell_states]
+global_route -start_incremental
+set slow_clock_pins {}
+foreach pin [all_registers -clock_pins] {
+  with_output_to_variable text {report_slews -scene slow $pin}
+  if {[regexp {\^ [0-9.]+:([0-9.]+)} $text -> slew] && $slew > 66.0} {
+    dict lappend slow_clock_pins [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+}
+set serial 0
+dict for {net pins} $slow_clock_pins {
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    lassign [[[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]] getLocation] px py
+    set x [expr {$x + $px}]
+    set y [expr {$y + $py}]
+  }
+  set location [list [ord::dbu_to_microns [expr {round($x / [llength $pins])}]] [ord::dbu_to_microns [expr {round($y / [llength $pins])}]]]
+  insert_buffer -load_pins $pins -buffer_cell BUFx6f_ASAP7_75t_L \
+    -buffer_name clock_split_$serial -net_name clock_split_net_$serial -location $location
+  puts "eco: [llength $pins] clock pins of $net on a buffer of their own"
+  incr serial
+}
+
 # ---------------------------------------------------------------- passes
 # The pass buffers and the wire between them are held from the feedthrough
 # stage on, so that repair leaves them alone. Where the router led a pass
@@ -92,8 +124,6 @@ foreach index [dict keys $released] {
 }
 puts "eco: [dict size $released] passes within 10 ps of their bound released"
 
-set before [cell_states]
-global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10 -feeder_margin 10
 repair_timing -setup -setup_margin 10
 unset_dont_use $delay_cells
