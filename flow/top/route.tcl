@@ -30,28 +30,52 @@ set tie_nets [get_nets -quiet tie_group_net_*]
 if {[llength $tie_nets]} {
     route_nets_on_layers M5-M7 $tie_nets
 }
-# Top nets whose cells stand more than 100 um apart, the return controls
-# from the east port cells to the stations at the west end, run on M6 and M7.
-# Routed low, repair chained eight buffers on one of them and the stations
-# missed setup by 10.6 ps (run 128); M6 and M7 have half the resistance of
-# M2 to M4 a square.
+# Long top nets run on M6 and M7, which have half the resistance a square of
+# M2 to M4. These are the nets whose cells stand more than 100 um apart, and
+# the nets longer than 20 um on paths within 30 ps of failing on placed
+# wires. Routed low, repair chained eight buffers on the return control from
+# the east port cells to the stations at the west end, and the stations
+# missed setup by 10.6 ps (run 128).
 set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+proc net_span {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            return -1
+        }
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    if {[llength $xs] < 2} {
+        return 0
+    }
+    expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
+}
+
 set long_nets {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
-    set xs {}
-    foreach iterm [$net getITerms] {
-        if {[[[$iterm getInst] getMaster] isBlock]} {
-            set xs {}
-            break
-        }
-        lappend xs [lindex [[$iterm getInst] getLocation] 0]
-    }
-    if {[llength $xs] > 1 && [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > 100 * [$block getDbUnitsPerMicron]} {
-        lappend long_nets [$net getName]
+    if {[net_span $net] > 100 * $dbu} {
+        dict set long_nets [$net getName] 1
     }
 }
-puts "route: [llength $long_nets] long top nets on M6 and M7: $long_nets"
+estimate_parasitics -placement
+foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 30.0] {
+    foreach pin [[$path path] pins] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} continue
+        set db_net [$block findNet [get_full_name $net]]
+        if {$db_net eq "NULL" || [$db_net getSigType] ne "SIGNAL" || [$db_net isDoNotTouch]} continue
+        if {[net_span $db_net] > 20 * $dbu} {
+            dict set long_nets [$db_net getName] 1
+        }
+    }
+}
+set long_nets [dict keys $long_nets]
+puts "route: [llength $long_nets] long top nets on M6 and M7"
 if {[llength $long_nets]} {
     route_nets_on_layers M6-M7 [get_nets $long_nets]
 }
