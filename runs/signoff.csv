@@ -17,19 +17,19 @@ regbank,bench_return_latency_cycles_slice3,3
 regbank,bench_return_latency_spread_cycles,0
 regbank,bench_workload_end_ns,6160.8
 regbank,bench_workload_start_ns,532.8
-regbank,cell_area_um2,2074.12
+regbank,cell_area_um2,2063.92
 regbank,core_area_um2,41213.6
 regbank,die_area_um2,41213.6
 regbank,excepted_endpoints,551
 regbank,exceptions,11
-regbank,hold_slack_ns,0.008611
+regbank,hold_slack_ns,0.008586
 regbank,max_delays_ns,0.9375
 regbank,period_ns,0.9375
-regbank,power_mw,266.734
-regbank,setup_slack_ns,0.04834
+regbank,power_mw,153.947
+regbank,setup_slack_ns,0.036503
 regbank,synth_cells,8519
 regbank,timed_endpoints,18434
-regbank,wire_length_um,127051
+regbank,wire_length_um,126546
 regbank_decoder,bench_bundles_per_cycle,1
 regbank_decoder,bench_cycles,6640
 regbank_decoder,bench_issue_latency_cycles,6
@@ -48,18 +48,18 @@ regbank_decoder,bench_return_latency_cycles_slice3,3
 regbank_decoder,bench_return_latency_spread_cycles,0
 regbank_decoder,bench_workload_end_ns,6160.8
 regbank_decoder,bench_workload_start_ns,532.8
-regbank_decoder,cell_area_um2,1275.17
+regbank_decoder,cell_area_um2,1270.09
 regbank_decoder,core_area_um2,3252.74
 regbank_decoder,die_area_um2,3317.24
 regbank_decoder,excepted_endpoints,0
 regbank_decoder,exceptions,2
-regbank_decoder,hold_slack_ns,0.009633
+regbank_decoder,hold_slack_ns,0.01114
 regbank_decoder,period_ns,0.9375
-regbank_decoder,power_mw,22.2912
-regbank_decoder,setup_slack_ns,0.0046
-regbank_decoder,synth_cells,6715
-regbank_decoder,timed_endpoints,8042
-regbank_decoder,wire_length_um,52125.7
+regbank_decoder,power_mw,17.2581
+regbank_decoder,setup_slack_ns,0.001358
+regbank_decoder,synth_cells,6578
+regbank_decoder,timed_endpoints,8054
+regbank_decoder,wire_length_um,50773.5
 regbank_slice,bench_bundles_per_cycle,1
 regbank_slice,bench_cycles,6640
 regbank_slice,bench_issue_latency_cycles,6
@@ -78,16 +78,16 @@ regbank_slice,bench_return_latency_cycles_slice3,3
 regbank_slice,bench_return_latency_spread_cycles,0
 regbank_slice,bench_workload_end_ns,6160.8
 regbank_slice,bench_workload_start_ns,532.8
-regbank_slice,cell_area_um2,2805.78
+regbank_slice,cell_area_um2,2715.35
 regbank_slice,core_area_um2,7411.31
 regbank_slice,die_area_um2,7558.27
 regbank_slice,excepted_endpoints,1310
 regbank_slice,exceptions,5
-regbank_slice,hold_slack_ns,0.011282
-regbank_slice,max_delays_ns,2.28627
+regbank_slice,hold_slack_ns,0.010351
+regbank_slice,max_delays_ns,2.25312
 regbank_slice,period_ns,0.9375
-regbank_slice,power_mw,58.8672
-regbank_slice,setup_slack_ns,0.006521
-regbank_slice,synth_cells,11870
-regbank_slice,timed_endpoints,16304
-regbank_slice,wire_length_um,255562
+regbank_slice,power_mw,31.9418
+regbank_slice,setup_slack_ns,0.010188
+regbank_slice,synth_cells,11877
+regbank_slice,timed_endpoints,16336
+regbank_slice,wire_length_um,250277
