@@ -56,3 +56,15 @@ signoff:
 	  printf '%s\t%s\t%d s\n' $$step $$result $$(( $$(date +%s) - start )) | tee -a $(SIGNOFF_DIR)/steps.tsv; \
 	done; \
 	test $$failed -eq 0
+
+# ---------------------------------------------------------------- macro paths
+# A report, not a check: the worst slack at the macro clock gates' enables
+# and on the paths out of and into the register files of each partition.
+.PHONY: macro-paths
+macro-paths:
+	@for level in $(LEVELS); do \
+	  report=$$(LEVEL=$$level BUILD_DIR=$(BUILD)/$$level SDC_FILE=constraints/$$level.sdc \
+	    $(LAYOUT) scripts/macro_paths.tcl 2>&1); status=$$?; \
+	  echo "$$report" | grep "^$$level\|^Error"; \
+	  test $$status -eq 0 && ! echo "$$report" | grep -q "^Error" || exit 1; \
+	done
