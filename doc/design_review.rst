@@ -270,3 +270,57 @@ names the run or check that covers it.
        cell over the row, its channels, the halo beside it or the access
        rows under it. Both bad cases fail it as they must.
      - make check-floorplan-cases (run 119). Closed.
+
+4. Review of release 1.1
+========================
+
+The gating of the register-file clocks (section 2.1 and 5.6 of the
+specification) was reviewed by reading the plan of the change against the
+requirements and the design as built, and by recomputing its power estimate.
+Nothing was run for the review. Findings R18 to R21 came from that reading.
+
+.. list-table:: Findings on the gated macro clocks
+   :header-rows: 1
+   :widths: 5 40 8 35 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R18
+     - One read gate per bank would drive both macros of the bank, which stand
+       at different channels 17 to 40 um apart. The far macro's clock then
+       comes 10 to 30 ps late on a read path with a few ps of slack, and hold
+       at its inputs shrinks. The clause buffer pair has the same fault.
+     - high
+     - Every macro clock pin has a gate of its own inside the memory wrapper,
+       16 in a slice and 6 in the decoder. Each macro's leaf buffer stands
+       beside its pins and drives its two gates, and the leaf is padded to
+       the partition's median register arrival.
+     - Slice setup +10.2 and hold +10.4 ps (run 131), decoder +1.4 and +11.1 ps (run 130); macro paths and gate enables by make macro-paths; flat insertion 336.9 ps, skew 99.9 ps (run 133). Closed, with the slice's spread of 58.0 ps open.
+   * - R19
+     - The testbench cannot kill a mutant that holds a gate open or passes
+       the ungated clock, because ``ren_in`` and ``wen_in`` still act.
+     - medium
+     - The macro clock checker, a file of its own bound to both macro models,
+       wants an edge at each clock pin in every cycle with its enable or
+       ``scan_en`` high and none otherwise. It runs with the bench in the
+       simulator, as an extra bench in every level's sign-off, and in a
+       planted fault at every level.
+     - make sim-gate-cases (six faulty wrappers); the planted faults of runs 130 to 132; the mutant run with the extra bench caught the gate mutant that survived run 128. Closed.
+   * - R20
+     - The plan's 47.4 mW of slice macros does not follow from 1.345 pJ an
+       edge, which gives 2.87 mW a pin and 45.9 mW for eight macros.
+     - low
+     - The specification states both: 45.9 mW on the clock pins and 47.4 mW
+       with leakage and data pins in the power report (section 5.6).
+     - Power table of run record 128 (47.44 mW of slice macros in run 124). Closed.
+   * - R21
+     - Narrowing the uniform read enable below 46% of cycles would take that
+       macro under the 1.5 mW that the drop limit takes, and the drop would
+       be solved below the required load.
+     - low
+     - No enable is narrowed. A later change that takes a macro under
+       1.5 mW adds the difference in the drop runs.
+     - Every macro at 2.60 mW or more in runs 130 and 131. Closed.

@@ -330,16 +330,22 @@ The shares and the worst drops measured at sign-off are given below.
    ==========  =====  =============  =============  =====
    level       share  VDD            VSS            run
    ==========  =====  =============  =============  =====
-   top         2.2%   1.17%          1.50%          122
-   each slice  0.3%   0.218%         0.203%         121
-   decoder     0.3%   0.215%         0.199%         120
-   total       2.5%   1.39% at most  1.71% at most
+   top         2.2%   0.64%          1.01%          132
+   each slice  0.3%   0.265%         0.190%         131
+   decoder     0.3%   0.155%         0.161%         130
+   total       2.5%   0.91% at most  1.20% at most
    ==========  =====  =============  =============  =====
 
-The block draws 266.7 mW at the workload's activity (run 122), 58.9 mW in each
-slice and 22.3 mW in the decoder (runs 121 and 120), most of it in the bank
-macros under the slice row. These figures and the drops rest on the macros'
-typical-only view and are estimates.
+Release 1.1 gates each register-file clock pin with its port's enable. The
+block then draws 154.0 mW at the workload's activity (run 132), 31.9 mW in
+each slice and 17.3 mW in the decoder (runs 131 and 130), most of it still in
+the bank macros under the slice row. Release 1.0 drew 266.7 mW, with 58.9 mW a
+slice and 22.3 mW in the decoder, and its drops were 1.17% and 1.50% at the
+top. These figures and the drops rest on the macros' typical-only view and
+are estimates. Every macro draws 2.60 mW or more at the workload, above the
+1.5 mW that the drop limit takes, so the drops are solved at the view's own
+power. A change that takes a macro below 1.5 mW must add the difference in
+the drop runs.
 
 8. Views handed over
 ====================

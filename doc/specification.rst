@@ -767,25 +767,28 @@ the partitions is given in Partition port budgets, section 7.
 The insertion limit of 595 ps is measured flat, from the block's clock pin to
 every flop and macro clock pin, at the slow corner with the 5% late derate. It
 was divided between the trunk and the partitions as follows. The parts measured
-flat in run 119 are given beside the plan. A partition's part is the late
+flat in run 133 (release 1.1, with the gated macro clocks) are given beside the
+plan. A partition's part is the late
 arrival at its latest sink less the arrival at its clock pin.
 
 .. table:: Clock insertion
 
    ==============================================  =======  ==========  ==============================
-   part                                            nominal  derated 5%  measured at SS (run 119)
+   part                                            nominal  derated 5%  measured at SS (run 133)
    ==============================================  =======  ==========  ==============================
-   trunk, block pin to the partitions' clock pins  250 ps   262.5 ps    113.1 to 120.7 ps at the
-                                                                        slices, 172.4 ps at the decoder
-   partition, clock pin to flop and macro pins     290 ps   304.5 ps    207.2 ps in a slice,
-                                                                        147.7 ps in the decoder
-   insertion                                       540 ps   567 ps      327.6 ps
+   trunk, block pin to the partitions' clock pins  250 ps   262.5 ps    114.1 to 123.1 ps at the
+                                                                        slices, 171.8 ps at the decoder
+   partition, clock pin to flop and macro pins     290 ps   304.5 ps    213.8 ps in a slice,
+                                                                        136.1 ps in the decoder
+   insertion                                       540 ps   567 ps      336.9 ps
    limit                                                    595 ps      595 ps
-   margin                                                   28 ps       267.4 ps
+   margin                                                   28 ps       258.1 ps
    ==============================================  =======  ==========  ==============================
 
-Both parts are well short of the plan. The latest sink is a write clock pin of
-a bank macro in ``u_slice2``. At FF the insertion is 201.9 ps. The trunk makes
+Both parts are well short of the plan. The latest sink is a register of a
+temporary in ``u_slice2`` that the ECO put behind a clock buffer of its own
+(run record 128). At FF the insertion is 211.4 ps. Release 1.0 measured
+327.6 ps at SS (run 119). The trunk makes
 up the difference between the two partition trees in front of the decoder's
 tap (section 3.6).
 
@@ -796,22 +799,22 @@ the trunk's partition pins and 23 ps for the 5% late derate on the unshared
 path. The flat clock check reports the range of late arrivals inside each
 level, which is given below for the slow corner.
 
-.. table:: Late clock arrivals by level at SS (run 119)
+.. table:: Late clock arrivals by level at SS (run 133)
 
    =============  =====  =================  ===========
    level          sinks  late arrival (ps)  spread (ps)
    =============  =====  =================  ===========
-   top            2,340  296.3 to 313.2     16.9
-   ``u_decoder``  1,740  295.8 to 320.1     24.4
-   ``u_slice0``   2,947  290.4 to 320.3     29.9
-   ``u_slice1``   2,947  296.2 to 326.1     29.9
-   ``u_slice2``   2,947  297.7 to 327.6     29.9
-   ``u_slice3``   2,947  295.9 to 325.8     29.9
+   top            2,340  286.9 to 309.7     22.8
+   ``u_decoder``  1,740  291.4 to 307.9     16.5
+   ``u_slice0``   2,947  270.1 to 328.1     58.0
+   ``u_slice1``   2,947  275.8 to 333.8     58.0
+   ``u_slice2``   2,947  278.8 to 336.9     58.0
+   ``u_slice3``   2,947  275.9 to 334.0     58.0
    =============  =====  =================  ===========
 
 The skew is derived again below from these parts. The late arrivals of all
-15,868 sinks lie within 37.2 ps, from 290.4 ps in ``u_slice0`` to 327.6 ps in
-``u_slice2``. That is one slice's spread and the 7.3 ps by which the window of
+15,868 sinks lie within 66.8 ps, from 270.1 ps in ``u_slice0`` to 336.9 ps in
+``u_slice2``. That is one slice's spread and the 8.8 ps by which the window of
 ``u_slice2`` lies after that of ``u_slice0``. The rest of the flat skew is the
 gap between the late and the early arrival on the part of the tree that the
 worst pair does not share. The top's constraints derate that part by 5% on
@@ -820,27 +823,32 @@ both sides, late and early, where the plan counted the late side alone.
 .. table:: Flat skew
 
    ======================================================  =======  ==================
-   part                                                    planned  measured (run 119)
+   part                                                    planned  measured (run 133)
    ======================================================  =======  ==================
-   spread inside the launching partition                   25 ps    29.9 ps
-   spread inside the capturing partition and pin mismatch  40 ps    7.3 ps
-   late arrivals of all sinks                              65 ps    37.2 ps
-   late less early on the unshared path                    23 ps    34.8 ps
-   flat                                                    88 ps    72.0 ps
+   spread inside the launching partition                   25 ps    58.0 ps
+   spread inside the capturing partition and pin mismatch  40 ps    8.8 ps
+   late arrivals of all sinks                              65 ps    66.8 ps
+   late less early on the unshared path                    23 ps    33.1 ps
+   flat                                                    88 ps    99.9 ps
    limit                                                   100 ps   100 ps
    ======================================================  =======  ==================
 
-The slices' spread of 29.9 ps is over their 25 ps share. The decoder (24.4 ps)
-and the top (16.9 ps) are within theirs. The shares assumed that the windows of
-two partitions could lie apart, but in the layout they overlap, so the flat skew
-is 72.0 ps against the 100 ps limit (46.0 ps at FF).
+The slices' spread of 58.0 ps is over their 25 ps share, and the flat skew of
+99.9 ps is 0.1 ps within the 100 ps limit (70.0 ps at FF). In release 1.0 the
+slices spread over 29.9 ps and the flat skew was 72.0 ps (run 119). The new
+ends of a slice's window are the seven registers of one temporary that the ECO
+put behind a clock buffer (236.6 ps in the slice alone), because their clock
+pins' slew was over its limit, and a bank macro clocked at 178.5 ps. The
+decoder (16.5 ps) and the top (22.8 ps) are within their shares. Balancing
+such registers at the tree stage is the open fix.
 
-The macros' clock pins hang on the register tree of their partition. A macro's
-leaf buffer used to stand two levels above the register leaves near it, which
-clocked the decoder's macros well ahead of its mostly gated registers. Since
-commit 41e0327 delay buffers go in front of a macro's leaf until the macro is
-clocked within 10 ps of the median register at the slow corner, nine in the
-decoder and one in the slice.
+The macros' clock gates hang on the register tree of their partition. Each
+macro's leaf buffer stands beside its clock pins and drives its two gates, and
+is fed two levels above the register leaves near it, or one level higher where
+the gates' delay would clock the macro late. Delay buffers go in front of the
+leaf until the macro's read pin is clocked at the median register arrival plus
+5 ps at the slow corner, which the routed register leaves come out near: seven
+in a slice and two in the decoder (commit b810d2f).
 
 5.5 IR drop and power
 ---------------------
@@ -854,22 +862,25 @@ and the worst drops measured at sign-off are given below for both rails.
    ==============  =====  =================================================  ============================
    level           share  path                                               measured, VDD and VSS
    ==============  =====  =================================================  ============================
-   top             2.2%   bumps through M9, M8 and M7 to the partition pins  1.17% and 1.50% (run 122)
-   each slice      0.3%   M6 pins through M5 to the M1 rails and macro pins  0.218% and 0.203% (run 121)
-   decoder         0.3%   M6 pins through M5 to the M1 rails and macro pins  0.215% and 0.199% (run 120)
-   total           2.5%                                                      at most 1.39% and 1.71%
+   top             2.2%   bumps through M9, M8 and M7 to the partition pins  0.64% and 1.01% (run 132)
+   each slice      0.3%   M6 pins through M5 to the M1 rails and macro pins  0.265% and 0.190% (run 131)
+   decoder         0.3%   M6 pins through M5 to the M1 rails and macro pins  0.155% and 0.161% (run 130)
+   total           2.5%                                                      at most 0.91% and 1.20%
    ==============  =====  =================================================  ============================
 
-All levels are within their shares. The total adds the worst point of the top to
-the worst point of a slice, which need not lie at the same place. The top's
-worst VDD point is over ``u_slice2`` and its worst VSS point in the east column.
-The partitions' worst points are at clock buffers (a leaf near the slice's
-south band, the decoder's root buffer) and no longer at the macros, since the
-macro straps of section 3.5 were added (run 100 record).
+All levels are within their shares, at the power of release 1.1. The total
+adds the worst point of the top to the worst point of a slice, which need not
+lie at the same place. The top's worst VDD point is over ``u_slice2`` and its
+worst VSS point at a port cell of the east column. The partitions' worst
+points are at clock cells (a leaf and an operand clock gate near the slice's
+south band, a leaf behind a clock gate in the decoder) and not at the macros,
+since the macro straps of section 3.5 were added (run 100 record). Release
+1.0 measured 1.17% and 1.50% at the top at 266.7 mW (run 122).
 
 The drops are solved with the power of the workload run. Each macro draws what
-its typical view gives at that activity, about 5.9 mW, which is more than the
-1.5 mW a macro that the limit takes, so no macro power is added. The top's
+its typical view gives at that activity with its clocks gated, 2.60 to
+4.83 mW (runs 130 and 131), which is more than the 1.5 mW a macro that the
+limit takes, so no macro power is added (section 5.6). The top's
 sign-off counts each partition with the power of its sign-off run.
 
 The top's grid was also solved alone, before placement, with each partition's
@@ -883,23 +894,23 @@ workload's activity from the sign-off runs.
 
 .. table:: Power
 
-   =================================  ===================  ==================================
-   item                               planned              measured (estimate)
-   =================================  ===================  ==================================
-   macros of a slice                  8 x 1.5 = 12 mW      47.4 mW (run 121)
-   slice                              20.4 mW              58.9 mW (run 121)
-   macros of the decoder              3 x 1.5 = 4.5 mW     17.8 mW (run 120)
-   decoder                            12.5 mW              22.3 mW (run 120)
-   top's own logic                    5.9 mW               9.0 mW (run 122)
-   block                              about 100 mW         266.7 mW (run 122)
-   block density, over 0.0412 mm2     2.4 W/mm2            6.5 W/mm2
-   slice row, over 0.0302 mm2         2.7 W/mm2            7.8 W/mm2
-   bumps under the outline            about 16 a rail      16 VDD and 14 VSS (section 3.5)
-   =================================  ===================  ==================================
+   =================================  ===================  ===================  ===================
+   item                               planned              release 1.0          release 1.1
+   =================================  ===================  ===================  ===================
+   macros of a slice                  8 x 1.5 = 12 mW      47.4 mW (run 121)    21.2 mW (run 131)
+   slice                              20.4 mW              58.9 mW (run 121)    31.9 mW (run 131)
+   macros of the decoder              3 x 1.5 = 4.5 mW     17.8 mW (run 120)    12.8 mW (run 130)
+   decoder                            12.5 mW              22.3 mW (run 120)    17.3 mW (run 130)
+   top's own logic                    5.9 mW               9.0 mW (run 122)     8.9 mW (run 132)
+   block                              about 100 mW         266.7 mW (run 122)   154.0 mW (run 132)
+   block density, over 0.0412 mm2     2.4 W/mm2            6.5 W/mm2            3.7 W/mm2
+   slice row, over 0.0302 mm2         2.7 W/mm2            7.8 W/mm2            4.2 W/mm2
+   bumps under the outline            about 16 a rail      16 VDD and 14 VSS    16 VDD and 14 VSS
+   =================================  ===================  ===================  ===================
 
 The planned logic power of 47.5 mW was spread over the 113,000 cells, which
 gives the planned partition figures. The logic itself came out near the plan,
-11.4 mW in each slice and 4.4 mW in the decoder (runs 121 and 120). The top's
+10.8 mW in each slice and 4.5 mW in the decoder (runs 131 and 130). The top's
 logic, which now includes a buffer on each port, is above its plan. The
 macros make the difference. Every measured figure in the table rests on the
 typical-only macro view and is an estimate. The bump count depends on where

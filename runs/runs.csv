@@ -90,3 +90,9 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,util_pct,cells,commi
 125,all,make handoff,,,,,,,,,6d42c61,in the clean checkout of run 124: every view of the three levels built and every stand-alone SDC passes its plain STA check in both modes at SS and FF
 126,regbank_slice,sign-off --release,6.5,,11.3,0,0,,,,6d42c61,SIGNOFF PASS with the release bars in the clean checkout of run 124
 127,regbank_decoder,sign-off --release,4.6,,9.6,0,0,,,,6d42c61,SIGNOFF PASS with the release bars in the clean checkout of run 124
+128,all,rebuild and slice sign-off,-5.4,,,0,0,2729.9,,,3a3c3f2,gated macro clocks at every level; slice FAIL on the bcast_in[205] pass (wire led round a full M6 track) at 32.0 mW; top route -10.6 ps at the return stations; flat skew 82.4 ps and slice spread 40.3 ps
+129,regbank_slice,sign-off,12.2,,10.4,0,0,2715.2,,,f67ede4,FAIL on clocks alone: 7 clock pins of one temporary's gate at 62.3 ps against 60 ps at TT; 31.94 mW; drop 0.265%
+130,regbank_decoder,sign-off,1.4,,11.1,0,0,1270.1,,8850,668a40a,SIGNOFF PASS; drop 0.155% VDD 0.161% VSS; 17.26 mW; recorded
+131,regbank_slice,sign-off,10.2,,10.4,0,0,2715.4,,17657,a496410,SIGNOFF PASS; drop 0.265% VDD 0.190% VSS; 31.94 mW; recorded
+132,regbank,sign-off,36.5,,8.6,0,0,2063.9,,16281,991ff9b,OPEN on the drc tool row alone: 4165 M4.W.3 markers all on register file M4 pins; drop 0.64%/1.01%; 153.95 mW; recorded
+133,regbank,flat timing and clock,40.8,,3.8,,,,,95759,991ff9b,setup at SS and hold at FF across the levels; insertion 336.9 ps; skew 99.9 ps; spread top 22.8 decoder 16.5 slices 58.0 ps
