@@ -1,13 +1,144 @@
 .. ===========================================================================
-.. release.rst : release 1.0 of the register bank
+.. release.rst : releases of the register bank
 .. ===========================================================================
 
 =========================================
-Register bank release 1.0
+Register bank releases
 =========================================
 
-1. Contents
-===========
+1. Release 1.1
+==============
+
+1.1 Contents
+------------
+
+Release 1.1 is commit 2c2179e of this repository. It gates each clock pin of
+the 35 register files with its port's enable, 16 gates in a slice and 6 in
+the decoder, with ``scan_en`` as their test enable (specification, sections
+2.1 and 5.6). The function, the ports, the latencies, the enables, the
+floorplan and the outline are those of release 1.0. The reason is the power
+report of release 1.0 (run 124), in which free-running register-file clocks
+drew 45.9 of the slice's 58.87 mW. Beside the RTL change the release holds
+the macro clock checker and its faulty wrappers, the clock tree stage that
+places each gate beside its pins at the median register's arrival, two ECO
+steps (passes that miss their bound, far clock pins of a gated net), the
+top's long nets on M6 and M7, the locked power goals and the block's picture
+from the merged GDS. The later commits add documents and the
+``make macro-paths`` report, and change no built result.
+
+The release was made from a clean checkout. ``make signoff`` on an empty
+build folder gave the verdicts below (run 134), and each level that passed was
+run again with the release bars (runs 135 and 136). ``make handoff`` then
+built every view in the same checkout and each stand-alone SDC passed its
+check in plain STA (run 137).
+
+1.2 Verdicts
+------------
+
+The verdict of each level is given in the following table.
+
+.. list-table:: Verdicts of release 1.1
+   :header-rows: 1
+
+   * - level
+     - make signoff (run 134)
+     - release bars
+   * - regbank_slice
+     - SIGNOFF PASS
+     - SIGNOFF PASS (run 135)
+   * - regbank_decoder
+     - SIGNOFF PASS
+     - SIGNOFF PASS (run 136)
+   * - regbank
+     - SIGNOFF OPEN, drc on the tool row alone
+     - not run, since the level is open
+
+The block is not signed off, because the top is open on one item. Every own check of
+``make signoff`` passed in the same run: the register file pad check, the
+scan shift simulation through all 24 chains, the SLVT share, the four-state
+check, the faulty memory wrappers, flat timing, flat clock, the floorplan
+check and utilization. The run took 2,075 s on 8 threads.
+
+1.3 Figures of 1.0 and 1.1
+--------------------------
+
+The main figures of both releases are given side by side below. Those of 1.1
+come from runs 130 to 133, whose layouts the clean checkout of run 134
+rebuilt equal byte for byte. The power and drop figures rest on the macros'
+typical-only view and are estimates.
+
+.. table:: Release 1.0 and 1.1
+
+   =====================================  ======================  ======================
+   figure                                 1.0                     1.1
+   =====================================  ======================  ======================
+   power, slice / decoder / block         58.87 / 22.29 /         31.94 / 17.26 /
+                                          266.73 mW               153.95 mW
+   power goals                            none                    36 / 18.5 / 172 mW
+   register files, slice / decoder        47.44 / 17.84 mW        21.18 / 12.80 mW
+   least power of one register file       5.89 mW                 2.60 mW
+   setup, slice / decoder / top           +6.5 / +4.6 / +48.3 ps  +10.2 / +1.4 / +36.5 ps
+   hold, slice / decoder / top            +11.3 / +9.6 / +8.6 ps  +10.4 / +11.1 / +8.6 ps
+   drop VDD, slice / decoder / top        0.218 / 0.215 / 1.17%   0.265 / 0.155 / 0.64%
+   drop VSS, slice / decoder / top        0.203 / 0.199 / 1.50%   0.190 / 0.161 / 1.01%
+   flat setup at SS / hold at FF          +47.7 / +8.8 ps         +40.8 / +3.8 ps
+   flat insertion / skew at SS            327.6 / 72.0 ps         336.9 / 99.9 ps
+   clock spread in a slice                29.9 ps                 58.0 ps
+   cells of the block                     98,958                  95,759
+   SLVT share                             6.5%                    3.9%
+   top DRC markers, M4.W.3                3,952                   4,165
+   mutants at the top, all / control      29 of 30 / 19 of 20     29 of 30 / 19 of 20
+   =====================================  ======================  ======================
+
+1.4 Open items
+--------------
+
+Every open item of release 1.1 is listed below with its figure. The first is
+the only one that a sign-off check reports.
+
+.. list-table:: Open items of release 1.1
+   :header-rows: 1
+
+   * - item
+     - figure
+     - cause
+   * - top drc, rule M4.W.3
+     - 4,165 markers (run 132), all on the register files' M4 supply bars
+     - As in release 1.0: the register files have no layout in the kit, so
+       the top's deck sees the pads of the partitions' vias onto the bars
+       without the bars. ``make check-macro-pads`` holds every marker to a
+       macro pin. The item stands in the pending list as a tool row.
+   * - flat clock skew and slice spread
+     - skew 99.9 ps against 100 ps, slice spread 58.0 ps against a 25 ps
+       share (run 133)
+     - The ECO put seven registers of one temporary behind a clock buffer
+       of their own, because their clock pins' slew was over its limit,
+       and they are now the latest sinks. Balancing them at the tree stage
+       was not done.
+   * - decoder setup
+     - +1.4 ps at ``chain_in[19]`` (run 130)
+     - The first-lane chain into the uniform write-back keeps the least
+       margin, as in release 1.0 (+4.6 ps).
+   * - macro clock checker outside sign-off's own bench
+     - runs in the simulator, the extra bench and a planted fault
+     - Sign-off's bench accepts no file that binds into the design, so the
+       checker does not run in its bench runs or gate simulation.
+   * - mutant survivor in the slice
+     - ``u_decode.bank_read_enable[2]`` stuck at 1 (run 131)
+     - Bank 2 is read in every cycle. No output shows it and the checker
+       follows ``ren_in``, so it costs only power.
+   * - nets between the decoder and slice 0
+     - 259 nets jog in their 3.024 um channel (run 119)
+     - As in release 1.0.
+   * - typical-only register file view
+     - every path through a macro, power and drop
+     - These figures are estimates, since the kit gives the macros one view.
+
+2. Release 1.0
+==============
+
+2.1 Contents
+------------
 
 Release 1.0 is commit 6d42c61 of this repository. It holds the RTL of
 the register bank and its testbench, the constraints of each level by mode,
@@ -23,8 +154,13 @@ build folder gave the verdicts below (run 124), ``make handoff`` then built
 every view and passed its constraint checks (run 125), and each level that
 passed was run again with the release bars (runs 126 and 127).
 
-2. Verdicts
-===========
+In run 124 the utilization check failed: it read the placed views of the
+partitions, which a clean build no longer writes, and stopped on a missing
+file. It reads the routed abstracts since commit 2960352, and it passed after
+that commit in the same build.
+
+2.2 Verdicts
+------------
 
 The verdict of each level is given in the following table.
 
@@ -46,8 +182,8 @@ The verdict of each level is given in the following table.
 
 The block is not signed off, because the top is open on one item.
 
-3. Open items
-=============
+2.3 Open items
+--------------
 
 Every open item is listed below with its figure. The first is the only one
 that a sign-off check reports.

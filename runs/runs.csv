@@ -96,3 +96,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,util_pct,cells,commi
 131,regbank_slice,sign-off,10.2,,10.4,0,0,2715.4,,17657,a496410,SIGNOFF PASS; drop 0.265% VDD 0.190% VSS; 31.94 mW; recorded
 132,regbank,sign-off,36.5,,8.6,0,0,2063.9,,16281,991ff9b,OPEN on the drc tool row alone: 4165 M4.W.3 markers all on register file M4 pins; drop 0.64%/1.01%; 153.95 mW; recorded
 133,regbank,flat timing and clock,40.8,,3.8,,,,,95759,991ff9b,setup at SS and hold at FF across the levels; insertion 336.9 ps; skew 99.9 ps; spread top 22.8 decoder 16.5 slices 58.0 ps
+134,all,clean make signoff,36.5,,8.6,0,0,,,95759,2c2179e,fresh clone and empty build in 2075 s: slice and decoder SIGNOFF PASS with record passing; top SIGNOFF OPEN on the drc tool row alone; every layout equal byte for byte to runs 130 to 132; every own check passes
+135,regbank_slice,sign-off --release,10.2,,10.4,0,0,,,,2c2179e,SIGNOFF PASS with the release bars in the clean checkout of run 134
+136,regbank_decoder,sign-off --release,1.4,,11.1,0,0,,,,2c2179e,SIGNOFF PASS with the release bars in the clean checkout of run 134
+137,all,make handoff,,,,,,,,,2c2179e,in the clean checkout of run 134: every view of the three levels built and every stand-alone SDC passes its plain STA check in both modes at SS and FF
