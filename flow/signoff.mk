@@ -57,6 +57,22 @@ signoff:
 	done; \
 	test $$failed -eq 0
 
+# ---------------------------------------------------------------- clock gates
+# A report, not a check: each clock gate of a partition with its sinks'
+# spread, arrivals and slew, and the paths to the earliest and latest sinks,
+# at the tree stage and on the routed partition.
+.PHONY: clock-gates
+clock-gates:
+	@for level in $(LEVELS); do \
+	  for stage in 8_cts final; do \
+	    report=$$(CLOCK_STAGE=$$stage LEVEL=$$level BUILD_DIR=$(BUILD)/$$level SDC_FILE=constraints/$$level.sdc \
+	      $(LAYOUT) scripts/clock_gates.tcl 2>&1); status=$$?; \
+	    echo "$$report" | grep "^$$level\|^    \|^Error" > $(BUILD)/$$level/clock_gates_$$stage.rpt; \
+	    echo "$$report" | grep "^$$level $$stage \(sinks\|registers\|clock gates\)\|^Error"; \
+	    test $$status -eq 0 && ! echo "$$report" | grep -q "^Error" || exit 1; \
+	  done; \
+	done
+
 # ---------------------------------------------------------------- macro paths
 # A report, not a check: the worst slack at the macro clock gates' enables
 # and on the paths out of and into the register files of each partition.
