@@ -55,6 +55,13 @@ detailed_placement
 # Skew is held to 20 ps of the 25 ps that a partition may spread, and the
 # slew at register clock pins to 55 ps at the slow corner, which keeps it
 # under the 60 ps limit at the typical one.
+#
+# A clock gate of a temporary or an operand register drives 32 registers
+# strung along a lane's channel, up to 52 um apart. Left as one cluster, the
+# gate drove them directly over about 100 um of M2 and M3, whose resistance
+# is twice the M5 estimate, and the routed slew reached 62 ps (release 1.1).
+# Clusters of at most 20 um, with a sink slew aim of 45 ps, give every gate a
+# subtree of its own that the tree balances with the rest.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_net [[$block findBTerm core_clk] getNet]
 
@@ -62,7 +69,9 @@ clock_tree_synthesis \
   -buf_list $clock_buffers \
   -root_buf BUFx16f_ASAP7_75t_L \
   -max_skew 20 \
-  -max_slew 55
+  -max_slew 55 \
+  -max_sink_slew 45 \
+  -sink_clustering_max_diameter 20
 
 # ---------------------------------------------------------------- macro clock gates on
 # Each gate takes the place of a leaf buffer beside its pin, so that the
