@@ -71,12 +71,14 @@ report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # ---------------------------------------------------------------- clock leaves
-# A clock gate drives its registers with no tree of its own. Where the placer
-# spread a gate's registers over 45 um (u_temps.g_lane[2].g_temp[4] in run
-# 129), the routed net took seven clock pins to 62.3 ps at the typical
-# corner, over the 60 ps limit, and 75.7 ps at the slow one. Register clock
-# pins over 66 ps at the slow corner, which is about 55 ps at the typical
-# one, get a clock buffer of their own at their centre, on their net.
+# The tree stage meets the clock slew limit with subtrees below the clock
+# gates, so this split is a guard and normally takes no pin. In release 1.1
+# a gate drove its registers directly, spread over 45 um
+# (u_temps.g_lane[2].g_temp[4] in run 129), and the routed net took seven
+# clock pins to 62.3 ps at the typical corner, over the 60 ps limit. Register
+# clock pins over 66 ps at the slow corner, which is about 55 ps at the
+# typical one, get a clock buffer of their own at their centre, on their
+# net, which clocks them about 35 ps late.
 set before [cell_states]
 global_route -start_incremental
 set slow_clock_pins {}
@@ -101,6 +103,112 @@ dict for {net pins} $slow_clock_pins {
   puts "eco: [llength $pins] clock pins of $net on a buffer of their own"
   incr serial
 }
+puts "eco: $serial clock nets split for slew"
+
+# ---------------------------------------------------------------- macro clocks
+# The tree stage sets each macro's leaf from placement wires, and the routed
+# macro pins came out 0 to 14 ps earlier than that estimate, against about
+# 2 ps for the registers (run 138). Each macro's clock is therefore set again
+# here, on the extracted wires, to the middle of the routed register window:
+# a BUFx2 in front of the leaf where the pin is over 12 ps early, the leaf's
+# last delay buffer out where it is over 12 ps late, then the sizes of the
+# leaf and its delay buffers that come nearest.
+proc late_arrival {pin} {
+  with_output_to_variable text {report_arrival -scene slow -digits 3 $pin}
+  if {![regexp {\(core_clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+    error "eco: no rising clock edge at [get_full_name $pin]"
+  }
+  return $late
+}
+
+set register_arrivals {}
+foreach pin [all_registers -clock_pins] {
+  if {[regexp {^(ICG|fakeregfile)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+    continue
+  }
+  lappend register_arrivals [late_arrival $pin]
+}
+set register_arrivals [lsort -real $register_arrivals]
+set window_low  [lindex $register_arrivals 0]
+set window_high [lindex $register_arrivals end]
+set aim [expr {($window_low + $window_high) / 2.0}]
+puts [format "eco: registers clocked from %.1f to %.1f ps, macro aim %.1f ps" $window_low $window_high $aim]
+
+proc macro_error {inst} {
+  global aim
+  set total 0.0
+  foreach name {rclk wclk} {
+    set total [expr {$total + [late_arrival [get_pins [get_name [get_cells [$inst getName]]]/$name]]}]
+  }
+  expr {$total / 2.0 - $aim}
+}
+
+proc delay_buffers {leaf} {
+  set found {}
+  set net [[$leaf findITerm A] getNet]
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match clock_delay_* [$driver getName]]} {
+      return $found
+    }
+    lappend found $driver
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+set leaf_sizes  {BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L}
+set delay_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set macro_moves 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set name [string map {\\ {} . _ [ _ ] {}} [$inst getName]]
+  set leaf [$block findInst clock_leaf_$name]
+  if {$leaf eq "NULL"} {
+    error "eco: [$inst getName] has no clock leaf"
+  }
+  set before_error [macro_error $inst]
+
+  if {$before_error < -12.0} {
+    lassign [$leaf getLocation] x y
+    insert_buffer -load_pins [get_pins clock_leaf_$name/A] -buffer_cell BUFx2_ASAP7_75t_L \
+      -buffer_name clock_delay_${name}_eco -net_name clock_delay_net_${name}_eco \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  } elseif {$before_error > 12.0 && [llength [delay_buffers $leaf]]} {
+    remove_buffers [get_cells [[lindex [delay_buffers $leaf] 0] getName]]
+  }
+
+  set cells [list [list [$leaf getName] $leaf_sizes]]
+  foreach delay [delay_buffers $leaf] {
+    lappend cells [list [$delay getName] $delay_sizes]
+  }
+  foreach entry $cells {
+    lassign $entry cell sizes
+    set best_size  [get_property [get_cells $cell] ref_name]
+    set best_error [expr {abs([macro_error $inst])}]
+    foreach size $sizes {
+      replace_cell [get_cells $cell] $size
+      set error [expr {abs([macro_error $inst])}]
+      if {$error < $best_error - 0.2} {
+        set best_size  $size
+        set best_error $error
+      }
+    }
+    replace_cell [get_cells $cell] $best_size
+  }
+  set after_error [macro_error $inst]
+  if {abs($after_error - $before_error) > 0.5} {
+    incr macro_moves
+  }
+  puts [format "eco: %s clocked %+.1f ps from the aim, now %+.1f ps" [$inst getName] $before_error $after_error]
+}
+puts "eco: $macro_moves macro clocks set again"
 
 # ---------------------------------------------------------------- passes
 # The pass buffers and the wire between them are held from the feedthrough
