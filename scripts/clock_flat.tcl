@@ -189,8 +189,12 @@ foreach clock [lmap clock [all_clocks] { get_name $clock }] {
 
         # Spread of the late arrivals inside each level, and the arrival at
         # each partition's clock pin, against the shares of the skew budget.
+        # The trunk lands each level's window at its own place: the spread of
+        # the windows' middles is the trunk's part.
+        set middles {}
         foreach level [lsort [array names level_late]] {
             set times [lsort -real $level_late($level)]
+            lappend middles [expr {([lindex $times 0] + [lindex $times end]) / 2}]
             set pin_arrival ""
             set clock_pin [get_pins -quiet $level/core_clk]
             if {$level ne "top" && [llength $clock_pin]} {
@@ -202,6 +206,11 @@ foreach clock [lmap clock [all_clocks] { get_name $clock }] {
             puts [format "clock: %s %s %s %s spread %.1f ps" $mode $clock $scene $level \
                 [expr {[lindex $times end] - [lindex $times 0]}]]
         }
+        set middles [lsort -real $middles]
+        puts $report [format "    trunk      window middles %7.1f to %7.1f ps, spread %5.1f ps" \
+            [lindex $middles 0] [lindex $middles end] [expr {[lindex $middles end] - [lindex $middles 0]}]]
+        puts [format "clock: %s %s %s trunk spread %.1f ps" $mode $clock $scene \
+            [expr {[lindex $middles end] - [lindex $middles 0]}]]
         puts [format "clock: %s %s %s insertion %.1f ps (limit %.0f), skew %.1f ps (limit %.0f) at %s" \
             $mode $clock $scene $insertion $insertion_limit $skew $skew_limit $skew_at]
     }

@@ -267,13 +267,15 @@ proc report_spans {spans stream} {
     }
 }
 
-# The latest group sets the target. A group that lags by 45 ps or more gets
+# The latest group sets the target. A group within 7 ps of it stays, which
+# keeps the groups' middles inside the trunk's 15 ps share once a BUFx2 of
+# about 10 ps overshoots. A group that lags by 45 ps or more gets
 # one BUFx4 for every 30 ps past the first 15, which stays short of the target
 # since a BUFx4 adds about 25 ps there, and a group closer than that gets one
 # BUFx2 a round. Every group is timed again
 # after each round. The target stays where the first round set it, so a
 # group that ends up to one BUFx2 past it does not move the others.
-set tolerance 12.0
+set tolerance 7.0
 set pads {}
 set pad_groups {}
 
@@ -312,6 +314,7 @@ proc balance {} {
         estimate_parasitics -placement
         set spans [group_spans]
     }
+    set ::balance_target $target
     puts [format "cts: balanced to %.1f ps in %d rounds, %d pad buffers in all" $target $round [llength $pads]]
     if {$lagging} {
         error "cts: $lagging groups still lag after 30 rounds"
@@ -382,6 +385,22 @@ proc spread {} {
     expr {$latest - $earliest}
 }
 
+# The middles of the groups, where the trunk lands each partition's window
+# and the top's own registers, stay within the trunk's 15 ps share, with 1 ps
+# in hand.
+set middle_limit 14.0
+
+proc middle_spread {} {
+    set low 1e9
+    set high -1e9
+    dict for {name span} [group_spans] {
+        set middle [expr {([lindex $span 0] + [lindex $span 1]) / 2}]
+        set low  [expr {min($low, $middle)}]
+        set high [expr {max($high, $middle)}]
+    }
+    expr {$high - $low}
+}
+
 proc port_score {instance} {
     global hold_margin
     set score 1e9
@@ -394,17 +413,20 @@ proc port_score {instance} {
 }
 
 # A move is made in a trial and kept only if the partition's score rises and
-# the spread stays within its limit or shrinks.
+# both spreads stay within their limits or shrink.
 proc attempt {instance script} {
-    global spread_limit
+    global spread_limit middle_limit
     set before [port_score $instance]
     set spread_before [spread]
+    set middle_before [middle_spread]
     trial_begin
     uplevel 1 $script
     estimate_parasitics -placement
     set after [port_score $instance]
     set spread_after [spread]
-    if {$after > $before + 0.1 && ($spread_after <= $spread_limit || $spread_after <= $spread_before)} {
+    set middle_after [middle_spread]
+    if {$after > $before + 0.1 && ($spread_after <= $spread_limit || $spread_after <= $spread_before)
+        && ($middle_after <= $middle_limit || $middle_after <= $middle_before)} {
         trial_keep
         return 1
     }
@@ -413,6 +435,62 @@ proc attempt {instance script} {
 }
 
 balance
+
+# A BUFx2 pad moves a group by 15 to 20 ps here, so a padded group can end
+# past the target by more than the trunk's share. Each group's tap and pads
+# then take the sizes, and a group still late by over 7 ps loses its last
+# pad, that bring its middle nearest the target.
+set tap_sizes {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
+    BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set pad_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L \
+    BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+
+proc group_offset {name} {
+    set span [dict get [group_spans] $name]
+    expr {([lindex $span 0] + [lindex $span 1]) / 2 - $::balance_target}
+}
+
+proc trim_sizes {name} {
+    global pad_groups tap_sizes pad_sizes
+    set cells [list clock_tap_$name $tap_sizes]
+    if {[dict exists $pad_groups $name]} {
+        foreach pad [dict get $pad_groups $name] {
+            lappend cells $pad $pad_sizes
+        }
+    }
+    foreach {cell sizes} $cells {
+        set best_size   [get_property [get_cells $cell] ref_name]
+        set best_offset [expr {abs([group_offset $name])}]
+        foreach size $sizes {
+            replace_cell [get_cells $cell] $size
+            estimate_parasitics -placement
+            set offset [expr {abs([group_offset $name])}]
+            if {$offset < $best_offset - 0.2} {
+                set best_size   $size
+                set best_offset $offset
+            }
+        }
+        replace_cell [get_cells $cell] $best_size
+        estimate_parasitics -placement
+    }
+}
+
+foreach tap $taps {
+    set name [lindex $tap 0]
+    set before [group_offset $name]
+    trim_sizes $name
+    if {[group_offset $name] > 7.0 && [dict exists $pad_groups $name] && [llength [dict get $pad_groups $name]]} {
+        set pad [lindex [dict get $pad_groups $name] end]
+        remove_buffers [get_cells $pad]
+        dict set pad_groups $name [lrange [dict get $pad_groups $name] 0 end-1]
+        set pads [lmap kept $pads { if {$kept eq $pad} continue; set kept }]
+        estimate_parasitics -placement
+        trim_sizes $name
+    }
+    puts [format "cts: %s %+.1f ps from the target before trimming, %+.1f ps after" $name $before [group_offset $name]]
+}
+detailed_placement
+estimate_parasitics -placement
 
 # Port delays from here on count from the mean register arrival.
 set ::clock_tree_built 1
@@ -450,10 +528,10 @@ for {set step 0} {$step < 4 && [imbalance] > 6.0} {incr step} {
     estimate_parasitics -placement
     read_sdc $sdc
     set_propagated_clock [all_clocks]
-    if {[spread] > $spread_limit} {
+    if {[spread] > $spread_limit || [middle_spread] > $middle_limit} {
         trial_undo
-        puts [format "cts: the top's registers stay, since a BUFx2 more would spread the groups over %.0f ps" \
-            $spread_limit]
+        puts [format "cts: the top's registers stay, since a BUFx2 more would spread the groups over %.0f ps or their middles over %.0f ps" \
+            $spread_limit $middle_limit]
         break
     }
     trial_keep
@@ -464,10 +542,6 @@ for {set step 0} {$step < 4 && [imbalance] > 6.0} {incr step} {
     puts [format "cts: the top's registers one BUFx2 later, imbalance %.1f ps, spread %.1f ps" [imbalance] [spread]]
 }
 
-set tap_sizes {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
-    BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-set pad_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L \
-    BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 foreach tap $taps {
     set name [lindex $tap 0]
     if {[$block findInst $name] eq "NULL"} continue
@@ -510,6 +584,8 @@ foreach tap $taps {
 }
 detailed_placement
 estimate_parasitics -placement
+
+puts [format "cts: groups spread over %.1f ps, their middles over %.1f ps" [spread] [middle_spread]]
 
 set stream [open $build/6_cts.balance.rpt w]
 foreach corner $corners {
