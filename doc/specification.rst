@@ -137,6 +137,54 @@ The macros' Liberty is characterized at the typical corner only. Sign-off
 applies it at every corner with a 10% derate, and every figure below that rests
 on it is marked as an estimate.
 
+Each macro port is enabled only in a cycle in which the port is used, because
+its clock pin is gated by that enable (section 2.1) and an idle port then draws
+no clock power. The rules below give each enable in the cycle that ends with
+the edge at which the macro latches, from the ports of the partition that
+holds the macro. An edge name refers to the pipelines of the interface
+specification (sections 4.2 and 5.4), and K is the execution depth. A
+broadcast word is the value on ``bcast_in`` at a slice's E4 edge. A core reset
+empties the pipelines (interface specification, section 6), so after an edge
+at which ``core_rst_n`` is low no port is enabled by a word, result or beat
+registered before that edge.
+
+.. list-table:: Macro port enables
+   :header-rows: 1
+
+   * - port
+     - asserted in the cycle before edge
+     - exactly when
+   * - slice bank b, read (both macros)
+     - E5
+     - the broadcast word is valid and reads bank b, or it carries a debug
+       read of bank b
+   * - slice bank b, macro m, write
+     - E6+K+1 or R3
+     - the first write slot of the valid broadcast word that names bank b
+       (slot 0 before slot 1) has a lane of macro m (lane 2m or 2m+1) that is
+       active in the word and set in that slot's result mask at E6+K; where
+       no slot names bank b, the return beat registered at R2 names bank b
+       and has one of those lanes set in the slice's part of its mask
+   * - decoder clause buffer, read (both macros)
+     - E1
+     - only after an issue accepted at E0 (a cancelled bundle may leave the
+       read out)
+   * - decoder clause buffer, write (both macros)
+     - the edge after the fill is accepted
+     - a fill was accepted (``fill_valid`` and ``fill_ready``) at the edge
+       before
+   * - decoder uniform macro, read
+     - E2
+     - only after an issue accepted at E0
+   * - decoder uniform macro, write
+     - E6+K+2
+     - only when the first-lane chain arrived valid at the decoder's
+       ``chain_in`` at the edge before
+
+A slot that names a bank holds that bank's write port for the cycle even
+where none of its lanes is written, so a return beat for the bank waits in the
+top's staging buffer as the arbiter plans.
+
 1.4 Pipeline stations
 ---------------------
 

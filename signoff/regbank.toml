@@ -236,8 +236,17 @@ patch   = "tests/cases/macro_clock_read_open.patch"
 command = "make sim"
 says    = "macro clock rclk had"
 
-# the bench with the macro clock checker, so that the mutant run sees a gate
-# held open; the design's own bench may not bind into the design
+# macro port enables: a bank write enable held at 1 under a mask of idle lanes
+# changes no output, so only the macro enable checker can see it
+[[fault]]
+name    = "macro_enable_write_stuck"
+patch   = "tests/cases/macro_enable_write_stuck.patch"
+command = "make sim"
+says    = "macro enable wen_in of bank 0 macro 0 was 1"
+
+# the bench with the macro clock and enable checkers, so that the mutant run
+# sees a gate held open or a stray enable; the design's own bench may not
+# bind into the design
 [[extra_bench]]
 top      = "regbank_tb"
 plusargs = ["+test=workload +seed=1"]
@@ -246,5 +255,6 @@ files    = [
   "tb/regbank_model.sv",
   "tb/regbank_tb_program.sv",
   "tb/regbank_tb.sv",
-  "tests/bench/regbank_macro_clock_check.sv"
+  "tests/bench/regbank_macro_clock_check.sv",
+  "tests/bench/regbank_macro_enable_check.sv"
 ]

@@ -96,8 +96,18 @@ patch   = "tests/cases/macro_clock_uniform_write_open.patch"
 command = "make sim"
 says    = "macro clock wclk had"
 
-# the bench with the macro clock checker, so that the mutant run sees a gate
-# held open; the design's own bench may not bind into the design
+# macro port enables: a clause buffer write enable held at 1 writes the held
+# fill word again and changes no output, so only the macro enable checker can
+# see it
+[[fault]]
+name    = "macro_enable_clause_write_stuck"
+patch   = "tests/cases/macro_enable_clause_write_stuck.patch"
+command = "make sim"
+says    = "macro enable wen_in of clause buffer low half was 1"
+
+# the bench with the macro clock and enable checkers, so that the mutant run
+# sees a gate held open or a stray enable; the design's own bench may not
+# bind into the design
 [[extra_bench]]
 top      = "regbank_tb"
 plusargs = ["+test=workload +seed=1"]
@@ -118,5 +128,6 @@ files    = [
   "tb/regbank_model.sv",
   "tb/regbank_tb_program.sv",
   "tb/regbank_tb.sv",
-  "tests/bench/regbank_macro_clock_check.sv"
+  "tests/bench/regbank_macro_clock_check.sv",
+  "tests/bench/regbank_macro_enable_check.sv"
 ]

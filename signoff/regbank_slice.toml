@@ -81,8 +81,17 @@ patch   = "tests/cases/macro_clock_read_open.patch"
 command = "make sim"
 says    = "macro clock rclk had"
 
-# the bench with the macro clock checker, so that the mutant run sees a gate
-# held open; the design's own bench may not bind into the design
+# macro port enables: a read enable held at 1 changes no output and keeps
+# the gate and its pin in step, so only the macro enable checker can see it
+[[fault]]
+name    = "macro_enable_read_stuck"
+patch   = "tests/cases/macro_enable_read_stuck.patch"
+command = "make sim"
+says    = "macro enable ren_in of bank 2 macro 0 was 1"
+
+# the bench with the macro clock and enable checkers, so that the mutant run
+# sees a gate held open or a stray enable; the design's own bench may not
+# bind into the design
 [[extra_bench]]
 top      = "regbank_tb"
 plusargs = ["+test=workload +seed=1"]
@@ -106,5 +115,6 @@ files    = [
   "tb/regbank_model.sv",
   "tb/regbank_tb_program.sv",
   "tb/regbank_tb.sv",
-  "tests/bench/regbank_macro_clock_check.sv"
+  "tests/bench/regbank_macro_clock_check.sv",
+  "tests/bench/regbank_macro_enable_check.sv"
 ]
