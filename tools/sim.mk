@@ -14,7 +14,7 @@ SIMULATE     = $(SIM_TOOL) sim --threads $(THREADS) --build-threads $(THREADS) \
 # Every plusargs entry of the design description, each with its own log.
 # SIM_SEED, when given, takes the place of every run's seed.
 SIM_SEED     ?=
-BENCH_CHECKS := tests/bench/regbank_macro_clock_check.sv
+BENCH_CHECKS := tests/bench/regbank_macro_clock_check.sv tests/bench/regbank_macro_enable_check.sv
 
 sim:
 	@mkdir -p $(SIM_DIR)/logs
@@ -32,6 +32,7 @@ sim:
 	      if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then result=pass; else result=FAIL; failed=$$((failed + 1)); fi; \
 	      printf '%-24s %-5s %6.1f s  %s\n' "$$name" "$$result" "$$seconds" "$$last"; \
 	      grep -m 1 'macro clock [rw]clk' $$log || true; \
+	      grep -m 1 'macro enable [rw]en_in' $$log || true; \
 	    done; \
 	    test $$failed -eq 0; }
 
