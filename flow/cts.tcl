@@ -58,10 +58,11 @@ detailed_placement
 #
 # A clock gate of a temporary or an operand register drives 32 registers
 # strung along a lane's channel, up to 52 um apart. Left as one cluster, the
-# gate drove them directly over about 100 um of M2 and M3, whose resistance
-# is twice the M5 estimate, and the routed slew reached 62 ps (release 1.1).
-# Clusters of at most 20 um, with a sink slew aim of 45 ps, give every gate a
-# subtree of its own that the tree balances with the rest.
+# gate drove them directly over about 100 um of routed wire with a via stack
+# at every pin, which the M5 estimate here does not see, and the routed slew
+# reached 62 ps (release 1.1). Clusters of at most 20 um, with a sink slew aim
+# of 45 ps, give every gate a subtree of its own that the tree balances with
+# the rest.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_net [[$block findBTerm core_clk] getNet]
 
