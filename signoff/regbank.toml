@@ -244,9 +244,11 @@ patch   = "tests/cases/macro_enable_write_stuck.patch"
 command = "make sim"
 says    = "macro enable wen_in of bank 0 macro 0 was 1"
 
-# the bench with the macro clock and enable checkers, so that the mutant run
-# sees a gate held open or a stray enable; the design's own bench may not
-# bind into the design
+# the bench with the macro clock checker, so that the mutant run sees a gate
+# held open; the design's own bench may not bind into the design. The macro
+# enable checker stays out: it reads each macro's expected enables from its
+# partition's instance, which the top's flattened mutant netlist does not
+# keep, and the partitions' own mutant runs carry it
 [[extra_bench]]
 top      = "regbank_tb"
 plusargs = ["+test=workload +seed=1"]
@@ -255,6 +257,5 @@ files    = [
   "tb/regbank_model.sv",
   "tb/regbank_tb_program.sv",
   "tb/regbank_tb.sv",
-  "tests/bench/regbank_macro_clock_check.sv",
-  "tests/bench/regbank_macro_enable_check.sv"
+  "tests/bench/regbank_macro_clock_check.sv"
 ]
