@@ -100,3 +100,13 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,util_pct,cells,commi
 135,regbank_slice,sign-off --release,10.2,,10.4,0,0,,,,2c2179e,SIGNOFF PASS with the release bars in the clean checkout of run 134
 136,regbank_decoder,sign-off --release,1.4,,11.1,0,0,,,,2c2179e,SIGNOFF PASS with the release bars in the clean checkout of run 134
 137,all,make handoff,,,,,,,,,2c2179e,in the clean checkout of run 134: every view of the three levels built and every stand-alone SDC passes its plain STA check in both modes at SS and FF
+138,regbank,sign-off drc alone,,,,,4165,,,,909dffb,the release 1.1 top layout with the current sign-off command: the same 4165 M4.W.3 markers on the register files' M4 bars; the tool row stays
+139,regbank_slice,tree stage trials,,,,,,,,,909dffb,seven tree settings on the placed slice in build/scratch: sink clusters of 20 um and a 45 ps sink slew aim give 337 clock buffers and a 17.4 ps register window on M3-estimated wires against 29.0 ps; -no_timing and repair_clock_tree no better
+140,regbank_slice,views,,,,,,,,,1053176,subtrees below every clock gate: routed spread 24.1 ps (58.1 ps in release 1.1) and largest clock slew 38.3 ps at SS; macros 4 to 14 ps before the register window's middle; decoder spread 20.5 ps
+141,regbank_slice,sign-off slack power ir,7.7,,10.9,,,,,18005,1053176,ECO sets each macro clock on extracted wires: slice spread 19.9 ps; 32.46 mW; drop 0.225%; decoder setup +9.3 ps hold +10.1 ps 17.43 mW drop 0.148%; no clock pin split for slew
+142,regbank,flat clock,,,,,,,,,1053176,top balance stopping at 7 ps: flat skew 79.4 ps; u_slice0 12.5 ps past the balance target; trunk spread 21.5 ps
+143,regbank,flat timing and clock,34.9,,9.2,,,,,,1053176,top trims each group to the target: flat skew 69.9 ps at SS (42.4 at FF); insertion 324.6 ps; spread top 12.1 decoder 20.5 slices 19.9 trunk 13.7 ps; both modes pass
+144,regbank_slice,sign-off,7.7,,10.9,0,0,2790.3,,18005,a8df556,SIGNOFF PASS; 32.46 mW; drop 0.224%/0.225%; clock slew 26.3 ps at TT; mutants 30 of 30 and 19 of 20 with bank_read_enable[2] caught by the enable checker; recorded
+145,regbank_decoder,sign-off,9.3,,10.1,0,0,1272.5,,8775,6aed669,SIGNOFF PASS; 17.43 mW; drop 0.148%/0.136%; chain_in setup +9.3 ps; recorded
+146,regbank,sign-off,,,,,,,,,6aed669,SIGNOFF FAIL: the GDS was older than the database (flat timing had rebuilt the top's layout without it) and the enable checker did not build in the top's flattened mutant run; the checker leaves the top's extra bench and the GDS is streamed again
+147,regbank,sign-off,34.2,,8.7,0,4229,2070.7,,16239,72d8d5a,OPEN on the drc tool row alone: 4229 M4.W.3 markers all on register file M4 pins (make check-macro-pads); 156.26 mW; drop 0.651%/1.044%; mutants 29 of 30 and 19 of 20; recorded
