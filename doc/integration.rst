@@ -147,21 +147,43 @@ clock pin is at most 595 ps, measured flat at the slow corner with the 5% late
 derate, and its skew is at most 100 ps. The lane quads and the warp scheduler
 build their trees to the insertion of the block, which keeps the port budgets
 valid without clock offsets. The insertion and skew measured flat on the
-assembled block are given below (run 119).
+assembled block of release 1.2 are given below (run 143).
 
-.. table:: Clock insertion at the block pin (run 119)
+.. table:: Clock insertion at the block pin (run 143, release 1.2)
 
    ==============  ======  =========  ===================  ========
    clock           corner  insertion  late arrivals (ps)   skew
    ==============  ======  =========  ===================  ========
-   ``core_clk``    SS      327.6 ps   290.4 to 327.6       72.0 ps
-   ``core_clk``    FF      201.9 ps   177.8 to 201.9       46.0 ps
-   ``fabric_clk``  SS      79.2 ps    75.9 to 79.2         9.1 ps
-   ``fabric_clk``  FF      47.1 ps    43.8 to 47.1         6.9 ps
+   ``core_clk``    SS      324.6 ps   294.8 to 324.6       69.9 ps
+   ``core_clk``    FF      199.3 ps   174.8 to 199.3       42.4 ps
+   ``fabric_clk``  SS      79.2 ps    77.4 to 79.2         7.8 ps
+   ``fabric_clk``  FF      46.8 ps    43.9 to 46.8         6.4 ps
    ==============  ======  =========  ===================  ========
 
 The neighbours' trees must match the ``core_clk`` insertion of this table at
 both corners. The Liberty view reflects the measured insertion.
+
+Each partition's own part of the insertion, from its clock pin to its sinks,
+and the spread of its sinks are given below for a partition that is used in
+another assembly. They are the flat figures of run 143, read through the
+partition's pin in the block.
+
+.. table:: Partition clock insertion and spread (run 143, release 1.2)
+
+   ===================  ======  =========  =================  ======
+   partition            corner  clock pin  pin to sinks (ps)  spread
+   ===================  ======  =========  =================  ======
+   ``u_slice0``         SS      131.3 ps   173.4 to 193.3     19.9 ps
+   ``u_slice0``         FF      78.4 ps    104.4 to 120.9     16.5 ps
+   ``u_decoder``        SS      174.1 ps   122.1 to 142.7     20.5 ps
+   ``u_decoder``        FF      104.7 ps   74.2 to 86.1       11.9 ps
+   ===================  ======  =========  =================  ======
+
+The other slices' pins are clocked 122.8 to 125.9 ps at SS, and their sinks
+lie within 1 ps of ``u_slice0``'s own figures.
+
+The top's own registers spread over 12.1 ps at SS, and the middles of the six
+windows (the top and each partition) lie within 13.7 ps, the trunk's part.
 
 ``fabric_clk`` has no insertion target. It reaches only the AHB-Lite slave and
 the fabric halves of the crossings in the north strip, and every path between
@@ -330,22 +352,23 @@ The shares and the worst drops measured at sign-off are given below.
    ==========  =====  =============  =============  =====
    level       share  VDD            VSS            run
    ==========  =====  =============  =============  =====
-   top         2.2%   0.64%          1.01%          132
-   each slice  0.3%   0.265%         0.190%         131
-   decoder     0.3%   0.155%         0.161%         130
-   total       2.5%   0.91% at most  1.20% at most
+   top         2.2%   0.651%         1.044%         147
+   each slice  0.3%   0.224%         0.225%         144
+   decoder     0.3%   0.148%         0.136%         145
+   total       2.5%   0.88% at most  1.27% at most
    ==========  =====  =============  =============  =====
 
-Release 1.1 gates each register-file clock pin with its port's enable. The
-block then draws 154.0 mW at the workload's activity (run 132), 31.9 mW in
-each slice and 17.3 mW in the decoder (runs 131 and 130), most of it still in
-the bank macros under the slice row. Release 1.0 drew 266.7 mW, with 58.9 mW a
-slice and 22.3 mW in the decoder, and its drops were 1.17% and 1.50% at the
-top. These figures and the drops rest on the macros' typical-only view and
-are estimates. Every macro draws 2.60 mW or more at the workload, above the
-1.5 mW that the drop limit takes, so the drops are solved at the view's own
-power. A change that takes a macro below 1.5 mW must add the difference in
-the drop runs.
+Release 1.1 gates each register-file clock pin with its port's enable. At
+release 1.2 the block draws 156.3 mW at the workload's activity (run 147),
+32.5 mW in each slice and 17.4 mW in the decoder (runs 144 and 145), most of
+it still in the bank macros under the slice row; the clock subtrees of
+release 1.2 add 0.4 mW a slice to release 1.1's 154.0 mW. Release 1.0 drew
+266.7 mW, with 58.9 mW a slice and 22.3 mW in the decoder, and its drops were
+1.17% and 1.50% at the top. These figures and the drops rest on the macros'
+typical-only view and are estimates. Every macro draws 2.60 mW or more at the
+workload, above the 1.5 mW that the drop limit takes, so the drops are solved
+at the view's own power. A change that takes a macro below 1.5 mW must add
+the difference in the drop runs.
 
 8. Views handed over
 ====================
@@ -550,12 +573,12 @@ The limits that an integrator should know are listed below.
        only, which all corners read with a 10% derate. Any figure that
        passes through a macro is an estimate (section 9).
    * - block size
-     - The block as laid out has 98,958 cells against the first estimate of
-       113,000, which was made before synthesis. The laid-out count is the
+     - The block as laid out has 97,034 cells (release 1.2) against the first
+       estimate of 113,000, which was made before synthesis. The laid-out count is the
        corrected size, and no logic was added to reach a size.
    * - drc rule M4.W.3
-     - The top's sign-off (run 122) passes all checks but drc, which marks
-       3,952 edges of rule M4.W.3. All markers lie on the M4 supply bars of
+     - The top's sign-off (run 147) passes all checks but drc, which marks
+       4,229 edges of rule M4.W.3. All markers lie on the M4 supply bars of
        the 35 register files, which the kit ships without layout, so the deck
        sees the partitions' via pads without the bars under them. The item
        stands in ``signoff/pending`` as a tool row, and the top ends SIGNOFF
@@ -567,4 +590,5 @@ The limits that an integrator should know are listed below.
        been tried on the block's south pins.
    * - sign-off from a clean checkout
      - ``make signoff`` rebuilds all levels from the checkout and signs it
-       off. Run 124 did so from a fresh clone with the verdicts above.
+       off. Run 148 did so for release 1.2 from a fresh clone with the
+       verdicts above.

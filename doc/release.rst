@@ -6,10 +6,139 @@
 Register bank releases
 =========================================
 
-1. Release 1.1
+1. Release 1.2
 ==============
 
 1.1 Contents
+------------
+
+Release 1.2 is commit a68b866 of this repository. It builds each partition's
+clock so that the clock slew limit and the clock spread shares are met when
+the tree stage ends (specification, sections 3.6 and 5.4): the registers
+behind every clock gate get a subtree from the tree builder, the ECO sets each
+register file's clock again on the routed partition's extracted wires, and
+the top trims each group of its trunk to the balance target. The RTL, the
+function, the ports, the latencies, the floorplan, the outline, the locked
+limits and the locked testbench are those of release 1.1. Beside the layout
+scripts the release holds the rule for when each register file port may be
+enabled (specification, section 1.3), the macro enable checker that derives
+those enables from the partitions' ports, three planted faults that it must
+catch, and the reports ``make clock-gates`` and the trunk's spread in
+``make clock-flat``. The run record is runs/138-clock-subtrees.rst.
+
+The release was made from a clean checkout. ``make signoff`` on an empty
+build folder gave the verdicts below (run 148), each level that passed was
+run again with the release bars (runs 149 and 150), and ``make handoff`` then
+built every view in the same checkout (run 151).
+
+1.2 Verdicts
+------------
+
+The verdict of each level is given in the following table.
+
+.. list-table:: Verdicts of release 1.2
+   :header-rows: 1
+
+   * - level
+     - make signoff (run 148)
+     - release bars
+   * - regbank_slice
+     - SIGNOFF PASS
+     - SIGNOFF PASS (run 149)
+   * - regbank_decoder
+     - SIGNOFF PASS
+     - SIGNOFF PASS (run 150)
+   * - regbank
+     - SIGNOFF OPEN, drc on the tool row alone
+     - not run, since the level is open
+
+The block is not signed off, because the top is open on one item, so
+``make signoff`` ends with an error. Every own check of ``make signoff``
+passed in the same run: the register file pad check, the scan shift
+simulation through all 24 chains, the SLVT share, the four-state check, the
+faulty memory wrappers, flat timing, flat clock, the floorplan check and
+utilization. Each level's record check passed against runs 144, 145 and 147,
+and every routed layout (DEF) equals that of those runs byte for byte. The
+run took 2,116 s on 8 threads.
+
+1.3 Figures of 1.1 and 1.2
+--------------------------
+
+The main figures of both releases are given side by side below. Those of 1.2
+come from runs 143 to 147 on the layouts that the clean checkout of run 148
+rebuilt. The power and drop figures rest on the macros' typical-only view and
+are estimates.
+
+.. table:: Release 1.1 and 1.2
+
+   =====================================  =========================  =========================
+   figure                                 1.1                        1.2
+   =====================================  =========================  =========================
+   flat skew at SS / FF                   99.9 / 70.0 ps             69.9 / 42.4 ps
+   flat insertion at SS                   336.9 ps                   324.6 ps
+   clock spread, each slice / decoder     58.0 / 16.5 ps             19.9 / 20.5 ps
+   clock spread, top's registers / trunk  22.8 / 9.6 ps              12.1 / 13.7 ps
+   clock buffers, slice / decoder / top   97 / 57 / 143              354 / 68 / 122
+   power, slice / decoder / block         31.94 / 17.26 /            32.46 / 17.43 /
+                                          153.95 mW                  156.26 mW
+   setup, slice / decoder / top           +10.2 / +1.4 / +36.5 ps    +7.7 / +9.3 / +34.2 ps
+   hold, slice / decoder / top            +10.4 / +11.1 / +8.6 ps    +10.9 / +10.1 / +8.7 ps
+   drop VDD, slice / decoder / top        0.265 / 0.155 / 0.64%      0.224 / 0.148 / 0.651%
+   drop VSS, slice / decoder / top        0.190 / 0.161 / 1.01%      0.225 / 0.136 / 1.044%
+   flat setup at SS / hold at FF          +40.8 / +3.8 ps            +34.9 / +9.2 ps
+   cells of the block                     95,759                     97,034
+   SLVT share                             3.9%                       4.9%
+   top DRC markers, M4.W.3                4,165                      4,229
+   mutants, slice: all / control          29 of 30 / 19 of 20        30 of 30 / 19 of 20
+   =====================================  =========================  =========================
+
+1.4 Open items
+--------------
+
+Every open item of release 1.2 is listed below with its figure. The first is
+the only one that a sign-off check reports.
+
+.. list-table:: Open items of release 1.2
+   :header-rows: 1
+
+   * - item
+     - figure
+     - cause
+   * - top drc, rule M4.W.3
+     - 4,229 markers (run 147), all on the register files' M4 supply bars
+     - As in releases 1.0 and 1.1, and tried again with the current sign-off
+       command (run 138): the register files have no layout in the kit, so
+       the top's deck sees the pads of the partitions' vias onto the bars
+       without the bars. ``make check-macro-pads`` holds every marker to a
+       macro pin. The item stands in the pending list as a tool row.
+   * - decoder macro clocks late in its window
+     - 6 to 13 ps after the middle of the register window; spread 20.5 ps
+       against the 25 ps share (run 143)
+     - Their leaves have no delay buffer for the ECO to take out, and no size
+       of leaf or gate came nearer. Within the share.
+   * - macro enable checker outside some runs
+     - runs in the simulator, the partitions' extra benches and three planted
+       faults
+     - Sign-off's own bench and gate simulation accept no file that binds
+       into the design, and the top's flattened mutant netlist keeps no
+       partition instance, so the top's survivor 20 (a bank write enable
+       stuck at 1) is caught only by the planted fault.
+   * - mutant survivors
+     - slice control 109; decoder 16, 91 and 101; top 20 and 90
+     - The slice's 109 (the broadcast's valid bit stuck at 1 where a bank
+       read enable is formed) cannot act, since the decoder sends no read
+       bit without the valid bit. The others stand as in release 1.1.
+   * - nets between the decoder and slice 0
+     - 259 nets jog in their 3.024 um channel (run 119)
+     - As in release 1.0.
+   * - typical-only register file view
+     - every path through a macro, power and drop
+     - These figures are estimates, since the kit gives the macros one view.
+
+2. Release 1.1
+==============
+
+2.1 Contents
 ------------
 
 Release 1.1 is commit 2c2179e of this repository. It gates each clock pin of
@@ -32,7 +161,7 @@ run again with the release bars (runs 135 and 136). ``make handoff`` then
 built every view in the same checkout and each stand-alone SDC passed its
 check in plain STA (run 137).
 
-1.2 Verdicts
+2.2 Verdicts
 ------------
 
 The verdict of each level is given in the following table.
@@ -59,7 +188,7 @@ scan shift simulation through all 24 chains, the SLVT share, the four-state
 check, the faulty memory wrappers, flat timing, flat clock, the floorplan
 check and utilization. The run took 2,075 s on 8 threads.
 
-1.3 Figures of 1.0 and 1.1
+2.3 Figures of 1.0 and 1.1
 --------------------------
 
 The main figures of both releases are given side by side below. Those of 1.1
@@ -90,7 +219,7 @@ typical-only view and are estimates.
    mutants at the top, all / control      29 of 30 / 19 of 20     29 of 30 / 19 of 20
    =====================================  ======================  ======================
 
-1.4 Open items
+2.4 Open items
 --------------
 
 Every open item of release 1.1 is listed below with its figure. The first is
@@ -134,10 +263,10 @@ the only one that a sign-off check reports.
      - every path through a macro, power and drop
      - These figures are estimates, since the kit gives the macros one view.
 
-2. Release 1.0
+3. Release 1.0
 ==============
 
-2.1 Contents
+3.1 Contents
 ------------
 
 Release 1.0 is commit 6d42c61 of this repository. It holds the RTL of
@@ -159,7 +288,7 @@ partitions, which a clean build no longer writes, and stopped on a missing
 file. It reads the routed abstracts since commit 2960352, and it passed after
 that commit in the same build.
 
-2.2 Verdicts
+3.2 Verdicts
 ------------
 
 The verdict of each level is given in the following table.
@@ -182,7 +311,7 @@ The verdict of each level is given in the following table.
 
 The block is not signed off, because the top is open on one item.
 
-2.3 Open items
+3.3 Open items
 --------------
 
 Every open item is listed below with its figure. The first is the only one

@@ -610,7 +610,7 @@ Each partition's clock pin is on its north edge. The slice's pin is 38.888 um
 from its west edge, in the middle gap between its back-to-back macros, and the
 decoder's is 13.8 um from its west edge, beside the clause buffer. The trunk to
 each partition is listed below. The trunk length is the wire from the root to
-the branch and on to the tap, and the arrival at the pin is that of run 119 at
+the branch and on to the tap, and the arrival at the pin is that of run 143 at
 the slow corner.
 
 .. table:: Trunk from the clock pin at x = 195.7 um
@@ -618,23 +618,25 @@ the slow corner.
    =============  ================  ======  ==========  ===============
    partition      clock pin x (um)  branch  trunk (um)  arrival at SS
    =============  ================  ======  ==========  ===============
-   ``u_decoder``  27.2              west    168.5       172.4 ps
-   ``u_slice0``   89.4              west    106.3       113.1 ps
-   ``u_slice1``   170.2             west    168.5       119.2 ps
-   ``u_slice2``   251.0             east    181.3       120.7 ps
-   ``u_slice3``   331.8             east    136.1       118.9 ps
+   ``u_decoder``  27.2              west    168.5       174.1 ps
+   ``u_slice0``   89.4              west    106.3       131.3 ps
+   ``u_slice1``   170.2             west    168.5       125.9 ps
+   ``u_slice2``   251.0             east    181.3       122.8 ps
+   ``u_slice3``   331.8             east    136.1       123.6 ps
    =============  ================  ======  ==========  ===============
 
 Each group of sinks, a partition behind its tap or the top's registers of one
 half, is brought to the latest group's flat latency at the slow corner by delay
-buffers between its branch and its tap. The decoder's tree is about 59 ps
-shorter than a slice's (section 5.4), so its tap has two of them (a BUFx4 and a
-BUFx2) and its pin is clocked 52 to 59 ps after the slices' pins. The top's
-west tap has four, and the block has six in all.
+buffers between its branch and its tap, and then the sizes of the tap and of
+those buffers set each group nearest that latency (section 5.4). The decoder's
+tree is about 50 ps shorter than a slice's, so its tap has two of them (a BUFx4
+and a BUFx2) and its pin is clocked 43 to 51 ps after the slices' pins.
+``u_slice0`` has one, the top's west tap four and its east tap two, nine in
+all (run 143).
 
 The ``fabric_clk`` tree stays in the north strip and reaches only the AHB slave
 and the fabric halves of the crossings. Its insertion is 79.2 ps and its skew
-9.1 ps at the slow corner (run 119).
+7.8 ps at the slow corner (run 143).
 
 4. Buses between levels
 =======================
@@ -815,88 +817,102 @@ the partitions is given in Partition port budgets, section 7.
 The insertion limit of 595 ps is measured flat, from the block's clock pin to
 every flop and macro clock pin, at the slow corner with the 5% late derate. It
 was divided between the trunk and the partitions as follows. The parts measured
-flat in run 133 (release 1.1, with the gated macro clocks) are given beside the
-plan. A partition's part is the late
-arrival at its latest sink less the arrival at its clock pin.
+flat in run 143 (release 1.2) are given beside the plan. A partition's part is
+the late arrival at its latest sink less the arrival at its clock pin.
 
 .. table:: Clock insertion
 
    ==============================================  =======  ==========  ==============================
-   part                                            nominal  derated 5%  measured at SS (run 133)
+   part                                            nominal  derated 5%  measured at SS (run 143)
    ==============================================  =======  ==========  ==============================
-   trunk, block pin to the partitions' clock pins  250 ps   262.5 ps    114.1 to 123.1 ps at the
-                                                                        slices, 171.8 ps at the decoder
-   partition, clock pin to flop and macro pins     290 ps   304.5 ps    213.8 ps in a slice,
-                                                                        136.1 ps in the decoder
-   insertion                                       540 ps   567 ps      336.9 ps
+   trunk, block pin to the partitions' clock pins  250 ps   262.5 ps    122.8 to 131.3 ps at the
+                                                                        slices, 174.1 ps at the decoder
+   partition, clock pin to flop and macro pins     290 ps   304.5 ps    193.3 ps in a slice,
+                                                                        142.7 ps in the decoder
+   insertion                                       540 ps   567 ps      324.6 ps
    limit                                                    595 ps      595 ps
-   margin                                                   28 ps       258.1 ps
+   margin                                                   28 ps       270.4 ps
    ==============================================  =======  ==========  ==============================
 
-Both parts are well short of the plan. The latest sink is a register of a
-temporary in ``u_slice2`` that the ECO put behind a clock buffer of its own
-(run record 128). At FF the insertion is 211.4 ps. Release 1.0 measured
-327.6 ps at SS (run 119). The trunk makes
-up the difference between the two partition trees in front of the decoder's
-tap (section 3.6).
+Both parts are well short of the plan. At FF the insertion is 199.3 ps.
+Releases 1.0 and 1.1 measured 327.6 ps and 336.9 ps at SS (runs 119 and 133).
+The trunk makes up the difference between the two partition trees in front of
+the decoder's tap (section 3.6).
 
-Skew is at most 100 ps flat. Each partition's sinks were planned to lie within
-25 ps of one another in a range that contains its nominal insertion, so that
-two partitions could differ by up to 50 ps, with 15 ps more for the mismatch of
-the trunk's partition pins and 23 ps for the 5% late derate on the unshared
-path. The flat clock check reports the range of late arrivals inside each
-level, which is given below for the slow corner.
+Skew is at most 100 ps flat. The budget gives each partition 25 ps for the
+spread of its own sinks and the trunk 15 ps for the mismatch between the
+partitions. Because the decoder's tree is about 50 ps shorter than a slice's,
+the trunk clocks the decoder's pin that much later on purpose, so the trunk's
+part is not the spread of the pins but that of the places where the trunk lands
+each level's window of sinks: the spread of the windows' middles, the top's
+own registers included. The top's own registers hang on two trees of their
+own and are held to a partition's 25 ps. The remaining 23 ps are for the 5%
+late derate on the part of the tree that the worst pair does not share. The
+flat clock check reports each level's window of late arrivals and, on the
+trunk's row, the range of the six windows' middles, given below for the slow
+corner.
 
-.. table:: Late clock arrivals by level at SS (run 133)
+.. table:: Late clock arrivals by level at SS (run 143)
 
-   =============  =====  =================  ===========
-   level          sinks  late arrival (ps)  spread (ps)
-   =============  =====  =================  ===========
-   top            2,340  286.9 to 309.7     22.8
-   ``u_decoder``  1,740  291.4 to 307.9     16.5
-   ``u_slice0``   2,947  270.1 to 328.1     58.0
-   ``u_slice1``   2,947  275.8 to 333.8     58.0
-   ``u_slice2``   2,947  278.8 to 336.9     58.0
-   ``u_slice3``   2,947  275.9 to 334.0     58.0
-   =============  =====  =================  ===========
+   =============  =====  =================  ===========  =====
+   level          sinks  late arrival (ps)  spread (ps)  share
+   =============  =====  =================  ===========  =====
+   top            2,340  294.8 to 307.0     12.1         25 ps
+   ``u_decoder``  1,740  296.2 to 316.8     20.5         25 ps
+   ``u_slice0``   2,947  304.7 to 324.6     19.9         25 ps
+   ``u_slice1``   2,947  300.2 to 320.0     19.9         25 ps
+   ``u_slice2``   2,947  296.2 to 316.0     19.9         25 ps
+   ``u_slice3``   2,947  296.5 to 316.4     19.9         25 ps
+   trunk          6      300.9 to 314.6     13.7         15 ps
+   =============  =====  =================  ===========  =====
 
-The skew is derived again below from these parts. The late arrivals of all
-15,868 sinks lie within 66.8 ps, from 270.1 ps in ``u_slice0`` to 336.9 ps in
-``u_slice2``. That is one slice's spread and the 8.8 ps by which the window of
-``u_slice2`` lies after that of ``u_slice0``. The rest of the flat skew is the
-gap between the late and the early arrival on the part of the tree that the
-worst pair does not share. The top's constraints derate that part by 5% on
-both sides, late and early, where the plan counted the late side alone.
+The flat skew is derived again below from these parts. The late arrivals of
+all 15,868 sinks lie within 29.8 ps, from 294.8 ps at the top's registers to
+324.6 ps in ``u_slice0``. The rest of the flat skew is the gap between the
+late and the early arrival on the part of the tree that the worst pair does
+not share. The top's constraints derate that part by 5% on both sides, late
+and early, where the plan counted the late side alone.
 
 .. table:: Flat skew
 
-   ======================================================  =======  ==================
-   part                                                    planned  measured (run 133)
-   ======================================================  =======  ==================
-   spread inside the launching partition                   25 ps    58.0 ps
-   spread inside the capturing partition and pin mismatch  40 ps    8.8 ps
-   late arrivals of all sinks                              65 ps    66.8 ps
-   late less early on the unshared path                    23 ps    33.1 ps
-   flat                                                    88 ps    99.9 ps
-   limit                                                   100 ps   100 ps
-   ======================================================  =======  ==================
+   ====================================  =======  ===============  ===============
+   part                                  planned  1.1 (run 133)    1.2 (run 143)
+   ====================================  =======  ===============  ===============
+   late arrivals of all sinks            65 ps    66.8 ps          29.8 ps
+   late less early on the unshared path  23 ps    33.1 ps          40.1 ps
+   flat                                  88 ps    99.9 ps          69.9 ps
+   limit                                 100 ps   100 ps           100 ps
+   ====================================  =======  ===============  ===============
 
-The slices' spread of 58.0 ps is over their 25 ps share, and the flat skew of
-99.9 ps is 0.1 ps within the 100 ps limit (70.0 ps at FF). In release 1.0 the
-slices spread over 29.9 ps and the flat skew was 72.0 ps (run 119). The new
-ends of a slice's window are the seven registers of one temporary that the ECO
-put behind a clock buffer (236.6 ps in the slice alone), because their clock
-pins' slew was over its limit, and a bank macro clocked at 178.5 ps. The
-decoder (16.5 ps) and the top (22.8 ps) are within their shares. Balancing
-such registers at the tree stage is the open fix.
+At FF the flat skew is 42.4 ps. In release 1.1 the slices spread over 58.0 ps:
+each temporary's clock gate drove its 32 registers, strung over up to 52 um
+of a lane's channel, with no tree of its own, so the routed slew was repaired
+after routing by a buffer that clocked seven registers 37 ps late, and a bank
+macro ended 18 ps before the registers (run record 138).
+
+Release 1.2 builds the clock so that slew and spread are met when the tree
+stage ends. The tree builder takes sink clusters of at most 20 um with a sink
+slew aim of 45 ps, so every register clock gate drives a few buffers near its
+registers: the slice has 337 clock buffers at the tree stage (81 in release
+1.1), and no register clock pin is over 40 ps at SS there or once routed. The
+ECO's clock split for slew then takes no pin.
 
 The macros' clock gates hang on the register tree of their partition. Each
-macro's leaf buffer stands beside its clock pins and drives its two gates, and
-is fed two levels above the register leaves near it, or one level higher where
-the gates' delay would clock the macro late. Delay buffers go in front of the
-leaf until the macro's read pin is clocked at the median register arrival plus
-5 ps at the slow corner, which the routed register leaves come out near: seven
-in a slice and two in the decoder (commit b810d2f).
+macro's leaf buffer stands beside its clock pins and drives its two gates. At
+the tree stage delay buffers go in front of the leaf until the macro's read
+pin is clocked at the median register arrival plus 5 ps. Routed, the macro
+pins came 0 to 14 ps earlier than that estimate against about 2 ps for the
+registers, so the ECO sets each macro's clock again on the extracted wires, to
+the middle of the routed register window, by a delay buffer more or less and
+the sizes of the leaf and its delay buffers. The slice's macros then lie
+within 3 ps of the middle. The decoder's lie 6 to 13 ps after it, because
+their leaves have no delay buffer to take out, and they stay inside its 25 ps
+share.
+
+At the top, each group of sinks (a partition behind its tap, or the top's
+registers of one half) is brought to within 7 ps of the latest group's middle
+by BUFx2 pads, and then the sizes of each group's tap and pads, and a pad
+less where a group ends over 7 ps late, bring each middle nearest that target.
 
 5.5 IR drop and power
 ---------------------
@@ -910,24 +926,25 @@ and the worst drops measured at sign-off are given below for both rails.
    ==============  =====  =================================================  ============================
    level           share  path                                               measured, VDD and VSS
    ==============  =====  =================================================  ============================
-   top             2.2%   bumps through M9, M8 and M7 to the partition pins  0.64% and 1.01% (run 132)
-   each slice      0.3%   M6 pins through M5 to the M1 rails and macro pins  0.265% and 0.190% (run 131)
-   decoder         0.3%   M6 pins through M5 to the M1 rails and macro pins  0.155% and 0.161% (run 130)
-   total           2.5%                                                      at most 0.91% and 1.20%
+   top             2.2%   bumps through M9, M8 and M7 to the partition pins  0.651% and 1.044% (run 147)
+   each slice      0.3%   M6 pins through M5 to the M1 rails and macro pins  0.224% and 0.225% (run 144)
+   decoder         0.3%   M6 pins through M5 to the M1 rails and macro pins  0.148% and 0.136% (run 145)
+   total           2.5%                                                      at most 0.88% and 1.27%
    ==============  =====  =================================================  ============================
 
-All levels are within their shares, at the power of release 1.1. The total
+All levels are within their shares, at the power of release 1.2. The total
 adds the worst point of the top to the worst point of a slice, which need not
 lie at the same place. The top's worst VDD point is over ``u_slice2`` and its
 worst VSS point at a port cell of the east column. The partitions' worst
 points are at clock cells (a leaf and an operand clock gate near the slice's
 south band, a leaf behind a clock gate in the decoder) and not at the macros,
 since the macro straps of section 3.5 were added (run 100 record). Release
-1.0 measured 1.17% and 1.50% at the top at 266.7 mW (run 122).
+1.0 measured 1.17% and 1.50% at the top at 266.7 mW (run 122), release 1.1
+0.64% and 1.01% at 154.0 mW (run 132).
 
 The drops are solved with the power of the workload run. Each macro draws what
 its typical view gives at that activity with its clocks gated, 2.60 to
-4.83 mW (runs 130 and 131), which is more than the 1.5 mW a macro that the
+4.83 mW (runs 144 and 145), which is more than the 1.5 mW a macro that the
 limit takes, so no macro power is added (section 5.6). The top's
 sign-off counts each partition with the power of its sign-off run.
 
@@ -942,19 +959,22 @@ workload's activity from the sign-off runs.
 
 .. table:: Power
 
-   =================================  ===================  ===================  ===================
-   item                               planned              release 1.0          release 1.1
-   =================================  ===================  ===================  ===================
-   macros of a slice                  8 x 1.5 = 12 mW      47.4 mW (run 121)    21.2 mW (run 131)
-   slice                              20.4 mW              58.9 mW (run 121)    31.9 mW (run 131)
-   macros of the decoder              3 x 1.5 = 4.5 mW     17.8 mW (run 120)    12.8 mW (run 130)
-   decoder                            12.5 mW              22.3 mW (run 120)    17.3 mW (run 130)
-   top's own logic                    5.9 mW               9.0 mW (run 122)     8.9 mW (run 132)
-   block                              about 100 mW         266.7 mW (run 122)   154.0 mW (run 132)
-   block density, over 0.0412 mm2     2.4 W/mm2            6.5 W/mm2            3.7 W/mm2
-   slice row, over 0.0302 mm2         2.7 W/mm2            7.8 W/mm2            4.2 W/mm2
-   bumps under the outline            about 16 a rail      16 VDD and 14 VSS    16 VDD and 14 VSS
-   =================================  ===================  ===================  ===================
+   =================================  ================  ==================  ==================  ==================
+   item                               planned           release 1.0         release 1.1         release 1.2
+   =================================  ================  ==================  ==================  ==================
+   macros of a slice                  8 x 1.5 = 12 mW   47.4 mW (run 121)   21.2 mW (run 131)   21.2 mW (run 144)
+   slice                              20.4 mW           58.9 mW (run 121)   31.9 mW (run 131)   32.5 mW (run 144)
+   macros of the decoder              3 x 1.5 = 4.5 mW  17.8 mW (run 120)   12.8 mW (run 130)   12.8 mW (run 145)
+   decoder                            12.5 mW           22.3 mW (run 120)   17.3 mW (run 130)   17.4 mW (run 145)
+   top's own logic                    5.9 mW            9.0 mW (run 122)    8.9 mW (run 132)    9.0 mW (run 147)
+   block                              about 100 mW      266.7 mW (run 122)  154.0 mW (run 132)  156.3 mW (run 147)
+   block density, over 0.0412 mm2     2.4 W/mm2         6.5 W/mm2           3.7 W/mm2           3.8 W/mm2
+   slice row, over 0.0302 mm2         2.7 W/mm2         7.8 W/mm2           4.2 W/mm2           4.3 W/mm2
+   bumps under the outline            about 16 a rail   16 VDD and 14 VSS   16 VDD and 14 VSS   16 VDD and 14 VSS
+   =================================  ================  ==================  ==================  ==================
+
+The clock subtrees of release 1.2 add 0.43 mW to each slice's clock (1.44 to
+1.87 mW) and 0.20 mW to the decoder's (0.96 to 1.16 mW).
 
 The planned logic power of 47.5 mW was spread over the 113,000 cells, which
 gives the planned partition figures. The logic itself came out near the plan,
@@ -1110,18 +1130,19 @@ The planned figures in this document were derived from the cell estimates and
 the kit's views before the first synthesis, and they remain the targets. The
 measured figures beside them come from the runs named with them.
 
-Both partitions are signed off. The decoder (run 120) and the slice (run 121)
-end SIGNOFF PASS. The top of run 119 passes all checks of its whole sign-off
-(run 122) except drc, which marks 3,952 edges of rule M4.W.3. All markers lie
-on the M4 supply bars of the kit's register files, which the kit ships without
-layout, and the item stands in ``signoff/pending`` as a tool row. Flat timing
-and flat clock insertion and skew across the levels meet their limits (run
-119). In the sign-off bench of runs 120 to 122, each slice shows an issue
-latency of 6 cycles and a return latency of 3.
+Both partitions are signed off at release 1.2. The slice (run 144) and the
+decoder (run 145) end SIGNOFF PASS. The top (run 147) passes all checks of its
+whole sign-off except drc, which marks 4,229 edges of rule M4.W.3. All markers
+lie on the M4 supply bars of the kit's register files, which the kit ships
+without layout, and the item stands in ``signoff/pending`` as a tool row. Flat
+timing and flat clock insertion and skew across the levels meet their limits,
+and every level's clock spread is within its share (run 143). In the sign-off
+bench of runs 144 to 147, each slice shows an issue latency of 6 cycles and a
+return latency of 3.
 
-The whole ``make signoff`` from a clean checkout is run 124. It gave the same
-verdicts, with every routed layout equal byte for byte to those of runs 119 to
-121.
+The whole ``make signoff`` from a clean checkout of release 1.2 is run 148. It
+gave the same verdicts, with every routed layout equal to those of runs 143 to
+147. Releases 1.0 and 1.1 were run 124 and run 134.
 
 Every figure that rests on the typical-only SRAM model is an estimate. These
 are the bank read and the slack of paths through a macro, the hold at the

@@ -76,7 +76,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,util_pct,cells,commi
 111,regbank_decoder,sign-off,1.6,,2.1,,0,,,6549,ebcc770,grid of run 100: every check passes but the two stale drop rows and record; chain_in meets setup and hold by under 2.1 ps
 112,regbank_slice,route,-0.22,,10.5,0,0,,,,ebcc770,pass buffers held through global route; a jog buffer in each of 384 passes overflowed global routing (GRT-0116)
 113,regbank_slice,route,-215.6,,10.4,0,0,,,,ebcc770,pass bound without clock latency keeps the reference arrival in the input delay; worst pass 83 ps of buffer and wire
-114,regbank_slice,sign-off,-0.2,,19.9,0,0,2775,,,8431070,pins interleaved by quad and bound with 1.05 L; only ret_in_data[402] to ret_out_data[274] misses, 0.2 ps; drop 0.228% and 0.233%; 58.5 mW
+114,regbank_slice,sign-off,-0.2,,19.9,0,0,2775,,,8431070,"pins interleaved by quad and bound with 1.05 L; only ret_in_data[402] to ret_out_data[274] misses, 0.2 ps; drop 0.228% and 0.233%; 58.5 mW"
 115,regbank,global route,12.5,,8.3,5516,,,,,8431070,south strip and west column; repair put 1635 crosstalk buffers and 1293 hold cells on the port nets and overflowed the strip
 116,regbank,route,12.5,,8.3,0,126,,,,8431070,port nets held and hold padded to 2 ps on global routes; 100 spacing faults at the south pins against the abstract obstruction and M6 faults at the decoder's west pins
 117,regbank_decoder,finish,-1.51,,-2.94,0,0,,,,b27b5a4,chain_in hold -2.94 ps after the ECO and bcast_out launch setup -1.51 ps in two builds; budgets moved 20 and 10 ps
@@ -85,8 +85,8 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,util_pct,cells,commi
 120,regbank_decoder,sign-off,4.6,,9.6,0,0,1275.2,,6715,6d11c49,SIGNOFF PASS; drop 0.215% VDD 0.199% VSS; 22.3 mW; recorded
 121,regbank_slice,sign-off,6.5,,11.3,0,0,2805.8,,11870,6d11c49,SIGNOFF PASS; drop 0.218% VDD 0.203% VSS; 58.9 mW; recorded
 122,regbank,sign-off,48.3,,8.6,0,0,2074.1,,16333,fa7cca7,FAIL on drc alone: 3952 M4.W.3 markers on the register files' M4 bars (tool row); crossings parasitics port buffers ir 1.17%/1.50% levels pass; 266.7 mW; recorded
-123,all,clean make signoff,,,,,,,,,791de9e,fresh clone and empty build: both partitions SIGNOFF PASS with record passing and layouts equal to runs 120 and 121 byte for byte; the top was placed on the partitions' placed views, because the routed ones did not exist when make started, and its global route overflowed (GRT-0116)
-124,all,clean make signoff,48.3,,8.6,0,0,,,98958,6d42c61,fresh clone and empty build in 2286 s: slice and decoder SIGNOFF PASS with record passing; top SIGNOFF OPEN on the drc tool row alone; every layout equal byte for byte to runs 119 to 121; all own checks pass but utilization, which read the placed views (fixed in 2960352 and passed in the same build)
+123,all,clean make signoff,,,,,,,,,791de9e,"fresh clone and empty build: both partitions SIGNOFF PASS with record passing and layouts equal to runs 120 and 121 byte for byte; the top was placed on the partitions' placed views, because the routed ones did not exist when make started, and its global route overflowed (GRT-0116)"
+124,all,clean make signoff,48.3,,8.6,0,0,,,98958,6d42c61,"fresh clone and empty build in 2286 s: slice and decoder SIGNOFF PASS with record passing; top SIGNOFF OPEN on the drc tool row alone; every layout equal byte for byte to runs 119 to 121; all own checks pass but utilization, which read the placed views (fixed in 2960352 and passed in the same build)"
 125,all,make handoff,,,,,,,,,6d42c61,in the clean checkout of run 124: every view of the three levels built and every stand-alone SDC passes its plain STA check in both modes at SS and FF
 126,regbank_slice,sign-off --release,6.5,,11.3,0,0,,,,6d42c61,SIGNOFF PASS with the release bars in the clean checkout of run 124
 127,regbank_decoder,sign-off --release,4.6,,9.6,0,0,,,,6d42c61,SIGNOFF PASS with the release bars in the clean checkout of run 124
@@ -110,3 +110,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,util_pct,cells,commi
 145,regbank_decoder,sign-off,9.3,,10.1,0,0,1272.5,,8775,6aed669,SIGNOFF PASS; 17.43 mW; drop 0.148%/0.136%; chain_in setup +9.3 ps; recorded
 146,regbank,sign-off,,,,,,,,,6aed669,SIGNOFF FAIL: the GDS was older than the database (flat timing had rebuilt the top's layout without it) and the enable checker did not build in the top's flattened mutant run; the checker leaves the top's extra bench and the GDS is streamed again
 147,regbank,sign-off,34.2,,8.7,0,4229,2070.7,,16239,72d8d5a,OPEN on the drc tool row alone: 4229 M4.W.3 markers all on register file M4 pins (make check-macro-pads); 156.26 mW; drop 0.651%/1.044%; mutants 29 of 30 and 19 of 20; recorded
+148,all,clean make signoff,34.2,,8.7,0,4229,,,97034,a68b866,fresh clone and empty build in 2116 s: slice and decoder SIGNOFF PASS with record passing; top SIGNOFF OPEN on the drc tool row alone; every DEF equal byte for byte to runs 144 145 and 147; every own check passes; SLVT 4.9%
+149,regbank_slice,sign-off --release,7.7,,10.9,0,0,,,,a68b866,SIGNOFF PASS with the release bars in the clean checkout of run 148
+150,regbank_decoder,sign-off --release,9.3,,10.1,0,0,,,,a68b866,SIGNOFF PASS with the release bars in the clean checkout of run 148
+151,all,make handoff,,,,,,,,,a68b866,in the clean checkout of run 148: every view of the three levels built and every stand-alone SDC passes its plain STA check in both modes at SS and FF

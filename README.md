@@ -24,73 +24,77 @@ chip integration in doc/integration.rst.
 ## Targets and results
 
 Each target of the specification is listed with its measured figure at
-release 1.1 and the run that gave it (runs/runs.csv; a record of each deciding
-run is in runs/). The figures come from the layouts of commits 668a40a to
-991ff9b (runs 130 to 133), and the same verdicts came from a clean checkout
-of commit 2c2179e (run 134). Slack is from sign-off's own extraction. Power,
+release 1.2 and the run that gave it (runs/runs.csv; a record of each deciding
+run is in runs/). The figures come from the layouts of commits 1053176 to
+72d8d5a (runs 143 to 147), and the same verdicts came from a clean checkout
+of commit a68b866 (run 148). Slack is from sign-off's own extraction. Power,
 drop and every path through a register file rest on the macros' typical-only
 view and are estimates.
 
 | target | limit | measured | run | status |
 |---|---|---|---|---|
-| throughput | 1 bundle a cycle | 1.000 bundles, 1,536 operand bits, 1,024 result bits a cycle | 132 | met |
-| issue latency, west port to operands at every slice | at most 6, equal at all four | 6 at slices 0 to 3, also on the final netlists | 130 to 132 | met |
-| return latency, east port to data in all slices | at most 5, equal at all four | 3 at slices 0 to 3, also on the final netlists | 130 to 132 | met |
-| setup at SS, 5% OCV, 30 ps uncertainty, func and shift | 0 ps | slice +10.2, decoder +1.4, top +36.5 ps | 131, 130, 132 | met |
-| hold at FF, 8 ps uncertainty | 0 ps | slice +10.4, decoder +11.1, top +8.6 ps | 131, 130, 132 | met |
-| flat timing across the levels | 0 ps | setup +40.8 ps at SS, hold +3.8 ps at FF | 133 | met |
-| flat clock insertion, pin to every flop and macro | 595 ps | 336.9 ps at SS with 5% late derate | 133 | met |
-| flat clock skew | 100 ps | 99.9 ps at SS | 133 | met, 0.1 ps to spare |
-| power at the workload (release 1.1 goals) | slice 36, decoder 18.5, block 172 mW | slice 31.94, decoder 17.26, block 153.95 mW | 131, 130, 132 | met |
-| static drop, top share | 2.2% | 0.64% VDD, 1.01% VSS at 153.95 mW | 132 | met |
-| static drop, each partition's share | 0.3% | slice 0.265%, decoder 0.161% | 131, 130 | met |
-| SLVT share of all cells | 25% | 3.9% of 95,759 | 133 | met |
-| starting utilization | 53% | 53.9% of the block at placement | 133 | met |
-| outline, frozen | 41,214 um2 | 391.392 x 105.300 um (3.72:1) | 132 | met |
-| coverage | 90% lines and branches | 540 of 540 lines, 151 of 152 branches | 132 | met |
-| mutants | 85% all, 70% control | 29 of 30, 19 of 20 | 132 | met |
-| DRC and LVS | no marker | partitions clean; top LVS clean, DRC 4,165 M4.W.3 markers on the register files' own M4 bars | 130 to 132 | open, tool row |
-| scan shift through every chain | every chain | 24 of 24 chains | 134 | met |
-| four-state check after reset | no unknown control output | none | 134 | met |
+| throughput | 1 bundle a cycle | 1.000 bundles, 1,536 operand bits, 1,024 result bits a cycle | 147 | met |
+| issue latency, west port to operands at every slice | at most 6, equal at all four | 6 at slices 0 to 3, also on the final netlists | 144 to 147 | met |
+| return latency, east port to data in all slices | at most 5, equal at all four | 3 at slices 0 to 3, also on the final netlists | 144 to 147 | met |
+| setup at SS, 5% OCV, 30 ps uncertainty, func and shift | 0 ps | slice +7.7, decoder +9.3, top +34.2 ps | 144, 145, 147 | met |
+| hold at FF, 8 ps uncertainty | 0 ps | slice +10.9, decoder +10.1, top +8.7 ps | 144, 145, 147 | met |
+| flat timing across the levels | 0 ps | setup +34.9 ps at SS, hold +9.2 ps at FF | 143 | met |
+| flat clock insertion, pin to every flop and macro | 595 ps | 324.6 ps at SS with 5% late derate | 143 | met |
+| flat clock skew | 100 ps (88 ps planned) | 69.9 ps at SS, 42.4 ps at FF | 143 | met |
+| clock spread shares | 25 ps a level, 15 ps the trunk | slices 19.9, decoder 20.5, top's registers 12.1, trunk 13.7 ps | 143 | met |
+| power at the workload (release 1.1 goals) | slice 36, decoder 18.5, block 172 mW | slice 32.46, decoder 17.43, block 156.26 mW | 144, 145, 147 | met |
+| static drop, top share | 2.2% | 0.651% VDD, 1.044% VSS at 156.26 mW | 147 | met |
+| static drop, each partition's share | 0.3% | slice 0.225%, decoder 0.148% | 144, 145 | met |
+| SLVT share of all cells | 25% | 4.9% of 97,034 | 148 | met |
+| starting utilization | 53% | 53.9% of the block at placement | 148 | met |
+| outline, frozen | 41,214 um2 | 391.392 x 105.300 um (3.72:1) | 147 | met |
+| coverage | 90% lines and branches | 540 of 540 lines, 151 of 152 branches | 147 | met |
+| mutants | 85% all, 70% control | top 29 of 30, 19 of 20; slice 30 of 30, 19 of 20 | 147, 144 | met |
+| DRC and LVS | no marker | partitions clean; top LVS clean, DRC 4,229 M4.W.3 markers on the register files' own M4 bars | 144 to 147 | open, tool row |
+| scan shift through every chain | every chain | 24 of 24 chains | 148 | met |
+| four-state check after reset | no unknown control output | none | 148 | met |
 
 ## Status
 
-The block is not signed off. Both partitions end SIGNOFF PASS (runs 130 and
-131). The top passes every check of its whole sign-off but drc (run 132),
-whose 4,165 markers of rule M4.W.3 all lie on the M4 supply bars of the kit's
+The block is not signed off. Both partitions end SIGNOFF PASS (runs 144 and
+145). The top passes every check of its whole sign-off but drc (run 147),
+whose 4,229 markers of rule M4.W.3 all lie on the M4 supply bars of the kit's
 register files: the macros ship with no layout, so the top's deck sees the
 partitions' via pads without the bars under them, and the bars' own height
 is what the rule flags. That item stands in signoff/pending as a tool row,
 with the project's own check `make check-macro-pads` in its place, so the top
-ends SIGNOFF OPEN.
+ends SIGNOFF OPEN. It was tried again with the current sign-off command in
+run 138, with the same result.
 
-Release 1.1 gates each register-file clock pin with its port's enable, which
-takes the block from 266.7 to 154.0 mW at the workload. Open beside the drc
-row: the flat skew keeps only 0.1 ps of its 100 ps limit and each slice's
-clock spreads over 58.0 ps against its 25 ps share, because the ECO put seven
-registers of one temporary behind a clock buffer of their own to meet the
-clock slew limit (run record 128); the decoder's setup slack is 1.4 ps; and
-the macro clock checker runs in the simulator, in the extra bench of
-sign-off's coverage and mutant runs and in a planted fault, but not in
-sign-off's own bench runs or gate simulation, whose bench may not bind into
-the design.
+Release 1.2 builds every clock so that its slew and spread are met at the
+tree stage: the registers behind each clock gate get a subtree of their own,
+the ECO sets each register file's clock on the routed wires, and the top trims
+its trunk to the balance target. The flat skew fell from 99.9 to 69.9 ps and
+each slice's spread from 58.0 to 19.9 ps, within every share (run record 138).
+A new checker derives every register file enable from the partitions' ports
+and catches the slice's surviving mutant of release 1.1. Open beside the drc
+row: the decoder's register files are clocked 6 to 13 ps after the middle of
+its window (spread 20.5 ps, within 25 ps); the macro checkers do not run in
+sign-off's own bench, gate simulation or the top's flattened mutant run; and
+the mutant survivors listed in doc/release.rst section 1.4.
 
-The block as built has 95,759 cells with TEMPS_PER_LANE at 12, the top of its
+The block as built has 97,034 cells with TEMPS_PER_LANE at 12, the top of its
 accepted range, against the first estimate of 113,000 (run 000). That is the
 corrected planned size; no logic was added to reach a size.
 
 RTL freeze: the RTL was frozen at commit 877a3eb. Two changes followed, each
 for a sign-off report: the reset bypass select is a kept AND-OR cell (run
 110), and release 1.1 gates the register-file clocks, for the power report
-of run 124 (commit 8c8b6cb). The outline that 53% utilization of all levels
-gives is 391.392 x 105.300 um (41,213.6 um2).
+of run 124 (commit 8c8b6cb). Release 1.2 changes no RTL. The outline that 53%
+utilization of all levels gives is 391.392 x 105.300 um (41,213.6 um2).
 
-Release 1.1 is commit 2c2179e, with the clean-checkout sign-off of run 134:
-the slice and the decoder pass the release bars (runs 135 and 136), the top
+Release 1.2 is commit a68b866, with the clean-checkout sign-off of run 148:
+the slice and the decoder pass the release bars (runs 149 and 150), the top
 is open on the tool row above, and `make handoff` built every view there
-(run 137). Release 1.0 is commit 6d42c61 (run 124); `git checkout 6d42c61`
-and `make signoff` rebuild it. Both are described in
-[doc/release.rst](doc/release.rst).
+(run 151). Release 1.1 is commit 2c2179e (runs 134 to 137) and
+release 1.0 is commit 6d42c61 (run 124); `git checkout 2c2179e` or
+`git checkout 6d42c61` and then `make signoff` rebuild either. All three are
+described in [doc/release.rst](doc/release.rst).
 
 ## Building and testing
 
@@ -111,11 +115,13 @@ in build/handoff (GDS, LEF, Liberty at three corners, netlist, SPEF and a
 stand-alone SDC a mode, each SDC checked in a plain STA session), and
 `make bus-plan` writes the bus plan's tables. Other useful targets are
 `make sim` (the twelve bench runs in the simulator, with the macro clock
-checker), `make xcheck`,
+and enable checkers), `make xcheck`,
 `make scan-shift`, `make slvt-share`, `make flat-timing`, `make clock-flat`,
 `make sim-gate-cases` (the faulty memory wrappers that the macro clock checker
-must catch) and `make macro-paths` (the gate enables and register file paths
-of each partition).
+must catch), `make macro-paths` (the gate enables and register file paths
+of each partition) and `make clock-gates` (each clock gate's sinks, spread and
+slew, and the paths to the earliest and latest clock sinks of each
+partition).
 
 Required tools: the machine's `signoff` command, which is the project's
 sign-off and is not part of this repository; OpenROAD and KLayout with its
@@ -143,4 +149,4 @@ so a stage reruns only when what it reads has changed.
 | designs/ | the design descriptions that sign-off reads |
 | runs/ | the table of runs, a record of each run that decided something, layout pictures |
 | tests/cases/ | bad inputs that each own check must fail on, and the planted faults of sign-off |
-| tests/bench/ | the macro clock checker, which runs with the testbench |
+| tests/bench/ | the macro clock and enable checkers, which run with the testbench |
