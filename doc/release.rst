@@ -125,9 +125,17 @@ the only one that a sign-off check reports.
        stuck at 1) is caught only by the planted fault.
    * - mutant survivors
      - slice control 109; decoder 16, 91 and 101; top 20 and 90
-     - The slice's 109 (the broadcast's valid bit stuck at 1 where a bank
-       read enable is formed) cannot act, since the decoder sends no read
-       bit without the valid bit. The others stand as in release 1.1.
+     - Each was read against the RTL; none was written a new test. The
+       slice's 109 (the broadcast's valid bit stuck at 1 where a bank read
+       enable is formed) cannot act, since the decoder sends no read bit
+       without the valid bit. The decoder's 91 and 101 and the top's 90 load
+       a held value (replay warp and index, conflict warp, index and kind,
+       return launch data) in every cycle instead of only with its valid
+       bit, which the ports show only while that bit is low, where the
+       interface leaves the value free. The decoder's 16 drops the reset of
+       one stage's valid bit, which its own input clears one cycle into a
+       reset that lasts 15 ns. The top's 20 (a bank write enable stuck at 1)
+       is caught by the enable checker in ``make sim``.
    * - nets between the decoder and slice 0
      - 259 nets jog in their 3.024 um channel (run 119)
      - As in release 1.0.
