@@ -27,7 +27,7 @@ set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 
-# ---------------------------------------------------------------- helpers
+# ---------------------------------------------------------------- procedures
 proc late_arrival {pin} {
   with_output_to_variable text {report_arrival -scene slow -digits 3 $pin}
   if {![regexp {\(core_clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
