@@ -598,15 +598,16 @@ one handshake phase between the clocks.
    * - ``core_rst_n``
      - empties the issue, result and return pipelines and the staging buffer;
        clears the scoreboard, the blocked bits, the replay state, the
-       temporaries and ``CONFLICT_STATUS``; restores the warp bases; drops a
-       waiting debug read. ``issue_ready``, ``fill_ready`` and
+       temporaries, ``CONFLICT_STATUS`` and ``CONFLICT_COUNT``; restores the
+       warp bases; drops a waiting debug read. ``issue_ready``, ``fill_ready`` and
        ``return_ready`` are low until the first edge after the reset ends. The
        AHB slave keeps running and answers registers that need the core with
        ERROR.
    * - ``fabric_rst_n``
      - returns the AHB slave and the fabric halves of the crossings to idle. The
        core side drops a request from the fabric within 4 core cycles of
-       seeing it fall. Core state is kept.
+       seeing it fall. Core state is kept, except that an access the core
+       side has already acted on takes effect (section 7.3).
 
 A transfer offered in the first cycle after a reset ends is accepted:
 ``issue_ready``, ``fill_ready`` and ``return_ready`` are high from the first
@@ -647,6 +648,13 @@ Addresses are byte offsets in the 64 KB window of ``ahb_haddr``.
        outside a clause start, [10:8] warp and [22:16] bundle index of the
        first event since bits [2:0] were last all clear. Writing 1 to a bit of
        [2:0] clears it
+   * - 0x0024
+     - ``CONFLICT_COUNT``
+     - RC
+     - 0
+     - [15:0] bundles that set at least one bit of ``CONFLICT_STATUS[2:0]``
+       since the count was last read, held at 0xFFFF; [31:16] read 0. A read
+       clears it. Writes are ignored with OKAY
    * - 0x8000 + 4(1024w + 16r + l)
      - ``DEBUG``
      - RO
@@ -658,7 +666,10 @@ Addresses are byte offsets in the 64 KB window of ``ahb_haddr``.
      - 0
      - read 0, writes ignored, OKAY
 
-Writes to ``DEBUG`` are ignored with OKAY.
+Writes to ``DEBUG`` and ``CONFLICT_COUNT`` are ignored. They are core-held
+accesses all the same, so they complete with OKAY, or with ERROR under the
+reset rule of section 7.2. Before release 1.3, 0x0024 was unmapped and read 0
+at once with OKAY.
 
 7.2 Access rules
 ----------------
@@ -666,8 +677,12 @@ Writes to ``DEBUG`` are ignored with OKAY.
 Every register above except the unmapped offsets is held in the core domain. An
 access to one waits (``ahb_hreadyout`` low) until the core side has acted. It
 completes with ERROR when the core is in reset when it starts or enters reset
-before it completes. Writes and reads of ``WARP_BASE`` and ``CONFLICT_STATUS``
-take at most 12 ``fabric_clk`` cycles.
+before it completes. The core is in reset here from the edge at which its
+synchronized reset takes hold, and the slave sees that state through a
+synchronizer of its own, so an access that the core side acts on in the first
+cycles after ``core_rst_n`` falls can still complete with OKAY, at most
+11.25 ns after the fall. Writes and reads of ``WARP_BASE``, ``CONFLICT_STATUS``
+and ``CONFLICT_COUNT`` take at most 12 ``fabric_clk`` cycles.
 
 A ``WARP_BASE`` write takes effect at one core edge. A bundle uses the base in
 force at its E1 and a return beat the one in force at its R0. Software changes
@@ -681,6 +696,44 @@ bundle read at the same edge would.
 
 A ``CONFLICT_STATUS`` read shows the events of bundles whose E2 came before the
 read reached the core side.
+
+An access that the core side has acted on takes effect even when a fabric
+reset then ends the AHB transfer. A ``WARP_BASE`` write is then in force and a
+``CONFLICT_COUNT`` read has cleared the count, whose value is lost. An access
+that the core side has not acted on has no effect.
+
+7.3 Conflict count
+------------------
+
+``CONFLICT_COUNT`` counts bundles whose E2 check raises a read conflict, a
+write conflict or a pending register used outside a clause start (sections
+5.2 and 5.6). A bundle with several of these events counts once, at the core
+edge at which it sets its bits of ``CONFLICT_STATUS``. A cancelled bundle
+raises none and is not counted. Bits [2:0] of ``CONFLICT_STATUS`` are not
+needed for counting: a bundle is counted whether or not they are already set,
+and a write to ``CONFLICT_STATUS`` leaves the count as it is.
+
+A read acts at one core edge, the same point at which a ``CONFLICT_STATUS``
+read samples its register. It returns the count as it stood before that edge
+and clears it at that edge. A bundle counted at that same edge is not in the
+value read and leaves the count at 1. Every counted bundle is therefore
+returned by exactly one read, and the values of successive reads add up to the
+number of counted bundles as long as none of them is 0xFFFF. The count stops
+at 0xFFFF, which means 65,535 or more.
+
+.. list-table:: Effect of each reset on ``CONFLICT_COUNT``
+   :header-rows: 1
+
+   * - event
+     - effect
+   * - ``core_rst_n`` low
+     - clears the count. A read that starts, or is waiting, while the core is
+       in reset completes with ERROR and returns nothing.
+   * - ``fabric_rst_n`` low
+     - keeps the count. A read that the core side has acted on has cleared
+       it, even when the reset ends the AHB transfer before the data is
+       returned; the value read is then lost. A read that the core side has
+       not acted on leaves the count as it is.
 
 8. Modes
 ========
