@@ -189,6 +189,7 @@ $(foreach level,$(LEVELS),$(eval $(call partition_rules,$(level))))
 
 # ---------------------------------------------------------------- top level
 -include flow/top.mk
+include flow/eco1.mk
 include flow/ci.mk
 include flow/signoff.mk
 include flow/handoff.mk

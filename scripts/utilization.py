@@ -38,6 +38,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default="build")
     parser.add_argument("--stage", default="5_place", help="the DEF of each level, such as 2_floorplan or 5_place")
+    parser.add_argument("--top-folder", default=TOP, help="the top's folder, that of an ECO for its layout")
     arguments = parser.parse_args()
     build = Path(arguments.build)
 
@@ -45,7 +46,8 @@ def main():
     layout_reader.read_lef([build / part / "views" / "routed" / f"{part}.lef" for part in PARTITIONS], masters)
     found = {}
     for level in PARTITIONS + [TOP]:
-        path = build / level / f"{arguments.stage}.def"
+        folder = arguments.top_folder if level == TOP else level
+        path = build / folder / f"{arguments.stage}.def"
         if not path.exists():
             raise SystemExit(f"utilization: {path} is missing")
         found[level] = (layout_reader.read_def(path), areas(layout_reader.read_def(path), masters))
