@@ -31,22 +31,22 @@ $(ECO1_DIR)/1_synth.v: $(ECO1_DIR)/synth.stamp
 	$(SYNTHESIZE) $(TOP) $(ECO1_DIR) $(regbank_SDC) $(ECO1_RTL) > $(ECO1_DIR)/logs/1_synth.log 2>&1 \
 	  || { tail -20 $(ECO1_DIR)/logs/1_synth.log; exit 1; }
 
-# ---------------------------------------------------------------- new cells
-# The count registers and their fan-in cones, back to cells that the routed
-# top already holds under the same names.
-$(ECO1_DIR)/eco_cells.tcl: $(ECO1_DIR)/1_synth.v $(TOP_DIR)/1_synth.v flow/eco1/cells.py
-	python3 flow/eco1/cells.py --netlist $< --frozen $(TOP_DIR)/1_synth.v \
-	  --register 'u_core_registers\.conflict_count\[\d+\].*' --prefix eco1 --output $@
+# ---------------------------------------------------------------- new registers
+# The count registers under the names that synthesis gives them, and a check
+# that the patched top adds no other register.
+$(ECO1_DIR)/eco_registers.tcl: $(ECO1_DIR)/1_synth.v $(TOP_DIR)/1_synth.v flow/eco1/registers.py
+	python3 flow/eco1/registers.py --netlist $< --frozen $(TOP_DIR)/1_synth.v \
+	  --register 'u_core_registers\.conflict_count\[\d+\].*' --output $@
 
 # ---------------------------------------------------------------- layout
 $(ECO1_DIR)/abstracts/%.lef: $(TOP_DIR)/abstracts/%.lef
 	@mkdir -p $(@D) && cp $< $@
 
 eco1_env = LEVEL=$(TOP) BUILD_DIR=$(ECO1_DIR) SDC_FILE=$(regbank_SDC) LAYOUT_HOOKS=$(CURDIR)/tools/layout_hooks.tcl \
-  FROZEN_DB=$(TOP_DIR)/final.odb FROZEN_CHAINS=$(TOP_DIR)/scan_chains.txt ECO_CELLS=$(ECO1_DIR)/eco_cells.tcl
+  FROZEN_DB=$(TOP_DIR)/final.odb FROZEN_CHAINS=$(TOP_DIR)/scan_chains.txt ECO_REGISTERS=$(ECO1_DIR)/eco_registers.tcl
 
-$(ECO1_DIR)/eco.stamp: $(TOP_DIR)/final.odb $(ECO1_DIR)/eco_cells.tcl FORCE
-	$(call stamp,$(TOP_DIR)/final.odb $(TOP_DIR)/scan_chains.txt $(ECO1_DIR)/eco_cells.tcl $(regbank_SDC) \
+$(ECO1_DIR)/eco.stamp: $(TOP_DIR)/final.odb $(ECO1_DIR)/eco_registers.tcl FORCE
+	$(call stamp,$(TOP_DIR)/final.odb $(TOP_DIR)/scan_chains.txt $(ECO1_DIR)/eco_registers.tcl $(regbank_SDC) \
 	  $(regbank_SETUP) flow/eco1/eco.tcl,$(LAYOUT_VERSION))
 $(ECO1_DIR)/final.odb: $(ECO1_DIR)/eco.stamp
 	$(call eco1_env) $(LAYOUT) flow/eco1/eco.tcl > $(ECO1_DIR)/logs/eco.log 2>&1 \

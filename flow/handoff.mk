@@ -12,20 +12,26 @@ CHECK_CORNERS  := slow fast
 # the routed views of a partition, one session a corner, and the top's views
 # (top.mk). The top's sessions read the routed partition views of their
 # corner, and its one extraction serves every corner.
-views_of    = $(if $(filter $(TOP),$(1)),$(TOP_VIEWS),$(BUILD)/$(1)/views/routed)
-spef_of     = $(if $(filter $(TOP),$(1)),$(TOP_VIEWS)/$(TOP).spef,$(BUILD)/$(1)/views/routed/$(1)_$(2).spef)
+# From release 1.3 the top is handed over as ECO 1 left it (eco1.mk), with the
+# partitions of release 1.2.
+HANDOFF_TOP_DIR   := $(ECO1_DIR)
+HANDOFF_TOP_VIEWS := $(ECO1_VIEWS)
+level_dir   = $(if $(filter $(TOP),$(1)),$(HANDOFF_TOP_DIR),$(BUILD)/$(1))
+views_of    = $(if $(filter $(TOP),$(1)),$(HANDOFF_TOP_VIEWS),$(BUILD)/$(1)/views/routed)
+spef_of     = $(if $(filter $(TOP),$(1)),$(HANDOFF_TOP_VIEWS)/$(TOP).spef,$(BUILD)/$(1)/views/routed/$(1)_$(2).spef)
 routed_libs = $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/views/routed/$(part)_$(1).lib)
 
 $(foreach part,$(PARTITIONS),$(foreach corner,$(CORNERS), \
   $(eval $(BUILD)/$(part)/views/routed/$(part)_$(corner).spef: $(BUILD)/$(part)/views/routed/$(part)_$(corner).lib)))
 $(foreach corner,$(CORNERS),$(eval $(TOP_VIEWS)/$(TOP)_$(corner).lib: $(call routed_libs,$(corner))))
+$(foreach corner,$(CORNERS),$(eval $(ECO1_VIEWS)/$(TOP)_$(corner).lib: $(call routed_libs,$(corner))))
 
 # ============================================================================
 # Views of a level
 # ============================================================================
 
 define handoff_rules
-$(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$(1)/final.gds
+$(HANDOFF)/$(1)/$(1).gds: $(call level_dir,$(1))/final.gds
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
@@ -42,18 +48,18 @@ $(foreach corner,$(CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef): $(HANDOFF)/$(1
 # One session a mode, at the slow and fast corners, which are those of the
 # flow's own sessions.
 $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(1)_$(mode).sdc): \
-$(HANDOFF)/$(1)/$(1)_%.sdc: $(BUILD)/$(1)/final.odb $(foreach corner,$(CHECK_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef) \
+$(HANDOFF)/$(1)/$(1)_%.sdc: $(call level_dir,$(1))/final.odb $(foreach corner,$(CHECK_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef) \
   $$($(1)_SDC) flow/handoff.tcl \
   $(if $(filter $(TOP),$(1)),$(foreach corner,$(CHECK_CORNERS),$(call routed_libs,$(corner))) $(regbank_SETUP),$$($(1)_CORNERS))
-	$$(call layout_env,$(1)) MODE=$$* HANDOFF_DIR=$$(@D) \
-	  $(LAYOUT) flow/handoff.tcl > $(BUILD)/$(1)/logs/handoff_$$*.log 2>&1 \
-	  || { tail -20 $(BUILD)/$(1)/logs/handoff_$$*.log; exit 1; }
+	$$(call layout_env,$(1)) BUILD_DIR=$(call level_dir,$(1)) MODE=$$* HANDOFF_DIR=$$(@D) \
+	  $(LAYOUT) flow/handoff.tcl > $(call level_dir,$(1))/logs/handoff_$$*.log 2>&1 \
+	  || { tail -20 $(call level_dir,$(1))/logs/handoff_$$*.log; exit 1; }
 
 # ---------------------------------------------------------------- stand-alone check
 # Each mode's constraints in a plain timer at the slow and fast corners. The
 # log is kept under its own name only when the check passes.
-$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CHECK_CORNERS),$(BUILD)/$(1)/logs/handoff_sdc_$(mode)_$(corner).log)): \
-$(BUILD)/$(1)/logs/handoff_sdc_%.log: scripts/handoff_sdc.tcl \
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CHECK_CORNERS),$(call level_dir,$(1))/logs/handoff_sdc_$(mode)_$(corner).log)): \
+$(call level_dir,$(1))/logs/handoff_sdc_%.log: scripts/handoff_sdc.tcl \
   $(HANDOFF)/$(1)/$(1).v $(foreach corner,$(CHECK_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(1)_$(mode).sdc) \
   $(if $(filter $(TOP),$(1)),$(foreach part,$(PARTITIONS),$(foreach corner,$(CHECK_CORNERS),$(HANDOFF)/$(part)/$(part)_$(corner).lib)))
@@ -67,7 +73,7 @@ $(BUILD)/$(1)/logs/handoff_sdc_%.log: scripts/handoff_sdc.tcl \
 HANDOFF_VIEWS += $(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1).v \
   $(foreach corner,$(CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib $(HANDOFF)/$(1)/$(1)_$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(1)_$(mode).sdc)
-HANDOFF_CHECKS += $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CHECK_CORNERS),$(BUILD)/$(1)/logs/handoff_sdc_$(mode)_$(corner).log))
+HANDOFF_CHECKS += $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CHECK_CORNERS),$(call level_dir,$(1))/logs/handoff_sdc_$(mode)_$(corner).log))
 endef
 
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_rules,$(level))))

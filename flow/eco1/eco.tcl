@@ -15,8 +15,8 @@ read_sdc $sdc
 set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# The new registers and their cones, from the resynthesized netlist
-source $::env(ECO_CELLS)
+# The names of the new registers, from the resynthesized netlist
+source $::env(ECO_REGISTERS)
 
 # ============================================================================
 # Start state
@@ -133,68 +133,6 @@ proc new_cell {name master_name} {
     return $inst
 }
 
-# Nets of the cones: those that the routed top already drives, and new ones
-set boundary {}
-foreach entry $eco_boundary {
-    lassign $entry name inst_name pin
-    if {$inst_name eq "PORT"} {
-        dict set boundary $name [port_net $pin]
-    } else {
-        dict set boundary $name [pin_net [find_inst $inst_name] $pin]
-    }
-}
-
-proc cone_net {name} {
-    global boundary
-    if {[dict exists $boundary $name]} {
-        return [dict get $boundary $name]
-    }
-    new_net $name
-}
-
-# Registers as scan flops of the same size and threshold, as the scan stage
-# swaps them
-set count_flops {}
-foreach entry $eco_registers {
-    lassign $entry name plain pins
-    if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(S?L)$} $plain -> size vt]} {
-        error "eco: register $name is a $plain"
-    }
-    set flop [new_cell [db_name $name] SDFHx${size}_ASAP7_75t_$vt]
-    dict for {pin net} $pins {
-        [$flop findITerm $pin] connect [cone_net $net]
-    }
-    regexp {\[(\d+)\]} $name -> bit
-    dict set count_flops $bit $flop
-}
-
-foreach entry $eco_gates {
-    lassign $entry name master_name pins
-    set gate [new_cell $name $master_name]
-    dict for {pin net} $pins {
-        [$gate findITerm $pin] connect [cone_net $net]
-    }
-}
-puts "eco: [dict size $count_flops] registers and [llength $eco_gates] gates of the count"
-
-# ============================================================================
-# Read word
-# ============================================================================
-
-# The count goes into bits [15:0] of the read word at the acknowledge_data
-# registers' inputs. An access to 0x0024 selects nothing else of the word,
-# so the old input is 0 there and an OR of the count term suffices.
-proc qn {name} {
-    pin_net [find_inst $name] QN
-}
-
-set address {}
-for {set bit 2} {$bit <= 15} {incr bit} {
-    dict set address $bit [qn "u_core_registers.access_address\[$bit\]\$_DFFE_PP_"]
-}
-set pending_n [qn {u_core_registers.access_pending$_SDFF_PP0_}]
-set seen_n    [qn {u_core_registers.u_request_sync.data_out$_SDFF_PP0_}]
-
 proc gate {name master_name inputs} {
     set cell [new_cell $name $master_name]
     dict for {pin net} $inputs {
@@ -205,36 +143,145 @@ proc gate {name master_name inputs} {
     return $output
 }
 
-# Register outputs are inverted, so an address bit that must be 0 reads 1
-set high_a  [gate eco1_select_high_a AND5x1_ASAP7_75t_L [list A [dict get $address 15] B [dict get $address 14] \
-    C [dict get $address 13] D [dict get $address 12] E [dict get $address 11]]]
-set high_b  [gate eco1_select_high_b AND5x1_ASAP7_75t_L [list A [dict get $address 10] B [dict get $address 9] \
-    C [dict get $address 8] D [dict get $address 7] E [dict get $address 6]]]
-set low     [gate eco1_select_low AND4x1_ASAP7_75t_L [list A $high_a B $high_b C [dict get $address 4] \
-    D [dict get $address 3]]]
-set ones    [gate eco1_select_ones NOR2x1_ASAP7_75t_L [list A [dict get $address 5] B [dict get $address 2]]]
-set act     [gate eco1_act NOR2x1_ASAP7_75t_L [list A $pending_n B $seen_n]]
-set load    [gate eco1_count_load AND3x1_ASAP7_75t_L [list A $low B $ones C $act]]
+proc qn {name} {
+    pin_net [find_inst $name] QN
+}
 
-set read_terms {}
-for {set bit 0} {$bit < 16} {incr bit} {
-    set flop_qn [pin_net [dict get $count_flops $bit] QN]
-    set count_bit ""
-    foreach iterm [$flop_qn getITerms] {
-        set cell [$iterm getInst]
-        if {[string match INV* [[$cell getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
-            set count_bit [pin_net $cell Y]
-            break
+# A net through its non-inverting repeaters: the copy whose driver stands
+# nearest to a point, so that a new load far from the root taps a repeater.
+proc nearest_copy {net x y} {
+    set best $net
+    set driver [driver $net]
+    set best_distance 1e30
+    if {$driver ne ""} {
+        lassign [$driver getLocation] dx dy
+        set best_distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    }
+    set stack [list $net]
+    while {[llength $stack]} {
+        set stack [lassign $stack here]
+        foreach iterm [$here getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set cell [$iterm getInst]
+            if {![string match BUF* [[$cell getMaster] getName]]} continue
+            set copy [pin_net $cell Y]
+            lassign [$cell getLocation] cx cy
+            set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+            if {$distance < $best_distance} {
+                set best_distance $distance
+                set best $copy
+            }
+            lappend stack $copy
         }
     }
-    if {$count_bit eq ""} {
-        set count_bit [gate eco1_count_true_$bit INVx1_ASAP7_75t_L [list A $flop_qn]]
-    }
+    return $best
+}
+
+# ---------------------------------------------------------------- where
+# The count stands beside the acknowledge_data registers of bits [15:0],
+# which its bits feed, 100 to 150 um east of the access registers. Only the
+# select, the clear and the event then run that far.
+set read_targets {}
+set sum_x 0.0
+set sum_y 0.0
+for {set bit 0} {$bit < 16} {incr bit} {
     set target [find_inst "u_core_registers.acknowledge_data\[$bit\]\$_DFFE_PP_"]
+    dict set read_targets $bit $target
+    lassign [$target getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+}
+set count_x [expr {round($sum_x / 16)}]
+set count_y [expr {round($sum_y / 16)}]
+
+# ---------------------------------------------------------------- select
+# Register outputs are inverted, so an address bit that must be 0 reads 1.
+set address {}
+for {set bit 2} {$bit <= 15} {incr bit} {
+    dict set address $bit [qn "u_core_registers.access_address\[$bit\]\$_DFFE_PP_"]
+}
+set pending_n [qn {u_core_registers.access_pending$_SDFF_PP0_}]
+set seen_n    [qn {u_core_registers.u_request_sync.data_out$_SDFF_PP0_}]
+set write_n   [qn {u_core_registers.access_write$_DFFE_PP_}]
+
+set high_a [gate eco1_select_high_a AND5x1_ASAP7_75t_L [list A [dict get $address 15] B [dict get $address 14] \
+    C [dict get $address 13] D [dict get $address 12] E [dict get $address 11]]]
+set high_b [gate eco1_select_high_b AND5x1_ASAP7_75t_L [list A [dict get $address 10] B [dict get $address 9] \
+    C [dict get $address 8] D [dict get $address 7] E [dict get $address 6]]]
+set low    [gate eco1_select_low AND4x1_ASAP7_75t_L [list A $high_a B $high_b C [dict get $address 4] \
+    D [dict get $address 3]]]
+set ones   [gate eco1_select_ones NOR2x1_ASAP7_75t_L [list A [dict get $address 5] B [dict get $address 2]]]
+set act    [gate eco1_act NOR2x1_ASAP7_75t_L [list A $pending_n B $seen_n]]
+set load   [gate eco1_count_load AND3x1_ASAP7_75t_L [list A $low B $ones C $act]]
+set clear  [gate eco1_count_clear AND2x2_ASAP7_75t_L [list A $load B $write_n]]
+
+# ---------------------------------------------------------------- event
+# A bundle counts when its E2 check sets any bit of CONFLICT_STATUS.
+set decoder [find_inst u_decoder]
+set kinds  [gate eco1_event_kind OR3x1_ASAP7_75t_L [list A [pin_net $decoder {conflict_kind[0]}] \
+    B [pin_net $decoder {conflict_kind[1]}] C [pin_net $decoder {conflict_kind[2]}]]]
+set event  [gate eco1_event AND2x2_ASAP7_75t_L [list A [pin_net $decoder conflict_valid] B $kinds]]
+
+# ---------------------------------------------------------------- count
+# The synchronized core reset as the core registers see it, from its
+# repeater nearest to the count
+set reset_n [nearest_copy [pin_net [find_inst u_core_reset_sync.u_cell] Y] $count_x $count_y]
+
+set count_flops {}
+set count_qn {}
+foreach name $eco_registers {
+    regexp {\[(\d+)\]} $name -> bit
+    set flop [new_cell [db_name $name] SDFHx1_ASAP7_75t_L]
+    dict set count_flops $bit $flop
+    set output [new_net eco1_count_qn_$bit]
+    [$flop findITerm QN] connect $output
+    dict set count_qn $bit $output
+}
+if {[dict size $count_flops] != 16} {
+    error "eco: [dict size $count_flops] count registers in the new netlist, 16 expected"
+}
+
+# Carries from the inverted outputs: below(i) is 1 while any bit under i is
+# 0, and below(16) is the inverted full flag.
+set below [dict create 1 [dict get $count_qn 0]]
+for {set bit 1} {$bit < 16} {incr bit} {
+    dict set below [expr {$bit + 1}] [gate eco1_carry_$bit OR2x2_ASAP7_75t_L \
+        [list A [dict get $below $bit] B [dict get $count_qn $bit]]]
+}
+set clear_n [gate eco1_clear_n INVx1_ASAP7_75t_L [list A $clear]]
+set step_n  [gate eco1_step_n NAND3x1_ASAP7_75t_L [list A $event B [dict get $below 16] C $clear_n]]
+set step    [gate eco1_step INVx1_ASAP7_75t_L [list A $step_n]]
+set keep    [gate eco1_keep AND2x2_ASAP7_75t_L [list A $reset_n B $clear_n]]
+
+# Bit 0 takes the event at a clearing read; the others clear.
+set flip_0  [gate eco1_flip_0 XNOR2x1_ASAP7_75t_L [list A [dict get $count_qn 0] B $step]]
+set pick_0  [gate eco1_pick_0 AO22x1_ASAP7_75t_L [list A1 $clear A2 $event B1 $clear_n B2 $flip_0]]
+set next_0  [gate eco1_next_0 AND2x2_ASAP7_75t_L [list A $reset_n B $pick_0]]
+[[dict get $count_flops 0] findITerm D] connect $next_0
+for {set bit 1} {$bit < 16} {incr bit} {
+    set toggle [gate eco1_toggle_$bit NOR2x1_ASAP7_75t_L [list A $step_n B [dict get $below $bit]]]
+    set flip   [gate eco1_flip_$bit XNOR2x1_ASAP7_75t_L [list A [dict get $count_qn $bit] B $toggle]]
+    set next   [gate eco1_next_$bit AND2x2_ASAP7_75t_L [list A $keep B $flip]]
+    [[dict get $count_flops $bit] findITerm D] connect $next
+}
+puts "eco: [dict size $count_flops] count registers and their logic"
+
+# ============================================================================
+# Read word
+# ============================================================================
+
+# The count goes into bits [15:0] of the read word at the acknowledge_data
+# registers' inputs. An access to 0x0024 selects nothing else of the word,
+# so the old input is 0 there and an OR of the count term suffices.
+set load_n [gate eco1_count_load_n INVx1_ASAP7_75t_L [list A $load]]
+set read_terms {}
+for {set bit 0} {$bit < 16} {incr bit} {
+    set target [dict get $read_targets $bit]
+    set term [gate eco1_read_term_$bit NOR2x1_ASAP7_75t_L [list A $load_n B [dict get $count_qn $bit]]]
     set old_input [pin_net $target D]
     [$target findITerm D] disconnect
-    set term [gate eco1_read_$bit AO21x1_ASAP7_75t_L [list A1 $load A2 $count_bit B $old_input]]
-    [$target findITerm D] connect $term
+    set input [gate eco1_read_$bit OR2x2_ASAP7_75t_L [list A $old_input B $term]]
+    [$target findITerm D] connect $input
     lappend read_terms [list eco1_read_$bit $target]
 }
 
@@ -271,9 +318,25 @@ set decode_cells {eco1_decode_upper_a eco1_decode_upper_b eco1_decode_zeros eco1
 # ============================================================================
 
 # The count registers get a leaf buffer of their own on the ungated net that
-# feeds the core registers' leaves, so that no existing leaf gains load.
-set leaf_driver [driver [pin_net [find_inst {u_core_registers.access_pending$_SDFF_PP0_}] CLK]]
-set parent_net  [pin_net $leaf_driver A]
+# feeds the leaf of the acknowledge_data registers nearest to the count, so
+# that no existing leaf gains load. The new leaf stands beside that one.
+set leaf_driver ""
+set best_distance 1e30
+dict for {bit target} $read_targets {
+    set candidate [driver [pin_net $target CLK]]
+    lassign [$candidate getLocation] x y
+    set distance [expr {abs($x - $count_x) + abs($y - $count_y)}]
+    if {$distance < $best_distance} {
+        set best_distance $distance
+        set leaf_driver $candidate
+    }
+}
+set parent_net [pin_net $leaf_driver A]
+for {set net $parent_net} {[driver $net] ne ""} {set net [pin_net [driver $net] A]} {
+    if {![string match BUF* [[[driver $net] getMaster] getName]]} {
+        error "eco: [[driver $net] getName] stands between the count's leaf and the clock port"
+    }
+}
 set leaf        [new_cell clkbuf_eco1_conflict_count [[$leaf_driver getMaster] getName]]
 [$leaf findITerm A] connect $parent_net
 set leaf_net    [new_net clknet_eco1_conflict_count]
@@ -298,24 +361,35 @@ foreach inst $new_cells {
 }
 set position {}
 
-# Sink-end terms start on their register, the decode on address_core
+# Sink-end terms start on their register, the decode on address_core, and
+# the count with its leaf in the middle of the registers that it feeds
 foreach entry $read_terms {
     lassign $entry name target
     dict set position $name [centre $target]
+    dict set position [string map {read_ read_term_} $name] [centre $target]
 }
 foreach name $decode_cells {
     dict set position $name [centre $address_core]
 }
+dict set position [$leaf getName] [centre $leaf_driver]
+set select_cells {eco1_select_high_a eco1_select_high_b eco1_select_low eco1_select_ones eco1_act
+    eco1_count_load eco1_count_clear eco1_event_kind eco1_event}
+foreach inst $new_cells {
+    set name [$inst getName]
+    if {![dict exists $position $name] && $name ni $select_cells} {
+        dict set position $name [list $count_x $count_y]
+    }
+}
 
-# The count and its select settle among their inputs: on a net the routed
-# top drives, only its driver pulls; on a new net, every other pin but the
-# sink-end terms, which would draw the count away from the core registers.
+# The select and the event settle among their inputs: on a net the routed
+# top drives, only its driver pulls; on a new net, every other pin of the
+# select, but not the count far east.
 set fixed $position
 set free {}
 foreach inst $new_cells {
     if {![dict exists $position [$inst getName]]} {
         lappend free $inst
-        dict set position [$inst getName] [centre $leaf_driver]
+        dict set position [$inst getName] [centre [find_inst {u_core_registers.access_pending$_SDFF_PP0_}]]
     }
 }
 for {set round 0} {$round < 40} {incr round} {
@@ -351,16 +425,6 @@ for {set round 0} {$round < 40} {incr round} {
         }
     }
 }
-
-# The leaf stands in the middle of its registers
-set sum_x 0.0
-set sum_y 0.0
-dict for {bit flop} $count_flops {
-    lassign [dict get $position [$flop getName]] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-}
-dict set position [$leaf getName] [list [expr {round($sum_x / 16)}] [expr {round($sum_y / 16)}]]
 
 foreach inst $new_cells {
     lassign [dict get $position [$inst getName]] x y
@@ -649,7 +713,10 @@ foreach net [list $parent_net $leaf_net $scan_enable] {
 $leaf setDoNotTouch 1
 
 # New nets that run far, most of them from the count to the acknowledge_data
-# registers 100 to 150 um east, go on M6 and M7 as the top's long nets do.
+# registers 100 to 150 um east, keep to M2 to M5. The clock trunk runs along
+# the north strip on M6, and these nets beside it on M6 and M7 added enough
+# coupling to make the west trunk 13 ps slower, so the trunk spread rose from
+# 13.7 to 19.9 ps and the top's register spread to 31.1 ps.
 proc net_span {net} {
     set xs {}
     set ys {}
@@ -677,8 +744,8 @@ proc long_new_nets {} {
 }
 
 set long [long_new_nets]
-puts "eco: [llength $long] new nets on M6 and M7"
-route_nets_on_layers M6-M7 [get_nets $long]
+puts "eco: [llength $long] long new nets on M2 to M5"
+route_nets_on_layers M2-M5 [get_nets $long]
 
 global_route -start_incremental
 estimate_parasitics -global_routing
@@ -718,8 +785,8 @@ set far [legalize [concat $new_cells $repair_cells]]
 puts [format "eco: %d repair cells added; new cells legalized at most %.1f um from where they stood" [llength $repair_cells] $far]
 check_placement -verbose
 set long [long_new_nets]
-puts "eco: [llength $long] new nets on M6 and M7 after repair"
-route_nets_on_layers M6-M7 [get_nets $long]
+puts "eco: [llength $long] long new nets on M2 to M5 after repair"
+route_nets_on_layers M2-M5 [get_nets $long]
 global_route -end_incremental
 
 foreach inst $held_cells {
@@ -753,34 +820,96 @@ foreach net [$block getNets] {
 }
 puts "eco: $rerouted nets to route"
 
+# The router moves the wires of other nets to make way for new ones, those
+# of the clock trunk too, which made every clock arrive up to 10 ps later.
+# Every net that keeps its wires is marked special for the route, so that
+# they stand as they are, and is unmarked after it.
+set held_wires {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+    $net setSpecial
+    dict set held_wires [$net getName] $net
+}
+puts "eco: [dict size $held_wires] nets hold their wires"
+
 detailed_route \
     -output_drc $build/eco.drc.rpt \
     -bottom_routing_layer M1 \
     -top_routing_layer M7 \
     -verbose 1
 
-# The nets of a marker that the router keeps are routed again from scratch,
-# at most twice.
-for {set round 1} {$round <= 2} {incr round} {
+# Where a new wire cannot pass a held one, the router leaves a marker. The
+# held nets of the markers are freed, so that the router may move them, and
+# the new nets of the markers are routed again from scratch, in at most four
+# more rounds.
+# Where a marker between new nets alone outlasts the first round, the held
+# signal nets of the cells within 1 um of it are freed too, since their wires
+# close the ways in.
+proc cells_near {box} {
+    global block
+    lassign $box x1 y1 x2 y2
+    set dbu [$block getDbUnitsPerMicron]
+    set found {}
+    foreach inst [$block getInsts] {
+        set cell [$inst getBBox]
+        if {[$cell xMax] < ($x1 - 1.0) * $dbu || [$cell xMin] > ($x2 + 1.0) * $dbu} continue
+        if {[$cell yMax] < ($y1 - 1.0) * $dbu || [$cell yMin] > ($y2 + 1.0) * $dbu} continue
+        lappend found $inst
+    }
+    return $found
+}
+
+set freed {}
+for {set round 1} {$round <= 4} {incr round} {
     set stream [open $build/eco.drc.rpt]
+    set text [read $stream]
+    close $stream
     set names {}
-    foreach {all name} [regexp -all -inline {net:(\S+)} [read $stream]] {
-        if {$name ni {VDD VSS}} {
-            lappend names $name
+    foreach marker [regexp -all -inline {srcs:[^\n]*\n\s*bbox = \([^\n]*} $text] {
+        set marker_nets {}
+        foreach {all name} [regexp -all -inline {net:(\S+)} $marker] {
+            if {$name ni {VDD VSS}} {
+                dict set names $name 1
+                lappend marker_nets $name
+            }
+        }
+        if {$round == 1} continue
+        if {[llength [lmap name $marker_nets { expr {[dict exists $held_wires $name] ? $name : [continue]} }]]} continue
+        if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $marker -> x1 y1 x2 y2]} continue
+        foreach inst [cells_near [list $x1 $y1 $x2 $y2]] {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+                if {[dict exists $held_wires [$net getName]]} {
+                    dict set names [$net getName] 1
+                }
+            }
         }
     }
-    close $stream
-    if {![llength $names]} {
+    if {![dict size $names]} {
         break
     }
-    puts "eco: round $round on nets [lsort -unique $names]"
-    foreach name [lsort -unique $names] {
+    set again {}
+    foreach name [dict keys $names] {
         set net [$block findNet $name]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
+        if {$net eq "NULL"} continue
+        if {[dict exists $held_wires $name]} {
+            $net clearSpecial
+            dict unset held_wires $name
+            dict set freed $name 1
+        } else {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            lappend again $name
         }
     }
+    puts "eco: round $round frees [expr {[dict size $names] - [llength $again]}] held nets and routes [llength $again] again"
     detailed_route -output_drc $build/eco.drc.rpt -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1
+}
+puts "eco: [dict size $freed] held nets freed for the router: [lsort [dict keys $freed]]"
+dict for {name net} $held_wires {
+    $net clearSpecial
 }
 
 # ============================================================================
