@@ -77,6 +77,12 @@ runs/$(ECO1)_final.png: $(ECO1_DIR)/final.def $(foreach part,$(PARTITIONS),$(ECO
 	LEVEL=$(TOP) BUILD_DIR=$(ECO1_DIR) STAGE=final PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit flow/top/picture.tcl > $(ECO1_DIR)/logs/picture_final.log 2>&1
 
+# The new cells in the north strip, highlighted, with the wires left out
+runs/$(ECO1)_cells.png: $(ECO1_DIR)/final.def $(foreach part,$(PARTITIONS),$(ECO1_DIR)/abstracts/$(part).lef) \
+  flow/eco1/picture.tcl
+	BUILD_DIR=$(ECO1_DIR) PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/eco1/picture.tcl > $(ECO1_DIR)/logs/picture_cells.log 2>&1
+
 runs/$(ECO1)_block.png: $(ECO1_DIR)/final.gds scripts/gds_picture.py
 	$(KLAYOUT_PYTHON) scripts/gds_picture.py $< $@ \
 	  --macro-lef $(PLATFORM)/lef/fakeregfile_128x64.lef --macro-lef $(PLATFORM)/lef/fakeregfile_64x64.lef
@@ -99,7 +105,7 @@ synth-$(ECO1): $(ECO1_DIR)/1_synth.v
 eco1: $(ECO1_DIR)/final.odb
 gds-$(ECO1): $(ECO1_DIR)/final.gds
 views-$(ECO1): $(foreach corner,$(CORNERS),$(ECO1_VIEWS)/$(TOP)_$(corner).lib)
-picture-$(ECO1): runs/$(ECO1)_final.png runs/$(ECO1)_block.png
+picture-$(ECO1): runs/$(ECO1)_final.png runs/$(ECO1)_block.png runs/$(ECO1)_cells.png
 
 flat-timing-$(ECO1): $(ECO1_FLAT_INPUTS) scripts/flat_design.tcl scripts/flat_timing.tcl
 	@mkdir -p $(ECO1_FLAT_DIR)

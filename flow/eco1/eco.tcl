@@ -382,8 +382,9 @@ foreach inst $new_cells {
 }
 
 # The select and the event settle among their inputs: on a net the routed
-# top drives, only its driver pulls; on a new net, every other pin of the
-# select, but not the count far east.
+# top drives, only its driver's pin pulls (a partition's pin, not its
+# middle); on a new net, every other pin of the select, but not the count
+# far east.
 set fixed $position
 set free {}
 foreach inst $new_cells {
@@ -411,7 +412,9 @@ for {set round 0} {$round < 40} {incr round} {
                 } elseif {[dict exists $is_new $name]} {
                     lassign [dict get $position $name] x y
                 } elseif {$is_new_net || [$other isOutputSignal]} {
-                    lassign [centre $cell] x y
+                    set pin [$other getBBox]
+                    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+                    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
                 } else {
                     continue
                 }
