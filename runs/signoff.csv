@@ -78,19 +78,19 @@ regbank_eco1,bench_return_latency_cycles_slice3,3
 regbank_eco1,bench_return_latency_spread_cycles,0
 regbank_eco1,bench_workload_end_ns,6160.8
 regbank_eco1,bench_workload_start_ns,532.8
-regbank_eco1,cell_area_um2,2092.39
+regbank_eco1,cell_area_um2,2091.63
 regbank_eco1,core_area_um2,41213.6
 regbank_eco1,die_area_um2,41213.6
 regbank_eco1,excepted_endpoints,583
 regbank_eco1,exceptions,11
-regbank_eco1,hold_slack_ns,0.006088
+regbank_eco1,hold_slack_ns,0.007494
 regbank_eco1,max_delays_ns,0.9375
 regbank_eco1,period_ns,0.9375
-regbank_eco1,power_mw,156.298
-regbank_eco1,setup_slack_ns,0.037779
+regbank_eco1,power_mw,156.297
+regbank_eco1,setup_slack_ns,0.036077
 regbank_eco1,synth_cells,8620
 regbank_eco1,timed_endpoints,18498
-regbank_eco1,wire_length_um,128322
+regbank_eco1,wire_length_um,127904
 regbank_slice,bench_bundles_per_cycle,1
 regbank_slice,bench_cycles,6640
 regbank_slice,bench_issue_latency_cycles,6
