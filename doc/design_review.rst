@@ -324,3 +324,79 @@ Nothing was run for the review. Findings R18 to R21 came from that reading.
      - No enable is narrowed. A later change that takes a macro under
        1.5 mW adds the difference in the drop runs.
      - Every macro at 2.60 mW or more in runs 130 and 131. Closed.
+
+5. Review of release 1.3
+========================
+
+The conflict count and its functional ECO (section 6 of the specification)
+were reviewed by reading the plan of the change against the requirements, the
+interface's conflict, reset and register sections and the two RTL files that
+the change touches. The access bound of 12 ``fabric_clk`` cycles, the meeting
+rule of a counted bundle and a clear, and the depth of the new count path
+were recomputed. Nothing was run for the review. Findings E1 to E4 came from
+that reading.
+
+.. list-table:: Findings on the conflict count ECO
+   :header-rows: 1
+   :widths: 5 40 8 35 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - Copying the fan-in cone of ``acknowledge_data`` from the new netlist
+       takes in the four slices' debug data mux (128 nets) and the warp base
+       mux without the repeaters of release 1.2, over 150 um and more of
+       bare wire. That is about 300 cells in place of about 100, and slew
+       and setup are lost on those nets.
+     - high
+     - The ECO edits at the sink end. Every existing driver and repeater
+       stays, and only the count, its select and the terms into bits [15:0]
+       of the read word are added, with buffers on the new nets only. Only
+       the count registers' own cones are copied.
+     - Goals cells_added (178 of at most 240), cells_moved and
+       cells_removed (0), slew, load, setup (+36.1 ps) and hold (+7.5 ps) of
+       regbank_eco1 (run 160); flat timing +35.7 and +9.2 ps (run 160).
+       Closed.
+   * - E2
+     - Hanging the new registers on an existing ``core_clk`` leaf changes
+       that leaf's fanout and wire, so the frozen clock tree comparison
+       fails and every old sink on it arrives later. The script also went
+       from routing to fill with no hold step on the spliced scan wires.
+     - medium
+     - A new leaf buffer of their own on the ungated net that feeds the core
+       registers' leaves. The chain is spliced between two core registers
+       on leaves of that net. Hold and setup are repaired on the changed
+       nets at FF and SS with ``scan_en`` free, and reported in each mode
+       before fill.
+     - Frozen clock tree, and hold at FF in both modes, +7.5 ps (run 160);
+       flat clock: top spread 11.9 ps, skew 70.5 ps (run 160); scan shift
+       through chain 0 of 796 registers. Closed.
+   * - E3
+     - A fabric reset in the cycle that raises a clearing read. The core side
+       acts about 3.75 ns later and clears the count, while the synchronized
+       fabric reset drops the request no sooner than 5 ns. The count is
+       cleared by an access that never completed, against "fabric reset
+       keeps it".
+     - medium
+     - The interface states that an access that the core side has acted on
+       takes effect even when a fabric reset then ends the AHB transfer, as
+       a ``WARP_BASE`` write does (sections 7.2 and 7.3).
+     - Directed test in the registers run with ``fabric_rst_n`` asserted in
+       each fabric cycle of a read: count kept in the first cycle of the
+       data phase, cleared in the six later ones (make sim-eco1, and the
+       sign-off bench of run 160). Closed.
+   * - E4
+     - Read, then write to clear: the clear acts 17 to 20 core cycles after
+       the read, so up to about 20 counted bundles are lost at each sample
+       under sustained conflicts, and a count that holds at 0xFFFF cannot be
+       differenced instead.
+     - medium
+     - A read clears the count at the core edge where it acts, a bundle
+       counted at that edge leaves 1, and writes are ignored.
+     - Directed test: 141 back-to-back reads during 3,000 bundles sum to the
+       model's 2,221 counted bundles, and 4 of 40 swept reads act at the
+       edge of a counted bundle (make sim-eco1); the mutant that drops that
+       bundle is killed (make eco1-mutants). Closed.

@@ -114,3 +114,12 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,util_pct,cells,commi
 149,regbank_slice,sign-off --release,7.7,,10.9,0,0,,,,a68b866,SIGNOFF PASS with the release bars in the clean checkout of run 148
 150,regbank_decoder,sign-off --release,9.3,,10.1,0,0,,,,a68b866,SIGNOFF PASS with the release bars in the clean checkout of run 148
 151,all,make handoff,,,,,,,,,a68b866,in the clean checkout of run 148: every view of the three levels built and every stand-alone SDC passes its plain STA check in both modes at SS and FF
+152,regbank_eco1,sign-off,40.3,,2.7,0,4245,2093.6,,16445,9aa6a4b,SIGNOFF FAIL: cones copied from the new netlist (206 cells added); nets_rerouted 925 over its goal of 300 as the router moved 665 untouched nets; levels failed as make had streamed the partitions' GDS again; drc tool row
+153,regbank_eco1,flat clock,,,,,,,,,9aa6a4b,build of run 152: top spread 20.4 ps over its 15 ps share; skew 75.5 ps; insertion 331.7 ps; every clock 7 to 8 ps later as the router had moved the trunk's wires
+154,regbank_eco1,flat clock,,,,,,,,,b37e5cc,trial: untouched nets held as special during the route; cones still copied with their long nets on M6 and M7 beside the trunk; west trunk 13 ps slower; top spread 31.1 ps; trunk 19.9 ps
+155,regbank_eco1,flat clock,,,,,,,,,b37e5cc,trial: the same on M2 to M5; trunk 11.8 ps but 237 cells added and 342 nets routed again; top spread 18.7 ps
+156,regbank_eco1,eco,43.2,,6.6,0,0,,,16424,b37e5cc,count built beside acknowledge_data: 185 cells added; 74 old nets routed again; flat clock top 11.9 ps; trunk 14.9 ps; skew 71.2 ps; insertion 326.6 ps
+157,regbank_slice,sign-off,7.7,,10.9,0,0,2790.3,,18005,1193625,SIGNOFF PASS again on the GDS that make had streamed again; figures as run 144; recorded
+158,regbank_decoder,sign-off,9.3,,10.1,0,0,,,8775,1193625,SIGNOFF PASS again on the GDS that make had streamed again; figures as run 145; recorded
+159,regbank_eco1,sign-off,37.8,,6.1,0,4165,,,16424,b37e5cc,SIGNOFF OPEN on the drc tool row alone: 4165 markers all on register file pins; 185 cells added; 259 nets routed again; event gates still 50 um below the decoder's pins
+160,regbank_eco1,sign-off,36.1,,7.5,0,4165,,,16417,d403bbf,SIGNOFF OPEN on the drc tool row alone: 4165 M4.W.3 markers all on register file pins; frozen with 178 cells added and 0 moved sized or removed; 252 nets routed again; 156.30 mW; drop 0.651%/1.044%; flat +35.7/+9.2 ps; top spread 11.9 ps; trunk 14.2 ps; skew 70.5 ps; insertion 325.9 ps; recorded
