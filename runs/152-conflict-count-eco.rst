@@ -110,7 +110,10 @@ Its whole sign-off (run 160) ends SIGNOFF OPEN on the drc tool row alone:
 All 4,165 markers lie on register file pins (make check-macro-pads-regbank_eco1).
 They are a subset of run 147's 4,229: the 64 that are gone lie on pads at x
 206.5 to 214.7 um and y 95.9 to 98.6 um, in slices 1 and 2 beside their
-channel, where no wire of the ECO runs (release 1.1 also gave 4,165). The
+channel. The merged GDS of release 1.2 and of the ECO were compared flat with
+KLayout on every layer from x 205 to 216 um and y 94.5 to 99.5 um, and hold
+the same shapes there, so the deck reports the same geometry differently in
+the two runs; the ECO does not cause the change. Release 1.1 also gave 4,165. The
 least hold, +7.5 ps against 8.7 ps in release 1.2, is on the path from a
 scan input port to the decoder, whose clock pin comes 1.4 ps later at SS in
 the flat clock run (175.5 against 174.1 ps). The trunk's wires are
