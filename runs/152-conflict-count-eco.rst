@@ -17,7 +17,17 @@ core register), the reference model and the testbench. Unmapped offsets now
 start at 0x0028, and the register map test reads 0x0024 as a core-held
 register. make applies the patch to a copy in ``build/regbank_eco1/src``,
 synthesizes the patched top (8,620 cells against 8,524) and runs
-``flow/eco1/eco.tcl`` on ``build/regbank/final.odb``.
+``flow/eco1/eco.tcl`` on ``build/regbank/final.odb``. The patch touches five
+files:
+
+.. code-block:: text
+
+   rtl/regbank_ahb_slave.sv      |    3
+   rtl/regbank_core_registers.sv |   29 ++
+   tb/README.rst                 |   34 ++
+   tb/regbank_model.sv           |   99 +++++
+   tb/regbank_tb.sv              |  780 ++++++++++
+   5 files changed, 933 insertions(+), 12 deletions(-)
 
 2. Runs
 =======
