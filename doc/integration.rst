@@ -19,6 +19,10 @@ registers and ordering rules are given in the interface specification
 (Register bank interface), and the floorplan and clocking in the Register bank
 specification. The block is not yet signed off as a whole (section 10).
 
+Release 1.3 adds one AHB-Lite register, ``CONFLICT_COUNT``, by a functional
+ECO of the top (section 11). The partitions, the ports, the pins, the
+outline and the clocks are those of release 1.2.
+
 2. Edges and connections
 ========================
 
@@ -308,19 +312,22 @@ registers without their synchronizers. In functional mode ``scan_en`` and
 
 The chains are stitched in the layout, so ``scan_out`` is 0 in the RTL. Chain
 n runs from ``scan_in[n]`` to ``scan_out[n]``. The chains of the stitched
-netlists of the run 119 build are listed below. The order of each chain is
-taken from the stitched netlist that is handed over.
+netlists of release 1.3 are listed below. The ECO put the 16 count registers
+into chain 0, between ``acknowledge_data[16]`` and ``acknowledge_data[17]``,
+which made it 796 registers long, against 780 in releases 1.0 to 1.2. The
+order of each chain is taken from the stitched netlist that is handed over.
 
-.. table:: Scan chains (run 119 build)
+.. table:: Scan chains (release 1.3)
 
    ==============  ===============  ==============  ==================
    chains          instance         clock           flops
    ==============  ===============  ==============  ==================
-   0 to 2          top              ``core_clk``    780 each
+   0               top              ``core_clk``    796
+   1 and 2         top              ``core_clk``    780 each
    3               top              ``fabric_clk``  85
    4 to 7          ``u_decoder``    ``core_clk``    433, 434, 433, 434
    4q+8 to 4q+11   ``u_sliceq``     ``core_clk``    732, 733, 733, 733
-   total                                            15,883
+   total                                            15,899
    ==============  ===============  ==============  ==================
 
 7. Power
@@ -573,22 +580,58 @@ The limits that an integrator should know are listed below.
        only, which all corners read with a 10% derate. Any figure that
        passes through a macro is an estimate (section 9).
    * - block size
-     - The block as laid out has 97,034 cells (release 1.2) against the first
+     - The block as laid out has 97,212 cells (release 1.3) against the first
        estimate of 113,000, which was made before synthesis. The laid-out count is the
        corrected size, and no logic was added to reach a size.
    * - drc rule M4.W.3
-     - The top's sign-off (run 147) passes all checks but drc, which marks
-       4,229 edges of rule M4.W.3. All markers lie on the M4 supply bars of
-       the 35 register files, which the kit ships without layout, so the deck
-       sees the partitions' via pads without the bars under them. The item
-       stands in ``signoff/pending`` as a tool row, and the top ends SIGNOFF
-       OPEN with it.
+     - The sign-off of the ECO's top (run 160) passes all checks but drc,
+       which marks 4,165 edges of rule M4.W.3 (4,229 at the top of release
+       1.2, run 147). All markers lie on the M4 supply bars of the 35
+       register files, which the kit ships without layout, so the deck sees
+       the partitions' via pads without the bars under them. The item stands
+       in ``signoff/pending`` as a tool row, and the top ends SIGNOFF OPEN
+       with it.
    * - south pins of the abstract
      - The block's abstract keeps its obstruction over the south pins
        (section 2.2). The top's router met spacing faults at the partitions'
        south pins under such an obstruction (run 116), and no chip router has
        been tried on the block's south pins.
    * - sign-off from a clean checkout
-     - ``make signoff`` rebuilds all levels from the checkout and signs it
-       off. Run 148 did so for release 1.2 from a fresh clone with the
-       verdicts above.
+     - ``make signoff`` rebuilds all levels from the checkout, applies the
+       ECO and signs it off. Run 161 did so for release 1.3 from a fresh
+       clone with the verdicts above, and run 148 for release 1.2.
+
+11. Changes in release 1.3
+==========================
+
+Release 1.3 changes the register map and the top's layout, and nothing that
+a neighbour sees at a pin. The change to the map is given in the following
+table (Register bank interface, sections 7.1 to 7.3).
+
+.. list-table:: Register map change
+   :header-rows: 1
+
+   * - offset
+     - release 1.2
+     - release 1.3
+   * - 0x0024
+     - unmapped: reads 0 at once with OKAY, writes ignored
+     - ``CONFLICT_COUNT``: [15:0] bundles with a conflict event since the
+       last read, held at 0xFFFF, cleared by a read; [31:16] read 0. A
+       core-held register: an access waits for the core side, at most 12
+       ``fabric_clk`` cycles, and answers ERROR while the core is in reset.
+       Writes are ignored.
+   * - 0x0028 and above, below 0x8000
+     - unmapped
+     - unmapped, as before
+
+Software that read 0x0024 as an unmapped offset sees the count there, and
+its access now waits for the core side. Core reset clears the count, and a
+fabric reset keeps it, apart from a read that the core side has acted on.
+
+The top is the routed top of release 1.2 with 185 cells added and none
+moved, sized or removed (section 6 of the specification). Its hand-off views
+are written again from the ECO's database, and the partitions' views are
+those of release 1.2. The scan ports and the number of chains are unchanged,
+and chain 0 is 16 registers longer (section 6).
+

@@ -6,10 +6,155 @@
 Register bank releases
 =========================================
 
-1. Release 1.2
+1. Release 1.3
 ==============
 
 1.1 Contents
+------------
+
+Release 1.3 adds the register ``CONFLICT_COUNT`` at 0x0024, a read-to-clear
+count of the bundles that raise a conflict event (Register bank interface,
+section 7.3). It is release 1.2 with one functional ECO of the top
+(specification, section 6): ``eco/regbank_eco1.patch`` changes the RTL of
+``regbank_core_registers`` and the AHB slave's decode, the reference model
+and the testbench, and ``flow/eco1/eco.tcl`` adds the count, its select, the
+read terms and the decode to the routed top of release 1.2 with 178 new
+cells, moving, sizing or removing none. The RTL, testbench and flow of
+release 1.2 are unchanged, so make still rebuilds its database, and the
+partitions are those of release 1.2. The ECO has its own sign-off
+configuration, ``signoff/regbank_eco1.toml``, with the top's limits (locked as
+``regbank_eco1.limits.toml``), a frozen comparison with the routed top of
+release 1.2 and goals on the figures of the change. The run record is
+runs/152-conflict-count-eco.rst.
+
+One existing check changed with the patch: the register map test took
+0x0024 as the first unmapped offset and expected it to read 0 at once with
+OKAY. Unmapped offsets now start at 0x0028, and every read of 0x0024 is
+checked against the model's count. The count's directed test runs after the
+register map test in the same run, since the sign-off bench holds twelve
+runs.
+
+The release was made from a clean checkout. ``make signoff`` on an empty
+build folder built release 1.2, applied the ECO and gave the verdicts below
+(run 161), each level that passed was run again with the release bars (runs
+162 and 163), and ``make handoff`` then built every view in the same
+checkout (run 164).
+
+1.2 Verdicts
+------------
+
+The verdict of each level is given in the following table.
+
+.. list-table:: Verdicts of release 1.3
+   :header-rows: 1
+
+   * - level
+     - make signoff (run 161)
+     - release bars
+   * - regbank_slice
+     - SIGNOFF PASS
+     - SIGNOFF PASS (run 162)
+   * - regbank_decoder
+     - SIGNOFF PASS
+     - SIGNOFF PASS (run 163)
+   * - regbank_eco1
+     - SIGNOFF OPEN, drc on the tool row alone
+     - not run, since the level is open
+
+The block is not signed off, because the ECO's top is open on one item, so
+``make signoff`` ends with an error. Every own check of ``make signoff``
+passed in the same run: the register file pad check, the scan shift
+simulation through all 24 chains, the SLVT share, the patched bench, the 23
+mutants of the new lines and their bad case, the four-state check, the
+faulty memory wrappers, flat timing, flat clock, the floorplan check and
+utilization.
+
+1.3 Figures of 1.2 and 1.3
+--------------------------
+
+The main figures of both releases are given side by side below. Those of
+1.3 come from run 160 on the layout that the clean checkout of run 161
+rebuilt. The power and drop figures rest on the macros' typical-only view
+and are estimates.
+
+.. table:: Release 1.2 and 1.3
+
+   =====================================  =========================  =========================
+   figure                                 1.2                        1.3
+   =====================================  =========================  =========================
+   top cells                              16,239                     16,417
+   cells added, moved, sized, removed     --                         178, 0, 0, 0
+   nets routed again                      --                         252
+   setup at SS, top, func / shift         +34.2 / +374.3 ps          +36.1 / +371.4 ps
+   hold at FF, top, func / shift          +8.7 / +8.7 ps             +7.5 / +7.5 ps
+   flat setup at SS / hold at FF          +34.9 / +9.2 ps            +35.7 / +9.2 ps
+   clock spread, top's registers / trunk  12.1 / 13.7 ps             11.9 / 14.2 ps
+   flat skew at SS / FF                   69.9 / 42.4 ps             70.5 / 43.1 ps
+   flat insertion at SS                   324.6 ps                   325.9 ps
+   power of the block                     156.26 mW                  156.30 mW
+   drop VDD / VSS at the top              0.651 / 1.044%             0.651 / 1.044%
+   scan chains 0 / 1 / 2 / 3              780 / 780 / 780 / 85       796 / 780 / 780 / 85
+   cells of the block                     97,034                     97,212
+   SLVT share                             4.9%                       4.9%
+   top DRC markers, M4.W.3                4,229                      4,165
+   mutants, top: all / control            29 of 30 / 19 of 20        29 of 30 / 19 of 20
+   coverage, top: lines / branches        540 of 540 / 151 of 152    549 of 549 / 156 of 157
+   =====================================  =========================  =========================
+
+The partitions' figures are those of release 1.2 (slice +7.7 and +10.9 ps,
+decoder +9.3 and +10.1 ps, runs 157 and 158).
+
+1.4 Open items
+--------------
+
+Every open item of release 1.3 is listed below with its figure. The first is
+the only one that a sign-off check reports. The items of release 1.2 in
+section 2.4 stand as they are, apart from its drc count.
+
+.. list-table:: Open items of release 1.3
+   :header-rows: 1
+
+   * - item
+     - figure
+     - cause
+   * - ECO's top drc, rule M4.W.3
+     - 4,165 markers (run 160), all on the register files' M4 supply bars
+     - As in releases 1.0 to 1.2: the register files have no layout in the
+       kit, so the top's deck sees the pads of the partitions' vias onto
+       the bars without the bars. ``make check-macro-pads-regbank_eco1``
+       holds every marker to a macro pin. The 64 markers of release 1.2
+       that are gone lie in slices 1 and 2 beside their channel, where both
+       tops hold the same shapes on every layer, so the deck reports the
+       same geometry differently. The item stands in the pending list as a
+       tool row.
+   * - the parent clock net of the new leaf is not listed under ``except``
+     - the frozen clock tree check passes with 17 changes, the count
+       registers and their leaf
+     - The check does not take the parent net as a change, since its driver,
+       cells and places stay, and a name that matches no change fails it.
+   * - hold on a scan input of the decoder
+     - +7.5 ps at FF against +8.7 ps in release 1.2 (run 160)
+     - The decoder's clock pin comes 1.4 ps later in the flat clock run,
+       likely by coupling from the new nets under the trunk; not traced
+       further.
+   * - meeting edge of a read and a counted bundle
+     - the bench shows that no bundle is lost or counted twice at a read's
+       edge (4 of 40 swept reads acted at that edge)
+     - The interface gives no latency from the address phase to the core
+       edge where a read acts, so the ports cannot tell on which side of
+       that edge a bundle falls.
+   * - reads waiting when the core reset falls
+     - 10 of 16 completed with OKAY, up to 11.25 ns after the fall
+     - The slave sees the core's reset through a synchronizer. The interface
+       now states that bound (section 7.2).
+   * - typical-only register file view
+     - every path through a macro, power and drop
+     - These figures are estimates, since the kit gives the macros one view.
+
+2. Release 1.2
+==============
+
+2.1 Contents
 ------------
 
 Release 1.2 is commit a68b866 of this repository. It builds each partition's
@@ -31,7 +176,7 @@ build folder gave the verdicts below (run 148), each level that passed was
 run again with the release bars (runs 149 and 150), and ``make handoff`` then
 built every view in the same checkout (run 151).
 
-1.2 Verdicts
+2.2 Verdicts
 ------------
 
 The verdict of each level is given in the following table.
@@ -61,7 +206,7 @@ utilization. Each level's record check passed against runs 144, 145 and 147,
 and every routed layout (DEF) equals that of those runs byte for byte. The
 run took 2,116 s on 8 threads.
 
-1.3 Figures of 1.1 and 1.2
+2.3 Figures of 1.1 and 1.2
 --------------------------
 
 The main figures of both releases are given side by side below. Those of 1.2
@@ -92,7 +237,7 @@ are estimates.
    mutants, slice: all / control          29 of 30 / 19 of 20        30 of 30 / 19 of 20
    =====================================  =========================  =========================
 
-1.4 Open items
+2.4 Open items
 --------------
 
 Every open item of release 1.2 is listed below with its figure. The first is
@@ -143,10 +288,10 @@ the only one that a sign-off check reports.
      - every path through a macro, power and drop
      - These figures are estimates, since the kit gives the macros one view.
 
-2. Release 1.1
+3. Release 1.1
 ==============
 
-2.1 Contents
+3.1 Contents
 ------------
 
 Release 1.1 is commit 2c2179e of this repository. It gates each clock pin of
@@ -169,7 +314,7 @@ run again with the release bars (runs 135 and 136). ``make handoff`` then
 built every view in the same checkout and each stand-alone SDC passed its
 check in plain STA (run 137).
 
-2.2 Verdicts
+3.2 Verdicts
 ------------
 
 The verdict of each level is given in the following table.
@@ -196,7 +341,7 @@ scan shift simulation through all 24 chains, the SLVT share, the four-state
 check, the faulty memory wrappers, flat timing, flat clock, the floorplan
 check and utilization. The run took 2,075 s on 8 threads.
 
-2.3 Figures of 1.0 and 1.1
+3.3 Figures of 1.0 and 1.1
 --------------------------
 
 The main figures of both releases are given side by side below. Those of 1.1
@@ -227,7 +372,7 @@ typical-only view and are estimates.
    mutants at the top, all / control      29 of 30 / 19 of 20     29 of 30 / 19 of 20
    =====================================  ======================  ======================
 
-2.4 Open items
+3.4 Open items
 --------------
 
 Every open item of release 1.1 is listed below with its figure. The first is
@@ -271,10 +416,10 @@ the only one that a sign-off check reports.
      - every path through a macro, power and drop
      - These figures are estimates, since the kit gives the macros one view.
 
-3. Release 1.0
+4. Release 1.0
 ==============
 
-3.1 Contents
+4.1 Contents
 ------------
 
 Release 1.0 is commit 6d42c61 of this repository. It holds the RTL of
@@ -296,7 +441,7 @@ partitions, which a clean build no longer writes, and stopped on a missing
 file. It reads the routed abstracts since commit 2960352, and it passed after
 that commit in the same build.
 
-3.2 Verdicts
+4.2 Verdicts
 ------------
 
 The verdict of each level is given in the following table.
@@ -319,7 +464,7 @@ The verdict of each level is given in the following table.
 
 The block is not signed off, because the top is open on one item.
 
-3.3 Open items
+4.3 Open items
 --------------
 
 Every open item is listed below with its figure. The first is the only one

@@ -1102,7 +1102,7 @@ at FF is 20.3 ps in the slice, on a read address (run 121), and 16.2 ps in the
 decoder, on the clause buffer's write data (run 120). These figures are
 estimates.
 
-5.7 Threshold voltage mix
+5.8 Threshold voltage mix
 -------------------------
 
 SLVT cells are at most 25% of the cells of every level, which also bounds the
@@ -1123,26 +1123,125 @@ final netlists of the run 119 build are given below.
 
 Every level is well inside the 25% bound.
 
-6. Status of the figures
+6. ECO 1: conflict count
+========================
+
+6.1 Change
+----------
+
+Release 1.3 adds ``CONFLICT_COUNT`` at offset 0x0024 (Register bank interface,
+section 7.3). ``regbank_core_registers`` holds a 16-bit count that rises by
+one at each edge at which ``CONFLICT_STATUS`` records an event, stops at
+0xFFFF and is cleared at the edge where a read of 0x0024 acts. The count goes
+into bits [15:0] of the read word, and the AHB slave takes 0x0024 to the core
+side like ``CONFLICT_STATUS``. No port, crossing, partition or pipeline
+changes, and the partitions of release 1.2 are used as they are.
+
+6.2 How it is built
+-------------------
+
+The change is made as a functional ECO of the routed top of release 1.2, so
+that the RTL, testbench and flow of release 1.2 stay as they are and make
+still rebuilds that database. ``eco/regbank_eco1.patch`` changes the two RTL
+files, the reference model and the testbench. make applies it to a copy in
+``build/regbank_eco1/src`` and synthesizes the patched top as before. The
+layout's own netlist must equal that synthesis.
+
+``flow/eco1/eco.tcl`` edits ``build/regbank/final.odb`` at the sink end, as
+listed below. Every cell of release 1.2 keeps its place and size, and
+repair may buffer and size only the new nets and cells. The names of the
+count registers come from the patched top's netlist
+(``flow/eco1/registers.py``, which also checks that the patch adds no other
+register), so that equivalence pairs them.
+
+.. list-table:: Edits of the routed top
+   :header-rows: 1
+   :widths: 30 70
+
+   * - edit
+     - cells
+   * - count
+     - 16 scan flops (``u_core_registers.conflict_count``) with a ripple
+       carry on their inverted outputs (15 OR2), a toggle, an XNOR2 and an
+       AND2 a bit, and 7 gates of step, keep and bit 0, beside the
+       ``acknowledge_data[15:0]`` registers that they feed
+   * - select and event
+     - 9 gates beside the access registers and the decoder's conflict pins:
+       the 0x0024 select, the act condition, the load and clear of a read,
+       and the event (``conflict_valid`` with any ``conflict_kind`` bit)
+   * - read terms
+     - a NOR2 and an OR2 at the input of each ``acknowledge_data[15:0]``
+       register, which add the count bit when a read of 0x0024 acts. The old
+       input is 0 for that address, so its driver and repeaters stay.
+   * - slave decode
+     - six gates that add 0x0024 to the core-register term at the input of
+       ``address_core``
+   * - clock
+     - a leaf buffer of the size of its neighbours on the ungated
+       ``core_clk`` net that feeds the leaf of the nearest
+       ``acknowledge_data`` registers, so that no existing leaf gains load
+   * - scan
+     - the 16 registers spliced into chain 0 between two core registers on
+       leaves of the same parent, with a buffer of their own on
+       ``scan_en``; the scan ports and the number of chains stay
+   * - repair
+     - buffers and hold cells on the new nets
+
+The count stands by the registers that it feeds, so that of its nets only
+the load, the clear and the event cross the 100 to 150 um from the access
+registers, on M2 to M5. Copying the count's cones from the new netlist (97
+gates, 30 of them inverters) put the count beside the access registers
+instead, and its 17 output nets then took 62 repair buffers on M6 and M7
+(206 cells added in all) or 93 on M2 to M5 (237 cells). On M6 and M7 those
+nets ran beside the clock trunk, and their coupling made the west trunk
+13 ps slower (top spread 31.1 ps). The reset is taken from the repeater of the
+synchronized core reset nearest to the count.
+
+The new cells are first placed on the register that they feed, or among
+the cells that drive them. Each then takes the nearest free run of sites in
+the north strip. The layout tool's own legalizer shifted held cells by a
+site, so the script places the new cells itself. Hold and setup are repaired
+on the changed nets at the slow and fast corners with ``scan_en`` free,
+which covers both modes, and then checked in each mode. Only the changed
+nets are routed. The router moves other nets' wires to make way, the clock
+trunk's too, so every other net is marked special during the route, which
+holds its wires; a net whose wires still block a new one is freed by the
+marker that it leaves. The fill is then placed again.
+
+6.3 Cell estimate
+-----------------
+
+The plan estimated 16 scan flops and 60 to 100 gates. The count as built is
+16 flops and 67 gates, the select and event 9, the read terms 33 and the
+slave decode 6 gates, with the leaf and the ``scan_en`` buffer 133 cells.
+Repair adds buffers on the three long nets and on nets into the partitions'
+pins, and hold cells on the short count paths. The goal of
+``signoff/regbank_eco1.toml``, set from the first estimate of about 210
+cells, is at most 240 cells added, none moved or removed, and at most 300
+nets routed again.
+
+7. Status of the figures
 ========================
 
 The planned figures in this document were derived from the cell estimates and
 the kit's views before the first synthesis, and they remain the targets. The
 measured figures beside them come from the runs named with them.
 
-Both partitions are signed off at release 1.2. The slice (run 144) and the
-decoder (run 145) end SIGNOFF PASS. The top (run 147) passes all checks of its
-whole sign-off except drc, which marks 4,229 edges of rule M4.W.3. All markers
-lie on the M4 supply bars of the kit's register files, which the kit ships
-without layout, and the item stands in ``signoff/pending`` as a tool row. Flat
-timing and flat clock insertion and skew across the levels meet their limits,
-and every level's clock spread is within its share (run 143). In the sign-off
-bench of runs 144 to 147, each slice shows an issue latency of 6 cycles and a
-return latency of 3.
+Both partitions are signed off at release 1.2 and stand unchanged in release
+1.3: the slice (runs 144 and 157) and the decoder (runs 145 and 158) end
+SIGNOFF PASS. The top of release 1.3, the routed top of release 1.2 after
+ECO 1 (section 6), passes all checks of its whole sign-off except drc (run
+160), which marks 4,165 edges of rule M4.W.3. All markers lie on the M4
+supply bars of the kit's register files, which the kit ships without layout,
+and the item stands in ``signoff/pending`` as a tool row, as it did for the
+top of release 1.2 (run 147). Flat timing and flat clock insertion and skew
+across the levels meet their limits, and every level's clock spread is
+within its share (run 160). In the sign-off bench of runs 157, 158 and 160,
+each slice shows an issue latency of 6 cycles and a return latency of 3.
 
-The whole ``make signoff`` from a clean checkout of release 1.2 is run 148. It
-gave the same verdicts, with every routed layout equal to those of runs 143 to
-147. Releases 1.0 and 1.1 were run 124 and run 134.
+The whole ``make signoff`` from a clean checkout of release 1.3 is run 161,
+and that of release 1.2 run 148. Releases 1.0 and 1.1 were run 124 and run
+134.
 
 Every figure that rests on the typical-only SRAM model is an estimate. These
 are the bank read and the slack of paths through a macro, the hold at the

@@ -123,3 +123,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,util_pct,cells,commi
 158,regbank_decoder,sign-off,9.3,,10.1,0,0,,,8775,1193625,SIGNOFF PASS again on the GDS that make had streamed again; figures as run 145; recorded
 159,regbank_eco1,sign-off,37.8,,6.1,0,4165,,,16424,b37e5cc,SIGNOFF OPEN on the drc tool row alone: 4165 markers all on register file pins; 185 cells added; 259 nets routed again; event gates still 50 um below the decoder's pins
 160,regbank_eco1,sign-off,36.1,,7.5,0,4165,,,16417,d403bbf,SIGNOFF OPEN on the drc tool row alone: 4165 M4.W.3 markers all on register file pins; frozen with 178 cells added and 0 moved sized or removed; 252 nets routed again; 156.30 mW; drop 0.651%/1.044%; flat +35.7/+9.2 ps; top spread 11.9 ps; trunk 14.2 ps; skew 70.5 ps; insertion 325.9 ps; recorded
+161,all,clean make signoff,36.1,,7.5,0,4165,,,97212,642ceab,fresh clone and empty build in 2143 s: release 1.2 rebuilt and ECO 1 applied; slice and decoder SIGNOFF PASS and regbank_eco1 SIGNOFF OPEN on the drc tool row alone with record passing at all three; every DEF equal byte for byte to runs 157 158 and 160; every own check passes (scan shift 24 chains; SLVT 4.9%; 23 of 23 ECO mutants; flat +35.7/+9.2 ps; top spread 11.9 ps)
+162,regbank_slice,sign-off --release,7.7,,10.9,0,0,,,,642ceab,SIGNOFF PASS with the release bars in the clean checkout of run 161
+163,regbank_decoder,sign-off --release,9.3,,10.1,0,0,,,,642ceab,SIGNOFF PASS with the release bars in the clean checkout of run 161
+164,all,make handoff,,,,,,,,,642ceab,in the clean checkout of run 161: the top's views written from the ECO's database (GDS equal to it; netlist holds the count registers) and the partitions' of release 1.2; every stand-alone SDC passes its plain STA check in both modes at SS and FF with the same unconstrained counts as run 151
