@@ -42,7 +42,8 @@ module regbank_ahb_slave (
   assign starting      = ahb_hready && ahb_hsel && ahb_htrans[1];
   assign core_register = ahb_haddr[15]
                          || ahb_haddr[15:5] == 11'h000
-                         || ahb_haddr[15:2] == 14'h0008;
+                         || ahb_haddr[15:2] == 14'h0008
+                         || ahb_haddr[15:2] == 14'h0009;
 
   // These registers have no reset, so that a transfer captured in the last
   // two edges of the internal reset, after HRESETn has risen, is kept and done

@@ -84,11 +84,13 @@ module regbank_core_registers
 
   logic       select_base;
   logic       select_status;
+  logic       select_count;
   logic       select_debug;
   logic [2:0] base_index;
 
   assign select_debug   = access_address[15];
   assign select_status  = access_address[15:2] == 14'h0008;
+  assign select_count   = access_address[15:2] == 14'h0009;
   assign select_base    = access_address[15:5] == 11'h000;
   assign base_index     = access_address[4:2];
 
@@ -150,6 +152,31 @@ module regbank_core_registers
   end
 
   // ------------------------------------------------------------------------
+  // CONFLICT_COUNT
+  // ------------------------------------------------------------------------
+
+  // A read returns the count before its edge and clears it at that edge, so a
+  // bundle counted at the same edge starts the next count.
+  logic [15:0] conflict_count;
+  logic        count_event;
+  logic        count_clear;
+  logic        count_full;
+
+  assign count_event = event_bits != 3'b000;
+  assign count_clear = act && !access_write && select_count;
+  assign count_full  = conflict_count == 16'hffff;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      conflict_count <= 16'h0000;
+    end else if (count_clear) begin
+      conflict_count <= {15'h0000, count_event};
+    end else if (count_event && !count_full) begin
+      conflict_count <= conflict_count + 16'h0001;
+    end
+  end
+
+  // ------------------------------------------------------------------------
   // Read data
   // ------------------------------------------------------------------------
 
@@ -163,6 +190,8 @@ module regbank_core_registers
       register_word[2:0]   = conflict_bits;
       register_word[10:8]  = first_warp;
       register_word[22:16] = first_index;
+    end else if (select_count) begin
+      register_word[15:0]  = conflict_count;
     end
   end
 
