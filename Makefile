@@ -189,7 +189,6 @@ $(foreach level,$(LEVELS),$(eval $(call partition_rules,$(level))))
 
 # ---------------------------------------------------------------- top level
 -include flow/top.mk
-include flow/eco1.mk
 include flow/ci.mk
 include flow/signoff.mk
 include flow/handoff.mk

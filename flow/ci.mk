@@ -5,11 +5,9 @@
 CI_DIR    := $(BUILD)/ci
 CI_LEVELS := regbank regbank_decoder regbank_slice
 CI_STEPS  := $(addprefix ci-bench-,$(CI_LEVELS)) \
-             ci-bench-regbank_eco1 \
              ci-place \
              ci-equiv \
              $(addprefix ci-early-,$(CI_LEVELS)) \
-             ci-early-regbank_eco1 \
              ci-floorplan
 
 include tools/equiv.mk
@@ -74,10 +72,6 @@ CI_CHECKS_regbank_slice   := lock,design,bench
 $(addprefix ci-bench-,$(CI_LEVELS)): ci-bench-%:
 	signoff run signoff/$*.toml --only $(CI_CHECKS_$*) -j $(THREADS) --out $(CI_DIR)/signoff-$*
 
-# The ECO's top on the copy that eco/regbank_eco1.patch leaves
-ci-bench-regbank_eco1: eco1-sources
-	signoff run signoff/regbank_eco1.toml --only lock,design,bench -j $(THREADS) --out $(CI_DIR)/signoff-regbank_eco1
-
 # ---------------------------------------------------------------- slice through placement
 ci-place: check-place-regbank_slice
 
@@ -89,9 +83,8 @@ ci-equiv: equiv-regbank_slice
 ci-early-regbank_slice: $(BUILD)/regbank_slice/5_place.def
 ci-early-regbank_decoder: $(BUILD)/regbank_decoder/1_synth.v
 ci-early-regbank: $(BUILD)/regbank/1_synth.v
-ci-early-regbank_eco1: $(BUILD)/regbank_eco1/1_synth.v
 
-$(addprefix ci-early-,$(CI_LEVELS) regbank_eco1): ci-early-%:
+$(addprefix ci-early-,$(CI_LEVELS)): ci-early-%:
 	signoff run signoff/$*.toml --early $< -j $(THREADS) --out $(CI_DIR)/early-$*
 
 # ---------------------------------------------------------------- floorplan and scan rules

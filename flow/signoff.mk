@@ -3,13 +3,9 @@
 # ============================================================================
 
 SIGNOFF_DIR   := $(BUILD)/signoff
-# Release 1.3: the partitions of release 1.2 and the top after ECO 1, whose
-# build starts from the routed top of release 1.2.
-SIGNOFF_STEPS := signoff-regbank_slice signoff-regbank_decoder signoff-regbank_eco1 \
-                 check-macro-pads-regbank_eco1 scan-shift-regbank_slice scan-shift-regbank_decoder \
-                 scan-shift-regbank_eco1 slvt-share-eco1 sim-eco1 eco1-mutants eco1-mutants-cases \
-                 xcheck-eco1 xcheck-cases sim-gate-cases flat-timing-regbank_eco1 clock-flat-regbank_eco1 \
-                 check-floorplan check-floorplan-regbank_eco1 utilization-regbank_eco1
+SIGNOFF_STEPS := signoff-regbank_slice signoff-regbank_decoder signoff-regbank check-macro-pads \
+                 scan-shift slvt-share sim sim-gate-cases count-mutants count-mutants-cases xcheck \
+                 flat-timing clock-flat check-floorplan utilization
 
 # ---------------------------------------------------------------- top level
 # The partitions run first, because the top's levels check reads their
