@@ -67,7 +67,7 @@ $(BUILD)/$(1)/4_scan.odb: $(BUILD)/$(1)/scan.stamp
 	  || { tail -20 $(BUILD)/$(1)/logs/4_scan.log; exit 1; }
 
 $(BUILD)/$(1)/place.stamp: $(BUILD)/$(1)/4_scan.odb FORCE
-	$$(call stamp,$$< $$($(1)_SDC) flow/setup.tcl flow/place.tcl tools/tools.mk,$(LAYOUT_VERSION))
+	$$(call stamp,$$< $$($(1)_SDC) flow/setup.tcl flow/place.tcl flow/spares.tcl tools/tools.mk,$(LAYOUT_VERSION))
 $(BUILD)/$(1)/5_place.odb: $(BUILD)/$(1)/place.stamp
 	$$(call layout_env,$(1)) $(LAYOUT) flow/place.tcl > $(BUILD)/$(1)/logs/5_place.log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/logs/5_place.log; exit 1; }

@@ -100,8 +100,13 @@ proc ungated {net} {
 }
 
 set leaves {}
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
     continue
   }
   set net [[$inst findITerm CLK] getNet]
@@ -206,10 +211,17 @@ proc late_arrival {pin} {
   return $late
 }
 
+# Spare flops have their clock pins tied, so they stay out.
 set register_arrivals {}
+set spare_pins 0
 foreach pin [all_registers -clock_pins] {
+  if {[string match spare_* [get_full_name [$pin instance]]]} {
+    incr spare_pins
+    continue
+  }
   lappend register_arrivals [late_arrival $pin]
 }
+puts "cts: $spare_flops spare flops left out of the leaves, $spare_pins spare clock pins out of the arrivals"
 set register_arrivals [lsort -real $register_arrivals]
 set target [lindex $register_arrivals [expr {[llength $register_arrivals] / 2}]]
 set aim [expr {$target + 5.0}]

@@ -82,7 +82,12 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 set before [cell_states]
 global_route -start_incremental
 set slow_clock_pins {}
+set spare_pins 0
 foreach pin [all_registers -clock_pins] {
+  if {[string match spare_* [get_full_name [$pin instance]]]} {
+    incr spare_pins
+    continue
+  }
   with_output_to_variable text {report_slews -scene slow $pin}
   if {[regexp {\^ [0-9.]+:([0-9.]+)} $text -> slew] && $slew > 66.0} {
     dict lappend slow_clock_pins [get_full_name [get_nets -of_objects $pin]] $pin
@@ -126,6 +131,9 @@ foreach pin [all_registers -clock_pins] {
   if {[regexp {^(ICG|fakeregfile)} [get_property [get_cells -of_objects $pin] ref_name]]} {
     continue
   }
+  if {[string match spare_* [get_full_name [$pin instance]]]} {
+    continue
+  }
   lappend register_arrivals [late_arrival $pin]
 }
 set register_arrivals [lsort -real $register_arrivals]
@@ -133,6 +141,7 @@ set window_low  [lindex $register_arrivals 0]
 set window_high [lindex $register_arrivals end]
 set aim [expr {($window_low + $window_high) / 2.0}]
 puts [format "eco: registers clocked from %.1f to %.1f ps, macro aim %.1f ps" $window_low $window_high $aim]
+puts "eco: $spare_pins spare clock pins left out"
 
 proc macro_error {inst} {
   global aim
@@ -163,11 +172,16 @@ proc delay_buffers {leaf} {
 
 set leaf_sizes  {BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L}
 set delay_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+# The macros are listed first, because a removed delay buffer leaves a
+# dead entry in a list of every instance.
 set macro_moves 0
+set macros {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
   }
+}
+foreach inst $macros {
   set name [string map {\\ {} . _ [ _ ] {}} [$inst getName]]
   set leaf [$block findInst clock_leaf_$name]
   if {$leaf eq "NULL"} {

@@ -99,7 +99,12 @@ foreach clock [all_clocks] {
 set gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*" *]
 if {$mode eq "shift" && [llength $gates]} {
   set held {}
+  set spare_flops 0
   foreach register [all_registers -edge_triggered] {
+    if {[string match spare_* [get_full_name $register]]} {
+      incr spare_flops
+      continue
+    }
     set enable [get_pins -quiet -of_objects $register -filter "lib_pin_name == SE"]
     if {[llength $enable] == 1 && [sta::pin_sim_logic_value $enable] eq "1"} {
       lappend held $enable
@@ -107,7 +112,7 @@ if {$mode eq "shift" && [llength $gates]} {
   }
   unset_case_analysis [get_ports scan_en]
   set_case_analysis 1 $held
-  puts "scan_en held at 1 on [llength $held] register SE pins, free at [llength $gates] clock gates"
+  puts "scan_en held at 1 on [llength $held] register SE pins, free at [llength $gates] clock gates, $spare_flops spare flops left out"
 }
 
 # ---------------------------------------------------------------- written file

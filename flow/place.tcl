@@ -15,6 +15,13 @@ buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
 # ---------------------------------------------------------------- global placement
 global_placement -timing_driven -density 0.65
 
+# ---------------------------------------------------------------- spare cells
+# Grid columns down the middle of the slice's west lane channel (rows from
+# 9.45 to 28.89 um) and of the decoder's west channel (14.04 um wide), which
+# puts the next column of the slice down its east lane channel.
+set spare_phase [dict get {regbank_slice {19.17 10.0} regbank_decoder {7.02 10.0}} $level]
+source [file join [file dirname [info script]] spares.tcl]
+
 # ---------------------------------------------------------------- repair and legalize
 # Setup is repaired towards 60 ps of slack, because global routes read up to
 # 180 ps slower than these estimates on the slice's forwarding paths.

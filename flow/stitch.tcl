@@ -15,10 +15,16 @@ set chains 4
 
 # ---------------------------------------------------------------- scan flops
 # Every partition register is a scan flop on core_clk, so every one joins a
-# chain. Each entry is {x y instance} at the cell's centre, in um.
+# chain. Spare flops stay out, since their clock and scan pins are tied. Each
+# entry is {x y instance} at the cell's centre, in um.
 set flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
     continue
   }
   set box [$inst getBBox]
@@ -26,7 +32,7 @@ foreach inst [$block getInsts] {
                       [expr {([$box yMin] + [$box yMax]) / 2.0 / $scale}] $inst]
 }
 set total [llength $flops]
-puts "stitch: $total scan flops in $chains chains"
+puts "stitch: $total scan flops in $chains chains, $spare_flops spare flops left out"
 
 # ---------------------------------------------------------------- order
 # The flops are cut into four columns of equal count, west to east, one chain

@@ -136,6 +136,14 @@ dict for {name entry} $old_ties {
 }
 puts "place: $groups tie groups drive partition pins from the north strip"
 
+# ---------------------------------------------------------------- spare cells
+# Grid points on the middle of the west column (13.392 um wide) and of the
+# north strip's rows (99.36 to 105.3 um), which also puts a row of them on
+# the south strip, at twice the density over the register map's logic.
+set spare_phase {6.696 2.33}
+set spare_dense_prefixes {u_ahb_slave. u_core_registers.}
+source [file join [file dirname [info script]] .. spares.tcl]
+
 estimate_parasitics -placement
 repair_design
 

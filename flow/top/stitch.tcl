@@ -12,8 +12,13 @@ set chains   {0 core_clk 1 core_clk 2 core_clk 3 fabric_clk}
 # ---------------------------------------------------------------- flops by clock
 set flops(core_clk)   {}
 set flops(fabric_clk) {}
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
+    continue
+  }
   set clock [[$inst findITerm CLK] getNet]
   if {$clock eq "NULL" || [$clock getName] ni {core_clk fabric_clk}} {
     error "stitch: [$inst getName] is clocked by neither core_clk nor fabric_clk"
@@ -21,6 +26,8 @@ foreach inst [$block getInsts] {
   lassign [$inst getLocation] x y
   lappend flops([$clock getName]) [list $inst [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
+
+puts "stitch: $spare_flops spare flops left out"
 
 # ---------------------------------------------------------------- share out
 # The top's flops stand in the north strip and the east column. Their order

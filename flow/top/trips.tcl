@@ -37,7 +37,17 @@ puts $stream [format "%-30s %8s %8s  %s" trip arrival slack endpoint]
 # ---------------------------------------------------------------- broadcast, E3 to E4
 trip "broadcast to slice 0"  [get_pins u_slice0/bcast_in*]  [get_pins u_decoder/bcast_out*]
 trip "broadcast to slice 3"  [get_pins u_slice3/bcast_in*]  [get_pins u_slice2/bcast_out*]
-trip "broadcast to the east column" [all_registers -data_pins] [get_pins u_slice3/bcast_out*]
+set data_pins {}
+set spare_pins 0
+foreach pin [all_registers -data_pins] {
+    if {[string match spare_* [get_full_name [$pin instance]]]} {
+        incr spare_pins
+        continue
+    }
+    lappend data_pins $pin
+}
+puts "trips: $spare_pins spare data pins left out"
+trip "broadcast to the east column" $data_pins [get_pins u_slice3/bcast_out*]
 
 # ---------------------------------------------------------------- return, R1 to R2
 trip "return to slice 3"     [get_pins u_slice3/ret_in_*]   [get_pins u_slice3/ret_in_*]
