@@ -48,8 +48,8 @@ $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/synth.stamp
 	$(SYNTHESIZE) $(1) $(BUILD)/$(1) $$($(1)_SDC) $$($(1)_RTL) > $(BUILD)/$(1)/logs/1_synth.log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/logs/1_synth.log; exit 1; }
 
-$(BUILD)/$(1)/floorplan.stamp: $(BUILD)/$(1)/1_synth.v FORCE
-	$$(call stamp,$$< $$($(1)_SDC) $$($(1)_FLOORPLAN) tools/tools.mk,$(LAYOUT_VERSION))
+$(BUILD)/$(1)/floorplan.stamp: $(BUILD)/$(1)/1_synth.v $$($(1)_PINS_FROM) FORCE
+	$$(call stamp,$$< $$($(1)_SDC) $$($(1)_FLOORPLAN) $$($(1)_PINS_FROM) tools/tools.mk,$(LAYOUT_VERSION))
 $(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/floorplan.stamp
 	$$(call layout_env,$(1)) $(LAYOUT) flow/floorplan.tcl > $(BUILD)/$(1)/logs/2_floorplan.log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/logs/2_floorplan.log; exit 1; }
@@ -184,6 +184,10 @@ gds: gds-$(1)
 routed-views: routed-views-$(1)
 final-picture: final-picture-$(1)
 endef
+
+# The decoder's east pins follow slice 0's west pins in the slice's pin abstract.
+regbank_decoder_PINS_FROM := $(BUILD)/regbank_slice/2_floorplan.lef
+$(BUILD)/regbank_slice/2_floorplan.lef: $(BUILD)/regbank_slice/2_floorplan.odb
 
 $(foreach level,$(LEVELS),$(eval $(call partition_rules,$(level))))
 

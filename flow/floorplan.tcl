@@ -48,3 +48,6 @@ source [file join [file dirname [info script]] [string map {regbank_ {}} $level]
 # ---------------------------------------------------------------- result
 report_design_area
 write_db $build/2_floorplan.odb
+
+# The decoder takes its east pins from slice 0's west pins in this abstract.
+write_abstract_lef $build/2_floorplan.lef

@@ -9,12 +9,41 @@
 set m6_strap [dict replace $m6_strap offset [expr {[dict get $m6_strap offset] - [dict get $m6_strap width] / 2}]]
 
 # ---------------------------------------------------------------- east
-# The buses to slice 0 take the heights of its west pins. The slice's list
-# also holds the heights of its 16 return mask and 512 return data bits,
-# which stay empty here.
-set east [concat [bus_bits bcast_out] [bus_bits ret_ctrl] [lrepeat 528 {}] [bus_bits chain_in]]
+# Each bus bit to slice 0 stands at the height and on the layer of the slice's
+# west pin on the same net, read from the pin abstract of the slice's
+# floorplan, so that every net crosses the channel on one track.
+set west_pins [dict create]
+set stream [open [file join [file dirname $build] regbank_slice 2_floorplan.lef]]
+set pin ""
+foreach line [split [read $stream] "\n"] {
+  if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
+    set pin $name
+  } elseif {$pin ne "" && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+    set pin_layer $layer
+  } elseif {$pin ne "" && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x_low y_low x_high y_high]} {
+    if {$x_low == 0 && ![dict exists $west_pins $pin]} {
+      dict set west_pins $pin [list [expr {($y_low + $y_high) / 2.0}] $pin_layer]
+    }
+  } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $pin} {
+    set pin ""
+  }
+}
+close $stream
 
-place_side east $east [spread [bus_slots] [llength $east]]
+set east {}
+set east_slots {}
+foreach {own slice_bus} {bcast_out bcast_in ret_ctrl ret_out_ctrl chain_in chain_out} {
+  foreach port [bus_bits $own] {
+    set slice_pin $slice_bus[string range $port [string length $own] end]
+    if {![dict exists $west_pins $slice_pin]} {
+      error "slice 0 has no west pin $slice_pin for $port"
+    }
+    lappend east $port
+    lappend east_slots [dict get $west_pins $slice_pin]
+  }
+}
+place_side east $east $east_slots
+puts "pins: [llength $east] east pins on slice 0's west heights"
 
 # ---------------------------------------------------------------- west
 # Fill data faces the clause buffer macro that stores it, the upper half
