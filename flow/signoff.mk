@@ -4,6 +4,7 @@
 
 SIGNOFF_DIR   := $(BUILD)/signoff
 SIGNOFF_STEPS := signoff-regbank_slice signoff-regbank_decoder signoff-regbank check-macro-pads \
+                 spares spares-cases channel-jogs channel-jogs-cases \
                  scan-shift slvt-share sim sim-gate-cases count-mutants count-mutants-cases xcheck \
                  flat-timing clock-flat check-floorplan utilization
 

@@ -1,0 +1,356 @@
+#!/usr/bin/env python3
+# ============================================================================
+# spares.py : spare cell groups in each level's final DEF
+# ============================================================================
+
+import argparse
+import fnmatch
+import math
+import re
+import sys
+from collections import Counter, defaultdict
+from pathlib import Path
+
+GROUP = {
+    "flop0": "SDFHx1_ASAP7_75t_L",
+    "flop1": "SDFHx1_ASAP7_75t_L",
+    "nand0": "NAND2xp5_ASAP7_75t_L",
+    "nand1": "NAND2xp5_ASAP7_75t_L",
+    "nor0":  "NOR2xp33_ASAP7_75t_L",
+    "nor1":  "NOR2xp33_ASAP7_75t_L",
+    "inv0":  "INVx2_ASAP7_75t_L",
+    "inv1":  "INVx2_ASAP7_75t_L",
+    "aoi22": "AOI22xp5_ASAP7_75t_L",
+    "oai22": "OAI22xp5_ASAP7_75t_L",
+    "xnor2": "XNOR2xp5_ASAP7_75t_L",
+    "ao21":  "AO21x1_ASAP7_75t_L",
+    "oa21":  "OA21x2_ASAP7_75t_L",
+    "buf":   "BUFx4f_ASAP7_75t_L",
+    "hold":  "HB1xp67_ASAP7_75t_L",
+    "tie":   "TIELOx1_ASAP7_75t_L",
+}
+SPARE_NAME  = re.compile(r"^spare_(\d+)_(\w+)$")
+TIE_MASTER  = re.compile(r"^TIELO\w*$")
+SCAN_PINS   = ("SI", "QN")
+BUCKET      = 10.0
+LISTED_FAR  = 20
+
+
+class DefError(Exception):
+    pass
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+# ============================================================================
+# LEF
+# ============================================================================
+
+def read_lef(paths):
+    """Each master's size and pin directions."""
+    masters = {}
+    for path in paths:
+        text = Path(path).read_text()
+        found = 0
+        for match in re.finditer(r"^\s*MACRO\s+(\S+)(.*?)^\s*END\s+\1(?=\s|$)", text, re.M | re.S):
+            size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", match[2], re.M)
+            if size is None:
+                raise SystemExit(f"spares: {path}: {match[1]} has no SIZE")
+            pins = {}
+            for pin in re.finditer(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1(?=\s|$)", match[2], re.M | re.S):
+                direction = re.search(r"^\s*DIRECTION\s+(\w+)", pin[2], re.M)
+                pins[pin[1]] = direction[1] if direction else "INOUT"
+            masters[match[1]] = (float(size[1]), float(size[2]), pins)
+            found += 1
+        if not found:
+            raise SystemExit(f"spares: {path} holds no MACRO")
+    return masters
+
+
+# ============================================================================
+# DEF
+# ============================================================================
+
+def section(text, name, required=True):
+    """The statements of a DEF section, checked against its count."""
+    head = re.search(rf"^\s*{name}\s+(\d+)\s*;", text, re.M)
+    if head is None:
+        if required:
+            raise DefError(f"no {name} section")
+        return None
+    end = re.compile(rf"^\s*END\s+{name}\b", re.M).search(text, head.end())
+    if end is None:
+        raise DefError(f"{name} section has no END")
+    body = text[head.end():end.start()]
+    statements = [part for part in re.split(r"(?<=\s);(?=\s|$)", body) if part.strip()]
+    if len(statements) != int(head[1]):
+        raise DefError(f"{name} declares {head[1]} statements and holds {len(statements)}")
+    return statements
+
+
+PLACEMENT  = re.compile(r"\+\s*(PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)")
+NET_NAME   = re.compile(r"\s*-\s+(\S+)")
+CONNECTION = re.compile(r"\(([^()]*)\)|\+")
+
+
+def read_components(statements, units):
+    components = []
+    for statement in statements:
+        words = statement.split()
+        if len(words) < 3 or words[0] != "-":
+            raise DefError(f"component not read: {' '.join(words[:6])}")
+        placed = PLACEMENT.search(statement)
+        if placed:
+            components.append((words[1], words[2], placed[1], int(placed[2]) / units,
+                               int(placed[3]) / units, placed[4]))
+        else:
+            components.append((words[1], words[2], "UNPLACED", 0.0, 0.0, "N"))
+    return components
+
+
+def net_pins(statement):
+    """Name and (instance, pin) list of a NETS statement, before its first option."""
+    name = NET_NAME.match(statement)
+    if name is None:
+        raise DefError(f"net not read: {statement.strip()[:60]}")
+    pins = []
+    position = name.end()
+    for item in CONNECTION.finditer(statement, position):
+        if statement[position:item.start()].strip():
+            raise DefError(f"net {name[1]}: text not read before {item[0]}")
+        if item[0] == "+":
+            break
+        words = item[1].split()
+        if len(words) == 2 or (len(words) == 4 and words[2:] == ["+", "SYNTHESIZED"]):
+            pins.append((words[0], words[1]))
+        else:
+            raise DefError(f"net {name[1]}: connection not read: ({item[1]})")
+        position = item.end()
+    else:
+        if statement[position:].strip():
+            raise DefError(f"net {name[1]}: text not read at its end")
+    return name[1], pins
+
+
+def read_def(path):
+    try:
+        text = Path(path).read_text()
+    except OSError as error:
+        raise DefError(f"cannot read: {error.strerror}")
+    design = re.search(r"^\s*DESIGN\s+(\S+)\s*;", text, re.M)
+    units = re.search(r"^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", text, re.M)
+    if design is None or units is None:
+        raise DefError("no DESIGN or UNITS line")
+    components = read_components(section(text, "COMPONENTS"), int(units[1]))
+    nets = [net_pins(statement) for statement in section(text, "NETS")]
+    chains = section(text, "SCANCHAINS", required=False)
+    return design[1], components, nets, chains
+
+
+# ============================================================================
+# Checks of one level
+# ============================================================================
+
+def centre(x, y, orient, width, height):
+    if orient in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return x + width / 2, y + height / 2, (x, y, x + width, y + height)
+
+
+def nearest_groups(targets, points):
+    """For each (name, x, y) point, the nearest target and its Manhattan distance.
+
+    Points are taken a grid bucket at a time. Only targets whose distance to
+    the bucket is at most the smallest worst-case distance of any target can
+    be nearest to a point in it, so each point is compared with those alone.
+    """
+    buckets = defaultdict(list)
+    for point in points:
+        buckets[(math.floor(point[1] / BUCKET), math.floor(point[2] / BUCKET))].append(point)
+    found = []
+    for (column, row), members in buckets.items():
+        x0, y0 = column * BUCKET, row * BUCKET
+        x1, y1 = x0 + BUCKET, y0 + BUCKET
+        worst = min(max(abs(tx - x0), abs(tx - x1)) + max(abs(ty - y0), abs(ty - y1)) for _, tx, ty in targets)
+        candidates = [target for target in targets
+                      if max(x0 - target[1], 0, target[1] - x1) + max(y0 - target[2], 0, target[2] - y1) <= worst]
+        for name, x, y in members:
+            distance, target = min((abs(x - tx) + abs(y - ty), group) for group, tx, ty in candidates)
+            found.append((distance, name, target))
+    return found
+
+
+def check_level(path, masters, blocks, limit):
+    """Prints the level's spares and returns (level, findings)."""
+    try:
+        level, components, nets, chains = read_def(path)
+    except DefError as error:
+        return str(path), [str(error)]
+    findings = []
+
+    # ---------------------------------------------------------------- spares by group
+    spares, groups, others = {}, defaultdict(dict), Counter()
+    cells = []
+    for name, master, status, x, y, orient in components:
+        if plain(name).startswith("spare_"):
+            spares[name] = (master, status, x, y, orient)
+            named = SPARE_NAME.match(plain(name))
+            if named is None or named[2] not in GROUP:
+                findings.append(f"{plain(name)} is named as a spare but is no cell of a group")
+            else:
+                groups[int(named[1])][named[2]] = name
+        elif master in masters:
+            cells.append((name, master, status, x, y, orient))
+        elif any(fnmatch.fnmatchcase(master, pattern) for pattern in blocks):
+            others[master] += 1
+        else:
+            findings.append(f"{plain(name)}: master {master} is in no LEF given and no block")
+
+    unknown = sorted({spares[name][0] for name in spares if spares[name][0] not in masters})
+    if unknown:
+        findings.append(f"spare masters in no LEF given: {', '.join(unknown)}")
+        return level, findings
+    if not groups:
+        findings.append("the level has no spare group")
+
+    whole = {}
+    for group in sorted(groups):
+        members = groups[group]
+        missing = [cell for cell in GROUP if cell not in members]
+        if missing:
+            findings.append(f"group {group} lacks {' '.join(missing)}")
+        wrong = [cell for cell, name in members.items() if spares[name][0] != GROUP[cell]]
+        for cell in wrong:
+            findings.append(f"spare_{group}_{cell} is {spares[members[cell]][0]}, not {GROUP[cell]}")
+        if missing or wrong:
+            continue
+        boxes = []
+        for name in members.values():
+            master, _, x, y, orient = spares[name]
+            boxes.append(centre(x, y, orient, *masters[master][:2])[2])
+        whole[group] = ((min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2,
+                        (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2)
+
+    for name, (master, status, *_) in spares.items():
+        if status != "FIXED":
+            findings.append(f"{plain(name)} is {status}, not FIXED")
+
+    # ---------------------------------------------------------------- tie nets
+    on_net, members_of = {}, {}
+    for net, pins in nets:
+        for instance, pin in pins:
+            if instance in spares:
+                on_net[(instance, pin)] = net
+                members_of[net] = pins
+    tied = set()
+    for net, pins in members_of.items():
+        for instance, pin in pins:
+            master = spares.get(instance, ("",))[0]
+            if TIE_MASTER.match(master) and masters[master][2].get(pin) == "OUTPUT":
+                tied.add(net)
+
+    chained = set()
+    for name, (master, *_) in spares.items():
+        for pin, direction in masters[master][2].items():
+            net = on_net.get((name, pin))
+            flop_pin = master.startswith("SDF") and pin in SCAN_PINS
+            if flop_pin and net is not None and net not in tied:
+                findings.append(f"{plain(name)} stands on a scan chain: {pin} on net {plain(net)}")
+                chained.add(name)
+            elif direction == "INPUT" and net is None:
+                findings.append(f"{plain(name)} {pin} is on no net")
+            elif direction == "INPUT" and net not in tied:
+                findings.append(f"{plain(name)} {pin} is on net {plain(net)}, which no spare tie cell drives")
+            elif direction == "OUTPUT" and net is not None and not TIE_MASTER.match(master):
+                findings.append(f"{plain(name)} output {pin} is connected to net {plain(net)}")
+
+    if chains is not None:
+        listed = set(re.findall(r"(?<![\w\\])spare_\d+_\w+", " ".join(chains))) - {plain(name) for name in chained}
+        for name in sorted(listed):
+            findings.append(f"{name} stands in the SCANCHAINS section")
+
+    # ---------------------------------------------------------------- distance to a whole group
+    points, unplaced = [], 0
+    for name, master, status, x, y, orient in cells:
+        if status == "UNPLACED":
+            unplaced += 1
+            continue
+        cx, cy, _ = centre(x, y, orient, *masters[master][:2])
+        points.append((name, cx, cy))
+    if unplaced:
+        findings.append(f"unplaced standard cells, whose distance is not measured: {unplaced}")
+    distances = []
+    if whole and points:
+        distances = nearest_groups([(group, x, y) for group, (x, y) in whole.items()], points)
+        distances.sort(reverse=True)
+    elif groups:
+        findings.append("no group is whole, so no distance is measured")
+    far = [entry for entry in distances if entry[0] > limit]
+    if far:
+        findings.append(f"cells farther than {limit:g} um from a whole group: {len(far)}")
+        for distance, name, group in far[:LISTED_FAR]:
+            findings.append(f"{plain(name)} is {distance:.2f} um from group {group}")
+        if len(far) > LISTED_FAR:
+            findings.append(f"cells farther than {limit:g} um not listed here: {len(far) - LISTED_FAR}")
+
+    # ---------------------------------------------------------------- report
+    area = sum(masters[master][0] * masters[master][1] for master, *_ in spares.values())
+    print(f"spares: {level} ({path})")
+    print(f"  {'groups':<24} {len(groups):>8}")
+    print(f"  {'whole groups':<24} {len(whole):>8}")
+    print(f"  {'spare cells':<24} {len(spares):>8}")
+    print(f"  {'spare area (um2)':<24} {area:>8.2f}")
+    print(f"  {'cells measured':<24} {len(points):>8}")
+    if others:
+        print(f"  {'blocks left out':<24} {sum(others.values()):>8}  "
+              + ", ".join(f"{master} {count}" for master, count in sorted(others.items())))
+    if distances:
+        distance, name, group = distances[0]
+        gx, gy = whole[group]
+        print(f"  {'farthest cell (um)':<24} {distance:>8.2f}  {plain(name)} to group {group} at ({gx:.3f}, {gy:.3f})")
+    by_master = Counter(master for master, *_ in spares.values())
+    if by_master:
+        print(f"  {'master':<24} {'cells':>8}")
+        for master, count in sorted(by_master.items()):
+            print(f"  {master:<24} {count:>8}")
+    return level, findings
+
+
+# ============================================================================
+# Main
+# ============================================================================
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("defs", nargs="+", help="final DEF of each level")
+    parser.add_argument("--lef", action="append", required=True, help="standard-cell LEF of the kit")
+    parser.add_argument("--block", action="append", default=[],
+                        help="master, or glob of masters, of blocks and macros left out of the distance")
+    parser.add_argument("--limit", type=float, default=25.0,
+                        help="largest distance (um) from a placed cell to a whole group")
+    arguments = parser.parse_args()
+
+    missing = [path for path in arguments.lef if not Path(path).is_file()]
+    if missing:
+        print(f"FAIL  LEF: {', '.join(missing)} missing")
+        return 1
+    masters = read_lef(arguments.lef)
+    missing = sorted(set(GROUP.values()) - set(masters))
+    if missing:
+        print(f"FAIL  LEF: no LEF given holds {', '.join(missing)}")
+        return 1
+
+    failed = 0
+    for path in arguments.defs:
+        level, findings = check_level(path, masters, arguments.block, arguments.limit)
+        for finding in findings:
+            print(f"FAIL  {level}: {finding}")
+        failed += bool(findings)
+    print(f"spares: {len(arguments.defs)} levels, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
