@@ -2,14 +2,15 @@
 # spares.mk : spare cell and decoder channel checks
 # ============================================================================
 
-# The checks read the final DEFs as they stand. No layout file is a
+# The checks read the final DEFs as they stand, the top with the partitions'
+# abstracts for the strip under them. No layout file is a
 # prerequisite, because its rule would start that stage, and a missing DEF
 # fails the check.
 SPARE_DEFS     = $(foreach level,$(PARTITIONS) $(TOP),$(BUILD)/$(level)/final.def)
 SPARE_LIMIT   ?= 25
 SPARES         = python3 scripts/spares.py --limit $(SPARE_LIMIT) \
                    $(foreach vt,L SL R,--lef $(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-                   --block 'fakeregfile*' $(foreach part,$(PARTITIONS),--block $(part))
+                   --block 'fakeregfile*' $(foreach part,$(PARTITIONS),--block $(part) --lef $(BUILD)/$(TOP)/abstracts/$(part).lef)
 SPARE_CASES    = $(BUILD)/cases/spares
 SPARE_INPUT    = $(BUILD)/regbank_slice/final.def
 
@@ -30,7 +31,8 @@ spares:
 # ---------------------------------------------------------------- bad inputs
 # Each edit of the slice's DEF must fail the check with the message given:
 # no spare at all, a spare flop stitched into a chain, and a single group
-# left, which puts most cells beyond the limit.
+# left, which puts most cells beyond the limit. The top's DEF without the
+# strip group from 140 to 160 um must fail on its empty strip window.
 spare_case = \
   awk -f $(1) $(SPARE_INPUT) $(SPARE_INPUT) > $(SPARE_CASES)/$(basename $(notdir $(1))).def \
     || { echo "$(1): the edit fails"; exit 1; }; \
@@ -45,6 +47,15 @@ spares-cases:
 	@$(call spare_case,tests/cases/spares_removed.awk,has no spare group)
 	@$(call spare_case,tests/cases/spares_stitched.awk,stands on a scan chain)
 	@$(call spare_case,tests/cases/spares_far.awk,cells farther than $(SPARE_LIMIT) um from a whole group)
+	@awk -v from=140 -v to=160 -v below=1.62 -f tests/cases/spares_strip_gap.awk $(BUILD)/$(TOP)/final.def \
+	  $(BUILD)/$(TOP)/final.def > $(SPARE_CASES)/spares_strip_gap.def \
+	  || { echo "tests/cases/spares_strip_gap.awk: the edit fails"; exit 1; }
+	@if $(SPARES) $(SPARE_CASES)/spares_strip_gap.def > $(SPARE_CASES)/spares_strip_gap.log 2>&1; then \
+	  echo "tests/cases/spares_strip_gap.awk: the spare check passes, but must fail"; exit 1; fi
+	@echo "tests/cases/spares_strip_gap.awk:"
+	@grep -m 3 '^FAIL .*strip window .* holds no group' $(SPARE_CASES)/spares_strip_gap.log \
+	  || { echo "tests/cases/spares_strip_gap.awk does not fail on an empty strip window"; \
+	       tail -3 $(SPARE_CASES)/spares_strip_gap.log; exit 1; }
 
 # ============================================================================
 # Decoder to slice 0 channel

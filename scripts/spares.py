@@ -34,6 +34,7 @@ TIE_MASTER  = re.compile(r"^TIELO\w*$")
 SCAN_PINS   = ("SI", "QN")
 BUCKET      = 10.0
 LISTED_FAR  = 20
+PHYSICAL    = re.compile(r"^(TAPCELL|FILLER|DECAP)\w*$")
 
 
 class DefError(Exception):
@@ -182,7 +183,7 @@ def nearest_groups(targets, points):
     return found
 
 
-def check_level(path, masters, blocks, limit):
+def check_level(path, masters, blocks, limit, window):
     """Prints the level's spares and returns (level, findings)."""
     try:
         level, components, nets, chains = read_def(path)
@@ -192,7 +193,7 @@ def check_level(path, masters, blocks, limit):
 
     # ---------------------------------------------------------------- spares by group
     spares, groups, others = {}, defaultdict(dict), Counter()
-    cells = []
+    cells, block_bottoms = [], []
     for name, master, status, x, y, orient in components:
         if plain(name).startswith("spare_"):
             spares[name] = (master, status, x, y, orient)
@@ -201,10 +202,11 @@ def check_level(path, masters, blocks, limit):
                 findings.append(f"{plain(name)} is named as a spare but is no cell of a group")
             else:
                 groups[int(named[1])][named[2]] = name
-        elif master in masters:
-            cells.append((name, master, status, x, y, orient))
         elif any(fnmatch.fnmatchcase(master, pattern) for pattern in blocks):
             others[master] += 1
+            block_bottoms.append((x, y, masters[master][0] if master in masters else None))
+        elif master in masters:
+            cells.append((name, master, status, x, y, orient))
         else:
             findings.append(f"{plain(name)}: master {master} is in no LEF given and no block")
 
@@ -273,6 +275,7 @@ def check_level(path, masters, blocks, limit):
 
     # ---------------------------------------------------------------- distance to a whole group
     points, unplaced = [], 0
+    components_master = {name: master for name, master, *_ in cells}
     for name, master, status, x, y, orient in cells:
         if status == "UNPLACED":
             unplaced += 1
@@ -295,6 +298,34 @@ def check_level(path, masters, blocks, limit):
         if len(far) > LISTED_FAR:
             findings.append(f"cells farther than {limit:g} um not listed here: {len(far) - LISTED_FAR}")
 
+    # ---------------------------------------------------------------- strip under the blocks
+    # Where partitions stand in a row, the logic cells below them (the port
+    # buffers of the south strip) need a group in every window of the given
+    # width, from the first such cell to the last.
+    strip = None
+    if others and any(not fnmatch.fnmatchcase(master, "fakeregfile*") for master in others):
+        if any(width is None for *_, width in block_bottoms):
+            findings.append("a block has no size in the LEFs given, so its strip is not checked")
+            block_bottoms = []
+    if block_bottoms and any(not fnmatch.fnmatchcase(master, "fakeregfile*") for master in others):
+        bottom = min(y for _, y, _ in block_bottoms)
+        west = min(x for x, _, _ in block_bottoms)
+        east = max(x + width for x, _, width in block_bottoms)
+        xs = [x for name, x, y in points
+              if y < bottom and west <= x <= east and not PHYSICAL.match(components_master[name])]
+        if xs:
+            low, high = min(xs), max(xs)
+            centres = sorted(x for x, y in whole.values() if y < bottom)
+            empty = []
+            start = low
+            while start < high:
+                if not any(start <= x < start + window for x in centres):
+                    empty.append((start, min(start + window, high)))
+                start += window
+            strip = (low, high, bottom, len(centres), empty)
+            for first, last in empty:
+                findings.append(f"strip window {first:.1f} to {last:.1f} um under the blocks holds no group")
+
     # ---------------------------------------------------------------- report
     area = sum(masters[master][0] * masters[master][1] for master, *_ in spares.values())
     print(f"spares: {level} ({path})")
@@ -310,6 +341,10 @@ def check_level(path, masters, blocks, limit):
         distance, name, group = distances[0]
         gx, gy = whole[group]
         print(f"  {'farthest cell (um)':<24} {distance:>8.2f}  {plain(name)} to group {group} at ({gx:.3f}, {gy:.3f})")
+    if strip is not None:
+        low, high, bottom, count, empty = strip
+        print(f"  {'strip groups':<24} {count:>8}  under y {bottom:.3f} um, logic from x {low:.1f} to {high:.1f} um, "
+              f"{len(empty)} of {window:g} um windows empty")
     by_master = Counter(master for master, *_ in spares.values())
     if by_master:
         print(f"  {'master':<24} {'cells':>8}")
@@ -330,6 +365,8 @@ def main():
                         help="master, or glob of masters, of blocks and macros left out of the distance")
     parser.add_argument("--limit", type=float, default=25.0,
                         help="largest distance (um) from a placed cell to a whole group")
+    parser.add_argument("--window", type=float, default=20.0,
+                        help="width (um) of the windows of the strip under a row of blocks that each need a group")
     arguments = parser.parse_args()
 
     missing = [path for path in arguments.lef if not Path(path).is_file()]
@@ -344,7 +381,7 @@ def main():
 
     failed = 0
     for path in arguments.defs:
-        level, findings = check_level(path, masters, arguments.block, arguments.limit)
+        level, findings = check_level(path, masters, arguments.block, arguments.limit, arguments.window)
         for finding in findings:
             print(f"FAIL  {level}: {finding}")
         failed += bool(findings)
