@@ -1,5 +1,5 @@
 # ============================================================================
-# spares.mk : spare cell and decoder channel checks
+# spares.mk : spare cell and decoder channel checks and pictures
 # ============================================================================
 
 # The checks read the final DEFs as they stand, the top with the partitions'
@@ -77,3 +77,24 @@ channel-jogs-cases:
 	@grep -F "jogging $$(cat $(CHANNEL_CASES)/jog.net) " $(CHANNEL_CASES)/step.log \
 	  || { echo "tests/cases/channel_jogs_step.awk: net $$(cat $(CHANNEL_CASES)/jog.net) is not listed as jogging"; \
 	       tail -3 $(CHANNEL_CASES)/step.log; exit 1; }
+
+# ============================================================================
+# Pictures
+# ============================================================================
+
+# Placed cells of each level with the spare groups highlighted, and the
+# routed wires of the decoder to slice 0 channel.
+spare_picture = BUILD_DIR=$(BUILD)/$(1) RESOLUTION=$(2) PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+  openroad -no_init -no_splash -exit flow/spares_picture.tcl > $(BUILD)/$(1)/logs/picture_spares.log 2>&1
+
+$(foreach part,$(PARTITIONS),runs/$(part)_spares.png): runs/%_spares.png: $(BUILD)/%/final.def flow/spares_picture.tcl
+	$(call spare_picture,$*,0.1)
+runs/$(TOP)_spares.png: $(BUILD)/$(TOP)/final.def flow/spares_picture.tcl
+	$(call spare_picture,$(TOP),0.25)
+
+runs/$(TOP)_channel.png: $(BUILD)/$(TOP)/final.def flow/top/channel_picture.tcl
+	DEF=$< ABSTRACTS=$(BUILD)/$(TOP)/abstracts PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/top/channel_picture.tcl > $(BUILD)/$(TOP)/logs/picture_channel.log 2>&1
+
+.PHONY: spare-pictures
+spare-pictures: $(foreach level,$(PARTITIONS) $(TOP),runs/$(level)_spares.png) runs/$(TOP)_channel.png
