@@ -57,22 +57,31 @@ verdict constraints/flow [expr {![llength $findings]}] \
 # open pin has no path to time, so those are counted apart, and every other
 # endpoint, clock or loop that check_setup lists fails the check. The timer
 # names instances without the database's escapes.
+# Spare cells (spare_*) are left out of every list by name, because a spare
+# flop's clock is tied low and the timer lists it as an unclocked register.
+set spares    {}
 set open_scan {}
 foreach inst [$block getInsts] {
   set pin [$inst findITerm SI]
-  if {$pin ne "NULL" && [$pin getNet] eq "NULL"} {
-    dict set open_scan "[string map {\\ {}} [$inst getName]]/SI" $pin
+  if {$pin eq "NULL" || [$pin getNet] ne "NULL"} {
+    continue
   }
+  if {[string match spare_* [$inst getName]]} {
+    dict set spares [$inst getName] 1
+    continue
+  }
+  dict set open_scan "[string map {\\ {}} [$inst getName]]/SI" $pin
 }
 
 tee -quiet -variable setup_report {check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks}
 
-set heading   ""
-set listed    0
-set expected  0
-set findings  {}
-set unparsed  {}
-set open_seen 0
+set heading      ""
+set listed       0
+set expected     0
+set entries      {}
+set spare_items  {}
+set unparsed     {}
+set open_seen    0
 foreach line [split $setup_report "\n"] {
   if {[string trim $line] eq ""} {
     continue
@@ -80,14 +89,17 @@ foreach line [split $setup_report "\n"] {
   if {[regexp {^Warning: There (?:is|are) (\d+) (.+)\.$} $line -> count heading]} {
     incr expected $count
     if {$heading ne "unconstrained endpoints" && $heading ne "unconstrained endpoint"} {
-      lappend findings "$count $heading"
+      lappend entries [list $count $heading]
     }
   } elseif {$heading ne "" && [regexp {^  (\S.*)$} $line -> item]} {
     incr listed
-    if {[string match "unconstrained endpoint*" $heading] && [dict exists $open_scan $item]} {
+    if {[string match spare_* $item]} {
+      dict set spares [lindex [split $item /] 0] 1
+      dict incr spare_items $heading
+    } elseif {[string match "unconstrained endpoint*" $heading] && [dict exists $open_scan $item]} {
       incr open_seen
     } elseif {[string match "unconstrained endpoint*" $heading]} {
-      lappend findings $item
+      lappend entries [list $item]
     }
   } else {
     lappend unparsed $line
@@ -97,11 +109,28 @@ if {$listed != $expected} {
   lappend unparsed "$expected items counted, $listed listed"
 }
 
+# A heading's count less its spare pins
+set findings {}
+foreach entry $entries {
+  if {[llength $entry] == 1} {
+    lappend findings [lindex $entry 0]
+    continue
+  }
+  lassign $entry count heading
+  if {[dict exists $spare_items $heading]} {
+    incr count -[dict get $spare_items $heading]
+  }
+  if {$count > 0} {
+    lappend findings "$count $heading"
+  }
+}
+
 verdict constrained/endpoints [expr {![llength $findings]}] \
   [expr {[llength $findings] ? [examples $findings] : "every endpoint is constrained"}]
 verdict constrained/report [expr {![llength $unparsed]}] \
   [expr {[llength $unparsed] ? "not understood: [examples $unparsed]" : "check_setup read in full"}]
 puts "NOTE  constrained: $open_seen open scan inputs wait for the chains"
+puts "check_place: [dict size $spares] spare cells left out of the register and scan pin lists"
 
 # ---------------------------------------------------------------- sign-off modes
 # Each mode's branch of the constraints is read on its own clocks, so that

@@ -352,11 +352,16 @@ def clock_of(design, masters, at, instance):
     return None
 
 
+def is_spare(instance):
+    return instance.rsplit("/", 1)[-1].startswith("spare_")
+
+
 def trace(design, masters, at, start, end):
     """The scan flops from port start to port end, or None if the chain is open.
 
     Repairs buffer a flop's output into a tree, so each step searches every
-    net behind buffers and inverters for the next scan input.
+    net behind buffers and inverters for the next scan input. Spare flops
+    stand on no chain and are never taken as a stop.
     """
     net, flops = design.pins[start].net, []
     for _ in range(100000):
@@ -373,7 +378,7 @@ def trace(design, masters, at, start, end):
                     if instance == "PIN":
                         continue
                     cell = design.components[instance].master
-                    if SCAN_FLOP.match(cell) and pin == "SI":
+                    if SCAN_FLOP.match(cell) and pin == "SI" and not is_spare(instance):
                         found = instance
                         break
                     if PASS_THROUGH.match(cell) and pin == "A":
@@ -395,6 +400,9 @@ def trace(design, masters, at, start, end):
 
 def check_chains(report, level, design, masters):
     at, _ = connections(design)
+    spares = [name for name, component in design.components.items()
+              if is_spare(name) and SCAN_FLOP.match(component.master)]
+    print(f"floorplan: {len(spares)} spare flops left out of the scan chains")
     stitched, open_chains, domains = {}, [], []
     for chain, clock in CHAINS[level].items():
         start, end = f"scan_in[{chain}]", f"scan_out[{chain}]"

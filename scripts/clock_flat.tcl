@@ -89,12 +89,21 @@ proc arrival {clock scene pin} {
 # the other, less the pessimism of the part of the tree that they share,
 # which is the node where their paths meet. The worst pair under each node
 # pairs the latest sink of one branch with the earliest of another.
+# Spare flops (spare_*) have their clock tied low and are left out by name.
 set misses 0
 set network {}
+set spares {}
 puts $report [format "%-11s %-5s %10s %10s %10s  %s" clock scene sinks insertion skew "latest sink"]
 
 foreach clock [lmap clock [all_clocks] { get_name $clock }] {
-    set sinks [all_registers -clock_pins -clock $clock]
+    set sinks {}
+    foreach pin [all_registers -clock_pins -clock $clock] {
+        if {[regexp {^((?:.*/)?spare_[^/]*)/[^/]+$} [get_full_name $pin] -> instance]} {
+            dict set spares $instance 1
+        } else {
+            lappend sinks $pin
+        }
+    }
     foreach macro [get_cells -quiet -hierarchical -filter "ref_name =~ fakeregfile*"] {
         foreach pin [get_pins -quiet -of_objects $macro -filter "direction == input"] {
             if {[get_name $pin] in {rclk wclk}} {
@@ -215,6 +224,8 @@ foreach clock [lmap clock [all_clocks] { get_name $clock }] {
             $mode $clock $scene $insertion $insertion_limit $skew $skew_limit $skew_at]
     }
 }
+
+puts "clock: $mode [dict size $spares] spare cells left out of the clock sinks"
 
 # ============================================================================
 # Clock-path slew

@@ -68,6 +68,17 @@ proc net_length {net} {
   format "%.1f um half perimeter" [microns [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]]
 }
 
+# Spare cells (spare_*) are no clock sinks, since a spare flop's clock is
+# tied low, and they are left out of every sink list.
+set spares {}
+proc is_spare {name} {
+  if {![regexp {(?:^|/)(spare_[^/]*)/[^/]+$} $name -> inst]} {
+    return 0
+  }
+  dict set ::spares $inst 1
+  return 1
+}
+
 # Clock sinks below a net: register clock pins and macro clock pins, through
 # buffers and inverters.
 proc sinks_below {net} {
@@ -81,7 +92,7 @@ proc sinks_below {net} {
     if {[regexp {^(BUF|INV|HB)} $master]} {
       set out [lindex [lmap term [$inst getITerms] { expr {[$term isOutputSignal] ? $term : [continue]} }] 0]
       lappend found {*}[sinks_below [$out getNet]]
-    } else {
+    } elseif {![is_spare [$inst getName]/[[$iterm getMTerm] getName]]} {
       lappend found $iterm
     }
   }
@@ -141,7 +152,8 @@ puts "$level $stage clock gates: $gate_count"
 
 # Every register and macro clock pin at the slow corner, and the path of
 # clock cells above the earliest and the latest.
-set sinks [all_registers -clock_pins]
+set sinks [lmap pin [all_registers -clock_pins] { expr {[is_spare [get_full_name $pin]] ? [continue] : $pin} }]
+puts "$level $stage registers: [dict size $spares] spare cells left out of the clock sinks"
 foreach macro [get_cells -quiet -hierarchical -filter "ref_name =~ fakeregfile*"] {
   foreach name {rclk wclk} {
     lappend sinks [get_pins [get_full_name $macro]/$name]

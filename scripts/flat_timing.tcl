@@ -14,8 +14,19 @@ set scenes [lmap scene [sta::scenes] { $scene name }]
 # ============================================================================
 
 # Data pins of the registers and macros inside one partition instance, or in
-# the top when the instance is empty.
-set all_data [all_registers -data_pins]
+# the top when the instance is empty. Spare flops (spare_*) are tied low and
+# left out by name.
+set all_data {}
+set spares   {}
+foreach pin [all_registers -data_pins] {
+    if {[regexp {^((?:.*/)?spare_[^/]*)/[^/]+$} [get_full_name $pin] -> instance]} {
+        dict set spares $instance 1
+        continue
+    }
+    lappend all_data $pin
+}
+puts "flat: $mode [dict size $spares] spare cells left out of the register list"
+
 proc data_pins {instance} {
     global all_data instances
     set kept {}

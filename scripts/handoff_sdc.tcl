@@ -109,15 +109,22 @@ if {$check::dropped} {
 
 # ---------------------------------------------------------------- clocked registers
 # A register behind such a gate gets no rising edge either, and its paths are
-# then left untimed without a warning.
+# then left untimed without a warning. Spare flops (spare_*) have their clock
+# tied low, so they are left out by name.
 set check::unclocked {}
+set check::spares    {}
 foreach check::pin [all_registers -edge_triggered -clock_pins] {
+  if {[regexp {(?:^|/)(spare_[^/]*)/[^/]+$} [get_full_name $check::pin] -> check::spare]} {
+    dict set check::spares $check::spare 1
+    continue
+  }
   sta::redirect_string_begin
   report_arrival $check::pin
   if {![regexp {\(\S+ \^\) r -?[0-9]} [sta::redirect_string_end]]} {
     lappend check::unclocked [get_full_name $check::pin]
   }
 }
+puts "sdc: $check::level $check::mode $check::corner [dict size $check::spares] spare cells left out of the register list"
 if {[llength $check::unclocked]} {
   puts "Error: $check::sdc leaves [llength $check::unclocked] register clock pins without a rising clock edge in this timer, [lindex $check::unclocked 0] first"
   exit 1

@@ -140,6 +140,11 @@ def connection(token, stream, module):
     return module.bits(token), following
 
 
+def is_spare(instance):
+    """Spare flops (spare_*) have their scan pins tied low and stand on no chain."""
+    return instance.rsplit("/", 1)[-1].startswith("spare_")
+
+
 def index_loads(module, modules):
     """For every net, the pins that a chain can pass through."""
     for name, (cell, pins) in module.instances.items():
@@ -152,7 +157,7 @@ def index_loads(module, modules):
                 for bit, net in zip(bits, nets):
                     if child.ports.get(bit) == "input" and bit.startswith("scan_in["):
                         module.loads.setdefault(net, []).append(("partition", name, bit))
-        elif FLOP.match(cell) and pins.get("SI"):
+        elif FLOP.match(cell) and pins.get("SI") and not is_spare(name):
             module.loads.setdefault(pins["SI"][0], []).append(("flop", name, None))
         elif (BUFFER.match(cell) or INVERTER.match(cell)) and pins.get("A"):
             module.loads.setdefault(pins["A"][0], []).append(("buffer", name, None))
@@ -390,6 +395,9 @@ def main():
         print(f"scan_shift: {arguments.level}: chains {extra} have no scan_in port, FAIL")
         passed = False
     flops = all_flops(modules, top)
+    spares = [flop for flop in flops if is_spare(flop)]
+    flops = [flop for flop in flops if not is_spare(flop)]
+    print(f"scan_shift: {arguments.level} trace: {len(spares)} spare flops left out")
     outside = sorted(set(flops) - traced)
     if outside:
         print(f"scan_shift: {arguments.level}: {len(outside)} scan flops on no traced chain, "

@@ -31,4 +31,16 @@ foreach inst [[ord::get_db_block] getInsts] {
 set level [file tail [file dirname $::env(DATABASE)]]
 puts "scan_shift: $level: $left_out fill, tap and decap cells left out of the netlist"
 
+# ---------------------------------------------------------------- spare flops
+# Spare flops (spare_*) stay in the netlist, because the threshold count takes
+# every cell. Their clock and scan pins are tied low, so they stand on no
+# chain, and the trace leaves them out by name.
+set spare_flops 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]] && [$inst findITerm SI] ne "NULL"} {
+    incr spare_flops
+  }
+}
+puts "scan_shift: $level: $spare_flops spare flops in the netlist, on no chain"
+
 write_verilog -remove_cells $physical $::env(NETLIST)
