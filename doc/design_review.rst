@@ -400,3 +400,90 @@ that reading.
        model's 2,221 counted bundles, and 4 of 40 swept reads act at the
        edge of a counted bundle (make sim-eco1); the mutant that drops that
        bundle is killed (make eco1-mutants). Closed.
+
+6. Review of release 2.0
+========================
+
+The new base with spare cells (section 7 of the specification) was reviewed by
+reading the plan of the change against the requirements and the earlier
+sections of the plan, the flow's placement, stitching and tree scripts, the
+project's own checks and the sign-off command's documentation. Two timer checks
+were also run on a four-cell netlist with a tied spare flop. The review found
+that the repair stages leave a free spare flop in place, that equivalence
+checking proves a netlist with a tied spare flop equal to its RTL, and that the
+25 um bound holds inside the slice and the decoder. Findings S1 to S5 came from
+that review. Each is closed by the runs named in the table.
+
+.. list-table:: Findings on the spare cells
+   :header-rows: 1
+   :widths: 5 40 8 35 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The groups are created after global placement, so they stand in the
+       placed database that chain stitching reads, and stitching takes every
+       SDFHx1 instance. The 36 spare flops of a slice and the 18 of the
+       decoder join the chains with ``CLK`` and ``SE`` tied low, so every
+       chain is cut at its first spare. The scan shift simulation fails, and
+       the floorplan and scan rule check fails on the spare's clock.
+     - high
+     - Every spare instance carries the prefix ``spare_``, and stitching
+       leaves those instances out by name. The spare check fails when a spare
+       stands on a chain.
+     - ``make scan-shift`` through every chain at every level;
+       ``make spares-cases`` with a spare flop stitched into a chain (both
+       run 169). Closed.
+   * - S2
+     - A spare flop's ``CLK`` takes no ``core_clk`` edge. The tree stage's
+       arrival report stops at the first one, the timer lists it as an
+       unclocked register pin, which the placed design check in CI counts as
+       a finding, and the clock gate report and the hand-off SDC check stop
+       on it.
+     - high
+     - Every project script that lists registers, clock pins or scan flops
+       leaves out the prefix ``spare_`` and prints how many instances it left
+       out. The placed design check has a bad case with a spare flop that is
+       not left out.
+     - ``make check-place-regbank_slice`` in CI; ``make clock-gates``; the
+       bad case ``tests/cases/check_place_spare_flop.tcl`` (all run 169);
+       the SDC check of ``make handoff``. Closed.
+   * - S3
+     - The south strip (y = 0 to 1.62 um) holds the 2,596 port buffers from
+       x = 16 to 370 um and no group. A buffer under slice 1 at (150, 0.8) um
+       is about 98 um from the nearest group in the north strip, so the top
+       fails the 25 um bound by construction, and a metal fix at a south port
+       has no spare within reach.
+     - high
+     - About 18 groups stand 20 um apart along the strip's buffer rows,
+       which are about half full. The top's spares rise to about 5% of its
+       cells.
+     - the largest distance that ``make spares`` reports on the top, 21.9 um,
+       and its strip windows, none empty (run 169). Closed.
+   * - S4
+     - The lock still holds ``regbank_eco1.limits.toml`` and the testbench
+       of release 1.2. Once the configuration ``regbank_eco1`` is gone, a
+       locked limits file belongs to no configuration, and once ``tb/`` is
+       patched, the locked testbench files differ from it. The lock check
+       in CI then fails at every level.
+     - high
+     - The lock takes the three changed testbench files
+       (``tb/README.rst``, ``tb/regbank_model.sv``, ``tb/regbank_tb.sv``)
+       and drops ``regbank_eco1.limits.toml`` in the same step, and the
+       patch of release 1.3 is merged into ``rtl/`` and ``tb/`` in the first
+       landing of the release.
+     - the lock check in CI and in the whole sign-off of every level (runs
+       166 to 168). Closed.
+   * - S5
+     - A group was planned as about seven sites in each of two rows. From the
+       kit's LEF its 16 cells take 6.642 um of row (SDFHx1 alone is
+       1.35 um), 61 and 62 sites in its two rows. A free-site search
+       sized for seven sites would place no group.
+     - low
+     - A group takes two rows of 62 sites, 3.294 and 3.348 um of cells,
+       or 1.808 um2 (specification, section 7.2).
+     - the groups that the spare stage prints at every level: 15, 10 and
+       59 (runs 166 to 168). Closed.

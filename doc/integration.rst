@@ -312,18 +312,19 @@ registers without their synchronizers. In functional mode ``scan_en`` and
 
 The chains are stitched in the layout, so ``scan_out`` is 0 in the RTL. Chain
 n runs from ``scan_in[n]`` to ``scan_out[n]``. The chains of the stitched
-netlists of release 1.3 are listed below. The ECO put the 16 count registers
-into chain 0, between ``acknowledge_data[16]`` and ``acknowledge_data[17]``,
-which made it 796 registers long, against 780 in releases 1.0 to 1.2. The
-order of each chain is taken from the stitched netlist that is handed over.
+netlists of release 2.0 are listed below. The 16 count registers now stand in
+the RTL, so the top's three ``core_clk`` chains share them (786, 786 and 784
+registers, against 796, 780 and 780 in release 1.3). No spare flop stands on
+a chain. The order of each chain is taken from the stitched netlist that is
+handed over.
 
-.. table:: Scan chains (release 1.3)
+.. table:: Scan chains (release 2.0)
 
    ==============  ===============  ==============  ==================
    chains          instance         clock           flops
    ==============  ===============  ==============  ==================
-   0               top              ``core_clk``    796
-   1 and 2         top              ``core_clk``    780 each
+   0 and 1         top              ``core_clk``    786 each
+   2               top              ``core_clk``    784
    3               top              ``fabric_clk``  85
    4 to 7          ``u_decoder``    ``core_clk``    433, 434, 433, 434
    4q+8 to 4q+11   ``u_sliceq``     ``core_clk``    732, 733, 733, 733
@@ -634,4 +635,46 @@ moved, sized or removed (section 6 of the specification). Its hand-off views
 are written again from the ECO's database, and the partitions' views are
 those of release 1.2. The scan ports and the number of chains are unchanged,
 and chain 0 is 16 registers longer (section 6).
+
+12. Spare cells (release 2.0)
+=============================
+
+Every level of release 2.0 carries groups of spare cells for fixes that
+change metal and via layers alone (specification, section 7). A group holds
+two scan flops (``SDFHx1``), two ``NAND2xp5``, two ``NOR2xp33``, two
+``INVx2``, one each of ``AOI22xp5``, ``OAI22xp5``, ``XNOR2xp5``, ``AO21x1``,
+``OA21x2``, ``BUFx4f`` and the hold buffer ``HB1xp67``, and one ``TIELOx1``
+that ties every input of the group low. Outputs are open. Every instance is
+named ``spare_<group>_<cell>``, and every placed cell of a level lies within
+25 um of a whole group. The groups of each level are given in the following
+table (``make spares`` on the final DEFs).
+
+.. table:: Spare groups by level (release 2.0)
+
+   ===============  ======  =====  ==========  ===================================
+   level            groups  cells  area (um2)  where
+   ===============  ======  =====  ==========  ===================================
+   regbank_slice    15      240    26.90       both lane channels, the port band
+   regbank_decoder  10      160    17.93       west channel, east rows
+   regbank          59      944    105.81      north strip, columns, south strip
+   block            129     2,064  231.3       0.56% of the outline
+   ===============  ======  =====  ==========  ===================================
+
+A metal-only fix connects a spare as follows.
+
+- A gate is cut from its group's tie net ``spare_<group>_low`` at each input
+  it uses, and wired to the fix's nets. Unused inputs stay tied.
+- A flop takes its ``CLK`` from a neighbouring leaf net of the clock tree,
+  its ``SI`` and ``SE`` from the chain that passes nearest, with the chain
+  relinked around it, and its reset as logic on ``D``, since the design's
+  registers reset synchronously. ``SDFHx1`` has only ``QN``, so the chain's
+  polarity after it turns.
+- The spare's instance name stays, so every project script still leaves it
+  out of its register, clock pin and scan lists. A fix that uses a spare
+  flop must name it in its own chain and clock checks.
+
+The spare flops' clock pins are tied, so a timer lists them as unclocked
+registers unless it is asked for clocked registers only. The hand-off SDCs
+need no entry for them. Their leakage is in every power figure of release
+2.0.
 

@@ -14,7 +14,7 @@ execution engine. It stores the clause buffer, decodes the register port slots
 of one VLIW bundle per cycle, reads three 32-bit operands for each of 16 lanes,
 writes two results for each lane, and writes the 512-bit load/store and texture
 returns into the same banks. An AHB-Lite slave on its own clock sets the warp
-bases and reads status and any register.
+bases and reads the conflict status, the conflict count and any register.
 
 This document gives everything that can be seen at the ports. All cycle numbers
 count rising edges of ``core_clk``. An edge "at which a transfer is accepted" is
@@ -607,7 +607,7 @@ one handshake phase between the clocks.
      - returns the AHB slave and the fabric halves of the crossings to idle. The
        core side drops a request from the fabric within 4 core cycles of
        seeing it fall. Core state is kept, except that an access the core
-       side has already acted on takes effect (section 7.3).
+       side has already acted on takes effect (section 7.2).
 
 A transfer offered in the first cycle after a reset ends is accepted:
 ``issue_ready``, ``fill_ready`` and ``return_ready`` are high from the first
@@ -654,7 +654,7 @@ Addresses are byte offsets in the 64 KB window of ``ahb_haddr``.
      - 0
      - [15:0] bundles that set at least one bit of ``CONFLICT_STATUS[2:0]``
        since the count was last read, held at 0xFFFF; [31:16] read 0. A read
-       clears it. Writes are ignored with OKAY
+       clears it (section 7.3)
    * - 0x8000 + 4(1024w + 16r + l)
      - ``DEBUG``
      - RO
@@ -668,8 +668,7 @@ Addresses are byte offsets in the 64 KB window of ``ahb_haddr``.
 
 Writes to ``DEBUG`` and ``CONFLICT_COUNT`` are ignored. They are core-held
 accesses all the same, so they complete with OKAY, or with ERROR under the
-reset rule of section 7.2. Before release 1.3, 0x0024 was unmapped and read 0
-at once with OKAY.
+reset rule of section 7.2. Releases before 1.3 treat 0x0024 as unmapped.
 
 7.2 Access rules
 ----------------

@@ -1126,6 +1126,11 @@ Every level is well inside the 25% bound.
 6. ECO 1: conflict count
 ========================
 
+This section describes release 1.3, which is built from its own commit
+(642ceab). From release 2.0 the count is part of the RTL (section 7.1), and
+the patch, the ECO script and the configuration named below are no longer
+in the checkout.
+
 6.1 Change
 ----------
 
@@ -1220,7 +1225,207 @@ pins, and hold cells on the short count paths. The goal of
 cells, is at most 240 cells added, none moved or removed, and at most 300
 nets routed again.
 
-7. Status of the figures
+7. Release 2.0: spare cells
+===========================
+
+7.1 New base
+------------
+
+Release 2.0 is a new base layout of every level. Releases 1.0 to 1.3 carry no
+spare cells, so any later change of function must add cells and rebuild the
+base layers, as ECO 1 did (section 6). In release 2.0 the conflict count of
+section 6.1 is part of the RTL of ``regbank_core_registers`` and the AHB
+slave, the reference model holds the count and the testbench its directed
+test, so the new base starts from the function of release 1.3. This is the third change
+of the RTL after freeze, and its reason is release 1.3's sign-off of the same
+function. Release 1.3 is built from its own commit (642ceab).
+
+Every level carries groups of spare cells, which a later fix can connect by
+changing metal and via layers alone. The outline, the floorplan, the power
+grid, the clock structure and the port budgets of release 1.3 stay as they
+are. Every level is placed, routed and signed off again against its unchanged
+limits.
+
+The fill stays plain filler. No dynamic drop target is set and sign-off
+analyses static drop only, so no decoupling capacitance is planned.
+
+7.2 Spare group
+---------------
+
+A group holds 16 LVT cells, chosen for the usual metal fixes. Its cells are
+listed below with their instance names, widths from the kit's LEF and the
+inputs that each one ties low.
+
+.. table:: Cells of one spare group
+
+   ============  ========  ==========  =====  ======
+   cell          master    width (um)  row    inputs
+   ============  ========  ==========  =====  ======
+   flop0, flop1  SDFHx1    1.350 each  lower  4 each
+   nand0, nand1  NAND2xp5  0.216 each  lower  2 each
+   tie           TIELOx1   0.162       lower  none
+   nor0, nor1    NOR2xp33  0.216 each  upper  2 each
+   inv0, inv1    INVx2     0.216 each  upper  1 each
+   aoi22         AOI22xp5  0.324       upper  4
+   oai22         OAI22xp5  0.324       upper  4
+   xnor2         XNOR2xp5  0.486       upper  2
+   ao21          AO21x1    0.324       upper  3
+   oa21          OA21x2    0.378       upper  3
+   buf           BUFx4f    0.432       upper  1
+   hold          HB1xp67   0.216       upper  1
+   total         16 cells  6.642              36
+   ============  ========  ==========  =====  ======
+
+Every spare instance is named ``spare_<group>_<cell>``. All 36 inputs of a
+group, the flops' ``CLK``, ``SE`` and ``SI`` included, are tied low on the net
+``spare_<group>_low`` by the group's one tie cell. One tie cell is enough,
+because the kit's Liberty gives the tie output no fanout or load limit.
+Every output is left open.
+
+The group stands in two abutting rows. Its size follows from the widths above
+and the 0.054 um site, as given below.
+
+.. table:: Size of one spare group
+
+   =====  ================================  ==========  =====
+   row    cells                             width (um)  sites
+   =====  ================================  ==========  =====
+   lower  flop0, flop1, nand0, nand1, tie   3.294       61
+   upper  the other eleven                  3.348       62
+   group  two rows of 0.270 um              3.348       62
+   =====  ================================  ==========  =====
+
+A group therefore takes 3.348 x 0.540 um, or 1.808 um2 of row.
+
+A fix that takes a spare flop into use cuts its tie connections. Its ``CLK``
+is then connected to a neighbouring leaf net of the clock tree, its ``SI`` and
+``SE`` to the scan chain that passes it, and its reset is built as logic on
+``D``, since the design's registers reset synchronously.
+
+7.3 Grid
+--------
+
+Every placed cell must lie within 25 um (Manhattan, centre to centre) of a
+whole group. The groups stand on a square grid of 20 um pitch over the
+standard-cell rows of each level. On a square grid of pitch p the point
+farthest from every grid point is the middle of a square, p/2 + p/2 = p away,
+so a 20 um pitch leaves 5 um of the 25 um bound for a group's move to free
+sites and for the legalizer.
+
+Each level sets the phase of its grid so that the grid columns or rows fall
+on the middle of its narrow row regions, as given below.
+
+.. table:: Grid phase of each level
+
+   ===============  ==============  ==========================================
+   level            phase x, y      row region on a grid line
+   ===============  ==============  ==========================================
+   regbank_slice    19.17, 10.0 um  middle of the west lane channel (9.45 to
+                                    28.89 um), so the next column falls in the
+                                    east lane channel
+   regbank_decoder  7.02, 10.0 um   middle of the 14.04 um west channel
+   regbank          6.696, 2.33 um  middle of the 13.392 um west column, and
+                                    102.33 um, the middle of the north strip's
+                                    rows, which puts a row of points 1.5 um
+                                    above the south strip
+   ===============  ==============  ==========================================
+
+A grid point takes the nearest free two-row place within 8 um (0.4 of a
+pitch), unless a group already stands within 10 um of it. A point that no row
+reaches, over a macro, its halo or a channel, stays empty. At the top a second
+grid of 10 um pitch covers the box of the cells of ``u_ahb_slave`` and
+``u_core_registers``, where the register map is kept. A last pass walks every
+row at 1 um steps and adds a group wherever a row site is still more than
+22 um from every group, placed 11 um ahead of that site in x and y where a
+free place there still reaches it. The 3 um between 22 um and the bound is
+kept for the legalizer's moves of the cells around the groups.
+
+A spare 25 um away costs a route of about that length, which adds about 10 to
+15 ps at SS on M2 to M5. A metal fix can afford that on most paths. The least
+setup slack of the partitions is +6.2 ps (the slice's return pass), so a fix
+on such a path takes a nearer spare or resizes a cell.
+
+7.4 Groups by level
+-------------------
+
+In a slice the groups run down the middle of both lane channels, 20 um
+apart from 30 um up, and stand three in a row across the band of port
+registers at 10 um, one at the top of the band between the channels, and
+three more at the band's west and east edges. In the decoder they form two columns,
+one down the west channel beside the clause buffer and one in the rows east
+of it at the broadcast registers. In the top they stand along the north
+strip, 10 um apart over the AHB slave and the core registers (x 23.5 to
+192.6 um) and 20 um apart elsewhere, in the west and east columns, and every
+20 um along the buffer rows of the south strip, from 26.7 to 366.7 um.
+
+The planned and built groups of each level are given below. The built
+figures are those that the spare stage printed and ``make spares`` read from
+the final DEFs of this release. Each group takes 1.808 um2 of row and 1.807
+um2 of cell area.
+
+.. table:: Spare cells by level
+
+   ========================  =================  ===============================
+   level                     planned            built
+   ========================  =================  ===============================
+   each slice                about 18 groups    15 groups, 240 cells, 26.90 um2
+   decoder                   about 9 groups     10 groups, 160 cells, 17.93 um2
+   top                       about 50 groups    59 groups, 944 cells, 105.81
+                                                um2
+   block                     about 131 groups,  129 groups, 2,064 cells,
+                             about 230 um2      231.3 um2, 0.56% of the outline
+   ========================  =================  ===============================
+
+Every grid point of a slice over its band and channels found a place, and
+three groups more cover the band's corners. The top has
+more groups than planned, because its east column, 17.7 um wide, is wider
+than one grid column reaches, and three groups were added there.
+
+7.5 Placement and names
+-----------------------
+
+A spare stage of each level's flow creates the groups after global placement
+and before detailed placement, so that the logic is legalized around them. It
+finds free sites by query of the rows, the fixed cells, the macros and their
+halos, and prints every group with its cells. The gates are ``dont_touch``.
+The flops are left without ``dont_touch``, because a ``dont_touch`` flop
+stops the tree builder. Every spare is FIXED, so no later stage sizes, moves or
+removes one. No spare stands in a scan chain or on a clock net. At a pinned
+thread count the stage places exactly the same groups on every run.
+
+Every project script that lists registers, clock pins or scan flops leaves out
+the instances whose names begin with ``spare_`` and prints how many it left
+out. These are chain stitching, the tree stage's reports, the placed design
+check, the floorplan and scan rule check, the clock gate report, the hand-off
+SDC check, flat clock, flat timing and the scan shift simulation. The
+four-state check runs on the RTL, which holds no spare. The timer lists the
+spare flops as unclocked registers only where a script asks it without that
+filter. Sign-off needs no entry for the spares, and their leakage counts in
+the power figures.
+
+7.6 Spare check
+---------------
+
+``make spares`` reads the final DEF of each level and prints its groups, its
+spare cells by master, and the largest distance from a placed cell to the
+centre of a whole group. It fails when a level has no group, a group lacks a
+master, a spare input is not on a tie cell, a spare output is connected, a
+spare stands on a scan chain, a spare is not FIXED, or a cell is more than
+25 um from every whole group. ``make spares-cases`` runs the check on a DEF
+without spares and on one with a spare flop stitched into a chain, and
+requires it to fail on both.
+
+7.7 Decoder to slice 0
+----------------------
+
+The decoder's east pins take the heights and layers of slice 0's west pins on
+the same nets. The slice's floorplan stage writes a pin abstract and the
+decoder's pin placement reads it, so the decoder's floorplan follows the
+slice's. The nets across the 3.024 um channel then run straight, as those
+between two slices do. ``make channel-jogs`` counts the nets that jog in that
+channel and fails on any.
+
+8. Status of the figures
 ========================
 
 The planned figures in this document were derived from the cell estimates and

@@ -127,3 +127,8 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,util_pct,cells,commi
 162,regbank_slice,sign-off --release,7.7,,10.9,0,0,,,,642ceab,SIGNOFF PASS with the release bars in the clean checkout of run 161
 163,regbank_decoder,sign-off --release,9.3,,10.1,0,0,,,,642ceab,SIGNOFF PASS with the release bars in the clean checkout of run 161
 164,all,make handoff,,,,,,,,,642ceab,in the clean checkout of run 161: the top's views written from the ECO's database (GDS equal to it; netlist holds the count registers) and the partitions' of release 1.2; every stand-alone SDC passes its plain STA check in both modes at SS and FF with the same unconstrained counts as run 151
+165,regbank_slice,sign-off,6.2,,10.3,0,0,2853.6,,18333,9bccb3e,SIGNOFF FAIL on record alone: cell area 2853.6 um2 against 2790.3 recorded for release 1.3; 15 spare groups of 16 cells; every other check passes; least setup on the return pass ret_in_data[141] to ret_out_data[13]
+166,regbank_decoder,sign-off,11.8,,10.4,0,0,1284.6,,8874,9bccb3e,SIGNOFF PASS and recorded; 10 spare groups; east pins on slice 0's west pins; 17.38 mW; drop 0.151%/0.160%
+167,regbank_slice,sign-off,6.2,,10.3,0,0,2853.6,,18333,9bccb3e,SIGNOFF PASS and recorded; 32.71 mW; drop 0.235%/0.225%
+168,regbank,sign-off,51.0,,8.5,0,3664,2194.7,,17453,9bccb3e,SIGNOFF OPEN on the drc tool row alone: 3664 M4.W.3 markers in the 88 windows drawn all on register file pins (make check-macro-pads); 59 spare groups; 157.24 mW; drop 0.656%/1.038%; coverage 549/549 and 156/157; mutants 29/30 and 19/20; recorded
+169,all,own checks,53.0,,9.1,,,,,99659,9bccb3e,flat setup +53.0 ps SS and hold +9.1 ps FF in func and shift; insertion 336.4 ps; skew 63.4 ps SS and 40.2 ps FF; spreads slices 15.1 decoder 15.5 top 9.6 trunk 8.6 ps; scan shift 24 chains (786 786 784 85); SLVT 5.5%; spares 129 groups farthest cell 21.9 um; 259 of 259 channel nets straight; layouts of a fresh clone at 8 threads equal byte for byte

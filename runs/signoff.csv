@@ -17,19 +17,19 @@ regbank,bench_return_latency_cycles_slice3,3
 regbank,bench_return_latency_spread_cycles,0
 regbank,bench_workload_end_ns,6160.8
 regbank,bench_workload_start_ns,532.8
-regbank,cell_area_um2,2070.7
+regbank,cell_area_um2,2194.73
 regbank,core_area_um2,41213.6
 regbank,die_area_um2,41213.6
-regbank,excepted_endpoints,551
+regbank,excepted_endpoints,583
 regbank,exceptions,11
-regbank,hold_slack_ns,0.008718
+regbank,hold_slack_ns,0.00851
 regbank,max_delays_ns,0.9375
 regbank,period_ns,0.9375
-regbank,power_mw,156.262
-regbank,setup_slack_ns,0.03415
-regbank,synth_cells,8519
-regbank,timed_endpoints,18434
-regbank,wire_length_um,126552
+regbank,power_mw,157.239
+regbank,setup_slack_ns,0.050977
+regbank,synth_cells,8620
+regbank,timed_endpoints,18498
+regbank,wire_length_um,129363
 regbank_decoder,bench_bundles_per_cycle,1
 regbank_decoder,bench_cycles,6640
 regbank_decoder,bench_issue_latency_cycles,6
@@ -48,18 +48,18 @@ regbank_decoder,bench_return_latency_cycles_slice3,3
 regbank_decoder,bench_return_latency_spread_cycles,0
 regbank_decoder,bench_workload_end_ns,6160.8
 regbank_decoder,bench_workload_start_ns,532.8
-regbank_decoder,cell_area_um2,1272.48
+regbank_decoder,cell_area_um2,1284.6
 regbank_decoder,core_area_um2,3252.74
 regbank_decoder,die_area_um2,3317.24
 regbank_decoder,excepted_endpoints,0
 regbank_decoder,exceptions,2
-regbank_decoder,hold_slack_ns,0.010145
+regbank_decoder,hold_slack_ns,0.010362
 regbank_decoder,period_ns,0.9375
-regbank_decoder,power_mw,17.4286
-regbank_decoder,setup_slack_ns,0.009318
+regbank_decoder,power_mw,17.3777
+regbank_decoder,setup_slack_ns,0.011768
 regbank_decoder,synth_cells,6578
 regbank_decoder,timed_endpoints,8054
-regbank_decoder,wire_length_um,50901.6
+regbank_decoder,wire_length_um,50329.7
 regbank_eco1,bench_bundles_per_cycle,1
 regbank_eco1,bench_cycles,6640
 regbank_eco1,bench_issue_latency_cycles,6
@@ -109,16 +109,16 @@ regbank_slice,bench_return_latency_cycles_slice3,3
 regbank_slice,bench_return_latency_spread_cycles,0
 regbank_slice,bench_workload_end_ns,6160.8
 regbank_slice,bench_workload_start_ns,532.8
-regbank_slice,cell_area_um2,2790.35
+regbank_slice,cell_area_um2,2853.61
 regbank_slice,core_area_um2,7411.31
 regbank_slice,die_area_um2,7558.27
 regbank_slice,excepted_endpoints,1310
 regbank_slice,exceptions,5
-regbank_slice,hold_slack_ns,0.010858
-regbank_slice,max_delays_ns,2.27171
+regbank_slice,hold_slack_ns,0.010267
+regbank_slice,max_delays_ns,2.30696
 regbank_slice,period_ns,0.9375
-regbank_slice,power_mw,32.4572
-regbank_slice,setup_slack_ns,0.007654
+regbank_slice,power_mw,32.7145
+regbank_slice,setup_slack_ns,0.006189
 regbank_slice,synth_cells,11877
 regbank_slice,timed_endpoints,16336
-regbank_slice,wire_length_um,250877
+regbank_slice,wire_length_um,251670
