@@ -360,16 +360,18 @@ The shares and the worst drops measured at sign-off are given below.
    ==========  =====  =============  =============  =====
    level       share  VDD            VSS            run
    ==========  =====  =============  =============  =====
-   top         2.2%   0.651%         1.044%         147
-   each slice  0.3%   0.224%         0.225%         144
-   decoder     0.3%   0.148%         0.136%         145
-   total       2.5%   0.88% at most  1.27% at most
+   top         2.2%   0.656%         1.038%         168
+   each slice  0.3%   0.235%         0.225%         167
+   decoder     0.3%   0.151%         0.160%         166
+   total       2.5%   0.89% at most  1.26% at most
    ==========  =====  =============  =============  =====
 
 Release 1.1 gates each register-file clock pin with its port's enable. At
-release 1.2 the block draws 156.3 mW at the workload's activity (run 147),
-32.5 mW in each slice and 17.4 mW in the decoder (runs 144 and 145), most of
-it still in the bank macros under the slice row; the clock subtrees of
+release 2.0 the block draws 157.2 mW at the workload's activity (run 168),
+32.7 mW in each slice and 17.4 mW in the decoder (runs 167 and 166). Most of
+it is still drawn in the bank macros under the slice row, and the spares'
+leakage is included. At release 1.2 the block drew 156.3 mW (run 147), 32.5 mW in each
+slice and 17.4 mW in the decoder (runs 144 and 145); the clock subtrees of
 release 1.2 add 0.4 mW a slice to release 1.1's 154.0 mW. Release 1.0 drew
 266.7 mW, with 58.9 mW a slice and 22.3 mW in the decoder, and its drops were
 1.17% and 1.50% at the top. These figures and the drops rest on the macros'
@@ -581,17 +583,18 @@ The limits that an integrator should know are listed below.
        only, which all corners read with a 10% derate. Any figure that
        passes through a macro is an estimate (section 9).
    * - block size
-     - The block as laid out has 97,212 cells (release 1.3) against the first
-       estimate of 113,000, which was made before synthesis. The laid-out count is the
-       corrected size, and no logic was added to reach a size.
+     - The block as laid out has 99,659 cells (release 2.0), 2,064 of them
+       spares, against the first estimate of 113,000, which was made before
+       synthesis. The laid-out count is the corrected size, and no logic was
+       added to reach a size.
    * - drc rule M4.W.3
-     - The sign-off of the ECO's top (run 160) passes all checks but drc,
-       which marks 4,165 edges of rule M4.W.3 (4,229 at the top of release
-       1.2, run 147). All markers lie on the M4 supply bars of the 35
-       register files, which the kit ships without layout, so the deck sees
-       the partitions' via pads without the bars under them. The item stands
-       in ``signoff/pending`` as a tool row, and the top ends SIGNOFF OPEN
-       with it.
+     - The sign-off of the top (run 168) passes all checks but drc, which
+       marks 3,664 edges of rule M4.W.3 in the windows that it drew (4,165
+       on the top of release 1.3, run 160). All markers lie on the M4 supply
+       bars of the 35 register files, which the kit ships without layout, so
+       the deck sees the partitions' via pads without the bars under them.
+       The item stands in ``signoff/pending`` as a tool row, and the top ends
+       SIGNOFF OPEN with it.
    * - south pins of the abstract
      - The block's abstract keeps its obstruction over the south pins
        (section 2.2). The top's router met spacing faults at the partitions'

@@ -6,10 +6,115 @@
 Register bank releases
 =========================================
 
-1. Release 1.3
+1. Release 2.0
 ==============
 
 1.1 Contents
+------------
+
+Release 2.0 is a new base layout of every level (specification, section 7).
+The conflict count of release 1.3 is part of the RTL (commit 22c594d merged
+the patch of release 1.3 unchanged), so the new base starts from the function
+that release 1.3 signed off, and eco/, the ECO's script and its sign-off
+configuration have left the main line. Every level carries groups of 16
+spare cells on a 20 um grid over its rows, which a later fix can connect by
+changing metal and via layers alone: 15 groups in each slice, 10 in the
+decoder and 59 in the top, 129 groups and 2,064 cells in the block, 231.3 um2
+or 0.56% of the outline. The decoder's east pins take the heights and layers
+of slice 0's west pins, so every net across that channel runs straight. The
+outline, floorplan, power grid, clock structure, port budgets and locked
+limits of release 1.3 stay. The run record is runs/165-spare-cells.rst.
+
+1.2 Figures of 1.3 and 2.0
+--------------------------
+
+The main figures of both releases are given side by side below. Those of 2.0
+come from runs 166 to 169, on layouts that a fresh clone rebuilt byte for
+byte. Cells exclude fill and taps and include the spares, which are also
+given alone. The power and drop figures rest on the macros' typical-only view
+and are estimates.
+
+.. table:: Release 1.3 and 2.0
+
+   ======================================  ======================  ======================
+   figure                                  1.3                     2.0
+   ======================================  ======================  ======================
+   cells of the block / spares             97,212 / 0              99,659 / 2,064
+   top cells / spares                      16,417 / 0              17,453 / 944
+   setup at SS, slice / decoder / top      +7.7 / +9.3 / +36.1 ps  +6.2 / +11.8 / +51.0 ps
+   hold at FF, slice / decoder / top       +10.9 / +10.1 / +7.5    +10.3 / +10.4 / +8.5
+                                           ps                      ps
+   flat setup at SS / hold at FF           +35.7 / +9.2 ps         +53.0 / +9.1 ps
+   spread slices / decoder                 19.9 / 20.5 ps          15.1 / 15.5 ps
+   spread top's registers / trunk          11.9 / 14.2 ps          9.6 / 8.6 ps
+   flat skew at SS / FF                    70.5 / 43.1 ps          63.4 / 40.2 ps
+   flat insertion at SS                    325.9 ps                336.4 ps
+   power of the block                      156.30 mW               157.24 mW
+   drop VDD / VSS at the top               0.651 / 1.044%          0.656 / 1.038%
+   scan chains 0 / 1 / 2 / 3               796 / 780 / 780 / 85    786 / 786 / 784 / 85
+   SLVT share                              4.9%                    5.5%
+   decoder channel nets jogging            243 of 259              0 of 259
+   top DRC markers, M4.W.3                 4,165                   3,664 in 88 windows
+   mutants, top: all / control             29 of 30 / 19 of 20     29 of 30 / 19 of 20
+   coverage, top: lines / branches         549 of 549 / 156 of     549 of 549 / 156 of
+                                           157                     157
+   ======================================  ======================  ======================
+
+1.3 Open items
+--------------
+
+Every open item of release 2.0 is listed below with its figure. The first is
+the only one that a sign-off check reports. The items of release 1.2 in
+section 3.4 stand, apart from the decoder's macro clocks, its jogging channel
+nets and the drc count, which release 2.0 changes as listed here.
+
+.. list-table:: Open items of release 2.0
+   :header-rows: 1
+
+   * - item
+     - figure
+     - cause
+   * - top drc, rule M4.W.3
+     - 3,664 markers in the 88 windows drawn (run 168), all on the register
+       files' M4 supply bars
+     - As in releases 1.0 to 1.3: the register files have no layout in the
+       kit, so the top's deck sees the pads of the partitions' vias onto
+       the bars without the bars. ``make check-macro-pads`` holds every
+       marker to a macro pin. Tried again with sign-off 1.6d; the item
+       stands in the pending list as a tool row.
+   * - slice setup slack
+     - +6.2 ps on the return pass (ret_in_data[141] to ret_out_data[13]),
+       +7.7 ps in release 1.3
+     - The new placement around the spares. A metal fix on a path of that
+       slack cannot take a spare 25 um away (specification, section 7.3).
+   * - spare group counts
+     - slice 15 against about 18 planned, top 59 against about 50
+     - The slice's grid points all fell on its channels and band, and the
+       top's 17.7 um east column needed three more groups.
+   * - spare flops once used
+     - every project script leaves instances named ``spare_`` out of its
+       register, clock pin and scan lists
+     - A fix that takes a spare flop into use must name it in its own chain
+       and clock checks (integration notes, section 12).
+   * - no spare wired up
+     - none used
+     - Release 2.1 is to show a metal-only fix on this base.
+   * - decoder macro clocks
+     - within 3 ps of the middle of the register window (run 166)
+     - Closed: 6 to 13 ps late in release 1.2.
+   * - mutant survivors
+     - top 20 (a bank write enable stuck at 1) and 90 (the return launch
+       data loaded in every cycle), as in release 1.2
+     - Survivor 20 is caught by the macro enable checker in ``make sim``;
+       90 was reasoned equivalent in release 1.2. No new test was written.
+   * - typical-only register file view
+     - every path through a macro, power and drop
+     - These figures are estimates, since the kit gives the macros one view.
+
+2. Release 1.3
+==============
+
+2.1 Contents
 ------------
 
 Release 1.3 adds the register ``CONFLICT_COUNT`` at 0x0024, a read-to-clear
@@ -40,7 +145,7 @@ build folder built release 1.2, applied the ECO and gave the verdicts below
 162 and 163), and ``make handoff`` then built every view in the same
 checkout (run 164).
 
-1.2 Verdicts
+2.2 Verdicts
 ------------
 
 The verdict of each level is given in the following table.
@@ -69,7 +174,7 @@ mutants of the new lines and their bad case, the four-state check, the
 faulty memory wrappers, flat timing, flat clock, the floorplan check and
 utilization.
 
-1.3 Figures of 1.2 and 1.3
+2.3 Figures of 1.2 and 1.3
 --------------------------
 
 The main figures of both releases are given side by side below. Those of
@@ -104,12 +209,12 @@ and are estimates.
 The partitions' figures are those of release 1.2 (slice +7.7 and +10.9 ps,
 decoder +9.3 and +10.1 ps, runs 157 and 158).
 
-1.4 Open items
+2.4 Open items
 --------------
 
 Every open item of release 1.3 is listed below with its figure. The first is
 the only one that a sign-off check reports. The items of release 1.2 in
-section 2.4 stand as they are, apart from its drc count.
+section 3.4 stand as they are, apart from its drc count.
 
 .. list-table:: Open items of release 1.3
    :header-rows: 1
@@ -151,10 +256,10 @@ section 2.4 stand as they are, apart from its drc count.
      - every path through a macro, power and drop
      - These figures are estimates, since the kit gives the macros one view.
 
-2. Release 1.2
+3. Release 1.2
 ==============
 
-2.1 Contents
+3.1 Contents
 ------------
 
 Release 1.2 is commit a68b866 of this repository. It builds each partition's
@@ -176,7 +281,7 @@ build folder gave the verdicts below (run 148), each level that passed was
 run again with the release bars (runs 149 and 150), and ``make handoff`` then
 built every view in the same checkout (run 151).
 
-2.2 Verdicts
+3.2 Verdicts
 ------------
 
 The verdict of each level is given in the following table.
@@ -206,7 +311,7 @@ utilization. Each level's record check passed against runs 144, 145 and 147,
 and every routed layout (DEF) equals that of those runs byte for byte. The
 run took 2,116 s on 8 threads.
 
-2.3 Figures of 1.1 and 1.2
+3.3 Figures of 1.1 and 1.2
 --------------------------
 
 The main figures of both releases are given side by side below. Those of 1.2
@@ -237,7 +342,7 @@ are estimates.
    mutants, slice: all / control          29 of 30 / 19 of 20        30 of 30 / 19 of 20
    =====================================  =========================  =========================
 
-2.4 Open items
+3.4 Open items
 --------------
 
 Every open item of release 1.2 is listed below with its figure. The first is
@@ -288,10 +393,10 @@ the only one that a sign-off check reports.
      - every path through a macro, power and drop
      - These figures are estimates, since the kit gives the macros one view.
 
-3. Release 1.1
+4. Release 1.1
 ==============
 
-3.1 Contents
+4.1 Contents
 ------------
 
 Release 1.1 is commit 2c2179e of this repository. It gates each clock pin of
@@ -314,7 +419,7 @@ run again with the release bars (runs 135 and 136). ``make handoff`` then
 built every view in the same checkout and each stand-alone SDC passed its
 check in plain STA (run 137).
 
-3.2 Verdicts
+4.2 Verdicts
 ------------
 
 The verdict of each level is given in the following table.
@@ -341,7 +446,7 @@ scan shift simulation through all 24 chains, the SLVT share, the four-state
 check, the faulty memory wrappers, flat timing, flat clock, the floorplan
 check and utilization. The run took 2,075 s on 8 threads.
 
-3.3 Figures of 1.0 and 1.1
+4.3 Figures of 1.0 and 1.1
 --------------------------
 
 The main figures of both releases are given side by side below. Those of 1.1
@@ -372,7 +477,7 @@ typical-only view and are estimates.
    mutants at the top, all / control      29 of 30 / 19 of 20     29 of 30 / 19 of 20
    =====================================  ======================  ======================
 
-3.4 Open items
+4.4 Open items
 --------------
 
 Every open item of release 1.1 is listed below with its figure. The first is
@@ -416,10 +521,10 @@ the only one that a sign-off check reports.
      - every path through a macro, power and drop
      - These figures are estimates, since the kit gives the macros one view.
 
-4. Release 1.0
+5. Release 1.0
 ==============
 
-4.1 Contents
+5.1 Contents
 ------------
 
 Release 1.0 is commit 6d42c61 of this repository. It holds the RTL of
@@ -441,7 +546,7 @@ partitions, which a clean build no longer writes, and stopped on a missing
 file. It reads the routed abstracts since commit 2960352, and it passed after
 that commit in the same build.
 
-4.2 Verdicts
+5.2 Verdicts
 ------------
 
 The verdict of each level is given in the following table.
@@ -464,7 +569,7 @@ The verdict of each level is given in the following table.
 
 The block is not signed off, because the top is open on one item.
 
-4.3 Open items
+5.3 Open items
 --------------
 
 Every open item is listed below with its figure. The first is the only one

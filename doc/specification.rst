@@ -1432,17 +1432,16 @@ The planned figures in this document were derived from the cell estimates and
 the kit's views before the first synthesis, and they remain the targets. The
 measured figures beside them come from the runs named with them.
 
-Both partitions are signed off at release 1.2 and stand unchanged in release
-1.3: the slice (runs 144 and 157) and the decoder (runs 145 and 158) end
-SIGNOFF PASS. The top of release 1.3, the routed top of release 1.2 after
-ECO 1 (section 6), passes all checks of its whole sign-off except drc (run
-160), which marks 4,165 edges of rule M4.W.3. All markers lie on the M4
-supply bars of the kit's register files, which the kit ships without layout,
-and the item stands in ``signoff/pending`` as a tool row, as it did for the
-top of release 1.2 (run 147). Flat timing and flat clock insertion and skew
-across the levels meet their limits, and every level's clock spread is
-within its share (run 160). In the sign-off bench of runs 157, 158 and 160,
-each slice shows an issue latency of 6 cycles and a return latency of 3.
+Release 2.0 rebuilds every level with its spares (section 7). The slice
+(run 167) and the decoder (run 166) end SIGNOFF PASS. The top passes all
+checks of its whole sign-off except drc (run 168), which marks 3,664 edges
+of rule M4.W.3 in the windows that it drew. All markers lie on the M4 supply
+bars of the kit's register files, which the kit ships without layout, and
+the item stands in ``signoff/pending`` as a tool row, as it did for the tops
+of releases 1.0 to 1.3. Flat timing and flat clock insertion and skew across
+the levels meet their limits, and every level's clock spread is within its
+share (run 169). In the sign-off bench of runs 166 to 168, each slice shows
+an issue latency of 6 cycles and a return latency of 3.
 
 The whole ``make signoff`` from a clean checkout of release 1.3 is run 161,
 and that of release 1.2 run 148. Releases 1.0 and 1.1 were run 124 and run
