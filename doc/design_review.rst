@@ -450,7 +450,7 @@ that review. Each is closed by the runs named in the table.
        not left out.
      - ``make check-place-regbank_slice`` in CI; ``make clock-gates``; the
        bad case ``tests/cases/check_place_spare_flop.tcl`` (all run 169);
-       the SDC check of ``make handoff``. Closed.
+       the SDC check of ``make handoff`` (run 173). Closed.
    * - S3
      - The south strip (y = 0 to 1.62 um) holds the 2,596 port buffers from
        x = 16 to 370 um and no group. A buffer under slice 1 at (150, 0.8) um

@@ -601,9 +601,9 @@ The limits that an integrator should know are listed below.
        south pins under such an obstruction (run 116), and no chip router has
        been tried on the block's south pins.
    * - sign-off from a clean checkout
-     - ``make signoff`` rebuilds all levels from the checkout, applies the
-       ECO and signs it off. Run 161 did so for release 1.3 from a fresh
-       clone with the verdicts above, and run 148 for release 1.2.
+     - ``make signoff`` rebuilds all levels from the checkout and signs them
+       off. Run 170 did so for release 2.0 from a fresh clone with the
+       verdicts above, run 161 for release 1.3 and run 148 for release 1.2.
 
 11. Changes in release 1.3
 ==========================

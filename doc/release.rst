@@ -24,8 +24,46 @@ or 0.56% of the outline. The decoder's east pins take the heights and layers
 of slice 0's west pins, so every net across that channel runs straight. The
 outline, floorplan, power grid, clock structure, port budgets and locked
 limits of release 1.3 stay. The run record is runs/165-spare-cells.rst.
+Release 2.0 is commit dd5b8fd of this repository.
 
-1.2 Figures of 1.3 and 2.0
+The release was made from a clean checkout. ``make signoff`` on an empty
+build folder built every level and gave the verdicts below (run 170), each
+level that passed was run again with the release bars (runs 171 and 172),
+and ``make handoff`` then built every view in the same checkout (run 173).
+Every final DEF of run 170 equals that of runs 166 to 168 byte for byte.
+
+1.2 Verdicts
+------------
+
+The verdict of each level is given in the following table.
+
+.. list-table:: Verdicts of release 2.0
+   :header-rows: 1
+
+   * - level
+     - make signoff (run 170)
+     - release bars
+   * - regbank_slice
+     - SIGNOFF PASS
+     - SIGNOFF PASS (run 171)
+   * - regbank_decoder
+     - SIGNOFF PASS
+     - SIGNOFF PASS (run 172)
+   * - regbank
+     - SIGNOFF OPEN, drc on the tool row alone
+     - not run, since the level is open
+
+The block is not signed off, because the top is open on one item, so
+``make signoff`` ends with an error. Every own check of ``make signoff``
+passed in the same run: the register file pad check (3,664 of 3,664 markers
+on macro pins), the spare check and its four bad cases, the decoder channel
+check and its bad case, the scan shift simulation through all 24 chains, the
+SLVT share, the twelve bench runs with the macro checkers, the faulty memory
+wrappers, the 23 mutants of the count's lines and their bad case, the
+four-state check, flat timing, flat clock, the floorplan check and
+utilization.
+
+1.3 Figures of 1.3 and 2.0
 --------------------------
 
 The main figures of both releases are given side by side below. Those of 2.0
@@ -60,7 +98,7 @@ and are estimates.
                                            157                     157
    ======================================  ======================  ======================
 
-1.3 Open items
+1.4 Open items
 --------------
 
 Every open item of release 2.0 is listed below with its figure. The first is

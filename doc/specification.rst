@@ -1443,8 +1443,8 @@ the levels meet their limits, and every level's clock spread is within its
 share (run 169). In the sign-off bench of runs 166 to 168, each slice shows
 an issue latency of 6 cycles and a return latency of 3.
 
-The whole ``make signoff`` from a clean checkout of release 1.3 is run 161,
-and that of release 1.2 run 148. Releases 1.0 and 1.1 were run 124 and run
+The whole ``make signoff`` from a clean checkout of release 2.0 is run 170,
+that of release 1.3 run 161 and that of release 1.2 run 148. Releases 1.0 and 1.1 were run 124 and run
 134.
 
 Every figure that rests on the typical-only SRAM model is an estimate. These

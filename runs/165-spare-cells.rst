@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. 165-spare-cells.rst : release 2.0 base with spares, runs 165 to 169
+.. 165-spare-cells.rst : release 2.0 base with spares, runs 165 to 173
 .. ===========================================================================
 
 ===========================================
@@ -153,7 +153,42 @@ though the tree scripts are those of release 1.3: the spare flops were never
 sinks, and the new placements gave the tree builder other clusters. The flat
 insertion rose by 10.5 ps with them and stays far inside 595 ps.
 
-6. Failed or unchecked
+6. Clean checkout
+=================
+
+``make signoff`` in a fresh clone of commit dd5b8fd with an empty build
+folder took 2,266 s (run 170). Its final DEFs equal those of runs 166 to 168
+byte for byte, and the record item passes at all three levels:
+
+.. code-block:: text
+
+   signoff-regbank_slice    pass   828 s
+   signoff-regbank_decoder  pass   324 s
+   signoff-regbank          open   726 s
+   check-macro-pads         pass    26 s
+   spares                   pass     6 s
+   spares-cases             pass    12 s
+   channel-jogs             pass     2 s
+   channel-jogs-cases       pass     3 s
+   scan-shift               pass    11 s
+   slvt-share               pass     3 s
+   sim                      pass     8 s
+   sim-gate-cases           pass     9 s
+   count-mutants            pass   209 s
+   count-mutants-cases      pass    14 s
+   xcheck                   pass     2 s
+   flat-timing              pass    22 s
+   clock-flat               pass    16 s
+   check-floorplan          pass    33 s
+   utilization              pass    11 s
+
+The slice and the decoder then passed with the release bars (runs 171 and
+172), and ``make handoff`` built every view in the same checkout (run 173).
+Its stand-alone SDC check left out 30, 20 and 118 spare cells and gave the
+unconstrained counts of release 1.3 (0 at the partitions, 2 in func and 9 in
+shift at the top).
+
+7. Failed or unchecked
 ======================
 
 - Run 165 failed on its record, as described in section 4, and the slice's

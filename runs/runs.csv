@@ -132,3 +132,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,util_pct,cells,commi
 167,regbank_slice,sign-off,6.2,,10.3,0,0,2853.6,,18333,9bccb3e,SIGNOFF PASS and recorded; 32.71 mW; drop 0.235%/0.225%
 168,regbank,sign-off,51.0,,8.5,0,3664,2194.7,,17453,9bccb3e,SIGNOFF OPEN on the drc tool row alone: 3664 M4.W.3 markers in the 88 windows drawn all on register file pins (make check-macro-pads); 59 spare groups; 157.24 mW; drop 0.656%/1.038%; coverage 549/549 and 156/157; mutants 29/30 and 19/20; recorded
 169,all,own checks,53.0,,9.1,,,,,99659,9bccb3e,flat setup +53.0 ps SS and hold +9.1 ps FF in func and shift; insertion 336.4 ps; skew 63.4 ps SS and 40.2 ps FF; spreads slices 15.1 decoder 15.5 top 9.6 trunk 8.6 ps; scan shift 24 chains (786 786 784 85); SLVT 5.5%; spares 129 groups farthest cell 21.9 um; 259 of 259 channel nets straight; layouts of a fresh clone at 8 threads equal byte for byte
+170,all,clean make signoff,51.0,,8.5,0,3664,,,99659,dd5b8fd,fresh clone and empty build in 2266 s: slice and decoder SIGNOFF PASS and the top SIGNOFF OPEN on the drc tool row alone with record passing at all three; every final DEF equal byte for byte to runs 166 to 168; every own check passes (pads 3664 of 3664 on macro pins; spares and 4 bad cases; 259 channel nets straight and its bad case; 24 chains; SLVT 5.5%; bench; gate cases; 23 count mutants and their case; four-state; flat +53.0/+9.1 ps; flat clock; floorplan; utilization)
+171,regbank_slice,sign-off --release,6.2,,10.3,0,0,2853.6,,18333,dd5b8fd,SIGNOFF PASS with the release bars in the clean checkout of run 170
+172,regbank_decoder,sign-off --release,11.8,,10.4,0,0,1284.6,,8874,dd5b8fd,SIGNOFF PASS with the release bars in the clean checkout of run 170
+173,all,make handoff,,,,,,,,,dd5b8fd,in the clean checkout of run 170: every view of every level written; every stand-alone SDC passes its plain STA check in both modes at SS and FF (unconstrained 0 at the partitions and 2 func / 9 shift at the top) with 30 20 and 118 spare cells left out; its three bad cases fail

@@ -29,8 +29,9 @@ notes for chip integration in doc/integration.rst.
 Each target of the specification is listed with its measured figure at
 release 2.0 and the run that gave it (runs/runs.csv; a record of each deciding
 run is in runs/, this release's in runs/165-spare-cells.rst). The figures come
-from the layouts of commit 9bccb3e's flow (runs 166 to 169), which a fresh
-clone rebuilt byte for byte. Slack is from sign-off's own extraction. Power,
+from the layouts of commit 9bccb3e's flow (runs 166 to 169), and the same
+verdicts and layouts, byte for byte, came from a clean checkout of commit
+dd5b8fd (run 170). Slack is from sign-off's own extraction. Power,
 drop and every path through a register file rest on the macros'
 typical-only view and are estimates.
 
@@ -53,10 +54,10 @@ typical-only view and are estimates.
 | outline, frozen | 41,214 um2 | 391.392 x 105.300 um (3.72:1) | 168 | met |
 | spare groups, every cell within 25 um of one | at every level | slice 15, decoder 10, top 59 groups; farthest cell 21.9 um | 169 | met |
 | coverage | 90% lines and branches | 549 of 549 lines, 156 of 157 branches | 168 | met |
-| mutants | 85% all, 70% control | top 29 of 30, 19 of 20; the count's 23 own mutants all killed | 168, 169 | met |
+| mutants | 85% all, 70% control | top 29 of 30, 19 of 20; the count's 23 own mutants all killed | 168, 170 | met |
 | DRC and LVS | no marker | partitions clean; top LVS clean, DRC 3,664 M4.W.3 markers on the register files' own M4 bars | 166 to 168 | open, tool row |
-| scan shift through every chain | every chain | 24 of 24 chains | 169 | met |
-| four-state check after reset | no unknown control output | none | 169 | met |
+| scan shift through every chain | every chain | 24 of 24 chains | 169, 170 | met |
+| four-state check after reset | no unknown control output | none | 170 | met |
 
 ## Status
 
@@ -97,7 +98,11 @@ of run 124 (commit 8c8b6cb); and release 2.0 takes in the conflict count
 function (run 160). The outline that 53% utilization of all levels gives is
 391.392 x 105.300 um (41,213.6 um2).
 
-Release 1.3 is commit 642ceab (runs 161 to 164), release 1.2 is commit
+Release 2.0 is commit dd5b8fd, with the clean-checkout sign-off of run 170:
+the slice and the decoder pass the release bars (runs 171 and 172), the top
+is open on the tool row above, and `make handoff` built every view there
+(run 173); later commits change documents and pictures only. Release 1.3 is
+commit 642ceab (runs 161 to 164), release 1.2 is commit
 a68b866 (runs 148 to 151), release 1.1 is commit 2c2179e (runs 134 to 137)
 and release 1.0 is commit 6d42c61 (run 124); `git checkout 642ceab`,
 `git checkout a68b866`, `git checkout 2c2179e` or `git checkout 6d42c61` and
