@@ -1387,11 +1387,16 @@ than one grid column reaches, and three groups were added there.
 A spare stage of each level's flow creates the groups after global placement
 and before detailed placement, so that the logic is legalized around them. It
 finds free sites by query of the rows, the fixed cells, the macros and their
-halos, and prints every group with its cells. The gates are ``dont_touch``.
+halos, and prints the place of every group and the count of groups, cells
+and area. The gates are ``dont_touch``.
 The flops are left without ``dont_touch``, because a ``dont_touch`` flop
 stops the tree builder. Every spare is FIXED, so no later stage sizes, moves or
-removes one. No spare stands in a scan chain or on a clock net. At a pinned
-thread count the stage places exactly the same groups on every run.
+removes one. No spare stands in a scan chain or on a clock net. The stage
+places exactly the same groups on every run, since it reads only the rows,
+the fixed cells and, at the top, the placed cells of the register map's
+modules. The resizer warns that each group's tie output holds 36 pins and
+leaves it, because the tie and the gates are held. The kit's Liberty sets no
+limit there, and sign-off's electrical check passes on every level.
 
 Every project script that lists registers, clock pins or scan flops leaves out
 the instances whose names begin with ``spare_`` and prints how many it left
@@ -1411,9 +1416,12 @@ spare cells by master, and the largest distance from a placed cell to the
 centre of a whole group. It fails when a level has no group, a group lacks a
 master, a spare input is not on a tie cell, a spare output is connected, a
 spare stands on a scan chain, a spare is not FIXED, or a cell is more than
-25 um from every whole group. ``make spares-cases`` runs the check on a DEF
-without spares and on one with a spare flop stitched into a chain, and
-requires it to fail on both.
+25 um from every whole group. At the top it also reads the partitions'
+abstracts and fails when a 20 um window of the logic under the partition row
+(the south strip's port buffers) holds no whole group. ``make spares-cases``
+runs the check on the slice's DEF without spares, with a spare flop stitched
+into a chain and with one group left, and on the top's DEF without one strip
+group, and requires it to fail on each.
 
 7.7 Decoder to slice 0
 ----------------------
