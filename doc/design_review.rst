@@ -487,3 +487,72 @@ that review. Each is closed by the runs named in the table.
        or 1.808 um2 (specification, section 7.2).
      - the groups that the spare stage prints at every level: 15, 10 and
        59 (runs 166 to 168). Closed.
+
+7. Review of release 2.1
+========================
+
+The plan of the metal-only ECO (section 8 of the specification) was reviewed
+against the requirements, the earlier sections of the plan, the interface's
+register and access sections, the two RTL files that the change touches, the
+spare stage and check, the ECO script and configuration of release 1.3 and
+the sign-off command's notes on ECOs, [frozen] and equivalence. The review
+found sound the same-edge rule for a write and a counted bundle, the read
+word term at ``acknowledge_data[0]``, the reset and ERROR rules, equivalence
+with a renamed flop, the [frozen] keep list with the new flop excepted from
+the tree, the margin on the fabric-side decode and the leaf load. Findings M1
+to M4 came from that review.
+
+.. list-table:: Findings on the metal-only ECO
+   :header-rows: 1
+   :widths: 5 40 8 35 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - The first function planned, a FREEZE bit to line up the count windows
+       of the 24 engines, fails its purpose: software writes the engines in
+       turn at up to 12 ``fabric_clk`` cycles an access, so engine 24
+       freezes up to 690 ns after engine 1, the windows stay staggered, and
+       bundles counted while frozen are lost against the rule that every
+       counted bundle is returned by exactly one read.
+     - medium
+     - The function is replaced by ``CONFLICT_CONTROL.READ_CONFLICTS``,
+       which restricts the count to read conflicts. No event is lost and
+       ``CONFLICT_STATUS`` is unchanged.
+     - the directed test of ``CONFLICT_CONTROL`` against the model under a
+       mixed-event stream and the sum of repeated count reads
+       (``make sim-eco2``)
+   * - M2
+     - A group holds 11 two-input logic cells, its flops give QN only and its
+       inputs tie low, so the plan's 12 to 18 gates from one group do not
+       fit. The 0x0028 decodes alone need 13 to 14 cells each unless 2.0
+       decode nets are reused, and four neighbouring groups used on the
+       10 um row leave a cell more than 25 um from an unused group.
+     - medium
+     - The specification lists each function's cells, the reused nets by
+       name, the groups and cells taken and the nets routed again before any
+       wiring (section 8.2). Reusing 2.0 decode nets brings the fix to 12
+       gates and a flop from two groups 40 um apart.
+     - ``make spares`` on the ECO's top; the goals of
+       ``signoff/regbank_eco2.toml``
+   * - M3
+     - Every spare gate is ``dont_touch`` in the routed database, so the
+       first move of an input off the tie and the first connect stop with an
+       error, as would a timing fix with a spare buffer.
+     - low
+     - The ECO stage clears ``dont_touch`` on each spare that it uses and
+       sets it again after wiring.
+     - the ECO stage's printout of every used cell with its flag
+   * - M4
+     - Taken literally, the rule that a spare is unused while every input is
+       on the tie and no output is connected makes every TIELOx1 used, since
+       it has no input and its output is always connected, so no group is
+       unused and the 25 um bound fails at every level.
+     - low
+     - A group is used when one of its 15 other cells is used. Its tie is
+       judged by what it drives, which must be inputs of its own group only.
+     - ``make spares`` on the 2.0 and ECO layouts; the bad case
+       ``tests/cases/spares_tie_load.awk``

@@ -14,7 +14,8 @@ execution engine. It stores the clause buffer, decodes the register port slots
 of one VLIW bundle per cycle, reads three 32-bit operands for each of 16 lanes,
 writes two results for each lane, and writes the 512-bit load/store and texture
 returns into the same banks. An AHB-Lite slave on its own clock sets the warp
-bases and reads the conflict status, the conflict count and any register.
+bases, reads the conflict status, the conflict count and any register, and
+selects which conflicts the count takes.
 
 This document gives everything that can be seen at the ports. All cycle numbers
 count rising edges of ``core_clk``. An edge "at which a transfer is accepted" is
@@ -655,6 +656,13 @@ Addresses are byte offsets in the 64 KB window of ``ahb_haddr``.
      - [15:0] bundles that set at least one bit of ``CONFLICT_STATUS[2:0]``
        since the count was last read, held at 0xFFFF; [31:16] read 0. A read
        clears it (section 7.3)
+   * - 0x0028
+     - ``CONFLICT_CONTROL``
+     - RW
+     - 0
+     - [0] ``READ_CONFLICTS``: 1 counts only bundles that raise a read
+       conflict, 0 counts bundles with any of the three events (section 7.4);
+       [31:1] read 0, writes to them ignored. From release 2.1
    * - 0x8000 + 4(1024w + 16r + l)
      - ``DEBUG``
      - RO
@@ -668,7 +676,8 @@ Addresses are byte offsets in the 64 KB window of ``ahb_haddr``.
 
 Writes to ``DEBUG`` and ``CONFLICT_COUNT`` are ignored. They are core-held
 accesses all the same, so they complete with OKAY, or with ERROR under the
-reset rule of section 7.2. Releases before 1.3 treat 0x0024 as unmapped.
+reset rule of section 7.2. Releases before 1.3 treat 0x0024 as unmapped, and
+releases before 2.1 treat 0x0028 as unmapped: it reads 0 at once with OKAY.
 
 7.2 Access rules
 ----------------
@@ -680,8 +689,9 @@ before it completes. The core is in reset here from the edge at which its
 synchronized reset takes hold, and the slave sees that state through a
 synchronizer of its own, so an access that the core side acts on in the first
 cycles after ``core_rst_n`` falls can still complete with OKAY, at most
-11.25 ns after the fall. Writes and reads of ``WARP_BASE``, ``CONFLICT_STATUS``
-and ``CONFLICT_COUNT`` take at most 12 ``fabric_clk`` cycles.
+11.25 ns after the fall. Writes and reads of ``WARP_BASE``, ``CONFLICT_STATUS``,
+``CONFLICT_COUNT`` and ``CONFLICT_CONTROL`` take at most 12 ``fabric_clk``
+cycles.
 
 A ``WARP_BASE`` write takes effect at one core edge. A bundle uses the base in
 force at its E1 and a return beat the one in force at its R0. Software changes
@@ -706,7 +716,9 @@ that the core side has not acted on has no effect.
 
 ``CONFLICT_COUNT`` counts bundles whose E2 check raises a read conflict, a
 write conflict or a pending register used outside a clause start (sections
-5.2 and 5.6). A bundle with several of these events counts once, at the core
+5.2 and 5.6), or only those that raise a read conflict while
+``CONFLICT_CONTROL.READ_CONFLICTS`` is 1 (section 7.4). A bundle with several
+of these events counts once, at the core
 edge at which it sets its bits of ``CONFLICT_STATUS``. A cancelled bundle
 raises none and is not counted. Bits [2:0] of ``CONFLICT_STATUS`` are not
 needed for counting: a bundle is counted whether or not they are already set,
@@ -733,6 +745,38 @@ at 0xFFFF, which means 65,535 or more.
        it, even when the reset ends the AHB transfer before the data is
        returned; the value read is then lost. A read that the core side has
        not acted on leaves the count as it is.
+
+7.4 Conflict control
+--------------------
+
+``CONFLICT_CONTROL.READ_CONFLICTS`` selects the bundles that
+``CONFLICT_COUNT`` counts. With the bit at 0 a bundle counts when its E2 check
+raises any of the three events of section 7.3. With the bit at 1 it counts only
+when the check raises a read conflict (bit 0 of ``CONFLICT_STATUS``). A bundle
+that raises a read conflict and another event counts once in either setting,
+and a bundle that raises only a write conflict or a pending use counts only
+with the bit at 0. The bit changes nothing else. ``CONFLICT_STATUS`` records
+every event as before, and a ``CONFLICT_COUNT`` read returns and clears the
+count as section 7.3 gives, in either setting.
+
+A write acts at one core edge, the same point at which a ``WARP_BASE`` write
+takes effect. A bundle counted at that same edge is judged by the bit as it
+stood before the edge, and the bundles of every later edge by the new value.
+Changing the bit leaves the count as it is. A read returns the bit in [0] and
+0 in [31:1], and writes to [31:1] are ignored.
+
+.. list-table:: Effect of each reset on ``CONFLICT_CONTROL``
+   :header-rows: 1
+
+   * - event
+     - effect
+   * - ``core_rst_n`` low
+     - clears ``READ_CONFLICTS`` to 0. An access that starts, or is waiting,
+       while the core is in reset completes with ERROR and has no effect.
+   * - ``fabric_rst_n`` low
+     - keeps ``READ_CONFLICTS``. A write that the core side has acted on is in
+       force even when the reset ends the AHB transfer. A write that the core
+       side has not acted on has no effect.
 
 8. Modes
 ========

@@ -1433,7 +1433,170 @@ slice's. The nets across the 3.024 um channel then run straight, as those
 between two slices do. ``make channel-jogs`` counts the nets that jog in that
 channel and fails on any.
 
-8. Status of the figures
+8. Release 2.1: CONFLICT_CONTROL as a metal-only ECO
+====================================================
+
+8.1 Change
+----------
+
+Release 2.1 adds ``CONFLICT_CONTROL`` at offset 0x0028 (Register bank
+interface, section 7.4). Its bit ``READ_CONFLICTS`` restricts
+``CONFLICT_COUNT`` to bundles with a read conflict. The change goes into the
+routed top of release 2.0 by changing metal and via layers alone, with spare
+cells of the top's north strip as its only logic. No cell is added, removed,
+moved or resized, the fill stays, and the partitions are not touched.
+``eco/regbank_eco2.patch`` changes ``regbank_core_registers`` and
+``regbank_ahb_slave``, the reference model and the testbench. make applies it
+to a copy in ``build/regbank_eco2/src`` and synthesizes the patched top as
+the base was, so that sign-off's equivalence compares the ECO's layout with
+that netlist.
+
+8.2 Functions and cells
+-----------------------
+
+The budget below was drawn up from the routed top of release 2.0 before any
+wiring. Each function reuses nets of that netlist by name, which keeps the
+fix to 12 gates and one flop, at the low end of the plan's 17 to 35 cells.
+The 0x0028 decode on the AHB side needs one gate because the 2.0 decode
+already holds the term ``(haddr[3] | haddr[4]) & haddr[5]``, which rules
+0x0020 to 0x003C out of the core registers before the 0x0020 and 0x0024 terms
+take those two back. ANDing it with ``haddr[4] | haddr[2]`` leaves it low for
+0x0028 alone, and it sits behind the HREADY gating of ``address_core`` as the
+other terms do. On the core side the base index decode already has a net
+that is low for bits [4:2] = 010 (``WARP_BASE[2]``), and the two upper terms
+of the ``CONFLICT_STATUS`` select cover bits 15 to 4.
+
+.. list-table:: ECO 2 budget by function
+   :header-rows: 1
+   :widths: 22 22 30 26
+
+   * - function
+     - spare cells (group)
+     - 2.0 nets reused
+     - nets routed again
+   * - 0x0028 term of the AHB core-register decode, gated as the other terms
+     - OA21 (48)
+     - ``net9`` (``haddr[4]``), ``net7`` (``haddr[2]``), ``_11528_`` (the
+       0x0020 to 0x003C term)
+     - ``net9``, ``net7``, ``_11528_``, ``eco2_decode_range``
+   * - core-side select of 0x0028
+     - NAND2, NOR2 (48)
+     - ``_11197_``, ``_11199_`` (upper terms), ``_06117_`` (index 2 low)
+     - the three reused nets, ``eco2_select_upper_n``,
+       ``eco2_select_control``
+   * - write enable and its complement
+     - NAND2, NOR2, INV (48)
+     - ``_06080_`` (act), ``_02417_`` (``access_write`` low)
+     - the two reused nets, ``eco2_select_act_n``, ``eco2_control_write``,
+       ``eco2_control_write_n``
+   * - register with write mux and reset on D
+     - SDFHx1, INV, INV, AOI22, NOR2 (50)
+     - ``net7166`` (``access_data[0]``), ``net7439`` (synchronized core
+       reset, low in reset), ``clknet_leaf_3_clock_tap_top_west_net``
+     - the three reused nets, ``eco2_control_qn``, ``eco2_control``,
+       ``eco2_control_reset``, ``eco2_control_next_n``,
+       ``eco2_control_next``
+   * - count event, ``count_event & (!READ_CONFLICTS | read event)``, at the
+       count's loads only
+     - OA21 (50)
+     - ``net6601`` (the event's repeater into the count), ``_02651_``
+       (``conflict_kind[0]``, with ``conflict_valid`` implied by the event)
+     - ``net6601``, ``_02651_``, ``eco2_count_event``
+   * - bit 0 of the read word ahead of ``acknowledge_data[0]``
+     - AO21 (50)
+     - ``_11215_`` (bit 0 of the old read word, 0 for 0x0028)
+     - ``_11215_``, ``eco2_read_word_0``
+   * - scan splice into chain 0
+     - (the flop above)
+     - ``_02361_`` (``conflict_count[3]`` to ``[4]``), ``net6559``
+       (``scan_en``)
+     - ``_02361_``, ``net6559``
+   * - tie nets of the two groups
+     - TIELOx1 stays
+     - ``spare_48_low``, ``spare_50_low``
+     - both
+
+The count of nets routed again is 31. The [frozen] goal allows 35, four more
+for a timing fix with a group's hold buffer or BUFx4f, which the ECO stage
+adds only where a changed net misses hold or setup. Every reused net gains or
+loses loads, so it is routed again whole. The register's reset comes from the
+copy of the synchronized core reset nearest to its group, and its data bit
+from the nearest copy of ``access_data[0]`` with the true polarity.
+
+8.3 Timing of the joined paths
+------------------------------
+
+The paths that the fix joins have the slack below in the flat timing of
+release 2.0 (``make eco2-paths-base``, run 174, slow corner for setup and
+fast for hold, func mode). The gate that each path gains costs about 20 to
+30 ps at SS with its wire, well inside every setup slack. Hold only grows on
+these paths, since each gains a gate. The new register's own paths (its
+write from the access registers, and its output into the count and the read
+word) have no 2.0 counterpart, and their slack is measured on the ECO's
+layout.
+
+.. list-table:: Release 2.0 slack of the joined paths
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - path
+     - setup SS (ps)
+     - hold FF (ps)
+     - function that joins it
+   * - decoder's conflict pins into ``conflict_count``
+     - 378.4
+     - 85.1
+     - count event
+   * - read word into ``acknowledge_data[0]``
+     - 199.9
+     - 35.4
+     - read word bit 0
+   * - AHB address phase into ``address_core``
+     - 1018.8
+     - 12.2
+     - 0x0028 decode
+
+8.4 Groups, clock and scan
+--------------------------
+
+The ECO stage chooses groups by query. The access group is the unused group
+nearest to the ``CONFLICT_STATUS`` select, which stands among the select's
+inputs and 5 um from the AHB decode: group 48 at (36.8, 102.4) um. The
+register group is the unused group nearest to the mean of the count event's
+repeater, the load gate of ``acknowledge_data[0]`` and ``conflict_count[0]``,
+passing over any group within 15 um of one in use: group 50 at (76.8,
+102.4) um. The two stand 40 um apart on the dense row over the core
+registers, with the unused groups 29, 30, 49, 31 and 32 between and beside
+them 10 um apart, so a cell whose nearest group was 48 or 50 has an unused one
+at most 10 um further, and the spare check's bound of 25 um holds (its
+figure is in the run record).
+
+The flop's clock pin joins ``clknet_leaf_3_clock_tap_top_west_net``, the
+leaf of the count registers, which gains one sink and about 4 um of wire.
+Its scan input and output are spliced into chain 0 between
+``conflict_count[3]`` and ``conflict_count[4]``, the linked pair on that leaf
+nearest to the flop, so chain 0 grows from 786 to 787 registers and no
+register leaves a chain. Its scan enable joins the net of the register after
+it.
+
+8.5 ECO stage
+-------------
+
+``flow/eco2/eco.tcl`` (``make eco2``) reads ``build/regbank/final.odb`` and
+changes connections alone. For each spare that it takes it checks that the
+cell is unused, clears ``dont_touch``, moves the inputs off the group's tie
+onto the new nets and connects the outputs, then sets ``dont_touch`` again
+and checks that no input of a used cell is left on the tie. A used spare
+keeps its name. The wires of every net whose pins changed are removed, the
+global route is opened and closed again so that those nets alone get new
+guides, and the detailed router routes them while every other net is marked
+special and keeps its wires. The stage reports the setup at SS and the hold
+at FF through every changed net in func and shift, at global route and after
+extraction, and stops if any cell was added, removed, moved or resized. It
+prints every used cell with its group and nets. The run repeats exactly at
+a fixed thread count.
+
+9. Status of the figures
 ========================
 
 The planned figures in this document were derived from the cell estimates and
