@@ -1456,7 +1456,7 @@ that netlist.
 
 The budget below was drawn up from the routed top of release 2.0 before any
 wiring. Each function reuses nets of that netlist by name, which keeps the
-fix to 12 gates and one flop, at the low end of the plan's 17 to 35 cells.
+fix to 13 gates and one flop, below the plan's 17 to 35 cells.
 The 0x0028 decode on the AHB side needs one gate because the 2.0 decode
 already holds the term ``(haddr[3] | haddr[4]) & haddr[5]``, which rules
 0x0020 to 0x003C out of the core registers before the 0x0020 and 0x0024 terms
@@ -1502,10 +1502,13 @@ of the ``CONFLICT_STATUS`` select cover bits 15 to 4.
      - ``net6601`` (the event's repeater into the count), ``_02651_``
        (``conflict_kind[0]``, with ``conflict_valid`` implied by the event)
      - ``net6601``, ``_02651_``, ``eco2_count_event``
-   * - bit 0 of the read word ahead of ``acknowledge_data[0]``
-     - AO21 (50)
-     - ``_11215_`` (bit 0 of the old read word, 0 for 0x0028)
-     - ``_11215_``, ``eco2_read_word_0``
+   * - bit 0 of the read word ahead of ``acknowledge_data[0]``,
+       ``READ_CONFLICTS & select & act``
+     - NOR2, AO21 (50)
+     - ``_11215_`` (bit 0 of the old read word, 0 for 0x0028), and
+       ``eco2_select_act_n`` of the write enable
+     - ``_11215_``, ``eco2_select_act_n``, ``eco2_read_word_term``,
+       ``eco2_read_word_0``
    * - scan splice into chain 0
      - (the flop above)
      - ``_02361_`` (``conflict_count[3]`` to ``[4]``), ``net6559``
@@ -1516,12 +1519,20 @@ of the ``CONFLICT_STATUS`` select cover bits 15 to 4.
      - ``spare_48_low``, ``spare_50_low``
      - both
 
-The count of nets routed again is 31. The [frozen] goal allows 35, four more
+The count of nets routed again is 32. The [frozen] goal allows 35, three more
 for a timing fix with a group's hold buffer or BUFx4f, which the ECO stage
 adds only where a changed net misses hold or setup. Every reused net gains or
 loses loads, so it is routed again whole. The register's reset comes from the
 copy of the synchronized core reset nearest to its group, and its data bit
 from the nearest copy of ``access_data[0]`` with the true polarity.
+
+The read word term carries ``act`` as well as the select. A select with
+``act`` implies that no debug read is under way, so the term is 0 whenever
+``acknowledge_data[0]`` does not load the read word, as the RTL's mux has
+it. A first version without ``act`` (select and bit alone) failed
+sign-off's equivalence on ``acknowledge_data[0]``: with registers compared
+from free states, a debug capture at the same time as a 0x0028 select ORs
+the bit into the captured word, which the RTL never does.
 
 8.3 Timing of the joined paths
 ------------------------------

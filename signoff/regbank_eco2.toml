@@ -27,9 +27,9 @@ keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "
 except = ["spare_50_flop0"]
 reason = "the spare flop of group 50 holds READ_CONFLICTS and is clocked from the leaf of the count registers, clknet_leaf_3_clock_tap_top_west_net"
 
-# Estimate of the change (specification, section 8): 13 spare cells in two
-# groups and no other cell; 31 nets whose pins change, each routed again,
-# and up to 4 more for a timing fix with a spare buffer.
+# Estimate of the change (specification, section 8.2): 14 spare cells in two
+# groups and no other cell; 32 nets whose pins change, each routed again,
+# and up to 3 more for a timing fix with a spare buffer.
 [[goal]]
 figure = "cells_added"
 max    = 0

@@ -551,7 +551,11 @@ wire $counted_gate B  $count_net
 wire $counted_gate Y  $counted
 
 # ---------------------------------------------------------------- read word
-set word_term [gate [take $register_group ao21] [list A1 $select A2 $control B $word_0] read_word_0]
+# The term is READ_CONFLICTS & select & act, from the write's own NAND. A
+# select with act implies no debug read, so the term is 0 whenever the
+# register does not load the read word, as the RTL's mux has it.
+set word_and  [gate [take $register_group nor1] [list A $act_n B $control_qn] read_word_term]
+set word_term [gate [take $register_group ao21] [list A1 $word_and A2 $control B $word_0] read_word_0]
 [$load_gate findITerm A2] disconnect
 [$load_gate findITerm A3] disconnect
 [$load_gate findITerm A2] connect $word_term
