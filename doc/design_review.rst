@@ -534,7 +534,7 @@ to M4 came from that review.
      - medium
      - The specification lists each function's cells, the reused nets by
        name, the groups and cells taken and the nets routed again before any
-       wiring (section 8.2). Reusing 2.0 decode nets brings the fix to 12
+       wiring (section 8.2). Reusing 2.0 decode nets brings the fix to 13
        gates and a flop from two groups 40 um apart.
      - ``make spares`` on the ECO's top; the goals of
        ``signoff/regbank_eco2.toml``
