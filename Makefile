@@ -79,7 +79,7 @@ $(BUILD)/$(1)/5_place.def: $(BUILD)/$(1)/5_place.odb
 $(1)_CORNERS := flow/corners.tcl flow/outline.tcl
 
 $(BUILD)/$(1)/stitch.stamp: $(BUILD)/$(1)/5_place.odb FORCE
-	$$(call stamp,$$< $$($(1)_SDC) flow/setup.tcl flow/outline.tcl flow/stitch.tcl tools/tools.mk,$(LAYOUT_VERSION))
+	$$(call stamp,$$< $$($(1)_SDC) flow/setup.tcl flow/outline.tcl flow/stitch.tcl scripts/spare_cells.tcl tools/tools.mk,$(LAYOUT_VERSION))
 $(BUILD)/$(1)/6_stitch.odb: $(BUILD)/$(1)/stitch.stamp
 	$$(call layout_env,$(1)) $(LAYOUT) flow/stitch.tcl > $(BUILD)/$(1)/logs/6_stitch.log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/logs/6_stitch.log; exit 1; }
@@ -92,7 +92,7 @@ $(BUILD)/$(1)/7_feedthrough.odb: $(BUILD)/$(1)/feedthrough.stamp
 	  || { tail -20 $(BUILD)/$(1)/logs/7_feedthrough.log; exit 1; }
 
 $(BUILD)/$(1)/cts.stamp: $(BUILD)/$(1)/7_feedthrough.odb FORCE
-	$$(call stamp,$$< $$($(1)_SDC) $$($(1)_CORNERS) flow/cts.tcl tools/tools.mk,$(LAYOUT_VERSION))
+	$$(call stamp,$$< $$($(1)_SDC) $$($(1)_CORNERS) flow/cts.tcl scripts/spare_cells.tcl tools/tools.mk,$(LAYOUT_VERSION))
 $(BUILD)/$(1)/8_cts.odb: $(BUILD)/$(1)/cts.stamp
 	$$(call layout_env,$(1)) $(LAYOUT) flow/cts.tcl > $(BUILD)/$(1)/logs/8_cts.log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/logs/8_cts.log; exit 1; }
@@ -110,7 +110,7 @@ $(BUILD)/$(1)/10_route.odb: $(BUILD)/$(1)/route.stamp
 	  || { tail -20 $(BUILD)/$(1)/logs/10_route.log; exit 1; }
 
 $(BUILD)/$(1)/eco.stamp: $(BUILD)/$(1)/10_route.odb FORCE
-	$$(call stamp,$$< $$($(1)_SDC) $$($(1)_CORNERS) flow/eco.tcl tools/tools.mk,$(LAYOUT_VERSION))
+	$$(call stamp,$$< $$($(1)_SDC) $$($(1)_CORNERS) flow/eco.tcl scripts/spare_cells.tcl tools/tools.mk,$(LAYOUT_VERSION))
 $(BUILD)/$(1)/11_eco.odb: $(BUILD)/$(1)/eco.stamp
 	$$(call layout_env,$(1)) $(LAYOUT) flow/eco.tcl > $(BUILD)/$(1)/logs/11_eco.log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/logs/11_eco.log; exit 1; }

@@ -57,17 +57,20 @@ verdict constraints/flow [expr {![llength $findings]}] \
 # open pin has no path to time, so those are counted apart, and every other
 # endpoint, clock or loop that check_setup lists fails the check. The timer
 # names instances without the database's escapes.
-# Spare cells (spare_*) are left out of every list by name, because a spare
+# Unused spare cells are left out of every list, because an unused spare
 # flop's clock is tied low and the timer lists it as an unclocked register.
-set spares    {}
-set open_scan {}
+# A used spare is checked as any other cell.
+source [file join [file dirname [info script]] .. scripts spare_cells.tcl]
+
+set unused_spares {}
+set used_spares   0
+set open_scan     {}
 foreach inst [$block getInsts] {
+  if {[spare_state $inst] eq "used"} {
+    incr used_spares
+  }
   set pin [$inst findITerm SI]
   if {$pin eq "NULL" || [$pin getNet] ne "NULL"} {
-    continue
-  }
-  if {[string match spare_* [$inst getName]]} {
-    dict set spares [$inst getName] 1
     continue
   }
   dict set open_scan "[string map {\\ {}} [$inst getName]]/SI" $pin
@@ -93,8 +96,9 @@ foreach line [split $setup_report "\n"] {
     }
   } elseif {$heading ne "" && [regexp {^  (\S.*)$} $line -> item]} {
     incr listed
-    if {[string match spare_* $item]} {
-      dict set spares [lindex [split $item /] 0] 1
+    set owner [$block findInst [lindex [split $item /] 0]]
+    if {$owner ne "NULL" && [spare_state $owner] eq "unused"} {
+      dict set unused_spares [$owner getName] 1
       dict incr spare_items $heading
     } elseif {[string match "unconstrained endpoint*" $heading] && [dict exists $open_scan $item]} {
       incr open_seen
@@ -109,7 +113,7 @@ if {$listed != $expected} {
   lappend unparsed "$expected items counted, $listed listed"
 }
 
-# A heading's count less its spare pins
+# A heading's count less its unused spare pins
 set findings {}
 foreach entry $entries {
   if {[llength $entry] == 1} {
@@ -130,7 +134,8 @@ verdict constrained/endpoints [expr {![llength $findings]}] \
 verdict constrained/report [expr {![llength $unparsed]}] \
   [expr {[llength $unparsed] ? "not understood: [examples $unparsed]" : "check_setup read in full"}]
 puts "NOTE  constrained: $open_seen open scan inputs wait for the chains"
-puts "check_place: [dict size $spares] spare cells left out of the register and scan pin lists"
+puts "check_place: [dict size $unused_spares] unused spare cells left out of the register and scan pin lists,\
+  $used_spares used spare cells checked as any other"
 
 # ---------------------------------------------------------------- sign-off modes
 # Each mode's branch of the constraints is read on its own clocks, so that

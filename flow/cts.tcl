@@ -99,14 +99,21 @@ proc ungated {net} {
   return 1
 }
 
+# Unused spare flops have their clock pins tied, so they stay out. A used
+# one counts as any register.
+source [file join [file dirname [info script]] .. scripts spare_cells.tcl]
+
 set leaves {}
-set spare_flops 0
+set spare_flops {unused 0 used 0}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
   }
-  if {[string match spare_* [$inst getName]]} {
-    incr spare_flops
+  set state [spare_state $inst]
+  if {$state ne "none"} {
+    dict incr spare_flops $state
+  }
+  if {$state eq "unused"} {
     continue
   }
   set net [[$inst findITerm CLK] getNet]
@@ -211,17 +218,21 @@ proc late_arrival {pin} {
   return $late
 }
 
-# Spare flops have their clock pins tied, so they stay out.
 set register_arrivals {}
-set spare_pins 0
+set spare_pins {unused 0 used 0}
 foreach pin [all_registers -clock_pins] {
-  if {[string match spare_* [get_full_name [$pin instance]]]} {
-    incr spare_pins
+  set state [spare_pin_state $pin]
+  if {$state ne "none"} {
+    dict incr spare_pins $state
+  }
+  if {$state eq "unused"} {
     continue
   }
   lappend register_arrivals [late_arrival $pin]
 }
-puts "cts: $spare_flops spare flops left out of the leaves, $spare_pins spare clock pins out of the arrivals"
+puts "cts: [dict get $spare_flops unused] unused spare flops left out of the leaves and\
+  [dict get $spare_flops used] used ones taken, [dict get $spare_pins unused] unused spare clock pins out of the\
+  arrivals and [dict get $spare_pins used] used ones in"
 set register_arrivals [lsort -real $register_arrivals]
 set target [lindex $register_arrivals [expr {[llength $register_arrivals] / 2}]]
 set aim [expr {$target + 5.0}]

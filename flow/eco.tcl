@@ -12,6 +12,8 @@ set ::clock_tree_built 1
 set_routing_layers -signal $signal_bottom-$signal_top
 
 # ---------------------------------------------------------------- procedures
+source [file join [file dirname [info script]] .. scripts spare_cells.tcl]
+
 # Where each cell stands and what it is, to find the nets whose pins move.
 proc cell_states {} {
   set states {}
@@ -78,14 +80,18 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # clock pins to 62.3 ps at the typical corner, over the 60 ps limit. Register
 # clock pins over 66 ps at the slow corner, which is about 55 ps at the
 # typical one, get a clock buffer of their own at their centre, on their
-# net, which clocks them about 35 ps late.
+# net, which clocks them about 35 ps late. Unused spare flops have their
+# clock pins tied and stay out.
 set before [cell_states]
 global_route -start_incremental
 set slow_clock_pins {}
-set spare_pins 0
+set spare_pins {unused 0 used 0}
 foreach pin [all_registers -clock_pins] {
-  if {[string match spare_* [get_full_name [$pin instance]]]} {
-    incr spare_pins
+  set state [spare_pin_state $pin]
+  if {$state ne "none"} {
+    dict incr spare_pins $state
+  }
+  if {$state eq "unused"} {
     continue
   }
   with_output_to_variable text {report_slews -scene slow $pin}
@@ -131,7 +137,7 @@ foreach pin [all_registers -clock_pins] {
   if {[regexp {^(ICG|fakeregfile)} [get_property [get_cells -of_objects $pin] ref_name]]} {
     continue
   }
-  if {[string match spare_* [get_full_name [$pin instance]]]} {
+  if {[spare_pin_state $pin] eq "unused"} {
     continue
   }
   lappend register_arrivals [late_arrival $pin]
@@ -141,7 +147,7 @@ set window_low  [lindex $register_arrivals 0]
 set window_high [lindex $register_arrivals end]
 set aim [expr {($window_low + $window_high) / 2.0}]
 puts [format "eco: registers clocked from %.1f to %.1f ps, macro aim %.1f ps" $window_low $window_high $aim]
-puts "eco: $spare_pins spare clock pins left out"
+puts "eco: [dict get $spare_pins unused] unused spare clock pins left out, [dict get $spare_pins used] used spare clock pins kept"
 
 proc macro_error {inst} {
   global aim

@@ -10,6 +10,7 @@ if {$::env(LEVEL) eq "regbank"} {
 } else {
   source [file join [file dirname [info script]] corners.tcl]
 }
+source [file join [file dirname [info script]] .. scripts spare_cells.tcl]
 
 set mode $::env(MODE)
 set out  $::env(HANDOFF_DIR)
@@ -99,11 +100,17 @@ foreach clock [all_clocks] {
 set gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*" *]
 if {$mode eq "shift" && [llength $gates]} {
   set held {}
-  set spare_flops 0
+  set unused_spares 0
+  set used_spares 0
   foreach register [all_registers -edge_triggered] {
-    if {[string match spare_* [get_full_name $register]]} {
-      incr spare_flops
-      continue
+    switch [spare_cell_state $register] {
+      unused {
+        incr unused_spares
+        continue
+      }
+      used {
+        incr used_spares
+      }
     }
     set enable [get_pins -quiet -of_objects $register -filter "lib_pin_name == SE"]
     if {[llength $enable] == 1 && [sta::pin_sim_logic_value $enable] eq "1"} {
@@ -112,7 +119,8 @@ if {$mode eq "shift" && [llength $gates]} {
   }
   unset_case_analysis [get_ports scan_en]
   set_case_analysis 1 $held
-  puts "scan_en held at 1 on [llength $held] register SE pins, free at [llength $gates] clock gates, $spare_flops spare flops left out"
+  puts "scan_en held at 1 on [llength $held] register SE pins, free at [llength $gates] clock gates,\
+$unused_spares unused spare flops left out, $used_spares used ones held"
 }
 
 # ---------------------------------------------------------------- written file

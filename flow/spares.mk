@@ -30,9 +30,10 @@ spares:
 
 # ---------------------------------------------------------------- bad inputs
 # Each edit of the slice's DEF must fail the check with the message given:
-# no spare at all, a spare flop stitched into a chain, and a single group
-# left, which puts most cells beyond the limit. The top's DEF without the
-# strip group from 140 to 160 um must fail on its empty strip window.
+# no spare at all, a spare flop stitched into a chain and used for nothing
+# else, a single group left, which puts most cells beyond the limit, and a
+# logic input on a spare tie net. The top's DEF without the strip group from
+# 140 to 160 um must fail on its empty strip window.
 spare_case = \
   awk -f $(1) $(SPARE_INPUT) $(SPARE_INPUT) > $(SPARE_CASES)/$(basename $(notdir $(1))).def \
     || { echo "$(1): the edit fails"; exit 1; }; \
@@ -46,7 +47,8 @@ spares-cases:
 	@mkdir -p $(SPARE_CASES)
 	@$(call spare_case,tests/cases/spares_removed.awk,has no spare group)
 	@$(call spare_case,tests/cases/spares_stitched.awk,stands on a scan chain)
-	@$(call spare_case,tests/cases/spares_far.awk,cells farther than $(SPARE_LIMIT) um from a whole group)
+	@$(call spare_case,tests/cases/spares_far.awk,cells farther than $(SPARE_LIMIT) um from a whole group with no used cell)
+	@$(call spare_case,tests/cases/spares_tie_logic.awk,tie drives .* outside its own group)
 	@awk -v from=140 -v to=160 -v below=1.62 -f tests/cases/spares_strip_gap.awk $(BUILD)/$(TOP)/final.def \
 	  $(BUILD)/$(TOP)/final.def > $(SPARE_CASES)/spares_strip_gap.def \
 	  || { echo "tests/cases/spares_strip_gap.awk: the edit fails"; exit 1; }

@@ -15,16 +15,22 @@ set chains 4
 
 # ---------------------------------------------------------------- scan flops
 # Every partition register is a scan flop on core_clk, so every one joins a
-# chain. Spare flops stay out, since their clock and scan pins are tied. Each
-# entry is {x y instance} at the cell's centre, in um.
+# chain. Unused spare flops stay out, since their clock and scan pins are
+# tied, and a used one is stitched as any register. Each entry is
+# {x y instance} at the cell's centre, in um.
+source [file join [file dirname [info script]] .. scripts spare_cells.tcl]
+
 set flops {}
-set spare_flops 0
+set spare_flops {unused 0 used 0}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
   }
-  if {[string match spare_* [$inst getName]]} {
-    incr spare_flops
+  set state [spare_state $inst]
+  if {$state ne "none"} {
+    dict incr spare_flops $state
+  }
+  if {$state eq "unused"} {
     continue
   }
   set box [$inst getBBox]
@@ -32,7 +38,8 @@ foreach inst [$block getInsts] {
                       [expr {([$box yMin] + [$box yMax]) / 2.0 / $scale}] $inst]
 }
 set total [llength $flops]
-puts "stitch: $total scan flops in $chains chains, $spare_flops spare flops left out"
+puts "stitch: $total scan flops in $chains chains, [dict get $spare_flops unused] unused spare flops left out,\
+  [dict get $spare_flops used] used spare flops stitched"
 
 # ---------------------------------------------------------------- order
 # The flops are cut into four columns of equal count, west to east, one chain

@@ -72,14 +72,14 @@ $(TOP_DIR)/4_scan.odb: $(TOP_DIR)/scan.stamp
 	  || { tail -20 $(TOP_DIR)/logs/4_scan.log; exit 1; }
 
 $(TOP_DIR)/place.stamp: $(TOP_DIR)/4_scan.odb FORCE
-	$(call stamp,$< $(regbank_VIEWS) $(regbank_SDC) $(regbank_SETUP) flow/top/place.tcl flow/top/stitch.tcl flow/spares.tcl,$(LAYOUT_VERSION))
+	$(call stamp,$< $(regbank_VIEWS) $(regbank_SDC) $(regbank_SETUP) flow/top/place.tcl flow/top/stitch.tcl scripts/spare_cells.tcl flow/spares.tcl,$(LAYOUT_VERSION))
 $(TOP_DIR)/5_place.odb: $(TOP_DIR)/place.stamp
 	$(call layout_env,$(TOP)) $(LAYOUT) flow/top/place.tcl > $(TOP_DIR)/logs/5_place.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/logs/5_place.log; exit 1; }
 $(TOP_DIR)/5_place.def: $(TOP_DIR)/5_place.odb
 
 # Broadcast and return trips through the partitions' placed views.
-$(TOP_DIR)/5_place.trips.rpt: $(TOP_DIR)/5_place.odb $(regbank_VIEWS) flow/top/trips.tcl
+$(TOP_DIR)/5_place.trips.rpt: $(TOP_DIR)/5_place.odb $(regbank_VIEWS) flow/top/trips.tcl scripts/spare_cells.tcl
 	$(call layout_env,$(TOP)) $(LAYOUT) flow/top/trips.tcl > $(TOP_DIR)/logs/trips.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/logs/trips.log; exit 1; }
 

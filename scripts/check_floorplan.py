@@ -352,16 +352,12 @@ def clock_of(design, masters, at, instance):
     return None
 
 
-def is_spare(instance):
-    return instance.rsplit("/", 1)[-1].startswith("spare_")
-
-
-def trace(design, masters, at, start, end):
+def trace(design, masters, at, start, end, unused):
     """The scan flops from port start to port end, or None if the chain is open.
 
     Repairs buffer a flop's output into a tree, so each step searches every
-    net behind buffers and inverters for the next scan input. Spare flops
-    stand on no chain and are never taken as a stop.
+    net behind buffers and inverters for the next scan input. Unused spare
+    flops stand on no chain and are never taken as a stop.
     """
     net, flops = design.pins[start].net, []
     for _ in range(100000):
@@ -378,7 +374,7 @@ def trace(design, masters, at, start, end):
                     if instance == "PIN":
                         continue
                     cell = design.components[instance].master
-                    if SCAN_FLOP.match(cell) and pin == "SI" and not is_spare(instance):
+                    if SCAN_FLOP.match(cell) and pin == "SI" and instance not in unused:
                         found = instance
                         break
                     if PASS_THROUGH.match(cell) and pin == "A":
@@ -400,16 +396,19 @@ def trace(design, masters, at, start, end):
 
 def check_chains(report, level, design, masters):
     at, _ = connections(design)
-    spares = [name for name, component in design.components.items()
-              if is_spare(name) and SCAN_FLOP.match(component.master)]
-    print(f"floorplan: {len(spares)} spare flops left out of the scan chains")
+    states = layout_reader.spare_states({name: component.master for name, component in design.components.items()},
+                                        design.nets, {name: master.pins for name, master in masters.items()})
+    spare_flops = {name for name in states if SCAN_FLOP.match(design.components[name].master)}
+    unused = {name for name in spare_flops if states[name] == "unused"}
+    print(f"floorplan: {len(unused)} unused spare flops left out of the scan chains, "
+          f"{len(spare_flops - unused)} used spare flops traced as scan flops")
     stitched, open_chains, domains = {}, [], []
     for chain, clock in CHAINS[level].items():
         start, end = f"scan_in[{chain}]", f"scan_out[{chain}]"
         if start not in design.pins or end not in design.pins:
             report.item("chains/ports", False, f"{start} or {end} is missing")
             return
-        flops = trace(design, masters, at, start, end)
+        flops = trace(design, masters, at, start, end, unused)
         if flops is None:
             open_chains.append(chain)
             continue

@@ -89,18 +89,23 @@ proc arrival {clock scene pin} {
 # the other, less the pessimism of the part of the tree that they share,
 # which is the node where their paths meet. The worst pair under each node
 # pairs the latest sink of one branch with the earliest of another.
-# Spare flops (spare_*) have their clock tied low and are left out by name.
+# Unused spare flops have their clock tied low and are left out. A used
+# spare flop is a sink as any register.
+source [file join [file dirname [info script]] spare_cells.tcl]
+
 set misses 0
 set network {}
-set spares {}
+set spares {unused {} used {}}
 puts $report [format "%-11s %-5s %10s %10s %10s  %s" clock scene sinks insertion skew "latest sink"]
 
 foreach clock [lmap clock [all_clocks] { get_name $clock }] {
     set sinks {}
     foreach pin [all_registers -clock_pins -clock $clock] {
-        if {[regexp {^((?:.*/)?spare_[^/]*)/[^/]+$} [get_full_name $pin] -> instance]} {
-            dict set spares $instance 1
-        } else {
+        set state [spare_pin_state $pin]
+        if {$state ne "none"} {
+            dict set spares $state [get_full_name [get_cells -of_objects $pin]] 1
+        }
+        if {$state ne "unused"} {
             lappend sinks $pin
         }
     }
@@ -225,7 +230,8 @@ foreach clock [lmap clock [all_clocks] { get_name $clock }] {
     }
 }
 
-puts "clock: $mode [dict size $spares] spare cells left out of the clock sinks"
+puts "clock: $mode [dict size [dict get $spares unused]] unused spare cells left out of the clock sinks,\
+    [dict size [dict get $spares used]] used spare cells kept"
 
 # ============================================================================
 # Clock-path slew

@@ -68,15 +68,17 @@ proc net_length {net} {
   format "%.1f um half perimeter" [microns [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]]
 }
 
-# Spare cells (spare_*) are no clock sinks, since a spare flop's clock is
-# tied low, and they are left out of every sink list.
-set spares {}
-proc is_spare {name} {
-  if {![regexp {(?:^|/)(spare_[^/]*)/[^/]+$} $name -> inst]} {
-    return 0
+# Unused spare cells are no clock sinks, since an unused spare flop's clock
+# is tied low, and they are left out of every sink list. A used spare is a
+# sink as any register.
+source [file join [file dirname [info script]] spare_cells.tcl]
+
+set spares {unused {} used {}}
+proc unused_spare {name state} {
+  if {$state ne "none"} {
+    dict set ::spares $state $name 1
   }
-  dict set ::spares $inst 1
-  return 1
+  expr {$state eq "unused"}
 }
 
 # Clock sinks below a net: register clock pins and macro clock pins, through
@@ -92,7 +94,7 @@ proc sinks_below {net} {
     if {[regexp {^(BUF|INV|HB)} $master]} {
       set out [lindex [lmap term [$inst getITerms] { expr {[$term isOutputSignal] ? $term : [continue]} }] 0]
       lappend found {*}[sinks_below [$out getNet]]
-    } elseif {![is_spare [$inst getName]/[[$iterm getMTerm] getName]]} {
+    } elseif {![unused_spare [$inst getName] [spare_state $inst]]} {
       lappend found $iterm
     }
   }
@@ -152,8 +154,14 @@ puts "$level $stage clock gates: $gate_count"
 
 # Every register and macro clock pin at the slow corner, and the path of
 # clock cells above the earliest and the latest.
-set sinks [lmap pin [all_registers -clock_pins] { expr {[is_spare [get_full_name $pin]] ? [continue] : $pin} }]
-puts "$level $stage registers: [dict size $spares] spare cells left out of the clock sinks"
+set sinks {}
+foreach pin [all_registers -clock_pins] {
+  if {![unused_spare [get_full_name [get_cells -of_objects $pin]] [spare_pin_state $pin]]} {
+    lappend sinks $pin
+  }
+}
+puts "$level $stage registers: [dict size [dict get $spares unused]] unused spare cells left out of the clock sinks,\
+  [dict size [dict get $spares used]] used spare cells kept"
 foreach macro [get_cells -quiet -hierarchical -filter "ref_name =~ fakeregfile*"] {
   foreach name {rclk wclk} {
     lappend sinks [get_pins [get_full_name $macro]/$name]

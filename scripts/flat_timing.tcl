@@ -14,18 +14,24 @@ set scenes [lmap scene [sta::scenes] { $scene name }]
 # ============================================================================
 
 # Data pins of the registers and macros inside one partition instance, or in
-# the top when the instance is empty. Spare flops (spare_*) are tied low and
-# left out by name.
+# the top when the instance is empty. Unused spare flops are tied low and
+# left out, and a used spare flop counts as any register.
+source [file join [file dirname [info script]] spare_cells.tcl]
+
 set all_data {}
-set spares   {}
+set spares   {unused {} used {}}
 foreach pin [all_registers -data_pins] {
-    if {[regexp {^((?:.*/)?spare_[^/]*)/[^/]+$} [get_full_name $pin] -> instance]} {
-        dict set spares $instance 1
+    set state [spare_pin_state $pin]
+    if {$state ne "none"} {
+        dict set spares $state [get_full_name [get_cells -of_objects $pin]] 1
+    }
+    if {$state eq "unused"} {
         continue
     }
     lappend all_data $pin
 }
-puts "flat: $mode [dict size $spares] spare cells left out of the register list"
+puts "flat: $mode [dict size [dict get $spares unused]] unused spare cells left out of the register list,\
+    [dict size [dict get $spares used]] used spare cells kept"
 
 proc data_pins {instance} {
     global all_data instances

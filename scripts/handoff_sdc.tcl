@@ -109,13 +109,18 @@ if {$check::dropped} {
 
 # ---------------------------------------------------------------- clocked registers
 # A register behind such a gate gets no rising edge either, and its paths are
-# then left untimed without a warning. Spare flops (spare_*) have their clock
-# tied low, so they are left out by name.
+# then left untimed without a warning. Unused spare flops have their clock
+# tied low, so they are left out. A used spare flop is checked as any other.
+source [file join [file dirname [info script]] spare_cells.tcl]
+
 set check::unclocked {}
-set check::spares    {}
+set check::spares    {unused {} used {}}
 foreach check::pin [all_registers -edge_triggered -clock_pins] {
-  if {[regexp {(?:^|/)(spare_[^/]*)/[^/]+$} [get_full_name $check::pin] -> check::spare]} {
-    dict set check::spares $check::spare 1
+  set check::state [spare_pin_state $check::pin]
+  if {$check::state ne "none"} {
+    dict set check::spares $check::state [get_full_name [get_cells -of_objects $check::pin]] 1
+  }
+  if {$check::state eq "unused"} {
     continue
   }
   sta::redirect_string_begin
@@ -124,7 +129,8 @@ foreach check::pin [all_registers -edge_triggered -clock_pins] {
     lappend check::unclocked [get_full_name $check::pin]
   }
 }
-puts "sdc: $check::level $check::mode $check::corner [dict size $check::spares] spare cells left out of the register list"
+puts "sdc: $check::level $check::mode $check::corner [dict size [dict get $check::spares unused]] unused spare cells left out\
+  of the register list, [dict size [dict get $check::spares used]] used spare cells kept"
 if {[llength $check::unclocked]} {
   puts "Error: $check::sdc leaves [llength $check::unclocked] register clock pins without a rising clock edge in this timer, [lindex $check::unclocked 0] first"
   exit 1

@@ -150,3 +150,52 @@ def outlines(root):
              for name, width, height in re.findall(r"partition_outline\((\w+)\)\s+\{([\d.]+)\s+([\d.]+)\}", text)}
     channel = float(re.search(r"set\s+partition_channel\s+([\d.]+)", text)[1])
     return found, channel
+
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+
+SPARE = re.compile(r"^(.*/)?spare_(\d+)_([a-z0-9]+)$")
+
+
+def spare_states(masters_of, nets, directions):
+    """'unused' or 'used' for every spare instance.
+
+    masters_of maps each instance to its master, nets each net to its
+    (instance, pin) ends, with PIN for a port, and directions each master to
+    its {pin: direction}. A spare other than the tie is unused while every
+    input is on its group's tie net and no output is connected. The tie is
+    unused while it drives inputs of its own group's other spares alone.
+    """
+    at = {end: net for net, ends in nets.items() for end in ends}
+    spares = {}
+    for instance in masters_of:
+        match = SPARE.match(instance.replace("\\", ""))
+        if match:
+            spares[instance] = (match[1] or "", match[2], match[3])
+
+    tie_nets = {}
+    for instance, (scope, group, cell) in spares.items():
+        if cell == "tie":
+            for pin, direction in directions.get(masters_of[instance], {}).items():
+                if direction == "OUTPUT" and (instance, pin) in at:
+                    tie_nets[(scope, group)] = at[(instance, pin)]
+
+    states = {}
+    for instance, (scope, group, cell) in spares.items():
+        tie_net = tie_nets.get((scope, group))
+        if cell == "tie":
+            inside = all(other == instance or (
+                other in spares and spares[other][:2] == (scope, group) and spares[other][2] != "tie"
+                and directions.get(masters_of[other], {}).get(pin) == "INPUT")
+                for other, pin in nets.get(tie_net, []))
+            states[instance] = "unused" if tie_net is None or inside else "used"
+            continue
+        pins = directions.get(masters_of[instance])
+        used = pins is None or any(
+            (direction == "OUTPUT" and (instance, pin) in at)
+            or (direction == "INPUT" and (tie_net is None or at.get((instance, pin)) != tie_net))
+            for pin, direction in pins.items())
+        states[instance] = "used" if used else "unused"
+    return states

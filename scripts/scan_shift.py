@@ -9,6 +9,9 @@ import re
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).parent))
+import layout_reader  # noqa: E402
+
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[bhdoBHDO][0-9a-fA-FxXzZ_]+|\d+|//[^\n]*|/\*.*?\*/|\S",
                    re.DOTALL)
 FLOP = re.compile(r"^SDFH")
@@ -27,6 +30,7 @@ class Module:
         self.buses = {}
         self.instances = {}
         self.loads = {}
+        self.spares = {}
 
     def bits(self, name):
         """Bit names of a declared bus, most significant first."""
@@ -140,9 +144,18 @@ def connection(token, stream, module):
     return module.bits(token), following
 
 
-def is_spare(instance):
-    """Spare flops (spare_*) have their scan pins tied low and stand on no chain."""
-    return instance.rsplit("/", 1)[-1].startswith("spare_")
+def spare_states(module, directions):
+    """Used and unused spare cells of a module. An unused spare flop has its
+    scan pins tied low and stands on no chain."""
+    nets = {}
+    for name, (_, pins) in module.instances.items():
+        for pin, bits in pins.items():
+            for net in bits:
+                nets.setdefault(net, []).append((name, pin))
+    for bit in module.ports:
+        nets.setdefault(bit, []).append(("PIN", bit))
+    masters_of = {name: cell for name, (cell, _) in module.instances.items()}
+    return layout_reader.spare_states(masters_of, nets, directions)
 
 
 def index_loads(module, modules):
@@ -157,7 +170,7 @@ def index_loads(module, modules):
                 for bit, net in zip(bits, nets):
                     if child.ports.get(bit) == "input" and bit.startswith("scan_in["):
                         module.loads.setdefault(net, []).append(("partition", name, bit))
-        elif FLOP.match(cell) and pins.get("SI") and not is_spare(name):
+        elif FLOP.match(cell) and pins.get("SI") and module.spares.get(name) != "unused":
             module.loads.setdefault(pins["SI"][0], []).append(("flop", name, None))
         elif (BUFFER.match(cell) or INVERTER.match(cell)) and pins.get("A"):
             module.loads.setdefault(pins["A"][0], []).append(("buffer", name, None))
@@ -172,13 +185,14 @@ class ChainError(Exception):
 
 
 def all_flops(modules, module, prefix=""):
-    """Every scan flop below a module, with its instance path."""
-    flops = []
+    """Every scan flop below a module, by instance path, with its spare state
+    (none for a flop that is no spare)."""
+    flops = {}
     for name, (cell, _) in module.instances.items():
         if FLOP.match(cell):
-            flops.append(prefix + name)
+            flops[prefix + name] = module.spares.get(name, "none")
         elif cell in modules:
-            flops += all_flops(modules, modules[cell], f"{prefix}{name}/")
+            flops.update(all_flops(modules, modules[cell], f"{prefix}{name}/"))
     return flops
 
 
@@ -353,7 +367,9 @@ def main():
             expected[int(first) + chain] = [f"{instance}/{name}" for name in order]
     if arguments.level not in modules:
         raise SystemExit(f"scan_shift: {arguments.netlist} holds no module {arguments.level}")
+    directions = {name: master.pins for name, master in layout_reader.kit_masters().items()}
     for module in modules.values():
+        module.spares = spare_states(module, directions)
         index_loads(module, modules)
     top = modules[arguments.level]
 
@@ -394,10 +410,11 @@ def main():
     if extra:
         print(f"scan_shift: {arguments.level}: chains {extra} have no scan_in port, FAIL")
         passed = False
-    flops = all_flops(modules, top)
-    spares = [flop for flop in flops if is_spare(flop)]
-    flops = [flop for flop in flops if not is_spare(flop)]
-    print(f"scan_shift: {arguments.level} trace: {len(spares)} spare flops left out")
+    states = all_flops(modules, top)
+    flops = [flop for flop, state in states.items() if state != "unused"]
+    used = sum(state == "used" for state in states.values())
+    print(f"scan_shift: {arguments.level} trace: {len(states) - len(flops)} unused spare flops left out, "
+          f"{used} used spare flops traced")
     outside = sorted(set(flops) - traced)
     if outside:
         print(f"scan_shift: {arguments.level}: {len(outside)} scan flops on no traced chain, "

@@ -32,15 +32,19 @@ set level [file tail [file dirname $::env(DATABASE)]]
 puts "scan_shift: $level: $left_out fill, tap and decap cells left out of the netlist"
 
 # ---------------------------------------------------------------- spare flops
-# Spare flops (spare_*) stay in the netlist, because the threshold count takes
-# every cell. Their clock and scan pins are tied low, so they stand on no
-# chain, and the trace leaves them out by name.
-set spare_flops 0
+# Spare flops stay in the netlist, because the threshold count takes every
+# cell. An unused one has its clock and scan pins tied low and stands on no
+# chain, and the trace leaves it out. A used one is traced as any scan flop.
+source [file join [file dirname [info script]] spare_cells.tcl]
+
+set spare_flops {unused 0 used 0}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match spare_* [$inst getName]] && [$inst findITerm SI] ne "NULL"} {
-    incr spare_flops
+  set state [spare_state $inst]
+  if {$state ne "none" && [$inst findITerm SI] ne "NULL"} {
+    dict incr spare_flops $state
   }
 }
-puts "scan_shift: $level: $spare_flops spare flops in the netlist, on no chain"
+puts "scan_shift: $level: [dict get $spare_flops unused] unused spare flops in the netlist, on no chain,\
+  and [dict get $spare_flops used] used spare flops"
 
 write_verilog -remove_cells $physical $::env(NETLIST)

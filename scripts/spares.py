@@ -30,8 +30,6 @@ GROUP = {
     "tie":   "TIELOx1_ASAP7_75t_L",
 }
 SPARE_NAME  = re.compile(r"^spare_(\d+)_(\w+)$")
-TIE_MASTER  = re.compile(r"^TIELO\w*$")
-SCAN_PINS   = ("SI", "QN")
 BUCKET      = 10.0
 LISTED_FAR  = 20
 PHYSICAL    = re.compile(r"^(TAPCELL|FILLER|DECAP)\w*$")
@@ -239,44 +237,84 @@ def check_level(path, masters, blocks, limit, window):
         if status != "FIXED":
             findings.append(f"{plain(name)} is {status}, not FIXED")
 
-    # ---------------------------------------------------------------- tie nets
-    on_net, members_of = {}, {}
+    # ---------------------------------------------------------------- use of each spare
+    # A spare other than the tie is used when an output is connected or an
+    # input is on a net other than its group's tie net. An unused spare must
+    # be clean, with every input on that tie net.
+    master_of = {name: master for name, master, *_ in components}
+    on_net, ends_of = {}, {}
     for net, pins in nets:
         for instance, pin in pins:
             if instance in spares:
                 on_net[(instance, pin)] = net
-                members_of[net] = pins
-    tied = set()
-    for net, pins in members_of.items():
-        for instance, pin in pins:
-            master = spares.get(instance, ("",))[0]
-            if TIE_MASTER.match(master) and masters[master][2].get(pin) == "OUTPUT":
-                tied.add(net)
+                ends_of[net] = pins
+    group_of = {name: (group, cell) for group, members in groups.items() for cell, name in members.items()}
+    tie_nets = {}
+    for group, members in groups.items():
+        tie = members.get("tie")
+        for pin, direction in masters[spares[tie][0]][2].items() if tie else ():
+            if direction == "OUTPUT" and (tie, pin) in on_net:
+                tie_nets[group] = on_net[(tie, pin)]
 
-    chained = set()
-    for name, (master, *_) in spares.items():
-        for pin, direction in masters[master][2].items():
-            net = on_net.get((name, pin))
-            flop_pin = master.startswith("SDF") and pin in SCAN_PINS
-            if flop_pin and net is not None and net not in tied:
-                findings.append(f"{plain(name)} stands on a scan chain: {pin} on net {plain(net)}")
-                chained.add(name)
-            elif direction == "INPUT" and net is None:
-                findings.append(f"{plain(name)} {pin} is on no net")
-            elif direction == "INPUT" and net not in tied:
-                findings.append(f"{plain(name)} {pin} is on net {plain(net)}, which no spare tie cell drives")
-            elif direction == "OUTPUT" and net is not None and not TIE_MASTER.match(master):
-                findings.append(f"{plain(name)} output {pin} is connected to net {plain(net)}")
+    used = defaultdict(list)
+    for name, (group, cell) in sorted(group_of.items(), key=lambda item: item[1]):
+        if cell == "tie":
+            continue
+        master = spares[name][0]
+        tie_net = tie_nets.get(group)
+        pins = {pin: (direction, on_net.get((name, pin))) for pin, direction in masters[master][2].items()
+                if direction in ("INPUT", "OUTPUT")}
+        driving = [pin for pin, (direction, net) in pins.items() if direction == "OUTPUT" and net is not None]
+        open_inputs = [pin for pin, (direction, net) in pins.items() if direction == "INPUT" and net is None]
+        off_tie = {pin: net for pin, (direction, net) in pins.items()
+                   if direction == "INPUT" and net is not None and net != tie_net}
+        if driving or off_tie:
+            used[group].append((cell, name, pins))
+        if not driving and (open_inputs or off_tie):
+            faults = [f"{pin} open" for pin in open_inputs]
+            faults += [f"{pin} on net {plain(net)}" for pin, net in off_tie.items()]
+            findings.append(f"{plain(name)} is not clean: {', '.join(faults)}, with no output connected")
+        elif driving and open_inputs:
+            findings.append(f"{plain(name)} is used with input {' '.join(open_inputs)} open")
+
+        # A flop whose connections off its tie are all scan pins stands on a
+        # chain without a use of its own.
+        if not master.startswith("SDF"):
+            continue
+        on_tie = {pin for pin, (_, net) in pins.items() if net is not None and net == tie_net}
+        loads = [(instance, pin) for output in driving for instance, pin in ends_of[pins[output][1]]
+                 if instance != name]
+        scan_loads = [(instance, pin) for instance, pin in loads
+                      if pin == "SI" and master_of.get(instance, "").startswith("SDF")]
+        if (scan_loads or "SI" in off_tie) and len(scan_loads) == len(loads) and {"D", "CLK"} <= on_tie:
+            findings.append(f"{plain(name)} stands on a scan chain but is otherwise unused, with D and CLK on its tie")
+        if driving and "CLK" in on_tie:
+            findings.append(f"{plain(name)} is used but its clock CLK is on its tie net {plain(tie_net)}")
 
     if chains is not None:
-        listed = set(re.findall(r"(?<![\w\\])spare_\d+_\w+", " ".join(chains))) - {plain(name) for name in chained}
-        for name in sorted(listed):
-            findings.append(f"{name} stands in the SCANCHAINS section")
+        used_names = {name for members in used.values() for _, name, _ in members}
+        unused = {plain(name) for name, (_, cell) in group_of.items() if cell != "tie" and name not in used_names}
+        listed = set(re.findall(r"(?<![\w\\])spare_\d+_\w+", " ".join(chains)))
+        for name in sorted(listed & unused):
+            findings.append(f"{name} is unused but stands on a scan chain in the SCANCHAINS section")
 
-    # ---------------------------------------------------------------- distance to a whole group
+    # The tie may drive the inputs of its own group's other spares alone.
+    for group, net in sorted(tie_nets.items()):
+        for instance, pin in ends_of[net]:
+            if instance == groups[group]["tie"]:
+                continue
+            owner = group_of.get(instance)
+            direction = masters[spares[instance][0]][2].get(pin) if instance in spares else None
+            if owner is None or owner[0] != group or owner[1] == "tie" or direction != "INPUT":
+                target = f"port {pin}" if instance == "PIN" else f"{plain(instance)} {pin}"
+                findings.append(f"spare_{group}_tie drives {target}, outside its own group's spare inputs")
+
+    # ---------------------------------------------------------------- distance to a group with no used cell
+    free = {group: place for group, place in whole.items() if not used[group]}
     points, unplaced = [], 0
     components_master = {name: master for name, master, *_ in cells}
-    for name, master, status, x, y, orient in cells:
+    measured = cells + [(name, *spares[name]) for members in used.values() for _, name, _ in members]
+    for name, master, status, x, y, orient in measured:
         if status == "UNPLACED":
             unplaced += 1
             continue
@@ -285,14 +323,14 @@ def check_level(path, masters, blocks, limit, window):
     if unplaced:
         findings.append(f"unplaced standard cells, whose distance is not measured: {unplaced}")
     distances = []
-    if whole and points:
-        distances = nearest_groups([(group, x, y) for group, (x, y) in whole.items()], points)
+    if free and points:
+        distances = nearest_groups([(group, x, y) for group, (x, y) in free.items()], points)
         distances.sort(reverse=True)
     elif groups:
-        findings.append("no group is whole, so no distance is measured")
+        findings.append("no group is whole without a used cell, so no distance is measured")
     far = [entry for entry in distances if entry[0] > limit]
     if far:
-        findings.append(f"cells farther than {limit:g} um from a whole group: {len(far)}")
+        findings.append(f"cells farther than {limit:g} um from a whole group with no used cell: {len(far)}")
         for distance, name, group in far[:LISTED_FAR]:
             findings.append(f"{plain(name)} is {distance:.2f} um from group {group}")
         if len(far) > LISTED_FAR:
@@ -332,6 +370,8 @@ def check_level(path, masters, blocks, limit, window):
     print(f"  {'groups':<24} {len(groups):>8}")
     print(f"  {'whole groups':<24} {len(whole):>8}")
     print(f"  {'spare cells':<24} {len(spares):>8}")
+    print(f"  {'used spare cells':<24} {sum(len(members) for members in used.values()):>8}")
+    print(f"  {'groups with a used cell':<24} {sum(bool(members) for members in used.values()):>8}")
     print(f"  {'spare area (um2)':<24} {area:>8.2f}")
     print(f"  {'cells measured':<24} {len(points):>8}")
     if others:
@@ -350,6 +390,12 @@ def check_level(path, masters, blocks, limit, window):
         print(f"  {'master':<24} {'cells':>8}")
         for master, count in sorted(by_master.items()):
             print(f"  {master:<24} {count:>8}")
+    if any(used.values()):
+        print(f"  {'group':>5}  {'cell':<6} {'master':<22} pins and nets")
+        for group in sorted(used):
+            for cell, name, pins in used[group]:
+                wiring = ", ".join(f"{pin} {plain(net) if net else 'open'}" for pin, (_, net) in sorted(pins.items()))
+                print(f"  {group:>5}  {cell:<6} {spares[name][0]:<22} {wiring}")
     return level, findings
 
 
@@ -364,7 +410,7 @@ def main():
     parser.add_argument("--block", action="append", default=[],
                         help="master, or glob of masters, of blocks and macros left out of the distance")
     parser.add_argument("--limit", type=float, default=25.0,
-                        help="largest distance (um) from a placed cell to a whole group")
+                        help="largest distance (um) from a placed cell to a whole group with no used cell")
     parser.add_argument("--window", type=float, default=20.0,
                         help="width (um) of the windows of the strip under a row of blocks that each need a group")
     arguments = parser.parse_args()

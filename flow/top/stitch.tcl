@@ -10,13 +10,19 @@ set db       [ord::get_db]
 set chains   {0 core_clk 1 core_clk 2 core_clk 3 fabric_clk}
 
 # ---------------------------------------------------------------- flops by clock
+# Unused spare flops stay out. A used one joins the chain of its clock.
+source [file join [file dirname [info script]] .. .. scripts spare_cells.tcl]
+
 set flops(core_clk)   {}
 set flops(fabric_clk) {}
-set spare_flops 0
+set spare_flops {unused 0 used 0}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
-  if {[string match spare_* [$inst getName]]} {
-    incr spare_flops
+  set state [spare_state $inst]
+  if {$state ne "none"} {
+    dict incr spare_flops $state
+  }
+  if {$state eq "unused"} {
     continue
   }
   set clock [[$inst findITerm CLK] getNet]
@@ -27,7 +33,7 @@ foreach inst [$block getInsts] {
   lappend flops([$clock getName]) [list $inst [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
 
-puts "stitch: $spare_flops spare flops left out"
+puts "stitch: [dict get $spare_flops unused] unused spare flops left out, [dict get $spare_flops used] used spare flops stitched"
 
 # ---------------------------------------------------------------- share out
 # The top's flops stand in the north strip and the east column. Their order

@@ -7,6 +7,7 @@
 # arcs inside the partitions, the top's wires in the channels, and the
 # capturing partition's setup at its tap.
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] .. .. scripts spare_cells.tcl]
 
 read_db $build/5_place.odb
 read_sdc $sdc
@@ -37,16 +38,21 @@ puts $stream [format "%-30s %8s %8s  %s" trip arrival slack endpoint]
 # ---------------------------------------------------------------- broadcast, E3 to E4
 trip "broadcast to slice 0"  [get_pins u_slice0/bcast_in*]  [get_pins u_decoder/bcast_out*]
 trip "broadcast to slice 3"  [get_pins u_slice3/bcast_in*]  [get_pins u_slice2/bcast_out*]
+
+# Register data pins, unused spares left out
 set data_pins {}
-set spare_pins 0
+set spare_pins {unused 0 used 0}
 foreach pin [all_registers -data_pins] {
-    if {[string match spare_* [get_full_name [$pin instance]]]} {
-        incr spare_pins
+    set state [spare_pin_state $pin]
+    if {$state ne "none"} {
+        dict incr spare_pins $state
+    }
+    if {$state eq "unused"} {
         continue
     }
     lappend data_pins $pin
 }
-puts "trips: $spare_pins spare data pins left out"
+puts "trips: [dict get $spare_pins unused] unused spare data pins left out, [dict get $spare_pins used] used spare data pins kept"
 trip "broadcast to the east column" $data_pins [get_pins u_slice3/bcast_out*]
 
 # ---------------------------------------------------------------- return, R1 to R2
