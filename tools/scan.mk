@@ -33,7 +33,7 @@ $(SCAN_DIR)/cells.v: tb/scan/cell_models.py
 $(foreach level,$(SCAN_LEVELS) regbank_eco2,$(SCAN_DIR)/$(level)/netlist.v): $(SCAN_DIR)/%/netlist.v: FORCE
 	@mkdir -p $(@D)
 	@test -f $(BUILD)/$*/final.odb || { echo "scan_shift: $*: no $(BUILD)/$*/final.odb"; exit 1; }
-	@test $@ -nt $(BUILD)/$*/final.odb -a $@ -nt scripts/scan_shift.tcl || { \
+	@test $@ -nt $(BUILD)/$*/final.odb -a $@ -nt scripts/scan_shift.tcl -a $@ -nt scripts/spare_cells.tcl || { \
 	  DATABASE=$(BUILD)/$*/final.odb NETLIST=$@ $(LAYOUT) scripts/scan_shift.tcl > $(@D)/netlist.log 2>&1 \
 	    || { tail -5 $(@D)/netlist.log; rm -f $@; exit 1; }; }
 
