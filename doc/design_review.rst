@@ -555,4 +555,4 @@ to M4 came from that review.
      - A group is used when one of its 15 other cells is used. Its tie is
        judged by what it drives, which must be inputs of its own group only.
      - ``make spares`` on the 2.0 and ECO layouts; the bad case
-       ``tests/cases/spares_tie_load.awk``
+       ``tests/cases/spares_tie_logic.awk``

@@ -1398,30 +1398,42 @@ modules. The resizer warns that each group's tie output holds 36 pins and
 leaves it, because the tie and the gates are held. The kit's Liberty sets no
 limit there, and sign-off's electrical check passes on every level.
 
-Every project script that lists registers, clock pins or scan flops leaves out
-the instances whose names begin with ``spare_`` and prints how many it left
-out. These are chain stitching, the tree stage's reports, the placed design
-check, the floorplan and scan rule check, the clock gate report, the hand-off
-SDC check, flat clock, flat timing and the scan shift simulation. The
-four-state check runs on the RTL, which holds no spare. The timer lists the
-spare flops as unclocked registers only where a script asks it without that
-filter. Sign-off needs no entry for the spares, and their leakage counts in
-the power figures.
+A spare other than the tie is unused while every input is on its group's
+tie net and no output is connected, and used otherwise. A group is used when
+one of its 15 other cells is used, and its tie is judged by what it drives,
+which must be inputs of its own group's spares. Every project script that
+lists registers, clock pins or scan flops leaves out the unused spares alone
+and prints how many unused and used spares it saw, and a used spare is an
+ordinary cell to it. These are chain stitching, the tree stage's reports, the
+partition ECO stage, the top's trip report, the placed design check, the
+floorplan and scan rule check, the clock gate report, the hand-off SDC and
+its check, flat clock, flat timing and the scan shift simulation. The state
+comes from ``scripts/spare_cells.tcl`` in the layout tool and the timer, and
+from ``scripts/layout_reader.py`` for DEF and netlists. Before release 2.1 the
+scripts left out every name that begins with ``spare_``. The four-state check
+runs on the RTL, which holds no spare. The timer lists the unused spare flops
+as unclocked registers only where a script asks it without that filter.
+Sign-off needs no entry for the spares, and their leakage counts in the power
+figures.
 
 7.6 Spare check
 ---------------
 
 ``make spares`` reads the final DEF of each level and prints its groups, its
-spare cells by master, and the largest distance from a placed cell to the
-centre of a whole group. It fails when a level has no group, a group lacks a
-master, a spare input is not on a tie cell, a spare output is connected, a
-spare stands on a scan chain, a spare is not FIXED, or a cell is more than
-25 um from every whole group. At the top it also reads the partitions'
+spare cells by master, the used cells by group with the nets on their pins,
+and the largest distance from a placed cell to the centre of a whole group
+with no used cell. It fails when a level has no group, a group lacks a
+master, an unused spare is not clean (an input open or off the tie while no
+output is connected), a used spare has an input left open or its clock on the
+tie, an unused spare stands on a scan chain, a tie drives anything but its
+own group's spare inputs, a spare is not FIXED, or a cell is more than 25 um
+from every group with no used cell. At the top it also reads the partitions'
 abstracts and fails when a 20 um window of the logic under the partition row
 (the south strip's port buffers) holds no whole group. ``make spares-cases``
 runs the check on the slice's DEF without spares, with a spare flop stitched
-into a chain and with one group left, and on the top's DEF without one strip
-group, and requires it to fail on each.
+into a chain, with one group left and with a tie that drives a logic input,
+and on the top's DEF without one strip group, and requires it to fail on
+each.
 
 7.7 Decoder to slice 0
 ----------------------
