@@ -12,8 +12,10 @@ CHECK_CORNERS  := slow fast
 # the routed views of a partition, one session a corner, and the top's views
 # (top.mk). The top's sessions read the routed partition views of their
 # corner, and its one extraction serves every corner.
-HANDOFF_TOP_DIR   := $(TOP_DIR)
-HANDOFF_TOP_VIEWS := $(TOP_VIEWS)
+# From release 2.1 the top is handed over as ECO 2 left it (eco2.mk), with the
+# partitions of release 2.0.
+HANDOFF_TOP_DIR   := $(ECO2_DIR)
+HANDOFF_TOP_VIEWS := $(ECO2_VIEWS)
 level_dir   = $(if $(filter $(TOP),$(1)),$(HANDOFF_TOP_DIR),$(BUILD)/$(1))
 views_of    = $(if $(filter $(TOP),$(1)),$(HANDOFF_TOP_VIEWS),$(BUILD)/$(1)/views/routed)
 spef_of     = $(if $(filter $(TOP),$(1)),$(HANDOFF_TOP_VIEWS)/$(TOP).spef,$(BUILD)/$(1)/views/routed/$(1)_$(2).spef)
@@ -22,6 +24,7 @@ routed_libs = $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/views/routed/$(part)
 $(foreach part,$(PARTITIONS),$(foreach corner,$(CORNERS), \
   $(eval $(BUILD)/$(part)/views/routed/$(part)_$(corner).spef: $(BUILD)/$(part)/views/routed/$(part)_$(corner).lib)))
 $(foreach corner,$(CORNERS),$(eval $(TOP_VIEWS)/$(TOP)_$(corner).lib: $(call routed_libs,$(corner))))
+$(foreach corner,$(CORNERS),$(eval $(ECO2_VIEWS)/$(TOP)_$(corner).lib: $(call routed_libs,$(corner))))
 
 # ============================================================================
 # Views of a level
@@ -46,7 +49,7 @@ $(foreach corner,$(CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef): $(HANDOFF)/$(1
 # flow's own sessions.
 $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(1)_$(mode).sdc): \
 $(HANDOFF)/$(1)/$(1)_%.sdc: $(call level_dir,$(1))/final.odb $(foreach corner,$(CHECK_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef) \
-  $$($(1)_SDC) flow/handoff.tcl \
+  $$($(1)_SDC) flow/handoff.tcl scripts/spare_cells.tcl \
   $(if $(filter $(TOP),$(1)),$(foreach corner,$(CHECK_CORNERS),$(call routed_libs,$(corner))) $(regbank_SETUP),$$($(1)_CORNERS))
 	$$(call layout_env,$(1)) BUILD_DIR=$(call level_dir,$(1)) MODE=$$* HANDOFF_DIR=$$(@D) \
 	  $(LAYOUT) flow/handoff.tcl > $(call level_dir,$(1))/logs/handoff_$$*.log 2>&1 \
@@ -56,7 +59,7 @@ $(HANDOFF)/$(1)/$(1)_%.sdc: $(call level_dir,$(1))/final.odb $(foreach corner,$(
 # Each mode's constraints in a plain timer at the slow and fast corners. The
 # log is kept under its own name only when the check passes.
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CHECK_CORNERS),$(call level_dir,$(1))/logs/handoff_sdc_$(mode)_$(corner).log)): \
-$(call level_dir,$(1))/logs/handoff_sdc_%.log: scripts/handoff_sdc.tcl \
+$(call level_dir,$(1))/logs/handoff_sdc_%.log: scripts/handoff_sdc.tcl scripts/spare_cells.tcl \
   $(HANDOFF)/$(1)/$(1).v $(foreach corner,$(CHECK_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(1)_$(mode).sdc) \
   $(if $(filter $(TOP),$(1)),$(foreach part,$(PARTITIONS),$(foreach corner,$(CHECK_CORNERS),$(HANDOFF)/$(part)/$(part)_$(corner).lib)))
