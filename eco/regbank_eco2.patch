@@ -131,13 +131,16 @@
     * - ``+test=conflict_count``
       - the directed test of ``CONFLICT_COUNT`` alone: random clauses with conflicts, loads and
         replays, with pending registers used after a clause start, bundles
-@@ -244,6 +258,37 @@
+@@ -244,6 +258,40 @@
         in mid-traffic; ERROR for reads started in a core reset or waiting
         when one starts; a fabric reset in each cycle of a read; a read in the
         first cycle after each reset
 +   * - ``+test=conflict_control``
 +     - the directed test of ``CONFLICT_CONTROL`` alone: random words written
-+       and read back at once; each kind of bundle alone in each setting,
++       and read back at once; writes to every warp base, the status, the
++       count and a debug word of every lane in each setting, with bit 0
++       opposite to the bit and with all ones, each followed by a read that
++       must return the bit unchanged; each kind of bundle alone in each setting,
 +       where a bundle with a read and a write conflict counts once, and a
 +       change of the bit that leaves the count as it is; random clauses with
 +       all three events and pending registers used after a clause start, and
@@ -474,7 +477,7 @@
        ahb_write(address, generator.next(), error);
        ahb_read(address, 0, value, error);
      end
-@@ -4684,4 +4732,692 @@
+@@ -4684,4 +4732,755 @@
               kept, core_outcome, rest);
    endtask
  
@@ -483,6 +486,7 @@
 +    fill_registers();
 +    load_count_rows();
 +    control_register();
++    control_other_registers();
 +    control_lone_bundles();
 +    control_settings();
 +    control_reads();
@@ -552,6 +556,68 @@
 +    end
 +    write_control(0);
 +    $display("conflict_control register: 8 random words written and read back at once, bit 0 read as 1 in %0d", ones);
++  endtask
++
++  // ---------------------------------------------------------------- other registers
++  // Every other core-held register written in each setting, once with bit 0
++  // opposite to the setting and once with all ones, and the bit read after
++  // each write. The debug writes take every lane, so the low address bits
++  // meet every pattern.
++  task automatic control_other_registers();
++    bit [31:0] value;
++    bit [31:0] bases [WARP_COUNT];
++    bit [15:0] addresses [$];
++    bit [31:0] words [2];
++    bit        error;
++    int        checked;
++    int        changed;
++
++    for (int warp = 0; warp < WARP_COUNT; warp++) begin
++      ahb_read(16'(4 * warp), 0, bases[warp], error);
++    end
++
++    checked = 0;
++    changed = 0;
++    for (int setting = 0; setting < 2; setting++) begin
++      write_control(setting);
++
++      // Offsets in this setting
++      addresses.delete();
++      for (int warp = 0; warp < WARP_COUNT; warp++) begin
++        addresses.push_back(16'(4 * warp));
++      end
++      addresses.push_back(16'h0020);
++      addresses.push_back(16'h0024);
++      for (int lane = 0; lane < 16; lane++) begin
++        addresses.push_back(16'h8000 | 16'(4 * (1024 * generator.below(8) + 16 * generator.below(64) + lane)));
++      end
++
++      foreach (addresses[index]) begin
++        words = '{(generator.next() & 32'hffff_fffe) | 32'(!setting), 32'hffff_ffff};
++        foreach (words[word]) begin
++          ahb_write(addresses[index], words[word], error);
++          read_control(value);
++          checked++;
++
++          // The bit is written back after a miss, so that the later checks
++          // of this run still start from the model's value.
++          if (value !== 32'(setting)) begin
++            fail($sformatf("CONFLICT_CONTROL reads %h after a write of %h to %h with READ_CONFLICTS %0d",
++                           value, words[word], addresses[index], setting));
++            changed++;
++            write_control(setting);
++          end
++        end
++      end
++    end
++
++    // Restore the bases
++    for (int warp = 0; warp < WARP_COUNT; warp++) begin
++      ahb_write(16'(4 * warp), bases[warp], error);
++    end
++    write_control(0);
++    $display("conflict_control other registers: %0d writes to bases, status, count and debug lanes in both settings, %0d changed READ_CONFLICTS",
++             checked, changed);
 +  endtask
 +
 +  // ---------------------------------------------------------------- lone bundles
