@@ -91,6 +91,37 @@ regbank_eco1,setup_slack_ns,0.036077
 regbank_eco1,synth_cells,8620
 regbank_eco1,timed_endpoints,18498
 regbank_eco1,wire_length_um,127904
+regbank_eco2,bench_bundles_per_cycle,1
+regbank_eco2,bench_cycles,6640
+regbank_eco2,bench_issue_latency_cycles,6
+regbank_eco2,bench_issue_latency_cycles_slice0,6
+regbank_eco2,bench_issue_latency_cycles_slice1,6
+regbank_eco2,bench_issue_latency_cycles_slice2,6
+regbank_eco2,bench_issue_latency_cycles_slice3,6
+regbank_eco2,bench_issue_latency_spread_cycles,0
+regbank_eco2,bench_operand_bits_per_cycle,1536
+regbank_eco2,bench_result_bits_per_cycle,1024
+regbank_eco2,bench_return_latency_cycles,3
+regbank_eco2,bench_return_latency_cycles_slice0,3
+regbank_eco2,bench_return_latency_cycles_slice1,3
+regbank_eco2,bench_return_latency_cycles_slice2,3
+regbank_eco2,bench_return_latency_cycles_slice3,3
+regbank_eco2,bench_return_latency_spread_cycles,0
+regbank_eco2,bench_workload_end_ns,6160.8
+regbank_eco2,bench_workload_start_ns,532.8
+regbank_eco2,cell_area_um2,2194.73
+regbank_eco2,core_area_um2,41213.6
+regbank_eco2,die_area_um2,41213.6
+regbank_eco2,excepted_endpoints,585
+regbank_eco2,exceptions,11
+regbank_eco2,hold_slack_ns,0.008184
+regbank_eco2,max_delays_ns,0.9375
+regbank_eco2,period_ns,0.9375
+regbank_eco2,power_mw,157.242
+regbank_eco2,setup_slack_ns,0.053744
+regbank_eco2,synth_cells,8634
+regbank_eco2,timed_endpoints,18502
+regbank_eco2,wire_length_um,129667
 regbank_slice,bench_bundles_per_cycle,1
 regbank_slice,bench_cycles,6640
 regbank_slice,bench_issue_latency_cycles,6
