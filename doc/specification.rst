@@ -1595,7 +1595,8 @@ at most 10 um further, and the spare check's bound of 25 um holds (its
 figure is in the run record).
 
 The flop's clock pin joins ``clknet_leaf_3_clock_tap_top_west_net``, the
-leaf of the count registers, which gains one sink and about 4 um of wire.
+leaf of the count registers, which gains one sink, and its wire grows from
+55.2 to 57.5 um in the routed DEF.
 Its scan input and output are spliced into chain 0 between
 ``conflict_count[3]`` and ``conflict_count[4]``, the linked pair on that leaf
 nearest to the flop, so chain 0 grows from 786 to 787 registers and no
@@ -1625,6 +1626,15 @@ a fixed thread count.
 The planned figures in this document were derived from the cell estimates and
 the kit's views before the first synthesis, and they remain the targets. The
 measured figures beside them come from the runs named with them.
+
+Release 2.1 wires ``CONFLICT_CONTROL`` into the routed top of 2.0 from 14
+spare cells (section 8). Its top, ``regbank_eco2``, passes every check of its
+whole sign-off except drc (run 178), with the same 3,664 M4.W.3 markers on
+the register files' bars as the 2.0 top, [frozen] passing and its goals met
+(no cell added, removed, resized or moved, and 32 nets routed again against
+an estimate of 32). Flat timing, flat clock, scan shift and the spare check
+pass on it with the 2.0 partitions (run 179), and the whole ``make signoff``
+from a clean checkout of release 2.1 is run 180.
 
 Release 2.0 rebuilds every level with its spares (section 7). The slice
 (run 167) and the decoder (run 166) end SIGNOFF PASS. The top passes all

@@ -157,7 +157,9 @@ surviving as its bad case requires. One mutant (the select decoded from
 address bits [4:2] alone) had survived every run, because nothing read
 0x0028 after a write to ``WARP_BASE[2]`` or a DEBUG lane 2 word; the bench
 gained a check of 104 writes to every other register in both settings, which
-kills it.
+kills it. Clock slew is judged by sign-off's clocks check (22.7 ps at
+the worst clock pin, run 178); the flat clock check prints that no
+constraint file sets a clock-path slew limit, so it judges none.
 
 7. Failed or unchecked
 ======================
