@@ -152,5 +152,5 @@ spares-$(ECO2):
 channel-jogs-$(ECO2):
 	$(CHANNEL_JOGS) $(ECO2_DIR)/final.def
 
-signoff-$(ECO2): gds-$(ECO2) eco2-sources
+signoff-$(ECO2): gds-$(ECO2) eco2-sources synth-$(ECO2)
 	signoff run signoff/$(ECO2).toml -j $(THREADS) --out $(SIGNOFF_DIR)/$(ECO2)
