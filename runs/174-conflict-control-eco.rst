@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. 174-conflict-control-eco.rst : release 2.1 metal-only ECO, runs 174 to 183
+.. 174-conflict-control-eco.rst : release 2.1 metal-only ECO, runs 174 to 184
 .. ===========================================================================
 
 ===========================================
@@ -165,7 +165,12 @@ constraint file sets a clock-path slew limit, so it judges none.
 ======================
 
 - Runs 175 (equivalence of the first read word term) and 177 (levels and
-  record, above) failed.
+  record, above) failed. The first clean-checkout ``make signoff`` (run 180)
+  failed size, equiv, gatesim and record at the ECO's top, because the make
+  rule of its sign-off did not build the patched RTL's synthesis in a new
+  build folder; the working build had it from an earlier step. Every other
+  step of run 180 passed, and its DEFs equal the working build's. Commit
+  275ab12 adds the prerequisite, and run 181 is the release's clean run.
 - The bench takes the edge at which a ``CONFLICT_CONTROL`` write acts from
   two count reads at the same clock phase, and rests on the core side acting
   on a read and a write at the same edge, which the interface does not state.

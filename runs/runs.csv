@@ -142,3 +142,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,util_pct,cells,commi
 177,regbank_eco2,sign-off,53.7,,8.2,0,3664,2194.7,,17453,08a2187,SIGNOFF FAIL on drc (3664 M4.W.3 on register file pins with no pending row for the new name); levels (the base rebuild rewrote the partitions' GDS timestamps so no partition run had judged those files; the signed-off files were put back); record (no row yet); every other check passed
 178,regbank_eco2,sign-off --record,53.7,,8.2,0,3664,2194.7,,17453,c573d85,SIGNOFF OPEN on the drc tool row alone: 3664 M4.W.3 markers in 88 windows all on register file pins (make check-macro-pads-regbank_eco2); frozen and goals pass (0 cells added removed resized or moved; 32 nets routed again of at most 35); equiv and rtl pass; 157.24 mW; drop 0.656%/1.038%; coverage 556/556 and 160/161; mutants 29/30 and 19/20; recorded
 179,all,own checks on the ECO top,53.3,,9.1,,,,,99659,1dc159d,flat +53.3 ps SS and +9.1 ps FF in func and shift; insertion 336.5 ps; skew 63.6 ps SS and 40.1 ps FF; spreads slices 15.1 decoder 15.5 top 9.3 trunk 8.8 ps; joined paths count +312.3 read word +145.6 decode +993.2 ps SS; READ_CONFLICTS in +260.4 out +503.4 ps; scan shift 24 chains (787 786 784 85); spares 14 used in 2 groups, farthest cell 21.9 um from an unused group; 259 channel nets straight; SLVT 5.5%; 19 of 19 patch mutants killed and the no-op case survives; four-state on the patched RTL passes; ECO stage repeats byte for byte
+180,all,clean make signoff,53.7,,8.2,0,3664,,,99659,1dc159d,FAIL: fresh clone and empty build in 2846 s; slice and decoder SIGNOFF PASS; regbank_eco2 failed size equiv gatesim and record on a missing build/regbank_eco2/1_synth.v (its make rule did not build the patched RTL's synthesis) with drc on its tool row; every final DEF equal byte for byte to the working build's; every own check passed (pads 3664 of 3664; spares and 5 bad cases; channel; 24 chains; SLVT; both benches; gate cases; 23 and 19 mutants and their cases; both four-state checks; joined paths; flat timing and clock; floorplan; utilization)
