@@ -19,9 +19,10 @@ registers and ordering rules are given in the interface specification
 (Register bank interface), and the floorplan and clocking in the Register bank
 specification. The block is not yet signed off as a whole (section 10).
 
-Release 1.3 adds one AHB-Lite register, ``CONFLICT_COUNT``, by a functional
-ECO of the top (section 11). The partitions, the ports, the pins, the
-outline and the clocks are those of release 1.2.
+Release 2.1 adds one AHB-Lite register, ``CONFLICT_CONTROL``, by a
+metal-only ECO of the top of release 2.0 (section 13). The partitions, the
+ports, the pins, the outline, the cells and their places, and the clocks are
+those of release 2.0.
 
 2. Edges and connections
 ========================
@@ -312,23 +313,25 @@ registers without their synchronizers. In functional mode ``scan_en`` and
 
 The chains are stitched in the layout, so ``scan_out`` is 0 in the RTL. Chain
 n runs from ``scan_in[n]`` to ``scan_out[n]``. The chains of the stitched
-netlists of release 2.0 are listed below. The 16 count registers now stand in
-the RTL, so the top's three ``core_clk`` chains share them (786, 786 and 784
-registers, against 796, 780 and 780 in release 1.3). No spare flop stands on
-a chain. The order of each chain is taken from the stitched netlist that is
-handed over.
+netlists of release 2.1 are listed below. Chain 0 holds the spare flop that
+release 2.1 takes into use for ``READ_CONFLICTS``, between
+``conflict_count[3]`` and ``conflict_count[4]``, so it has 787 registers
+(786 in release 2.0) and its output polarity turns. No unused spare flop
+stands on a chain. The order of each chain is taken from the stitched netlist
+that is handed over.
 
-.. table:: Scan chains (release 2.0)
+.. table:: Scan chains (release 2.1)
 
    ==============  ===============  ==============  ==================
    chains          instance         clock           flops
    ==============  ===============  ==============  ==================
-   0 and 1         top              ``core_clk``    786 each
+   0               top              ``core_clk``    787
+   1               top              ``core_clk``    786
    2               top              ``core_clk``    784
    3               top              ``fabric_clk``  85
    4 to 7          ``u_decoder``    ``core_clk``    433, 434, 433, 434
    4q+8 to 4q+11   ``u_sliceq``     ``core_clk``    732, 733, 733, 733
-   total                                            15,899
+   total                                            15,900
    ==============  ===============  ==============  ==================
 
 7. Power
@@ -360,14 +363,15 @@ The shares and the worst drops measured at sign-off are given below.
    ==========  =====  =============  =============  =====
    level       share  VDD            VSS            run
    ==========  =====  =============  =============  =====
-   top         2.2%   0.656%         1.038%         168
+   top         2.2%   0.656%         1.038%         178
    each slice  0.3%   0.235%         0.225%         167
    decoder     0.3%   0.151%         0.160%         166
    total       2.5%   0.89% at most  1.26% at most
    ==========  =====  =============  =============  =====
 
 Release 1.1 gates each register-file clock pin with its port's enable. At
-release 2.0 the block draws 157.2 mW at the workload's activity (run 168),
+release 2.1 the block draws 157.2 mW at the workload's activity (run 178),
+as at release 2.0 (run 168), since the ECO's 14 gates add under 0.01 mW,
 32.7 mW in each slice and 17.4 mW in the decoder (runs 167 and 166). Most of
 it is still drawn in the bank macros under the slice row, and the spares'
 leakage is included. At release 1.2 the block drew 156.3 mW (run 147), 32.5 mW in each
@@ -583,14 +587,14 @@ The limits that an integrator should know are listed below.
        only, which all corners read with a 10% derate. Any figure that
        passes through a macro is an estimate (section 9).
    * - block size
-     - The block as laid out has 99,659 cells (release 2.0), 2,064 of them
-       spares, against the first estimate of 113,000, which was made before
+     - The block as laid out has 99,659 cells (releases 2.0 and 2.1), 2,064
+       of them spares, 14 of which release 2.1 uses, against the first estimate of 113,000, which was made before
        synthesis. The laid-out count is the corrected size, and no logic was
        added to reach a size.
    * - drc rule M4.W.3
-     - The sign-off of the top (run 168) passes all checks but drc, which
-       marks 3,664 edges of rule M4.W.3 in the windows that it drew (4,165
-       on the top of release 1.3, run 160). All markers lie on the M4 supply
+     - The sign-off of the ECO's top of release 2.1 (run 178) passes all
+       checks but drc, which marks 3,664 edges of rule M4.W.3 in the windows
+       that it drew, as on the top of release 2.0 (run 168). All markers lie on the M4 supply
        bars of the 35 register files, which the kit ships without layout, so
        the deck sees the partitions' via pads without the bars under them.
        The item stands in ``signoff/pending`` as a tool row, and the top ends
@@ -601,9 +605,10 @@ The limits that an integrator should know are listed below.
        south pins under such an obstruction (run 116), and no chip router has
        been tried on the block's south pins.
    * - sign-off from a clean checkout
-     - ``make signoff`` rebuilds all levels from the checkout and signs them
-       off. Run 170 did so for release 2.0 from a fresh clone with the
-       verdicts above, run 161 for release 1.3 and run 148 for release 1.2.
+     - ``make signoff`` rebuilds all levels from the checkout, applies the
+       ECO and signs them off. Run 181 did so for release 2.1 from a fresh
+       clone with the verdicts above, run 170 for release 2.0, run 161 for
+       release 1.3 and run 148 for release 1.2.
 
 11. Changes in release 1.3
 ==========================
@@ -672,12 +677,67 @@ A metal-only fix connects a spare as follows.
   relinked around it, and its reset as logic on ``D``, since the design's
   registers reset synchronously. ``SDFHx1`` has only ``QN``, so the chain's
   polarity after it turns.
-- The spare's instance name stays, so every project script still leaves it
-  out of its register, clock pin and scan lists. A fix that uses a spare
-  flop must name it in its own chain and clock checks.
+- The spare's instance name stays. From release 2.1 every project script
+  tells a used spare from an unused one by its connections (an unused spare
+  has every input on its group's tie net and no output connected) and treats
+  a used spare as an ordinary cell, so a used flop is a register, a clock
+  sink and a scan flop to every check.
 
-The spare flops' clock pins are tied, so a timer lists them as unclocked
-registers unless it is asked for clocked registers only. The hand-off SDCs
-need no entry for them. Their leakage is in every power figure of release
-2.0.
+The unused spare flops' clock pins are tied, so a timer lists them as
+unclocked registers unless it is asked for clocked registers only. The
+hand-off SDCs need no entry for them. Their leakage is in every power figure
+of releases 2.0 and 2.1.
+
+13. Changes in release 2.1
+==========================
+
+Release 2.1 changes the register map and the top's wiring, and nothing that a
+neighbour sees at a pin. The change to the map is given in the following
+table (Register bank interface, sections 7.1 and 7.4).
+
+.. list-table:: Register map change
+   :header-rows: 1
+
+   * - offset
+     - release 2.0
+     - release 2.1
+   * - 0x0028
+     - unmapped: reads 0 at once with OKAY, writes ignored
+     - ``CONFLICT_CONTROL``: [0] ``READ_CONFLICTS``, RW, 0 after core reset
+       and kept through fabric reset; with 1, ``CONFLICT_COUNT`` counts only
+       bundles with a read conflict. [31:1] read 0. A core-held register: an
+       access waits for the core side, at most 12 ``fabric_clk`` cycles, and
+       answers ERROR while the core is in reset.
+   * - 0x002C and above, below 0x8000
+     - unmapped
+     - unmapped, as before
+
+Software that read 0x0028 as an unmapped offset now sees the bit there, and
+its access waits for the core side. With the bit at 0, the reset value, the
+count behaves as in release 2.0.
+
+The top is the routed top of release 2.0 with 14 spare cells wired up and
+no cell added, moved, sized or removed, and the fill unchanged (section 8 of
+the specification). Only the 32 nets whose pins changed were routed again.
+Its hand-off views are written again from the ECO's database, and the
+partitions' views are those of release 2.0. The spares used and left at
+each level are given below.
+
+.. table:: Spare cells used and left (release 2.1)
+
+   ===============  ======================  ===========================
+   level            used                    left unused
+   ===============  ======================  ===========================
+   regbank_slice    none                    15 groups, 240 cells a slice
+   regbank_decoder  none                    10 groups, 160 cells
+   regbank          14 in groups 48 and 50  57 whole groups and 16
+                                            cells of groups 48 and 50
+   ===============  ======================  ===========================
+
+Group 48 gives the 0x0028 term of the AHB decode, the select and the write
+enable (OA21, two NAND2, two NOR2 and an INV). Group 50 gives the register
+(``spare_50_flop0``, clocked from the count registers' leaf), its mux and
+reset, the count's event term and the read word term (two INV, AOI22, two
+NOR2, OA21 and AO21). Each keeps its flop, cells and hold buffer for a later
+fix.
 

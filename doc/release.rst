@@ -6,10 +6,161 @@
 Register bank releases
 =========================================
 
-1. Release 2.0
+1. Release 2.1
 ==============
 
 1.1 Contents
+------------
+
+Release 2.1 adds ``CONFLICT_CONTROL`` at 0x0028 (Register bank interface,
+section 7.4), whose bit ``READ_CONFLICTS`` restricts ``CONFLICT_COUNT`` to
+bundles with a read conflict. It is release 2.0 with one metal-only ECO of
+the top (specification, section 8): ``eco/regbank_eco2.patch`` changes the
+RTL, the reference model and the testbench in a copy under ``build/``, and
+``flow/eco2/eco.tcl`` wires 14 spare cells of two groups in the top's north
+strip into the routed top of 2.0. No cell is added, removed, moved or
+resized, the fill stays, and only the 32 nets whose pins changed are routed
+again. The partitions are those of release 2.0, rebuilt byte for byte.
+rtl/ and tb/ on the main line are those of release 2.0. From this release
+every project script tells a used spare from an unused one by its
+connections and treats a used spare as an ordinary cell. The run record is
+runs/174-conflict-control-eco.rst. Release 2.1 is commit 275ab12 of this
+repository.
+
+One existing check of the bench changed with the patch: the register map
+test read 0x0028 as the first unmapped offset and expected 0 at once with
+OKAY. It now takes unmapped offsets from 0x002C on and checks 0x0028 as a
+core-held register.
+
+The release was made from a clean checkout. ``make signoff`` on an empty
+build folder built release 2.0, applied the ECO and gave the verdicts below
+(run 181), each level that passed was run again with the release bars (runs
+182 and 183), and ``make handoff`` then built every view, the top's from the
+ECO, in the same checkout (run 184). A first such run (run 180) failed on
+the ECO's sign-off alone: the sign-off's make rule did not build the patched
+RTL's synthesis, so size, equiv, gatesim and record found no
+``build/regbank_eco2/1_synth.v``. Commit 275ab12 adds that prerequisite;
+every other check and step of run 180 passed.
+
+1.2 Verdicts
+------------
+
+The verdict of each level is given in the following table.
+
+.. list-table:: Verdicts of release 2.1
+   :header-rows: 1
+
+   * - level
+     - make signoff (run 181)
+     - release bars
+   * - regbank_slice
+     - SIGNOFF PASS
+     - SIGNOFF PASS (run 182)
+   * - regbank_decoder
+     - SIGNOFF PASS
+     - SIGNOFF PASS (run 183)
+   * - regbank_eco2
+     - SIGNOFF OPEN, drc on the tool row alone; frozen and goals pass
+     - not run, since the level is open
+
+The block is not signed off, because the top is open on one item, so
+``make signoff`` ends with an error. Every own check of ``make signoff``
+passed in the same run: the register file pad check (3,664 of 3,664 markers
+on macro pins), the spare check on the ECO's top and its five bad cases, the
+decoder channel check and its bad case, the scan shift simulation through all
+24 chains, the SLVT share, the twelve bench runs on the main line and on the
+patched copy, the faulty memory wrappers, the 23 mutants of the count's lines
+and the 19 of the ECO's lines with their bad cases, the four-state check on
+both RTLs, the joined paths, flat timing, flat clock, the floorplan checks
+and utilization.
+
+1.3 Figures of 2.0 and 2.1
+--------------------------
+
+The main figures of both releases are given side by side below. Those of 2.1
+come from runs 178 and 179 on the ECO's layout, which the clean checkout of
+run 181 rebuilt byte for byte. The power and drop figures rest on the macros'
+typical-only view and are estimates.
+
+.. table:: Release 2.0 and 2.1
+
+   ======================================  ======================  ======================
+   figure                                  2.0                     2.1
+   ======================================  ======================  ======================
+   cells of the block / spares / used      99,659 / 2,064 / 0      99,659 / 2,064 / 14
+   cells added / removed / resized / moved                         0 / 0 / 0 / 0
+   nets routed again                                               32 (goal at most 35)
+   setup at SS, slice / decoder / top      +6.2 / +11.8 / +51.0 ps +6.2 / +11.8 / +53.7 ps
+   hold at FF, slice / decoder / top       +10.3 / +10.4 / +8.5    +10.3 / +10.4 / +8.2
+                                           ps                      ps
+   flat setup at SS / hold at FF           +53.0 / +9.1 ps         +53.3 / +9.1 ps
+   count event path, setup at SS           +378.4 ps               +312.3 ps
+   read word path, setup at SS             +199.9 ps               +145.6 ps
+   spread slices / decoder                 15.1 / 15.5 ps          15.1 / 15.5 ps
+   spread top's registers / trunk          9.6 / 8.6 ps            9.3 / 8.8 ps
+   flat skew at SS / FF                    63.4 / 40.2 ps          63.6 / 40.1 ps
+   flat insertion at SS                    336.4 ps                336.5 ps
+   power of the block                      157.24 mW               157.24 mW
+   drop VDD / VSS at the top               0.656 / 1.038%          0.656 / 1.038%
+   scan chains 0 / 1 / 2 / 3               786 / 786 / 784 / 85    787 / 786 / 784 / 85
+   SLVT share                              5.5%                    5.5%
+   top DRC markers, M4.W.3                 3,664 in 88 windows     3,664 in 88 windows
+   mutants, top: all / control             29 of 30 / 19 of 20     29 of 30 / 19 of 20
+   coverage, top: lines / branches         549 of 549 / 156 of     556 of 556 / 160 of
+                                           157                     161
+   ======================================  ======================  ======================
+
+1.4 Open items
+--------------
+
+Every open item of release 2.1 is listed below with its figure. The first is
+the only one that a sign-off check reports. The items of release 2.0 in
+section 2.4 stand, apart from the two on spares, which this release closes
+(a used spare is an ordinary cell to every script, and a spare is wired up).
+
+.. list-table:: Open items of release 2.1
+   :header-rows: 1
+
+   * - item
+     - figure
+     - cause
+   * - top drc, rule M4.W.3
+     - 3,664 markers in the 88 windows drawn (run 178), all on the register
+       files' M4 supply bars, as on the top of 2.0
+     - The register files have no layout in the kit, so the top's deck sees
+       the pads of the partitions' vias onto the bars without the bars.
+       ``make check-macro-pads-regbank_eco2`` holds every marker to a macro
+       pin. The item stands in the pending list as a tool row of its own.
+   * - the edge of a ``CONFLICT_CONTROL`` write in the bench
+     - every checked write met the stream at the same bundle
+     - The bench finds the write's edge from two count reads at the same
+       clock phase, which rests on the core side acting on a read and a
+       write at the same edge. The interface does not state that, so one
+       relative timing alone is exercised.
+   * - timing fix with spare cells
+     - not needed, so untried
+     - No changed net missed hold or setup, so the ECO stage wired no hold
+       buffer or BUFx4f. The path that would do so is not exercised.
+   * - count event path
+     - +312.3 ps at SS, 66 ps less than in 2.0
+     - The event runs from its repeater to group 50 and back, 30 to 40 ps
+       more than the budget's 20 to 30 ps for the gate.
+   * - rebuilt GDS
+     - a rebuilt level's GDS differs from the earlier file in its timestamps
+       alone
+     - The GDS writer stamps the date, so a partition's GDS rebuilt from an
+       equal DEF needs its own sign-off run again before the top's levels
+       check passes (run 177). The clean checkout signs off its own files.
+   * - mutant survivors at the top
+     - 20 (a slice bank write enable stuck at 1) and 90 (the return head's
+       valid stuck at 1), as in 1.2 to 2.0
+     - The locked testbench has no test for them. The ECO's own 19 mutants
+       are all killed.
+
+2. Release 2.0
+==============
+
+2.1 Contents
 ------------
 
 Release 2.0 is a new base layout of every level (specification, section 7).
@@ -32,7 +183,7 @@ level that passed was run again with the release bars (runs 171 and 172),
 and ``make handoff`` then built every view in the same checkout (run 173).
 Every final DEF of run 170 equals that of runs 166 to 168 byte for byte.
 
-1.2 Verdicts
+2.2 Verdicts
 ------------
 
 The verdict of each level is given in the following table.
@@ -63,7 +214,7 @@ wrappers, the 23 mutants of the count's lines and their bad case, the
 four-state check, flat timing, flat clock, the floorplan check and
 utilization.
 
-1.3 Figures of 1.3 and 2.0
+2.3 Figures of 1.3 and 2.0
 --------------------------
 
 The main figures of both releases are given side by side below. Those of 2.0
@@ -98,12 +249,12 @@ and are estimates.
                                            157                     157
    ======================================  ======================  ======================
 
-1.4 Open items
+2.4 Open items
 --------------
 
 Every open item of release 2.0 is listed below with its figure. The first is
 the only one that a sign-off check reports. The items of release 1.2 in
-section 3.4 stand, apart from the decoder's macro clocks, its jogging channel
+section 4.4 stand, apart from the decoder's macro clocks, its jogging channel
 nets and the drc count, which release 2.0 changes as listed here.
 
 .. list-table:: Open items of release 2.0
@@ -149,10 +300,10 @@ nets and the drc count, which release 2.0 changes as listed here.
      - every path through a macro, power and drop
      - These figures are estimates, since the kit gives the macros one view.
 
-2. Release 1.3
+3. Release 1.3
 ==============
 
-2.1 Contents
+3.1 Contents
 ------------
 
 Release 1.3 adds the register ``CONFLICT_COUNT`` at 0x0024, a read-to-clear
@@ -183,7 +334,7 @@ build folder built release 1.2, applied the ECO and gave the verdicts below
 162 and 163), and ``make handoff`` then built every view in the same
 checkout (run 164).
 
-2.2 Verdicts
+3.2 Verdicts
 ------------
 
 The verdict of each level is given in the following table.
@@ -212,7 +363,7 @@ mutants of the new lines and their bad case, the four-state check, the
 faulty memory wrappers, flat timing, flat clock, the floorplan check and
 utilization.
 
-2.3 Figures of 1.2 and 1.3
+3.3 Figures of 1.2 and 1.3
 --------------------------
 
 The main figures of both releases are given side by side below. Those of
@@ -247,12 +398,12 @@ and are estimates.
 The partitions' figures are those of release 1.2 (slice +7.7 and +10.9 ps,
 decoder +9.3 and +10.1 ps, runs 157 and 158).
 
-2.4 Open items
+3.4 Open items
 --------------
 
 Every open item of release 1.3 is listed below with its figure. The first is
 the only one that a sign-off check reports. The items of release 1.2 in
-section 3.4 stand as they are, apart from its drc count.
+section 4.4 stand as they are, apart from its drc count.
 
 .. list-table:: Open items of release 1.3
    :header-rows: 1
@@ -294,10 +445,10 @@ section 3.4 stand as they are, apart from its drc count.
      - every path through a macro, power and drop
      - These figures are estimates, since the kit gives the macros one view.
 
-3. Release 1.2
+4. Release 1.2
 ==============
 
-3.1 Contents
+4.1 Contents
 ------------
 
 Release 1.2 is commit a68b866 of this repository. It builds each partition's
@@ -319,7 +470,7 @@ build folder gave the verdicts below (run 148), each level that passed was
 run again with the release bars (runs 149 and 150), and ``make handoff`` then
 built every view in the same checkout (run 151).
 
-3.2 Verdicts
+4.2 Verdicts
 ------------
 
 The verdict of each level is given in the following table.
@@ -349,7 +500,7 @@ utilization. Each level's record check passed against runs 144, 145 and 147,
 and every routed layout (DEF) equals that of those runs byte for byte. The
 run took 2,116 s on 8 threads.
 
-3.3 Figures of 1.1 and 1.2
+4.3 Figures of 1.1 and 1.2
 --------------------------
 
 The main figures of both releases are given side by side below. Those of 1.2
@@ -380,7 +531,7 @@ are estimates.
    mutants, slice: all / control          29 of 30 / 19 of 20        30 of 30 / 19 of 20
    =====================================  =========================  =========================
 
-3.4 Open items
+4.4 Open items
 --------------
 
 Every open item of release 1.2 is listed below with its figure. The first is
@@ -431,10 +582,10 @@ the only one that a sign-off check reports.
      - every path through a macro, power and drop
      - These figures are estimates, since the kit gives the macros one view.
 
-4. Release 1.1
+5. Release 1.1
 ==============
 
-4.1 Contents
+5.1 Contents
 ------------
 
 Release 1.1 is commit 2c2179e of this repository. It gates each clock pin of
@@ -457,7 +608,7 @@ run again with the release bars (runs 135 and 136). ``make handoff`` then
 built every view in the same checkout and each stand-alone SDC passed its
 check in plain STA (run 137).
 
-4.2 Verdicts
+5.2 Verdicts
 ------------
 
 The verdict of each level is given in the following table.
@@ -484,7 +635,7 @@ scan shift simulation through all 24 chains, the SLVT share, the four-state
 check, the faulty memory wrappers, flat timing, flat clock, the floorplan
 check and utilization. The run took 2,075 s on 8 threads.
 
-4.3 Figures of 1.0 and 1.1
+5.3 Figures of 1.0 and 1.1
 --------------------------
 
 The main figures of both releases are given side by side below. Those of 1.1
@@ -515,7 +666,7 @@ typical-only view and are estimates.
    mutants at the top, all / control      29 of 30 / 19 of 20     29 of 30 / 19 of 20
    =====================================  ======================  ======================
 
-4.4 Open items
+5.4 Open items
 --------------
 
 Every open item of release 1.1 is listed below with its figure. The first is
@@ -559,10 +710,10 @@ the only one that a sign-off check reports.
      - every path through a macro, power and drop
      - These figures are estimates, since the kit gives the macros one view.
 
-5. Release 1.0
+6. Release 1.0
 ==============
 
-5.1 Contents
+6.1 Contents
 ------------
 
 Release 1.0 is commit 6d42c61 of this repository. It holds the RTL of
@@ -584,7 +735,7 @@ partitions, which a clean build no longer writes, and stopped on a missing
 file. It reads the routed abstracts since commit 2960352, and it passed after
 that commit in the same build.
 
-5.2 Verdicts
+6.2 Verdicts
 ------------
 
 The verdict of each level is given in the following table.
@@ -607,7 +758,7 @@ The verdict of each level is given in the following table.
 
 The block is not signed off, because the top is open on one item.
 
-5.3 Open items
+6.3 Open items
 --------------
 
 Every open item is listed below with its figure. The first is the only one

@@ -1634,7 +1634,7 @@ the register files' bars as the 2.0 top, [frozen] passing and its goals met
 (no cell added, removed, resized or moved, and 32 nets routed again against
 an estimate of 32). Flat timing, flat clock, scan shift and the spare check
 pass on it with the 2.0 partitions (run 179), and the whole ``make signoff``
-from a clean checkout of release 2.1 is run 180.
+from a clean checkout of release 2.1 is run 181.
 
 Release 2.0 rebuilds every level with its spares (section 7). The slice
 (run 167) and the decoder (run 166) end SIGNOFF PASS. The top passes all

@@ -143,3 +143,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,util_pct,cells,commi
 178,regbank_eco2,sign-off --record,53.7,,8.2,0,3664,2194.7,,17453,c573d85,SIGNOFF OPEN on the drc tool row alone: 3664 M4.W.3 markers in 88 windows all on register file pins (make check-macro-pads-regbank_eco2); frozen and goals pass (0 cells added removed resized or moved; 32 nets routed again of at most 35); equiv and rtl pass; 157.24 mW; drop 0.656%/1.038%; coverage 556/556 and 160/161; mutants 29/30 and 19/20; recorded
 179,all,own checks on the ECO top,53.3,,9.1,,,,,99659,1dc159d,flat +53.3 ps SS and +9.1 ps FF in func and shift; insertion 336.5 ps; skew 63.6 ps SS and 40.1 ps FF; spreads slices 15.1 decoder 15.5 top 9.3 trunk 8.8 ps; joined paths count +312.3 read word +145.6 decode +993.2 ps SS; READ_CONFLICTS in +260.4 out +503.4 ps; scan shift 24 chains (787 786 784 85); spares 14 used in 2 groups, farthest cell 21.9 um from an unused group; 259 channel nets straight; SLVT 5.5%; 19 of 19 patch mutants killed and the no-op case survives; four-state on the patched RTL passes; ECO stage repeats byte for byte
 180,all,clean make signoff,53.7,,8.2,0,3664,,,99659,1dc159d,FAIL: fresh clone and empty build in 2846 s; slice and decoder SIGNOFF PASS; regbank_eco2 failed size equiv gatesim and record on a missing build/regbank_eco2/1_synth.v (its make rule did not build the patched RTL's synthesis) with drc on its tool row; every final DEF equal byte for byte to the working build's; every own check passed (pads 3664 of 3664; spares and 5 bad cases; channel; 24 chains; SLVT; both benches; gate cases; 23 and 19 mutants and their cases; both four-state checks; joined paths; flat timing and clock; floorplan; utilization)
+181,all,clean make signoff,53.7,,8.2,0,3664,,,99659,275ab12,fresh clone and empty build in 2933 s: slice and decoder SIGNOFF PASS; regbank_eco2 SIGNOFF OPEN on the drc tool row alone with frozen goals equiv levels and record passing; every final DEF and the chain record equal byte for byte to the working build's (runs 166 167 and 176 to 179); every own check passes (pads 3664 of 3664 on macro pins; spares on the ECO top and 5 bad cases; 259 channel nets straight and its case; 24 chains with chain 0 at 787; SLVT 5.5%; both benches; gate cases; 23 count and 19 ECO mutants and their cases; both four-state checks; joined paths; flat timing and clock; floorplan; utilization)
+182,regbank_slice,sign-off --release,6.2,,10.3,0,0,2853.6,,18333,275ab12,SIGNOFF PASS with the release bars in the clean checkout of run 181
+183,regbank_decoder,sign-off --release,11.8,,10.4,0,0,1284.6,,8874,275ab12,SIGNOFF PASS with the release bars in the clean checkout of run 181
+184,all,make handoff,,,,,,,,,275ab12,in the clean checkout of run 181 in 205 s: every view of every level written with the top's from the ECO (its GDS equal to build/regbank_eco2/final.gds); every stand-alone SDC passes its plain STA check in both modes at SS and FF (unconstrained 0 at the partitions and 2 func / 9 shift at the top) with 30 20 and 117 unused spare cells left out and the used spare flop kept at the top; its three bad cases fail
