@@ -161,7 +161,19 @@ kills it. Clock slew is judged by sign-off's clocks check (22.7 ps at
 the worst clock pin, run 178); the flat clock check prints that no
 constraint file sets a clock-path slew limit, so it judges none.
 
-7. Failed or unchecked
+7. Release
+==========
+
+``make signoff`` in a fresh clone of commit 275ab12 with an empty build
+folder (run 181, 2,933 s) rebuilt every level of 2.0, applied the ECO and
+gave SIGNOFF PASS for the slice and the decoder and SIGNOFF OPEN for
+``regbank_eco2`` on the drc tool row alone, with frozen, goals, equivalence,
+levels and record passing. Every final DEF and the ECO's chain record equal
+those of the working build byte for byte, and every own check passed. The
+release bars then passed for the slice (run 182) and the decoder (run 183),
+and ``make handoff`` wrote every view with the top's from the ECO (run 184).
+
+8. Failed or unchecked
 ======================
 
 - Runs 175 (equivalence of the first read word term) and 177 (levels and
