@@ -55,6 +55,36 @@ byte. The picture ``runs/regbank_eco2_change.png`` shows the used groups
 (orange), the unused groups (magenta) and the 32 rerouted nets (green) in the
 north strip.
 
+The budget of the specification's first version (commit 73dbc55) is set
+against what was built in the table below. The one difference is the read
+word term, which needed ``act`` as well (section 3).
+
+.. table:: Budget and build by function
+
+   ==========================  ==============  ==============  ==========  ==========
+   function                    cells budgeted  cells built     nets, plan  nets, built
+   ==========================  ==============  ==============  ==========  ==========
+   AHB decode of 0x0028        OA21            OA21 (48)       4           4
+   select                      NAND2, NOR2     NAND2, NOR2     5           5
+                                               (48)
+   write enable                NAND2, NOR2,    NAND2, NOR2,    5           5
+                               INV             INV (48)
+   register, mux, reset        SDFHx1, 2 INV,  SDFHx1, 2 INV,  8           8
+                               AOI22, NOR2     AOI22, NOR2
+                                               (50)
+   count event                 OA21            OA21 (50)       3           3
+   read word bit 0             AO21            NOR2, AO21      2           3
+                                               (50)
+   scan splice                 the flop        the flop        2           2
+   tie nets                                                    2           2
+   total                       12 gates and a  13 gates and a  31          32
+                               flop, 2 groups  flop, 2 groups
+   ==========================  ==============  ==============  ==========  ==========
+
+The write enable's NAND output (``eco2_select_act_n``) is counted under the
+write enable and gains the read word term as a load, so the read word adds
+one net to the plan's two (``eco2_read_word_term``).
+
 3. Equivalence
 ==============
 
