@@ -43,7 +43,8 @@ module regbank_ahb_slave (
   assign core_register = ahb_haddr[15]
                          || ahb_haddr[15:5] == 11'h000
                          || ahb_haddr[15:2] == 14'h0008
-                         || ahb_haddr[15:2] == 14'h0009;
+                         || ahb_haddr[15:2] == 14'h0009
+                         || ahb_haddr[15:2] == 14'h000a;
 
   // These registers have no reset, so that a transfer captured in the last
   // two edges of the internal reset, after HRESETn has risen, is kept and done
