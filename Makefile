@@ -194,7 +194,6 @@ $(foreach level,$(LEVELS),$(eval $(call partition_rules,$(level))))
 # ---------------------------------------------------------------- top level
 -include flow/top.mk
 include flow/spares.mk
-include flow/eco2.mk
 include flow/ci.mk
 include flow/signoff.mk
 include flow/handoff.mk

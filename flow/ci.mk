@@ -3,7 +3,7 @@
 # ============================================================================
 
 CI_DIR    := $(BUILD)/ci
-CI_LEVELS := regbank regbank_decoder regbank_slice regbank_eco2
+CI_LEVELS := regbank regbank_decoder regbank_slice
 CI_STEPS  := $(addprefix ci-bench-,$(CI_LEVELS)) \
              ci-place \
              ci-equiv \
@@ -68,10 +68,6 @@ check-place-cases: $(BUILD)/regbank_slice/5_place.odb
 CI_CHECKS_regbank         := lock,design,bench,coverage,mutants
 CI_CHECKS_regbank_decoder := lock,design,bench
 CI_CHECKS_regbank_slice   := lock,design,bench
-CI_CHECKS_regbank_eco2    := lock,design,bench
-
-# The ECO's bench runs on the patched copy of the RTL and testbench.
-ci-bench-regbank_eco2: eco2-sources
 
 $(addprefix ci-bench-,$(CI_LEVELS)): ci-bench-%:
 	signoff run signoff/$*.toml --only $(CI_CHECKS_$*) -j $(THREADS) --out $(CI_DIR)/signoff-$*
@@ -82,12 +78,11 @@ ci-place: check-place-regbank_slice
 ci-equiv: equiv-regbank_slice
 
 # ---------------------------------------------------------------- early sign-off
-# The slice is judged on its placed DEF, the decoder, the top and the ECO's
-# top on their synthesized netlists.
+# The slice is judged on its placed DEF, the decoder and the top on their
+# synthesized netlists.
 ci-early-regbank_slice: $(BUILD)/regbank_slice/5_place.def
 ci-early-regbank_decoder: $(BUILD)/regbank_decoder/1_synth.v
 ci-early-regbank: $(BUILD)/regbank/1_synth.v
-ci-early-regbank_eco2: $(BUILD)/regbank_eco2/1_synth.v
 
 $(addprefix ci-early-,$(CI_LEVELS)): ci-early-%:
 	signoff run signoff/$*.toml --early $< -j $(THREADS) --out $(CI_DIR)/early-$*

@@ -12,10 +12,8 @@ CHECK_CORNERS  := slow fast
 # the routed views of a partition, one session a corner, and the top's views
 # (top.mk). The top's sessions read the routed partition views of their
 # corner, and its one extraction serves every corner.
-# From release 2.1 the top is handed over as ECO 2 left it (eco2.mk), with the
-# partitions of release 2.0.
-HANDOFF_TOP_DIR   := $(ECO2_DIR)
-HANDOFF_TOP_VIEWS := $(ECO2_VIEWS)
+HANDOFF_TOP_DIR   := $(TOP_DIR)
+HANDOFF_TOP_VIEWS := $(TOP_VIEWS)
 level_dir   = $(if $(filter $(TOP),$(1)),$(HANDOFF_TOP_DIR),$(BUILD)/$(1))
 views_of    = $(if $(filter $(TOP),$(1)),$(HANDOFF_TOP_VIEWS),$(BUILD)/$(1)/views/routed)
 spef_of     = $(if $(filter $(TOP),$(1)),$(HANDOFF_TOP_VIEWS)/$(TOP).spef,$(BUILD)/$(1)/views/routed/$(1)_$(2).spef)
@@ -24,7 +22,6 @@ routed_libs = $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/views/routed/$(part)
 $(foreach part,$(PARTITIONS),$(foreach corner,$(CORNERS), \
   $(eval $(BUILD)/$(part)/views/routed/$(part)_$(corner).spef: $(BUILD)/$(part)/views/routed/$(part)_$(corner).lib)))
 $(foreach corner,$(CORNERS),$(eval $(TOP_VIEWS)/$(TOP)_$(corner).lib: $(call routed_libs,$(corner))))
-$(foreach corner,$(CORNERS),$(eval $(ECO2_VIEWS)/$(TOP)_$(corner).lib: $(call routed_libs,$(corner))))
 
 # ============================================================================
 # Views of a level

@@ -3,15 +3,10 @@
 # ============================================================================
 
 SIGNOFF_DIR   := $(BUILD)/signoff
-# Release 2.1: the partitions of 2.0 and the top after ECO 2, whose build
-# starts from the routed top of 2.0.
-SIGNOFF_STEPS := signoff-regbank_slice signoff-regbank_decoder signoff-regbank_eco2 \
-                 check-macro-pads-regbank_eco2 spares-regbank_eco2 spares-cases \
-                 channel-jogs-regbank_eco2 channel-jogs-cases \
-                 scan-shift-regbank_slice scan-shift-regbank_decoder scan-shift-regbank_eco2 slvt-share-eco2 \
-                 sim sim-eco2 sim-gate-cases count-mutants count-mutants-cases eco2-mutants eco2-mutants-cases \
-                 xcheck xcheck-eco2 eco2-paths flat-timing-regbank_eco2 clock-flat-regbank_eco2 \
-                 check-floorplan check-floorplan-regbank_eco2 utilization-regbank_eco2
+SIGNOFF_STEPS := signoff-regbank_slice signoff-regbank_decoder signoff-regbank check-macro-pads \
+                 spares spares-cases channel-jogs channel-jogs-cases scan-shift slvt-share \
+                 sim sim-gate-cases count-mutants count-mutants-cases control-mutants control-mutants-cases \
+                 xcheck flat-timing clock-flat check-floorplan utilization
 
 # ---------------------------------------------------------------- top level
 # The partitions run first, because the top's levels check reads their
