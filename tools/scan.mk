@@ -30,7 +30,7 @@ $(SCAN_DIR)/cells.v: tb/scan/cell_models.py
 # ---------------------------------------------------------------- netlists
 # Each netlist is written from the level's final database as it stands. The
 # checks build no layout, so they can run beside the flow.
-$(foreach level,$(SCAN_LEVELS) regbank_eco2,$(SCAN_DIR)/$(level)/netlist.v): $(SCAN_DIR)/%/netlist.v: FORCE
+$(foreach level,$(SCAN_LEVELS),$(SCAN_DIR)/$(level)/netlist.v): $(SCAN_DIR)/%/netlist.v: FORCE
 	@mkdir -p $(@D)
 	@test -f $(BUILD)/$*/final.odb || { echo "scan_shift: $*: no $(BUILD)/$*/final.odb"; exit 1; }
 	@test $@ -nt $(BUILD)/$*/final.odb -a $@ -nt scripts/scan_shift.tcl -a $@ -nt scripts/spare_cells.tcl || { \
@@ -75,11 +75,6 @@ scan-shift-regbank_slice scan-shift-regbank_decoder: scan-shift-%: $(SCAN_DIR)/c
 scan-shift-regbank: $(SCAN_DIR)/cells.v $(SCAN_DIR)/regbank/netlist.v $(SCAN_TOP_NETLISTS)
 	$(call scan_shift_run,regbank,$(SCAN_DIR)/regbank,$(SCAN_DIR)/regbank/netlist.v,$(BUILD)/regbank/scan_chains.txt,$(SCAN_TOP_OPTIONS),$(SCAN_TOP_NETLISTS))
 
-# The ECO's top, with the partitions of 2.0 and its own chain order
-.PHONY: scan-shift-regbank_eco2 slvt-share-eco2
-scan-shift-regbank_eco2: $(SCAN_DIR)/cells.v $(SCAN_DIR)/regbank_eco2/netlist.v $(SCAN_TOP_NETLISTS)
-	$(call scan_shift_run,regbank,$(SCAN_DIR)/regbank_eco2,$(SCAN_DIR)/regbank_eco2/netlist.v,$(BUILD)/regbank_eco2/scan_chains.txt,$(SCAN_TOP_OPTIONS),$(SCAN_TOP_NETLISTS))
-
 # Every level runs, and the target fails after them where one has failed.
 scan-shift:
 	@status=0; for level in $(SCAN_LEVELS); do \
@@ -94,13 +89,6 @@ slvt-share: $(foreach level,$(SCAN_LEVELS),$(SCAN_DIR)/$(level)/netlist.v)
 	@grep -h '^scan_shift: .* left out' $(foreach level,$(SCAN_LEVELS),$(SCAN_DIR)/$(level)/netlist.log) \
 	  | sed 's/^scan_shift:/slvt_share:/'
 	@python3 scripts/slvt_share.py --top $(SCAN_DIR)/regbank/netlist.v \
-	  $(foreach part,$(SCAN_TOP_NETLISTS),--partition $(part)) \
-	  --macro fakeregfile_128x64 --macro fakeregfile_64x64
-
-slvt-share-eco2: $(SCAN_DIR)/regbank_eco2/netlist.v $(SCAN_TOP_NETLISTS)
-	@grep -h '^scan_shift: .* left out' $(SCAN_DIR)/regbank_eco2/netlist.log $(SCAN_TOP_NETLISTS:.v=.log) \
-	  | sed 's/^scan_shift:/slvt_share:/'
-	@python3 scripts/slvt_share.py --top $(SCAN_DIR)/regbank_eco2/netlist.v \
 	  $(foreach part,$(SCAN_TOP_NETLISTS),--partition $(part)) \
 	  --macro fakeregfile_128x64 --macro fakeregfile_64x64
 

@@ -95,127 +95,54 @@ xcheck-cases:
 	  grep -E '^ERROR' $$log | head -5; \
 	done
 
-# ---------------------------------------------------------------- count mutants
-# Every mutant of the conflict count's lines, each a patch of rtl/ in
-# tests/cases/count_mutants, must fail at least one bench run. Each mutant
-# runs in a copy of the sources under build/sim/count_mutants.
-COUNT_MUTANTS := $(sort $(wildcard tests/cases/count_mutants/*.patch))
-COUNT_COPIED  := $(wildcard rtl/*.sv rtl/models/*.sv tb/*.sv tb/*.f tb/*.rst tb/cells/*.sv tests/bench/*.sv)
+# ---------------------------------------------------------------- mutants
+# Every mutant of the conflict count's lines and of CONFLICT_CONTROL's lines,
+# each a patch of rtl/ in tests/cases/count_mutants or control_mutants, must
+# fail at least one bench run. Each mutant runs in a copy of the sources
+# under build/sim/NAME_mutants.
+MUTANT_COPIED := $(wildcard rtl/*.sv rtl/models/*.sv tb/*.sv tb/*.f tb/*.rst tb/cells/*.sv tests/bench/*.sv)
+COUNT_MUTANTS   := $(sort $(wildcard tests/cases/count_mutants/*.patch))
+CONTROL_MUTANTS := $(sort $(wildcard tests/cases/control_mutants/*.patch))
 
-.PHONY: count-mutants count-mutants-cases
-count-mutants:
-	@test -n "$(COUNT_MUTANTS)" || { echo "count_mutants: no mutants in tests/cases/count_mutants"; exit 1; }
-	@mkdir -p $(SIM_DIR)/count_mutants
+define mutant_rules
+.PHONY: $(1)-mutants $(1)-mutants-cases
+$(1)-mutants:
+	@test -n "$$($(2))" || { echo "$(1)_mutants: no mutants in tests/cases/$(1)_mutants"; exit 1; }
+	@mkdir -p $(SIM_DIR)/$(1)_mutants
 	@killed=0; survived=0; \
-	for input in $(COUNT_MUTANTS); do \
-	  mutant=$$(basename $${input%.patch}); \
-	  copy=$(SIM_DIR)/count_mutants/$$mutant; \
-	  rm -rf $$copy && mkdir -p $$copy && cp --parents $(COUNT_COPIED) $$copy/; \
-	  patch -d $$copy -p1 --no-backup-if-mismatch -s < $$input || { echo "$$input: does not apply"; exit 1; }; \
+	for input in $$($(2)); do \
+	  mutant=$$$$(basename $$$${input%.patch}); \
+	  copy=$(SIM_DIR)/$(1)_mutants/$$$$mutant; \
+	  rm -rf $$$$copy && mkdir -p $$$$copy && cp --parents $(MUTANT_COPIED) $$$$copy/; \
+	  patch -d $$$$copy -p1 --no-backup-if-mismatch -s < $$$$input || { echo "$$$$input: does not apply"; exit 1; }; \
 	  caught=""; \
-	  for words in $$(python3 -c 'import json; print(" ".join(w.replace(" ", ",") for w in json.load(open("designs/regbank.json"))["bench"]["plusargs"]))'); \
+	  for words in $$$$(python3 -c 'import json; print(" ".join(w.replace(" ", ",") for w in json.load(open("designs/regbank.json"))["bench"]["plusargs"]))'); \
 	  do \
-	    words=$$(echo $$words | tr , ' '); \
-	    name=$$(echo "$$words" | sed 's/+test=//; s/ +seed=/-/; s/ .*//'); \
-	    ( cd $$copy && timeout 300 $(SIM_TOOL) sim --threads $(THREADS) --build-threads $(THREADS) --timescale 1ns/1ps \
-	        --cache $(CURDIR)/$(SIM_DIR)/count_mutants/cache -f tb/bench.f --top regbank_tb $$words +period_ns=$(SIM_PERIOD) ) \
-	      > $$copy/$$name.log 2>&1; \
-	    if [ $$? -ne 0 ] || [ "$$(tail -n 1 $$copy/$$name.log)" != "BENCH PASS" ]; then caught=$$name; break; fi; \
+	    words=$$$$(echo $$$$words | tr , ' '); \
+	    name=$$$$(echo "$$$$words" | sed 's/+test=//; s/ +seed=/-/; s/ .*//'); \
+	    ( cd $$$$copy && timeout 300 $(SIM_TOOL) sim --threads $(THREADS) --build-threads $(THREADS) --timescale 1ns/1ps \
+	        --cache $(CURDIR)/$(SIM_DIR)/$(1)_mutants/cache -f tb/bench.f --top regbank_tb $$$$words +period_ns=$(SIM_PERIOD) ) \
+	      > $$$$copy/$$$$name.log 2>&1; \
+	    if [ $$$$? -ne 0 ] || [ "$$$$(tail -n 1 $$$$copy/$$$$name.log)" != "BENCH PASS" ]; then caught=$$$$name; break; fi; \
 	  done; \
-	  if [ -n "$$caught" ]; then \
-	    killed=$$((killed + 1)); \
-	    printf 'count_mutants: %-34s killed by %s: %s\n' $$mutant $$caught "$$(grep -m 1 '^ERROR' $$copy/$$caught.log | cut -c1-110)"; \
+	  if [ -n "$$$$caught" ]; then \
+	    killed=$$$$((killed + 1)); \
+	    printf '$(1)_mutants: %-34s killed by %s: %s\n' $$$$mutant $$$$caught "$$$$(grep -m 1 '^ERROR' $$$$copy/$$$$caught.log | cut -c1-110)"; \
 	  else \
-	    survived=$$((survived + 1)); printf 'count_mutants: %-34s SURVIVED every run\n' $$mutant; \
+	    survived=$$$$((survived + 1)); printf '$(1)_mutants: %-34s SURVIVED every run\n' $$$$mutant; \
 	  fi; \
 	done; \
-	echo "count_mutants: $$killed killed, $$survived survived"; test $$survived -eq 0
+	echo "$(1)_mutants: $$$$killed killed, $$$$survived survived"; test $$$$survived -eq 0
 
 # A rewrite that changes nothing must survive every run, so the mutant run
 # must fail on it.
-count-mutants-cases:
-	@mkdir -p $(SIM_DIR)/count_mutants
-	@if $(MAKE) --no-print-directory count-mutants COUNT_MUTANTS=tests/cases/count_mutant_equivalent.patch \
-	    > $(SIM_DIR)/count_mutants/case.log 2>&1; then \
-	  echo "count_mutants passed tests/cases/count_mutant_equivalent.patch"; exit 1; fi
-	@grep 'SURVIVED' $(SIM_DIR)/count_mutants/case.log
+$(1)-mutants-cases:
+	@mkdir -p $(SIM_DIR)/$(1)_mutants
+	@if $$(MAKE) --no-print-directory $(1)-mutants $(2)=tests/cases/$(1)_mutant_equivalent.patch \
+	    > $(SIM_DIR)/$(1)_mutants/case.log 2>&1; then \
+	  echo "$(1)_mutants passed tests/cases/$(1)_mutant_equivalent.patch"; exit 1; fi
+	@grep 'SURVIVED' $(SIM_DIR)/$(1)_mutants/case.log
+endef
 
-# ---------------------------------------------------------------- ECO 2
-# The bench runs and the four-state check on the RTL and testbench as
-# eco/regbank_eco2.patch leaves them, in the patched copy (flow/eco2.mk).
-ECO2_DESIGN := designs/regbank_eco2.json
-
-.PHONY: sim-eco2 xcheck-eco2 eco2-mutants eco2-mutants-cases
-sim-eco2: $(BUILD)/regbank_eco2/src/applied
-	@mkdir -p $(SIM_DIR)/eco2/logs
-	@python3 -c 'import json; print("\n".join(json.load(open("$(ECO2_DESIGN)"))["bench"]["plusargs"]))' \
-	| { failed=0; \
-	    while read -r words; do \
-	      name=$$(echo "$$words" | sed 's/+test=//; s/ +seed=/-/; s/ .*//'); \
-	      log=$(CURDIR)/$(SIM_DIR)/eco2/logs/$$name.log; \
-	      start=$$(date +%s.%N); \
-	      ( cd $(ECO2_SRC) && $(SIM_TOOL) sim --threads $(THREADS) --build-threads $(THREADS) --timescale 1ns/1ps \
-	          --cache $(CURDIR)/$(SIM_DIR)/eco2/cache -f tb/bench.f $(BENCH_CHECKS) --top regbank_tb $$words \
-	          +period_ns=$(SIM_PERIOD) ) > $$log 2>&1; \
-	      status=$$?; \
-	      seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
-	      last=$$(tail -n 1 $$log); \
-	      if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then result=pass; else result=FAIL; failed=$$((failed + 1)); fi; \
-	      printf '%-24s %-5s %6.1f s  %s\n' "$$name" "$$result" "$$seconds" "$$last"; \
-	      grep -m 1 'macro clock [rw]clk' $$log || true; \
-	      grep -m 1 'macro enable [rw]en_in' $$log || true; \
-	      grep -m 3 '^ERROR' $$log || true; \
-	    done; \
-	    test $$failed -eq 0; }
-
-xcheck-eco2: $(BUILD)/regbank_eco2/src/applied
-	@mkdir -p $(SIM_DIR)/eco2/logs
-	@cd $(ECO2_SRC) && $(SIM_TOOL) sim --threads $(THREADS) --build-threads $(THREADS) --timescale 1ns/1ps \
-	  --cache $(CURDIR)/$(SIM_DIR)/eco2/cache \
-	  $(patsubst $(ECO2_SRC)/%,%,$(ECO2_RTL)) rtl/models/fakeregfile_128x64.sv rtl/models/fakeregfile_64x64.sv \
-	  tb/cells/ICGx1_ASAP7_75t_L.sv tb/cells/AO22x1_ASAP7_75t_L.sv tb/regbank_xcheck_tb.sv \
-	  --top regbank_xcheck_tb > $(CURDIR)/$(SIM_DIR)/eco2/logs/xcheck.log 2>&1; \
-	  status=$$?; \
-	  grep -E '^(xcheck:|XCHECK|ERROR)' $(CURDIR)/$(SIM_DIR)/eco2/logs/xcheck.log | head -20; \
-	  test $$status -eq 0 && test "$$(tail -n 1 $(CURDIR)/$(SIM_DIR)/eco2/logs/xcheck.log)" = "XCHECK PASS"
-
-# Every mutant of the ECO's new lines, each a patch of the patched copy in
-# tests/cases/eco2_mutants, must fail at least one bench run.
-ECO2_MUTANTS := $(sort $(wildcard tests/cases/eco2_mutants/*.patch))
-
-eco2-mutants: $(BUILD)/regbank_eco2/src/applied
-	@test -n "$(ECO2_MUTANTS)" || { echo "eco2_mutants: no mutants in tests/cases/eco2_mutants"; exit 1; }
-	@mkdir -p $(SIM_DIR)/eco2/mutants
-	@killed=0; survived=0; \
-	for input in $(ECO2_MUTANTS); do \
-	  mutant=$$(basename $${input%.patch}); \
-	  copy=$(SIM_DIR)/eco2/mutants/$$mutant; \
-	  rm -rf $$copy && mkdir -p $$copy && cp -r $(ECO2_SRC)/. $$copy/; \
-	  patch -d $$copy -p1 --no-backup-if-mismatch -s < $$input || { echo "$$input: does not apply"; exit 1; }; \
-	  caught=""; \
-	  for words in $$(python3 -c 'import json; print(" ".join(w.replace(" ", ",") for w in json.load(open("$(ECO2_DESIGN)"))["bench"]["plusargs"]))'); \
-	  do \
-	    words=$$(echo $$words | tr , ' '); \
-	    name=$$(echo "$$words" | sed 's/+test=//; s/ +seed=/-/; s/ .*//'); \
-	    ( cd $$copy && timeout 300 $(SIM_TOOL) sim --threads $(THREADS) --build-threads $(THREADS) --timescale 1ns/1ps \
-	        --cache $(CURDIR)/$(SIM_DIR)/eco2/mutant_cache -f tb/bench.f --top regbank_tb $$words +period_ns=$(SIM_PERIOD) ) \
-	      > $$copy/$$name.log 2>&1; \
-	    if [ $$? -ne 0 ] || [ "$$(tail -n 1 $$copy/$$name.log)" != "BENCH PASS" ]; then caught=$$name; break; fi; \
-	  done; \
-	  if [ -n "$$caught" ]; then \
-	    killed=$$((killed + 1)); \
-	    printf 'eco2_mutants: %-34s killed by %s: %s\n' $$mutant $$caught "$$(grep -m 1 '^ERROR' $$copy/$$caught.log | cut -c1-110)"; \
-	  else \
-	    survived=$$((survived + 1)); printf 'eco2_mutants: %-34s SURVIVED every run\n' $$mutant; \
-	  fi; \
-	done; \
-	echo "eco2_mutants: $$killed killed, $$survived survived"; test $$survived -eq 0
-
-# A rewrite that changes nothing must survive every run, so the mutant run
-# must fail on it.
-eco2-mutants-cases:
-	@mkdir -p $(SIM_DIR)/eco2
-	@if $(MAKE) --no-print-directory eco2-mutants ECO2_MUTANTS=tests/cases/eco2_mutant_equivalent.patch \
-	    > $(SIM_DIR)/eco2/mutants_case.log 2>&1; then \
-	  echo "eco2_mutants passed tests/cases/eco2_mutant_equivalent.patch"; exit 1; fi
-	@grep 'SURVIVED' $(SIM_DIR)/eco2/mutants_case.log
+$(eval $(call mutant_rules,count,COUNT_MUTANTS))
+$(eval $(call mutant_rules,control,CONTROL_MUTANTS))
