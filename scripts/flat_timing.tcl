@@ -79,6 +79,12 @@ lappend classes "return to the decoder" [list [get_pins u_slice3/ret_in_*] [get_
 lappend classes "first-lane chain" [list [get_pins u_slice3/chain_out*] [get_pins u_decoder/chain_in*]] \
     $inside(u_decoder)
 
+# Every register and macro pin of each level, whatever the path's start.
+foreach {instance -} $instances {
+    lappend classes "registers of $instance" {} $inside($instance)
+}
+lappend classes "registers of the top" {} $inside(top)
+
 # Every other bus across a partition edge, by instance and port name.
 foreach {instance -} $instances {
     set buses {}
