@@ -8,6 +8,12 @@ LEVELS := regbank_slice regbank_decoder
 
 include tools/tools.mk
 
+# ---------------------------------------------------------------- grades
+# One layout serves both grades. It is built at the 1.2 GHz grade, and every
+# constraints file reads the core_clk period in ps from CORE_CLK_PERIOD.
+export CORE_CLK_PERIOD := 833.3
+GRADE_PERIODS := 833.3 937.5
+
 .PHONY: all synth floorplan pdn scan place picture early FORCE
 .PHONY: stitch feedthrough cts global-route route eco finish gds routed-views final-picture
 all: gds routed-views
@@ -17,12 +23,13 @@ all: gds routed-views
 design_key = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))$(2)))')
 
 # ---------------------------------------------------------------- content stamps
-# A stamp holds the hash of its inputs' content and of the given words. It is
+# A stamp holds the hash of its inputs' content, of the given words and of the
+# grade's period. It is
 # rewritten only when that hash changes, so a stage reruns when what it reads
 # changes, not when a file is merely touched.
 define stamp
 	@mkdir -p $(@D)/logs
-	@{ echo '$(2)'; sha256sum $(1); } | sha256sum > $@.new
+	@{ echo '$(2) $(CORE_CLK_PERIOD)'; sha256sum $(1); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 

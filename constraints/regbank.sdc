@@ -16,11 +16,15 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 # Clocks
 # ============================================================================
 
+# The grade sets the core_clk period in ps: 833.3 at 1.2 GHz, 937.5 at
+# 1.0667 GHz. One layout is built at the faster grade and signed off at both.
+set grade_period $::env(CORE_CLK_PERIOD)
+
 if {$mode eq "shift"} {
     set core_period   10000.0
     set fabric_period 10000.0
 } else {
-    set core_period   937.5
+    set core_period   $grade_period
     set fabric_period 2500.0
 }
 
@@ -139,17 +143,18 @@ if {$mode eq "flow"} {
 # The fabric and core halves of the AHB crossings exchange request and
 # acknowledge through two-flop synchronizers, and the held address and data
 # registers are stable for at least two cycles of the capturing clock before
-# they are used. The data path is bounded to one core cycle so that it always
-# settles before the synchronized request, and hold does not apply.
-set_max_delay 937.5 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
-set_max_delay 937.5 -ignore_clock_latency -from [get_clocks core_clk]   -to [get_clocks fabric_clk]
+# they are used. The data path is bounded to one core cycle of the grade, in
+# both modes, so that it always settles before the synchronized request, and
+# hold does not apply.
+set_max_delay $grade_period -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+set_max_delay $grade_period -ignore_clock_latency -from [get_clocks core_clk]   -to [get_clocks fabric_clk]
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk]   -to [get_clocks fabric_clk]
 
 # Both reset ports are asynchronous and enter a synchronizer in their own
 # domain, or act directly on the registers under test_mode. Their paths are
 # bounded to one core cycle, and hold does not apply.
-set_max_delay 937.5 -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]
+set_max_delay $grade_period -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
 
 # Under test_mode the raw resets also reach outputs (ahb_hreadyout) through the

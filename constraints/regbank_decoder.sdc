@@ -13,10 +13,13 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 }
 
 # ---------------------------------------------------------------- core_clk
+# The grade sets the period in ps: 833.3 at 1.2 GHz, 937.5 at 1.0667 GHz.
+set grade_period $::env(CORE_CLK_PERIOD)
+
 if {$mode eq "shift"} {
   set period 10000.0
 } else {
-  set period 937.5
+  set period $grade_period
 }
 
 create_clock -name core_clk -period $period [get_ports core_clk]
@@ -45,16 +48,28 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # ---------------------------------------------------------------- budgets
-# Port delays are in ps of the 937.5 ps cycle in both modes, against the mean
-# clock arrival at the registers.
+# Port delays are in ps of the grade's cycle in both modes, against the mean
+# clock arrival at the registers. The west and north budgets follow the
+# period, and the trips to the slices give the rest of each cycle to the
+# slices after the decoder's fixed share.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
-set west_budget      468.75
-set north_budget     468.75
-set bcast_required   777.5
+set setup_uncertainty 30.0
+set decoder_bcast    130.0
+set decoder_chain    100.0
+
+set west_budget      [expr {0.5 * $grade_period}]
+set north_budget     [expr {0.5 * $grade_period}]
+set bcast_required   [expr {$grade_period - $setup_uncertainty - $decoder_bcast}]
 set return_arrival   620.0
-set chain_arrival    748.75
+set chain_arrival    [expr {$grade_period - $setup_uncertainty - $decoder_chain}]
+
+# Earliest arrivals at FF with the early derate. chain_in's comes from
+# slice 0's own result registers. Without it the decoder builds hold cells
+# there that the chain's setup cannot afford.
+set chain_earliest   75.0
+set return_earliest  170.0
 
 # ---------------------------------------------------------------- west: issue and fill
 set west_inputs  [get_ports {issue_valid issue_warp* issue_index* issue_active_mask* fill_valid fill_index* fill_data*}]
@@ -78,6 +93,6 @@ set_output_delay {*}$outside -min 0 $north_outputs
 set_output_delay {*}$outside -max $bcast_required [get_ports bcast_out*]
 set_output_delay {*}$outside -min 0 [get_ports bcast_out*]
 set_input_delay  {*}$outside -max $return_arrival [get_ports ret_ctrl*]
-set_input_delay  {*}$outside -min 0 [get_ports ret_ctrl*]
+set_input_delay  {*}$outside -min $return_earliest [get_ports ret_ctrl*]
 set_input_delay  {*}$outside -max $chain_arrival [get_ports chain_in*]
-set_input_delay  {*}$outside -min 0 [get_ports chain_in*]
+set_input_delay  {*}$outside -min $chain_earliest [get_ports chain_in*]

@@ -13,10 +13,13 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 }
 
 # ---------------------------------------------------------------- core_clk
+# The grade sets the period in ps: 833.3 at 1.2 GHz, 937.5 at 1.0667 GHz.
+set grade_period $::env(CORE_CLK_PERIOD)
+
 if {$mode eq "shift"} {
   set period 10000.0
 } else {
-  set period 937.5
+  set period $grade_period
 }
 
 set setup_uncertainty 30.0
@@ -48,18 +51,26 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # ---------------------------------------------------------------- budgets
-# Port delays are in ps of the 937.5 ps cycle in both modes, against the mean
-# clock arrival at the registers.
+# Port delays are in ps of the grade's cycle in both modes, against the mean
+# clock arrival at the registers. The north and south budgets follow the
+# period. The passes keep their time at every grade, so the arrivals after
+# them and the decoder's share of the chain do too.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
-set north_budget    468.75
-set south_budget    375.0
+set north_budget    [expr {0.5 * $grade_period}]
+set south_budget    [expr {0.35 * $grade_period + 46.9}]
 set bcast_arrival   505.0
 set return_arrival  495.0
-set chain_required  488.75
 set pass_budget     125.0
 set chain_pass      110.0
+set decoder_chain   100.0
+set chain_required  [expr {3 * $chain_pass + $decoder_chain}]
+
+# Earliest arrivals at FF with the early derate, from the first copy on each
+# bus (slice 0 for the broadcast, slice 3 for the return).
+set bcast_earliest  33.0
+set return_earliest 38.0
 
 # ---------------------------------------------------------------- north: reset, scan, debug
 set north_inputs  [get_ports {core_rst_n scan_en scan_in* slice_index*}]
@@ -78,9 +89,9 @@ set_output_delay {*}$outside -min 0 [get_ports operand*]
 
 # ---------------------------------------------------------------- west and east: partition buses
 set_input_delay  {*}$outside -max $bcast_arrival [get_ports bcast_in*]
-set_input_delay  {*}$outside -min 0 [get_ports bcast_in*]
+set_input_delay  {*}$outside -min $bcast_earliest [get_ports bcast_in*]
 set_input_delay  {*}$outside -max $return_arrival [get_ports ret_in_*]
-set_input_delay  {*}$outside -min 0 [get_ports ret_in_*]
+set_input_delay  {*}$outside -min $return_earliest [get_ports ret_in_*]
 set_output_delay {*}$outside -max $chain_required [get_ports chain_out*]
 set_output_delay {*}$outside -min 0 [get_ports chain_out*]
 

@@ -4,10 +4,12 @@
 
 CI_DIR    := $(BUILD)/ci
 CI_LEVELS := regbank regbank_decoder regbank_slice
-CI_STEPS  := $(addprefix ci-bench-,$(CI_LEVELS)) \
+CI_GRADES := regbank_1200 regbank_decoder_1200 regbank_slice_1200
+CI_STEPS  := $(addprefix ci-bench-,$(CI_LEVELS) $(CI_GRADES)) \
              ci-place \
              ci-equiv \
              $(addprefix ci-early-,$(CI_LEVELS)) \
+             ci-early-regbank_slice_1200 \
              ci-floorplan
 
 include tools/equiv.mk
@@ -69,7 +71,12 @@ CI_CHECKS_regbank         := lock,design,bench,coverage,mutants
 CI_CHECKS_regbank_decoder := lock,design,bench
 CI_CHECKS_regbank_slice   := lock,design,bench
 
-$(addprefix ci-bench-,$(CI_LEVELS)): ci-bench-%:
+# The 1.2 GHz configurations run the same bench at 0.8333 ns.
+CI_CHECKS_regbank_1200         := lock,design,bench
+CI_CHECKS_regbank_decoder_1200 := lock,design,bench
+CI_CHECKS_regbank_slice_1200   := lock,design,bench
+
+$(addprefix ci-bench-,$(CI_LEVELS) $(CI_GRADES)): ci-bench-%:
 	signoff run signoff/$*.toml --only $(CI_CHECKS_$*) -j $(THREADS) --out $(CI_DIR)/signoff-$*
 
 # ---------------------------------------------------------------- slice through placement
@@ -78,13 +85,14 @@ ci-place: check-place-regbank_slice
 ci-equiv: equiv-regbank_slice
 
 # ---------------------------------------------------------------- early sign-off
-# The slice is judged on its placed DEF, the decoder and the top on their
-# synthesized netlists.
+# The slice is judged on its placed DEF at both grades, the decoder and the
+# top on their synthesized netlists.
 ci-early-regbank_slice: $(BUILD)/regbank_slice/5_place.def
+ci-early-regbank_slice_1200: $(BUILD)/regbank_slice/5_place.def
 ci-early-regbank_decoder: $(BUILD)/regbank_decoder/1_synth.v
 ci-early-regbank: $(BUILD)/regbank/1_synth.v
 
-$(addprefix ci-early-,$(CI_LEVELS)): ci-early-%:
+$(addprefix ci-early-,$(CI_LEVELS) regbank_slice_1200): ci-early-%:
 	signoff run signoff/$*.toml --early $< -j $(THREADS) --out $(CI_DIR)/early-$*
 
 # ---------------------------------------------------------------- floorplan and scan rules

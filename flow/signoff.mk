@@ -3,7 +3,11 @@
 # ============================================================================
 
 SIGNOFF_DIR   := $(BUILD)/signoff
+# Release 3.0: one build of every level, signed off at both grades. The
+# 1.2 GHz configurations carry the suffix _1200.
+GRADES        := 1200
 SIGNOFF_STEPS := signoff-regbank_slice signoff-regbank_decoder signoff-regbank check-macro-pads \
+                 signoff-regbank_slice_1200 signoff-regbank_decoder_1200 signoff-regbank_1200 check-macro-pads-1200 \
                  spares spares-cases channel-jogs channel-jogs-cases scan-shift slvt-share \
                  sim sim-gate-cases count-mutants count-mutants-cases control-mutants control-mutants-cases \
                  xcheck flat-timing clock-flat check-floorplan utilization
@@ -15,6 +19,16 @@ SIGNOFF_STEPS := signoff-regbank_slice signoff-regbank_decoder signoff-regbank c
 signoff-regbank: gds-regbank
 	signoff run signoff/regbank.toml -j $(THREADS) --out $(SIGNOFF_DIR)/regbank
 
+# ---------------------------------------------------------------- 1.2 GHz grade
+# The same GDS and netlists, judged against the 1.2 GHz limits.
+.PHONY: $(foreach grade,$(GRADES),signoff-regbank_slice_$(grade) signoff-regbank_decoder_$(grade) signoff-regbank_$(grade))
+$(foreach grade,$(GRADES),signoff-regbank_slice_$(grade)): signoff-regbank_slice_%: gds-regbank_slice
+	signoff run signoff/regbank_slice_$*.toml -j $(THREADS) --out $(SIGNOFF_DIR)/regbank_slice_$*
+$(foreach grade,$(GRADES),signoff-regbank_decoder_$(grade)): signoff-regbank_decoder_%: gds-regbank_decoder
+	signoff run signoff/regbank_decoder_$*.toml -j $(THREADS) --out $(SIGNOFF_DIR)/regbank_decoder_$*
+$(foreach grade,$(GRADES),signoff-regbank_$(grade)): signoff-regbank_%: gds-regbank
+	signoff run signoff/regbank_$*.toml -j $(THREADS) --out $(SIGNOFF_DIR)/regbank_$*
+
 # ---------------------------------------------------------------- macro pads
 # The kit's register files have no layout, so at the top the deck sees the
 # M4 pads of the partitions' vias onto their supply bars without the bars.
@@ -24,9 +38,11 @@ MACRO_PADS = python3 scripts/check_macro_pads.py \
   --partition regbank_decoder=$(BUILD)/regbank_decoder/final.def \
   --macro-lef $(PLATFORM)/lef/fakeregfile_128x64.lef --macro-lef $(PLATFORM)/lef/fakeregfile_64x64.lef
 
-.PHONY: check-macro-pads check-macro-pads-cases
+.PHONY: check-macro-pads check-macro-pads-cases $(foreach grade,$(GRADES),check-macro-pads-$(grade))
 check-macro-pads: check-macro-pads-cases
 	$(MACRO_PADS) $(SIGNOFF_DIR)/regbank/drc/violations.txt $(BUILD)/regbank/final.def
+$(foreach grade,$(GRADES),check-macro-pads-$(grade)): check-macro-pads-%: check-macro-pads-cases
+	$(MACRO_PADS) $(SIGNOFF_DIR)/regbank_$*/drc/violations.txt $(BUILD)/regbank/final.def
 
 check-macro-pads-cases:
 	@if $(MACRO_PADS) tests/cases/macro_pads_stray.txt $(BUILD)/regbank/final.def; then \

@@ -151,19 +151,22 @@ flat_env = $(call layout_env,$(TOP)) SIGNOFF_MODE=$(1) FLAT_REPORTS=$(FLAT_DIR) 
   FLAT_LEVELS="$(TOP) $(TOP_VIEWS)/$(TOP).v $(TOP_VIEWS)/$(TOP).spef $(FLAT_PARTS)"
 
 .PHONY: flat-timing clock-flat
+# Each grade's period in turn, with its reports in a folder of its own.
 flat-timing: $(FLAT_INPUTS) scripts/flat_design.tcl scripts/flat_timing.tcl
-	@mkdir -p $(FLAT_DIR)
-	@status=0; for mode in $(FLAT_MODES); do \
-	  $(call flat_env,$$mode) $(LAYOUT) scripts/flat_timing.tcl > $(FLAT_DIR)/timing_$$mode.log 2>&1 || status=1; \
-	  grep -E '^flat:|^Error' $(FLAT_DIR)/timing_$$mode.log; \
-	done; exit $$status
+	@status=0; for period in $(GRADE_PERIODS); do for mode in $(FLAT_MODES); do \
+	  mkdir -p $(FLAT_DIR)/$$period; \
+	  $(call flat_env,$$mode) FLAT_REPORTS=$(FLAT_DIR)/$$period CORE_CLK_PERIOD=$$period \
+	    $(LAYOUT) scripts/flat_timing.tcl > $(FLAT_DIR)/$$period/timing_$$mode.log 2>&1 || status=1; \
+	  grep -E '^flat:|^Error' $(FLAT_DIR)/$$period/timing_$$mode.log | sed "s/^/$$period ps: /"; \
+	done; done; exit $$status
 
 clock-flat: $(FLAT_INPUTS) scripts/flat_design.tcl scripts/clock_flat.tcl
-	@mkdir -p $(FLAT_DIR)
-	@status=0; for mode in $(FLAT_MODES); do \
-	  $(call flat_env,$$mode) $(LAYOUT) scripts/clock_flat.tcl > $(FLAT_DIR)/clock_$$mode.log 2>&1 || status=1; \
-	  grep -E '^clock:|^Error' $(FLAT_DIR)/clock_$$mode.log; \
-	done; exit $$status
+	@status=0; for period in $(GRADE_PERIODS); do for mode in $(FLAT_MODES); do \
+	  mkdir -p $(FLAT_DIR)/$$period; \
+	  $(call flat_env,$$mode) FLAT_REPORTS=$(FLAT_DIR)/$$period CORE_CLK_PERIOD=$$period \
+	    $(LAYOUT) scripts/clock_flat.tcl > $(FLAT_DIR)/$$period/clock_$$mode.log 2>&1 || status=1; \
+	  grep -E '^clock:|^Error' $(FLAT_DIR)/$$period/clock_$$mode.log | sed "s/^/$$period ps: /"; \
+	done; done; exit $$status
 
 # ---------------------------------------------------------------- bad inputs
 # Each case adds constraints that the layout must miss, and its script must

@@ -1,45 +1,31 @@
-# regbank_decoder: implementation settings of the decoder partition
+# ============================================================================
+# regbank_decoder.toml : decoder partition, 1.0667 GHz grade
+# ============================================================================
 
-include = "signoff/regbank_decoder.limits.toml"
+include = ["signoff/regbank_decoder.limits.toml", "signoff/common/regbank_decoder.toml"]
 design  = "designs/regbank_decoder.json"
 
-[files]
-synth = "build/regbank_decoder/1_synth.v"
-def   = "build/regbank_decoder/final.def"
-gds   = "build/regbank_decoder/final.gds"
+# ============================================================================
+# Modes
+# ============================================================================
 
-# modes: one constraints file, which reads SIGNOFF_MODE
+# One constraints file, which reads SIGNOFF_MODE and the grade's period.
 [[mode]]
 name = "func"
 sdc  = ["constraints/regbank_decoder.sdc"]
+vars = { CORE_CLK_PERIOD = "937.5" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/regbank_decoder.sdc"]
+vars = { CORE_CLK_PERIOD = "937.5" }
 
-# clause buffer and uniform macros, with models that have the macros' own ports
-[[macro]]
-name  = "fakeregfile_128x64"
-model = ["rtl/models/fakeregfile_128x64.sv"]
+# ============================================================================
+# Port budgets
+# ============================================================================
 
-[[macro]]
-name  = "fakeregfile_64x64"
-model = ["rtl/models/fakeregfile_64x64.sv"]
-
-# return control bits that the scoreboard does not use
-[[allow]]
-what   = "unread_input"
-names  = ["ret_ctrl[9]", "ret_ctrl[10]", "ret_ctrl[11]", "ret_ctrl[12]", "ret_ctrl[13]",
-          "ret_ctrl[14]", "ret_ctrl[15]", "ret_ctrl[16]", "ret_ctrl[17]"]
-reason = "the return beat's bank and row (ret_ctrl[17:9]) serve the slices; the scoreboard clears by warp and register alone, and the port keeps the whole return control so that the decoder's east pins line up with slice 0's"
-
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops replace the plain ones after the floorplan, and the chains are stitched after placement"
-
-# port budgets, in ns of the 0.9375 ns cycle in both modes
+# In ns of the 0.9375 ns cycle in both modes. A minimum delay is the
+# earliest arrival that the flat hold check allows (doc/budgets.rst).
 [[timing.port]]
 name      = "issue_*"
 input_ns  = [0, 0.46875]
@@ -51,13 +37,18 @@ input_ns  = [0, 0.46875]
 output_ns = [0, 0.46875]
 
 [[timing.port]]
-name     = "core_rst_n"
-input_ns = [0, 0.46875]
-
-[[timing.port]]
 name      = "scan_*"
 input_ns  = [0, 0.46875]
 output_ns = [0, 0.46875]
+
+[[timing.port]]
+name      = "debug_*"
+input_ns  = [0, 0.46875]
+output_ns = [0, 0.46875]
+
+[[timing.port]]
+name     = "core_rst_n"
+input_ns = [0, 0.46875]
 
 [[timing.port]]
 name     = "warp_base*"
@@ -66,11 +57,6 @@ input_ns = [0, 0.46875]
 [[timing.port]]
 name     = "issue_hold"
 input_ns = [0, 0.46875]
-
-[[timing.port]]
-name      = "debug_*"
-input_ns  = [0, 0.46875]
-output_ns = [0, 0.46875]
 
 [[timing.port]]
 name      = "conflict_*"
@@ -82,52 +68,8 @@ output_ns = [0, 0.7775]
 
 [[timing.port]]
 name     = "ret_ctrl*"
-input_ns = [0, 0.62]
+input_ns = [0.17, 0.62]
 
 [[timing.port]]
 name     = "chain_in*"
-input_ns = [0, 0.74875]
-
-# macro clock gates: a gate held open changes no output, so only the macro
-# clock checker, which runs with the bench in the simulator, can see it
-[[fault]]
-name    = "macro_clock_uniform_write_open"
-patch   = "tests/cases/macro_clock_uniform_write_open.patch"
-command = "make sim"
-says    = "macro clock wclk had"
-
-# macro port enables: a clause buffer write enable held at 1 writes the held
-# fill word again and changes no output, so only the macro enable checker can
-# see it
-[[fault]]
-name    = "macro_enable_clause_write_stuck"
-patch   = "tests/cases/macro_enable_clause_write_stuck.patch"
-command = "make sim"
-says    = "macro enable wen_in of clause buffer low half was 1"
-
-# the bench with the macro clock and enable checkers, so that the mutant run
-# sees a gate held open or a stray enable; the design's own bench may not
-# bind into the design
-[[extra_bench]]
-top      = "regbank_tb"
-plusargs = ["+test=workload +seed=1"]
-files    = [
-  "rtl/regbank.sv",
-  "rtl/regbank_ahb_slave.sv",
-  "rtl/regbank_core_registers.sv",
-  "rtl/regbank_reset_sync.sv",
-  "rtl/regbank_return.sv",
-  "rtl/regbank_slice.sv",
-  "rtl/regbank_slice_bank.sv",
-  "rtl/regbank_slice_decode.sv",
-  "rtl/regbank_slice_operand.sv",
-  "rtl/regbank_slice_temps.sv",
-  "rtl/regbank_slice_write.sv",
-  "rtl/regbank_sync.sv",
-  "tb/regbank_tb_random.sv",
-  "tb/regbank_model.sv",
-  "tb/regbank_tb_program.sv",
-  "tb/regbank_tb.sv",
-  "tests/bench/regbank_macro_clock_check.sv",
-  "tests/bench/regbank_macro_enable_check.sv"
-]
+input_ns = [0.075, 0.8075]
