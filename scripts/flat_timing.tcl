@@ -85,6 +85,16 @@ foreach {instance -} $instances {
 }
 lappend classes "registers of the top" {} $inside(top)
 
+# The block's own ports by side.
+foreach {side pattern} {
+    "south ports" {quad*}
+    "west ports"  {issue_* fill_*}
+    "east ports"  {return_*}
+    "north ports" {ahb_*}
+} {
+    lappend classes "block $side" [list [get_ports $pattern]] {}
+}
+
 # Every other bus across a partition edge, by instance and port name.
 foreach {instance -} $instances {
     set buses {}
