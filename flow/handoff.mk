@@ -5,6 +5,11 @@
 HANDOFF        := $(BUILD)/handoff
 HANDOFF_LEVELS := $(PARTITIONS) $(TOP)
 HANDOFF_MODES  := func shift
+# One constraints file for each grade and mode: LEVEL_MODE.sdc at
+# 1.0667 GHz and LEVEL_1200_MODE.sdc at 1.2 GHz.
+HANDOFF_SDCS   := $(HANDOFF_MODES) $(addprefix 1200_,$(HANDOFF_MODES))
+sdc_mode        = $(lastword $(subst _, ,$(1)))
+sdc_period      = $(if $(filter 1200_%,$(1)),833.3,937.5)
 CHECK_CORNERS  := slow fast
 
 # ---------------------------------------------------------------- sources
@@ -42,35 +47,38 @@ $(foreach corner,$(CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef): $(HANDOFF)/$(1
 	cp $$< $$@
 
 # ---------------------------------------------------------------- constraints
-# One session a mode, at the slow and fast corners, which are those of the
-# flow's own sessions.
-$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(1)_$(mode).sdc): \
+# One session a grade and mode, at the slow and fast corners, which are those
+# of the flow's own sessions.
+$(foreach sdc,$(HANDOFF_SDCS),$(HANDOFF)/$(1)/$(1)_$(sdc).sdc): \
 $(HANDOFF)/$(1)/$(1)_%.sdc: $(call level_dir,$(1))/final.odb $(foreach corner,$(CHECK_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef) \
   $$($(1)_SDC) flow/handoff.tcl scripts/spare_cells.tcl \
   $(if $(filter $(TOP),$(1)),$(foreach corner,$(CHECK_CORNERS),$(call routed_libs,$(corner))) $(regbank_SETUP),$$($(1)_CORNERS))
-	$$(call layout_env,$(1)) BUILD_DIR=$(call level_dir,$(1)) MODE=$$* HANDOFF_DIR=$$(@D) \
+	$$(call layout_env,$(1)) BUILD_DIR=$(call level_dir,$(1)) MODE=$$(call sdc_mode,$$*) SDC_NAME=$$* \
+	  CORE_CLK_PERIOD=$$(call sdc_period,$$*) HANDOFF_DIR=$$(@D) \
 	  $(LAYOUT) flow/handoff.tcl > $(call level_dir,$(1))/logs/handoff_$$*.log 2>&1 \
 	  || { tail -20 $(call level_dir,$(1))/logs/handoff_$$*.log; exit 1; }
 
 # ---------------------------------------------------------------- stand-alone check
-# Each mode's constraints in a plain timer at the slow and fast corners. The
-# log is kept under its own name only when the check passes.
-$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CHECK_CORNERS),$(call level_dir,$(1))/logs/handoff_sdc_$(mode)_$(corner).log)): \
+# Each grade's and mode's constraints in a plain timer at the slow and fast
+# corners. The log is kept under its own name only when the check passes.
+$(foreach sdc,$(HANDOFF_SDCS),$(foreach corner,$(CHECK_CORNERS),$(call level_dir,$(1))/logs/handoff_sdc_$(sdc)_$(corner).log)): \
 $(call level_dir,$(1))/logs/handoff_sdc_%.log: scripts/handoff_sdc.tcl scripts/spare_cells.tcl \
   $(HANDOFF)/$(1)/$(1).v $(foreach corner,$(CHECK_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef) \
-  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(1)_$(mode).sdc) \
+  $(foreach sdc,$(HANDOFF_SDCS),$(HANDOFF)/$(1)/$(1)_$(sdc).sdc) \
   $(if $(filter $(TOP),$(1)),$(foreach part,$(PARTITIONS),$(foreach corner,$(CHECK_CORNERS),$(HANDOFF)/$(part)/$(part)_$(corner).lib)))
 	@rm -f $$@
-	LEVEL=$(1) MODE=$$(word 1,$$(subst _, ,$$*)) CORNER=$$(word 2,$$(subst _, ,$$*)) HANDOFF_DIR=$(HANDOFF)/$(1) \
-	  $(if $(filter $(TOP),$(1)),PARTITION_LIBS="$$(filter %_$$(word 2,$$(subst _, ,$$*)).lib,$$^)") \
+	LEVEL=$(1) SDC_NAME=$$(patsubst %_$$(lastword $$(subst _, ,$$*)),%,$$*) \
+	  MODE=$$(call sdc_mode,$$(patsubst %_$$(lastword $$(subst _, ,$$*)),%,$$*)) \
+	  CORNER=$$(lastword $$(subst _, ,$$*)) HANDOFF_DIR=$(HANDOFF)/$(1) \
+	  $(if $(filter $(TOP),$(1)),PARTITION_LIBS="$$(filter %_$$(lastword $$(subst _, ,$$*)).lib,$$^)") \
 	  sta -no_init -no_splash -threads $(THREADS) -exit scripts/handoff_sdc.tcl > $$@.new 2>&1 \
 	  || { tail -20 $$@.new; exit 1; }
 	@mv $$@.new $$@
 
 HANDOFF_VIEWS += $(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1).v \
   $(foreach corner,$(CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib $(HANDOFF)/$(1)/$(1)_$(corner).spef) \
-  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(1)_$(mode).sdc)
-HANDOFF_CHECKS += $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CHECK_CORNERS),$(call level_dir,$(1))/logs/handoff_sdc_$(mode)_$(corner).log))
+  $(foreach sdc,$(HANDOFF_SDCS),$(HANDOFF)/$(1)/$(1)_$(sdc).sdc)
+HANDOFF_CHECKS += $(foreach sdc,$(HANDOFF_SDCS),$(foreach corner,$(CHECK_CORNERS),$(call level_dir,$(1))/logs/handoff_sdc_$(sdc)_$(corner).log))
 endef
 
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_rules,$(level))))
@@ -80,7 +88,7 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_rules,$(level))))
 # check with the message given: budgets on a register behind a clock gate,
 # gated registers left unclocked, and a file that sources another.
 HANDOFF_CASES    := $(BUILD)/cases/handoff
-HANDOFF_CASE_ENV := LEVEL=regbank_slice MODE=shift CORNER=slow HANDOFF_DIR=$(HANDOFF)/regbank_slice
+HANDOFF_CASE_ENV := LEVEL=regbank_slice MODE=shift SDC_NAME=shift CORNER=slow HANDOFF_DIR=$(HANDOFF)/regbank_slice
 
 handoff_sdc_case = \
   if CHECK_SDC=$(1) $(HANDOFF_CASE_ENV) sta -no_init -no_splash -threads $(THREADS) -exit scripts/handoff_sdc.tcl \
