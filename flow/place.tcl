@@ -13,6 +13,22 @@ source $platform/setRC.tcl
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
 
 # ---------------------------------------------------------------- global placement
+# The slice's AND-OR cells of eight and nine inputs get a site of room on
+# each side. Synthesis at 833.3 ps maps more of them into the lane channels,
+# and without the room the router left 82 markers there (run 186).
+if {$level eq "regbank_slice"} {
+  set padded {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      set name [$master getName]
+      if {[string match {*[AO][OA]*33[0-9]*} $name] || [string match {*[AO][OA]*222*} $name]} {
+        lappend padded $name
+      }
+    }
+  }
+  puts "place: [llength $padded] masters padded by a site on each side"
+  set_placement_padding -masters $padded -left 1 -right 1
+}
 global_placement -timing_driven -density 0.65
 
 # ---------------------------------------------------------------- spare cells
