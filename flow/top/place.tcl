@@ -59,6 +59,95 @@ buffer_ports -inputs -outputs
 
 global_placement -timing_driven -density 0.70
 
+# ---------------------------------------------------------------- return station
+# The return station (R0) registers the beat at the east ports. The placer
+# drew its warp and register bits, which the decoder's side reads, 300 um
+# west with the gates in front of them, so the east return inputs crossed
+# the block before their first register and missed 833.3 ps by 39 ps at
+# global route (run 188). Every station register far west of the station's
+# middle joins it there with the gates of its input cone, and the crossing
+# is made after the register, in a cycle of its own.
+set station {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^u_return\.station\\?\[} [$inst getName]]} {
+        lappend station $inst
+    }
+}
+set xs [lsort -integer [lmap inst $station {lindex [$inst getLocation] 0}]]
+set ys [lsort -integer [lmap inst $station {lindex [$inst getLocation] 1}]]
+set middle_x [lindex $xs [expr {[llength $xs] / 2}]]
+set middle_y [lindex $ys [expr {[llength $ys] / 2}]]
+set west_of [expr {$middle_x - 40000}]
+
+# Registers far west, then the gates that drive their data pins back to a
+# register or a port, where those stand far west too.
+set moving {}
+foreach inst $station {
+    if {[lindex [$inst getLocation] 0] < $west_of} {
+        dict set moving [$inst getName] $inst
+    }
+}
+set front [dict values $moving]
+while {[llength $front]} {
+    set next {}
+    foreach inst $front {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} continue
+            if {[[$iterm getMTerm] getName] in {CLK SE SI}} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL"} continue
+            foreach driver [$net getITerms] {
+                if {![$driver isOutputSignal]} continue
+                set source [$driver getInst]
+                set master [$source getMaster]
+                if {[$master isSequential] || [$master isBlock]} continue
+                if {[dict exists $moving [$source getName]]} continue
+                if {[lindex [$source getLocation] 0] >= $west_of} continue
+                dict set moving [$source getName] $source
+                lappend next $source
+            }
+        }
+    }
+    set front $next
+}
+# A gate that also drives logic outside the cone stays, so that the
+# station's neighbours, such as the register map's read word, keep theirs.
+set pruned 1
+while {$pruned} {
+    set pruned 0
+    dict for {name inst} $moving {
+        if {[[$inst getMaster] isSequential]} continue
+        set shared 0
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL"} continue
+            foreach load [$net getITerms] {
+                if {![$load isInputSignal]} continue
+                if {![dict exists $moving [[$load getInst] getName]]} {
+                    set shared 1
+                }
+            }
+        }
+        if {$shared} {
+            dict unset moving $name
+            set pruned 1
+        }
+    }
+}
+dict for {name inst} $moving {
+    $inst setLocation $middle_x $middle_y
+    $inst setPlacementStatus FIRM
+}
+puts "place: [llength $station] return station registers, [dict size $moving] registers and gates moved to\
+    the station's middle at ([expr {$middle_x / 1000.0}], [expr {$middle_y / 1000.0}]) um"
+
+# The logic behind the moved registers follows them from where it stands.
+global_placement -timing_driven -incremental -density 0.70
+dict for {name inst} $moving {
+    $inst setPlacementStatus PLACED
+}
+
 # ---------------------------------------------------------------- ties into partitions
 # The upper return inputs of slices 0 to 2, slice 3's first-lane chain input
 # and the slice_index pins are tied in the top. A channel pin can lie 97 um
