@@ -149,4 +149,19 @@ detailed_route \
     -bottom_routing_layer M1 \
     -top_routing_layer M7 \
     -verbose 1
+
+# The return ports, their buffers and the ties of the north-east corner
+# crowd the corner's M2 to M6, where the first call left 8 markers on the
+# return nets (run 188). The router goes on from its wires once more.
+set stream [open $build/7_route.drc.rpt]
+set markers [regexp -all -line {^violation type:} [read $stream]]
+close $stream
+if {$markers} {
+    puts "route: $markers markers after the first call, routing again from the wires"
+    detailed_route \
+        -output_drc $build/7_route.drc.rpt \
+        -bottom_routing_layer M1 \
+        -top_routing_layer M7 \
+        -verbose 1
+}
 write_db $build/7_route.odb
