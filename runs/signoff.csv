@@ -17,19 +17,50 @@ regbank,bench_return_latency_cycles_slice3,3
 regbank,bench_return_latency_spread_cycles,0
 regbank,bench_workload_end_ns,6160.8
 regbank,bench_workload_start_ns,532.8
-regbank,cell_area_um2,2194.73
+regbank,cell_area_um2,2225.77
 regbank,core_area_um2,41213.6
 regbank,die_area_um2,41213.6
-regbank,excepted_endpoints,583
+regbank,excepted_endpoints,585
 regbank,exceptions,11
-regbank,hold_slack_ns,0.00851
+regbank,hold_slack_ns,0.00623
 regbank,max_delays_ns,0.9375
 regbank,period_ns,0.9375
-regbank,power_mw,157.239
-regbank,setup_slack_ns,0.050977
-regbank,synth_cells,8620
-regbank,timed_endpoints,18498
-regbank,wire_length_um,129363
+regbank,power_mw,156.61
+regbank,setup_slack_ns,0.070827
+regbank,synth_cells,8580
+regbank,timed_endpoints,18502
+regbank,wire_length_um,148995
+regbank_1200,bench_bundles_per_cycle,1
+regbank_1200,bench_cycles,6657
+regbank_1200,bench_issue_latency_cycles,6
+regbank_1200,bench_issue_latency_cycles_slice0,6
+regbank_1200,bench_issue_latency_cycles_slice1,6
+regbank_1200,bench_issue_latency_cycles_slice2,6
+regbank_1200,bench_issue_latency_cycles_slice3,6
+regbank_1200,bench_issue_latency_spread_cycles,0
+regbank_1200,bench_operand_bits_per_cycle,1536
+regbank_1200,bench_result_bits_per_cycle,1024
+regbank_1200,bench_return_latency_cycles,3
+regbank_1200,bench_return_latency_cycles_slice0,3
+regbank_1200,bench_return_latency_cycles_slice1,3
+regbank_1200,bench_return_latency_cycles_slice2,3
+regbank_1200,bench_return_latency_cycles_slice3,3
+regbank_1200,bench_return_latency_spread_cycles,0
+regbank_1200,bench_workload_end_ns,5479.4
+regbank_1200,bench_workload_start_ns,475.4
+regbank_1200,cell_area_um2,2225.77
+regbank_1200,core_area_um2,41213.6
+regbank_1200,die_area_um2,41213.6
+regbank_1200,excepted_endpoints,585
+regbank_1200,exceptions,11
+regbank_1200,hold_slack_ns,0.00623
+regbank_1200,max_delays_ns,0.8333
+regbank_1200,period_ns,0.8333
+regbank_1200,power_mw,176.324
+regbank_1200,setup_slack_ns,0.020144
+regbank_1200,synth_cells,8580
+regbank_1200,timed_endpoints,18502
+regbank_1200,wire_length_um,148995
 regbank_decoder,bench_bundles_per_cycle,1
 regbank_decoder,bench_cycles,6640
 regbank_decoder,bench_issue_latency_cycles,6
@@ -48,18 +79,48 @@ regbank_decoder,bench_return_latency_cycles_slice3,3
 regbank_decoder,bench_return_latency_spread_cycles,0
 regbank_decoder,bench_workload_end_ns,6160.8
 regbank_decoder,bench_workload_start_ns,532.8
-regbank_decoder,cell_area_um2,1284.6
+regbank_decoder,cell_area_um2,1290.26
 regbank_decoder,core_area_um2,3252.74
 regbank_decoder,die_area_um2,3317.24
 regbank_decoder,excepted_endpoints,0
 regbank_decoder,exceptions,2
-regbank_decoder,hold_slack_ns,0.010362
+regbank_decoder,hold_slack_ns,0.012433
 regbank_decoder,period_ns,0.9375
-regbank_decoder,power_mw,17.3777
-regbank_decoder,setup_slack_ns,0.011768
-regbank_decoder,synth_cells,6578
+regbank_decoder,power_mw,17.479
+regbank_decoder,setup_slack_ns,0.028042
+regbank_decoder,synth_cells,6539
 regbank_decoder,timed_endpoints,8054
-regbank_decoder,wire_length_um,50329.7
+regbank_decoder,wire_length_um,52127.9
+regbank_decoder_1200,bench_bundles_per_cycle,1
+regbank_decoder_1200,bench_cycles,6657
+regbank_decoder_1200,bench_issue_latency_cycles,6
+regbank_decoder_1200,bench_issue_latency_cycles_slice0,6
+regbank_decoder_1200,bench_issue_latency_cycles_slice1,6
+regbank_decoder_1200,bench_issue_latency_cycles_slice2,6
+regbank_decoder_1200,bench_issue_latency_cycles_slice3,6
+regbank_decoder_1200,bench_issue_latency_spread_cycles,0
+regbank_decoder_1200,bench_operand_bits_per_cycle,1536
+regbank_decoder_1200,bench_result_bits_per_cycle,1024
+regbank_decoder_1200,bench_return_latency_cycles,3
+regbank_decoder_1200,bench_return_latency_cycles_slice0,3
+regbank_decoder_1200,bench_return_latency_cycles_slice1,3
+regbank_decoder_1200,bench_return_latency_cycles_slice2,3
+regbank_decoder_1200,bench_return_latency_cycles_slice3,3
+regbank_decoder_1200,bench_return_latency_spread_cycles,0
+regbank_decoder_1200,bench_workload_end_ns,5479.4
+regbank_decoder_1200,bench_workload_start_ns,475.4
+regbank_decoder_1200,cell_area_um2,1290.26
+regbank_decoder_1200,core_area_um2,3252.74
+regbank_decoder_1200,die_area_um2,3317.24
+regbank_decoder_1200,excepted_endpoints,0
+regbank_decoder_1200,exceptions,2
+regbank_decoder_1200,hold_slack_ns,0.012433
+regbank_decoder_1200,period_ns,0.8333
+regbank_decoder_1200,power_mw,19.7079
+regbank_decoder_1200,setup_slack_ns,0.020526
+regbank_decoder_1200,synth_cells,6539
+regbank_decoder_1200,timed_endpoints,8054
+regbank_decoder_1200,wire_length_um,52127.9
 regbank_eco1,bench_bundles_per_cycle,1
 regbank_eco1,bench_cycles,6640
 regbank_eco1,bench_issue_latency_cycles,6
@@ -140,16 +201,47 @@ regbank_slice,bench_return_latency_cycles_slice3,3
 regbank_slice,bench_return_latency_spread_cycles,0
 regbank_slice,bench_workload_end_ns,6160.8
 regbank_slice,bench_workload_start_ns,532.8
-regbank_slice,cell_area_um2,2853.61
+regbank_slice,cell_area_um2,2819.58
 regbank_slice,core_area_um2,7411.31
 regbank_slice,die_area_um2,7558.27
 regbank_slice,excepted_endpoints,1310
 regbank_slice,exceptions,5
-regbank_slice,hold_slack_ns,0.010267
-regbank_slice,max_delays_ns,2.30696
+regbank_slice,hold_slack_ns,0.010558
+regbank_slice,max_delays_ns,2.21971
 regbank_slice,period_ns,0.9375
-regbank_slice,power_mw,32.7145
-regbank_slice,setup_slack_ns,0.006189
-regbank_slice,synth_cells,11877
+regbank_slice,power_mw,32.5411
+regbank_slice,setup_slack_ns,0.007545
+regbank_slice,synth_cells,11919
 regbank_slice,timed_endpoints,16336
-regbank_slice,wire_length_um,251670
+regbank_slice,wire_length_um,263487
+regbank_slice_1200,bench_bundles_per_cycle,1
+regbank_slice_1200,bench_cycles,6657
+regbank_slice_1200,bench_issue_latency_cycles,6
+regbank_slice_1200,bench_issue_latency_cycles_slice0,6
+regbank_slice_1200,bench_issue_latency_cycles_slice1,6
+regbank_slice_1200,bench_issue_latency_cycles_slice2,6
+regbank_slice_1200,bench_issue_latency_cycles_slice3,6
+regbank_slice_1200,bench_issue_latency_spread_cycles,0
+regbank_slice_1200,bench_operand_bits_per_cycle,1536
+regbank_slice_1200,bench_result_bits_per_cycle,1024
+regbank_slice_1200,bench_return_latency_cycles,3
+regbank_slice_1200,bench_return_latency_cycles_slice0,3
+regbank_slice_1200,bench_return_latency_cycles_slice1,3
+regbank_slice_1200,bench_return_latency_cycles_slice2,3
+regbank_slice_1200,bench_return_latency_cycles_slice3,3
+regbank_slice_1200,bench_return_latency_spread_cycles,0
+regbank_slice_1200,bench_workload_end_ns,5479.4
+regbank_slice_1200,bench_workload_start_ns,475.4
+regbank_slice_1200,cell_area_um2,2819.58
+regbank_slice_1200,core_area_um2,7411.31
+regbank_slice_1200,die_area_um2,7558.27
+regbank_slice_1200,excepted_endpoints,1310
+regbank_slice_1200,exceptions,5
+regbank_slice_1200,hold_slack_ns,0.010558
+regbank_slice_1200,max_delays_ns,2.21971
+regbank_slice_1200,period_ns,0.8333
+regbank_slice_1200,power_mw,36.6346
+regbank_slice_1200,setup_slack_ns,0.007545
+regbank_slice_1200,synth_cells,11919
+regbank_slice_1200,timed_endpoints,16336
+regbank_slice_1200,wire_length_um,263487
