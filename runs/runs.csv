@@ -147,3 +147,17 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,util_pct,cells,commi
 182,regbank_slice,sign-off --release,6.2,,10.3,0,0,2853.6,,18333,275ab12,SIGNOFF PASS with the release bars in the clean checkout of run 181
 183,regbank_decoder,sign-off --release,11.8,,10.4,0,0,1284.6,,8874,275ab12,SIGNOFF PASS with the release bars in the clean checkout of run 181
 184,all,make handoff,,,,,,,,,275ab12,in the clean checkout of run 181 in 205 s: every view of every level written with the top's from the ECO (its GDS equal to build/regbank_eco2/final.gds); every stand-alone SDC passes its plain STA check in both modes at SS and FF (unconstrained 0 at the partitions and 2 func / 9 shift at the top) with 30 20 and 117 unused spare cells left out and the used spare flop kept at the top; its three bad cases fail
+185,all,flat timing at 833.3 ps,-32.0,,9.1,,,,,99659,05fcfb0,work list on the 2.1 layouts (commit 275ab12) before any change: func SS setup -32.0 ps inside the decoder (clause buffer read into u_scoreboard.issue_replay_index) and -4.0 ps at issue_warp; first-lane chain +67.3; east return inputs +13.9; top registers +7.3; slice registers +29.7; shift meets; at 937.5 ps +53.3 as in run 179; minimum delays from flat hold less the partitions' own
+186,regbank_slice,route,,,,59,82,,62,18235,4df759b,first build at 833.3 ps: place +14.3 ps; global route overflow 59 (2.1: 13) and -34.7 ps after repair; detailed route left 82 markers after 13 rounds in the east lane channel (AO332 cells 289 to 374 there); the ECO stage stopped on the shorts (RCX-0577); trials: a second detailed_route 37 markers; repair margin 30 ps failed global route (GRT-0116); padding of 44 AND-OR masters 0 markers and +10.44/+10.58 ps at finish
+186,regbank_decoder,finish,18.2,0,12.5,,0,,,8810,4df759b,first build at 833.3 ps closed: the clause buffer path and the issue inputs met with the decoder built against 833.3 ps; no hold cell behind chain_in
+187,regbank_decoder_1200,sign-off,20.5,,12.4,0,0,1290.3,,8810,4df759b,SIGNOFF FAIL on gatesim (test=registers fails from seed2 on synth and final) and record; every other check passes; the RTL fails the same check at 0.8333 ns in 3 of 6 random initial states and passes all at 0.9375 ns; 0.90 ns fails 6 of 6 and 0.82 ns 0 of 6: the locked bench's phase pick holds for 3 fabric to 8 core cycles only
+188,regbank,route,-39.1,-219.0,8.6,,8,,,,ddac5cc,first top at 833.3 ps: place -187.7 ps before repair; global route -39.07 ps from return_warp into u_return.station[9] to [15], six station bits placed 300 um west in the north strip; moving the six registers alone -197.7 ps; with their shared input cone -406.9 ps at placement; final route left 8 markers at the north-east corner and the views stopped on the shorts
+189,regbank,route,0.4,0,8.6,,0,2225.8,,17703,e4d89a2,station registers and their own input gates (136 cells) held in the east column while placement runs again from present places: place +23.1 ps with no failing end; global route +0.39 ps; a second detailed_route call closed the 8 markers of the first
+190,regbank_slice_1200,sign-off,7.5,,10.6,0,0,2819.6,68.9,18235,e4d89a2,SIGNOFF OPEN on gatesim alone (test=registers under one random initial state: testbench row) and recorded; 36.63 mW (goal 40.5); drop 0.241%; sdc and max delay within 934.5 ps
+191,regbank_slice,sign-off,7.5,,10.6,0,0,2819.6,68.9,18235,e4d89a2,SIGNOFF PASS and recorded; 32.54 mW; drop 0.215%; same worst setup path as at 1.2 GHz (a pass or the chain's budget)
+192,regbank_decoder,sign-off,28.0,,12.4,0,0,1290.3,65.4,8810,e4d89a2,SIGNOFF PASS and recorded; 17.48 mW; drop 0.138%
+193,regbank_decoder_1200,sign-off,20.5,,12.4,0,0,1290.3,65.4,8810,e4d89a2,SIGNOFF OPEN on gatesim alone (testbench row) and recorded; 19.71 mW (goal 20.8); drop 0.156%
+194,regbank,sign-off,70.8,,6.2,0,3777,2225.8,86.9,17703,e4d89a2,SIGNOFF OPEN on drc and levels: the levels check read the decoder's newest run under build/signoff (the 1.2 GHz one) and its power took 19.71 mW for the decoder (158.84 mW); both tops now name their partitions' runs
+195,regbank_1200,sign-off,20.1,,6.2,0,3777,2225.8,86.9,17703,e4d89a2,SIGNOFF OPEN on gatesim (testbench row) and drc (tool row; 3777 M4.W.3 markers all on register file pins) and levels (the 1.2 GHz partitions are open); 176.32 mW (goal 193.5); drop 1.251%; recorded
+196,all,own checks,20.0,,7.8,,,,,99453,e4d89a2,flat setup +20.0 ps at 833.3 and +69.3 ps at 937.5 (SS) and hold +7.8 ps (FF) in func and shift; insertion 334.1 ps; skew 75.7 SS 48.5 FF; spreads slices 28.8 (over the 25 ps share) decoder 15.3 top 14.7 trunk 7.3; 24 chains; SLVT 11.2%; spares and 5 cases; 259 channel nets straight; benches; 23 count and 19 control mutants killed; four-state; floorplan
+197,regbank,sign-off,70.8,,6.2,0,3777,2225.8,86.9,17703,e4d89a2,SIGNOFF OPEN on the drc tool row alone (3777 markers all on register file pins) with levels reading runs 191 and 192; 156.61 mW (goal 172); drop 1.111%; recorded
