@@ -14,7 +14,9 @@ the block. Every delay counts from the mean clock arrival at the registers, so
 it holds before and after the clock tree. All four slices share one netlist
 and one abstract, so a slice port carries the budget of the copy that has the
 least time at that port. The delays below are in ps of the 937.5 ps core_clk
-cycle and are used in the functional and the shift mode alike.
+cycle and are used in the functional and the shift mode alike. Sections 8
+and 9 give them again for the 833.3 ps cycle of the 1.2 GHz grade, at which
+every layout is built.
 
 Each one-cycle trip has 907.5 ps, which is the cycle less the 30 ps setup
 uncertainty. A slice passes the broadcast and the return from one edge to the
@@ -365,3 +367,262 @@ inside the east column, so the hold margin of the return inputs is not reported.
 In the shift mode no group has less hold margin than in the table, and each
 group has at least 4.6 ns of setup. The partitions' core_rst_n pins have no
 group in that mode's report.
+
+8. Budgets at 833.3 ps
+======================
+
+The layout is built against the 833.3 ps cycle of the 1.2 GHz grade and
+signed off at both grades. Each constraints file computes its budgets from
+the period. Each one-cycle trip has 803.3 ps. The passes keep their 125 ps
+(110 ps on the chain), so the broadcast still reaches slice 3 at 505 ps and
+the return reaches slice 0 at 495 ps, and the registers at the ends of the
+trips take the loss of 104.2 ps. The decoder's share of the first-lane chain
+falls from 158.75 to 100 ps, since the minimum delay at ``chain_in``
+removes its hold cells there. The parts of the trips are given in the
+following table.
+
+.. list-table:: Trips at 833.3 ps
+   :header-rows: 1
+
+   * - trip
+     - launch part (ps)
+     - passes (ps)
+     - capture part (ps)
+   * - broadcast to slice 3
+     - 130 (decoder)
+     - 3 x 125
+     - 298.3 (slice 3)
+   * - broadcast to the east column
+     - 130 (decoder)
+     - 4 x 125
+     - 173.3 (top)
+   * - return to slice 0
+     - 120 (top)
+     - 3 x 125
+     - 308.3 (slice 0)
+   * - return to the decoder
+     - 120 (top)
+     - 4 x 125
+     - 183.3 (decoder)
+   * - first-lane chain
+     - 373.3 (slice 3)
+     - 3 x 110
+     - 100 (decoder)
+
+The port delays of both partitions follow from the trips and the period.
+They are given in the following table at both grades.
+
+.. list-table:: Port delays at both grades (ps)
+   :header-rows: 1
+
+   * - level
+     - ports
+     - max at 937.5
+     - max at 833.3
+     - min
+   * - slice
+     - bcast_in
+     - 505
+     - 505
+     - 33
+   * - slice
+     - ret_in_*
+     - 495
+     - 495
+     - 38
+   * - slice
+     - chain_out
+     - 430
+     - 430
+     - 0
+   * - slice
+     - operand*, result*
+     - 375.0
+     - 338.6
+     - 0
+   * - slice
+     - north ports
+     - 468.75
+     - 416.65
+     - 0
+   * - decoder
+     - bcast_out
+     - 777.5
+     - 673.3
+     - 0
+   * - decoder
+     - ret_ctrl
+     - 620
+     - 620
+     - 170
+   * - decoder
+     - chain_in
+     - 807.5
+     - 703.3
+     - 75
+   * - decoder
+     - issue_*, fill_*, north ports
+     - 468.75
+     - 416.65
+     - 0
+
+The south budget is the top's 35% of the period and 46.9 ps for the top's
+port buffer, and the west and north budgets are half the period. At
+937.5 ps the decoder's share of the chain stays 100 ps, so ``chain_out``
+keeps 430 ps and ``chain_in`` gets the rest of the cycle.
+
+8.1 Pass bounds
+---------------
+
+The pass bounds of section 6 keep their form, 505 + 125 + 1.05 L for the
+broadcast, 495 + 125 + 1.05 L for the return, and 110 + 430 + 30 = 570 ps
+for the chain. The 1.2 GHz limits take the pass bound at the planned
+partition insertion of 290 ps as the slice's longest maximum delay,
+505 + 125 + 1.05 x 290 = 934.5 ps, so the slice passes its limit while its
+mean clock arrival at SS stays under 290 ps. The decoder and the top keep one
+period, 833.3 ps, for their crossings.
+
+8.2 Minimum delays
+------------------
+
+A minimum input delay lets a partition drop hold cells that the flat
+arrival makes needless. It is taken from the earliest copy on each bus
+(slice 0 for the broadcast and for the decoder's ``chain_in``, slice 3 for
+the return) at FF with the early derate. It is the flat hold margin at those
+pins less the partition's own hold margin there with no minimum delay, less
+5 ps (run 185). Inputs whose flat margin is no larger than the partition's
+own, the slice's result inputs and the decoder's issue and fill inputs,
+keep a minimum of 0. The flat hold check at FF, in both modes, shows that no
+path through these pins races once the hold cells are gone (section 9).
+
+9. Margins measured flat at both grades
+=======================================
+
+The layouts of release 3.0 were timed flat at both periods in the functional
+mode, each level with its extracted parasitics and the clock trees as built
+(run 196). The margin of a group is the slack of the worst path through any
+of its pins in any slice, at SS for setup and at FF for hold, as in section
+7. Hold does not depend on the period. The margins are given in the
+following table.
+
+.. list-table:: Flat margins of the port groups at both grades (run 196)
+   :header-rows: 1
+
+   * - level
+     - group
+     - setup at 937.5 ps
+     - setup at 833.3 ps
+     - hold at FF
+   * - slice
+     - operand0 to operand2, out
+     - +362.3
+     - +294.6
+     - +31.9
+   * - slice
+     - operand_valid, out
+     - +305.2
+     - +237.5
+     - +74.8
+   * - slice
+     - result0 and result1, in
+     - +320.8
+     - +253.0
+     - +20.7
+   * - slice
+     - result0_mask and result1_mask, in
+     - +316.1
+     - +248.3
+     - +24.1
+   * - slice
+     - bcast_in
+     - +279.4
+     - +175.2
+     - +17.8
+   * - slice
+     - bcast_out, pass
+     - +279.4
+     - +175.2
+     - +51.8
+   * - slice
+     - ret_in_*
+     - +188.6
+     - +84.4
+     - +26.1
+   * - slice
+     - ret_out_*, pass
+     - +188.6
+     - +84.4
+     - +65.2
+   * - slice
+     - chain_in, pass
+     - +224.4
+     - +120.2
+     - +103.8
+   * - slice
+     - chain_out
+     - +224.4
+     - +120.2
+     - +62.1
+   * - slice
+     - core_rst_n, scan_*, debug_*
+     - +158.6
+     - +106.5
+     - +24.1
+   * - decoder
+     - issue_valid, issue_warp, issue_index, issue_active_mask, in
+     - +77.4
+     - +20.0
+     - +18.0
+   * - decoder
+     - issue_ready, issue_blocked, issue_replay_*, out
+     - +161.8
+     - +104.4
+     - +37.7
+   * - decoder
+     - fill_valid, fill_index, fill_data, in
+     - +129.4
+     - +72.1
+     - +15.5
+   * - decoder
+     - fill_ready, out
+     - +286.1
+     - +228.8
+     - +38.9
+   * - decoder
+     - bcast_out
+     - +279.4
+     - +175.2
+     - +17.8
+   * - decoder
+     - ret_ctrl
+     - +355.5
+     - +251.3
+     - +165.7
+   * - decoder
+     - chain_in
+     - +224.4
+     - +120.2
+     - +62.1
+   * - decoder
+     - core_rst_n, scan_*, warp_base, issue_hold, debug_*, conflict_*
+     - +209.1
+     - +157.0
+     - +21.0
+   * - top
+     - ahb_* inputs, north
+     - +801.5
+     - +801.5
+     - +8.1
+   * - top
+     - return_* inputs, east
+     - +69.3
+     - +22.4
+     - +7.8
+
+All groups meet setup and hold at both grades. The thinnest setup margins
+at 833.3 ps are at the decoder's issue inputs and the block's east return
+inputs, both of them inputs with half or more of the cycle outside the block.
+The minimum delays take hold margin from the groups behind them: bcast_in
+falls from +53.3 to +17.8 ps and chain_in from +90.5 to +62.1 ps at FF, and
+no path races. The return to slice 0 keeps +84.4 ps, 68 ps less than on the
+2.1 layouts at the same period (run 185). Its cause was not traced.

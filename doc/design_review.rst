@@ -556,3 +556,67 @@ to M4 came from that review.
        judged by what it drives, which must be inputs of its own group only.
      - ``make spares`` on the 2.0 and ECO layouts; the bad case
        ``tests/cases/spares_tie_logic.awk``
+
+8. Review of release 3.0
+========================
+
+The plan of the 1.2 GHz grade (section 9 of the specification) was reviewed
+against the requirements, the port budgets, the locked limits of both grades
+and the flat runs of releases 1.0 and 2.1. The review found sound the one
+layout signed off at both grades, the power goals scaled with the clock and
+the drop taken at the higher power. Findings R3-1 to R3-4 came from that
+review.
+
+.. list-table:: Findings on the 1.2 GHz grade
+   :header-rows: 1
+   :widths: 5 40 8 35 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R3-1
+     - A slice pass is bounded at its input delay plus the pass plus the late
+       clock arrival at the reference register, 505 + 125 + 1.05 x 204 =
+       844.1 ps for the broadcast and 834.1 ps for the return. A bar of one
+       period, 833.3 ps, on the longest maximum delay fails the slice's
+       constraint check by construction, and the top's levels check with it.
+     - high
+     - The slice's 1.2 GHz limit on the longest maximum delay is the pass
+       bound at the planned partition insertion, 505 + 125 + 1.05 x 290 =
+       934.5 ps; the decoder and the top keep one period.
+     - the sdc check of ``regbank_slice_1200``; the pass bounds in the port
+       budgets, section 8.1
+   * - R3-2
+     - A uniform loss of 104.2 ps is wrong both ways, because a port path
+       loses only its inside share. The decoder's issue inputs fall below
+       zero and the east return inputs keep little, and neither was on the
+       work list.
+     - medium
+     - Losses by group: 104.2 ps register to register, 57.3 ps west,
+       67.7 ps south, 46.9 ps east, none for the passes, which stay held to
+       their bounds. The issue and return inputs join the work list.
+     - flat timing at 833.3 ps by port group (run 185 and the flat timing of
+       release 3.0)
+   * - R3-3
+     - The example of a minimum delay used the chain's trip through slice 3.
+       The earliest arrival at the decoder's ``chain_in`` is slice 0's own,
+       and a minimum delay taken from slice 3 would hide a race. The same
+       misreading on the slice's shared abstract would take slice 3's
+       broadcast arrival for ``bcast_in`` instead of slice 0's.
+     - low
+     - Minimum delays come from the earliest copy (slice 0 for the
+       broadcast and ``chain_in``, slice 3 for the return) at FF with the
+       early derate, less the partition's own hold margin: 75 ps at
+       ``chain_in``.
+     - flat hold at FF in both modes (``make flat-timing``)
+   * - R3-4
+     - The margins given for release 2.x were release 1.0 figures. Release
+       2.0 rebuilt the trees and the decoder's east pins, and the decoder's
+       ``chain_in`` slack moved by 7 ps across releases, so a verdict of
+       -1.5 ps on the chain lies inside that drift.
+     - low
+     - The work list comes from flat timing of the 2.1 layouts at 833.3 ps,
+       run before any change and recorded.
+     - run 185

@@ -741,3 +741,90 @@ reset, the count's event term and the read word term (two INV, AOI22, two
 NOR2, OA21 and AO21). Each keeps its flop, cells and hold buffer for a later
 fix.
 
+
+14. Grades of release 3.0
+=========================
+
+Release 3.0 hands over one layout of every level, built at 833.3 ps and
+signed off at both grades. A part binned at 1.2 GHz and a part at
+1.0667 GHz take the same GDS, LEF, netlist, Liberty and SPEF, and differ
+only in the constraints that they time them with. Nothing at the pins, in
+the register map or in the latencies changes from release 2.1.
+
+14.1 Constraints
+----------------
+
+Every constraints file of the project reads the core_clk period in ps from
+the variable ``CORE_CLK_PERIOD``. The hand-off gives a stand-alone file for
+each grade and mode, written by the timer from those constraints on the
+routed database, as given in the following table.
+
+.. list-table:: Hand-off constraints of each level
+   :header-rows: 1
+
+   * - grade
+     - core_clk period
+     - functional mode
+     - shift mode
+   * - 1.0667 GHz
+     - 937.5 ps
+     - ``LEVEL_func.sdc``
+     - ``LEVEL_shift.sdc``
+   * - 1.2 GHz
+     - 833.3 ps
+     - ``LEVEL_1200_func.sdc``
+     - ``LEVEL_1200_shift.sdc``
+
+In both grades ``fabric_clk`` stays at 2.5 ns, scan shift at 10 ns, and the
+crossings between the two functional clocks are bounded by one core_clk
+period of the grade.
+
+14.2 Port budgets
+-----------------
+
+The block's own port budgets are shares of the period and follow the grade.
+They are given in ps in the following table, against the mean clock arrival
+at the registers.
+
+.. list-table:: Block port budgets at both grades (ps)
+   :header-rows: 1
+
+   * - ports
+     - share
+     - 1.0667 GHz
+     - 1.2 GHz
+   * - south, quad*
+     - 35%
+     - 328.1
+     - 291.7
+   * - west, issue_* and fill_*
+     - 45%
+     - 421.9
+     - 375.0
+   * - east, return_*
+     - 55%
+     - 515.6
+     - 458.3
+   * - north, ahb_*
+     - 50% of fabric_clk
+     - 1250
+     - 1250
+   * - scan_in, scan_out
+     - 50%
+     - 468.75
+     - 416.65
+
+The partitions' budgets at both grades, with their minimum delays, are
+given in Partition port budgets, section 8. The slice's passes keep their
+125 ps at both grades, so a part at 1.2 GHz leaves the lane quads and the
+scheduler the same share of the cycle in percent as before, and less time
+in ps.
+
+14.3 Views to use
+-----------------
+
+The Liberty views of a level do not depend on the grade, because a timing
+model holds delays and checks, not the period. The top of a chip at either
+grade reads ``LEVEL_slow.lib``, ``LEVEL_typical.lib`` and ``LEVEL_fast.lib``
+with the SDC of its grade. Flat timing across the levels, with each level's
+SPEF, is the project's own check at both periods (``make flat-timing``).

@@ -6,10 +6,154 @@
 Register bank releases
 =========================================
 
-1. Release 2.1
+1. Release 3.0
 ==============
 
 1.1 Contents
+------------
+
+Release 3.0 adds the 1.2 GHz grade (specification, section 9). It has the
+function of release 2.1: ``eco/regbank_eco2.patch`` is merged into rtl/ and
+tb/, and tb/ equals the locked testbench of 2.1. Every level is built again
+from that RTL against 833.3 ps, with its spare groups all unused, and the
+same GDS and netlists are signed off at 1.2 GHz and at 1.0667 GHz. The
+constraints read the period from ``CORE_CLK_PERIOD``. The partition budgets
+are derived again for 833.3 ps, with minimum input delays at four partition
+inputs (Partition port budgets, section 8). The ECO 2 stage, configuration
+and patch are off the main line, and CONFLICT_CONTROL's mutants are patches
+of rtl/. Two layout fixes came from the build: padding for the slice's
+eight- and nine-input AND-OR cells, and the return station held in the east
+column. No RTL changed for timing. The run records are
+runs/185-work-list-833.rst and runs/186-build-833.rst.
+
+1.2 Verdicts
+------------
+
+The verdict of each level at each grade is given in the following table.
+
+.. list-table:: Verdicts of release 3.0
+   :header-rows: 1
+
+   * - level
+     - 1.0667 GHz
+     - 1.2 GHz
+   * - slice
+     - SIGNOFF PASS (run 191)
+     - SIGNOFF OPEN, gatesim on the testbench row alone (run 190)
+   * - decoder
+     - SIGNOFF PASS (run 192)
+     - SIGNOFF OPEN, gatesim on the testbench row alone (run 193)
+   * - top
+     - SIGNOFF OPEN on the drc tool row alone (run 197)
+     - SIGNOFF OPEN on gatesim (testbench row), drc (tool row) and levels (run 195)
+
+The block is not signed off at either grade, because the top is open on the
+drc tool row at both, and every 1.2 GHz level is open on the testbench row.
+
+1.3 Figures of 2.1 and 3.0
+--------------------------
+
+The main figures of both releases are given side by side below. Those of 2.1
+come from runs 178 and 179, those of 3.0 from runs 190 to 197. The power and
+drop figures rest on the macros' typical-only view and are estimates.
+
+.. table:: Release 2.1 and 3.0
+
+   ======================================  =====================  =====================  =====================
+   figure                                  2.1 at 937.5 ps        3.0 at 937.5 ps        3.0 at 833.3 ps
+   ======================================  =====================  =====================  =====================
+   setup at SS, slice                      +6.2 ps                +7.5 ps                +7.5 ps
+   setup at SS, decoder                    +11.8 ps               +28.0 ps               +20.5 ps
+   setup at SS, top                        +53.7 ps               +70.8 ps           +20.1 ps
+   hold at FF, slice / decoder / top       +10.3 / +10.4 / +8.2   +10.6 / +12.4 /        +10.6 / +12.4 /
+                                           ps                     +6.2 ps            +6.2 ps
+   flat setup at SS, func                  +53.3 ps               +69.3 ps               +20.0 ps
+   flat hold at FF                         +9.1 ps                +7.8 ps                +7.8 ps
+   first-lane chain, flat setup            +171.5 ps              +224.4 ps              +120.2 ps
+   broadcast to slice 3, flat setup        +355.4 ps              +393.4 ps              +289.2 ps
+   return to slice 0, flat setup           +256.3 ps              +188.6 ps              +84.4 ps
+   east return inputs, flat setup          +60.8 ps               +69.3 ps               +22.4 ps
+   decoder issue inputs, flat setup        +53.3 ps               +77.4 ps               +20.0 ps
+   SLVT share of the block                 5.5%                   11.2%                  11.2%
+   cells of the block                      99,659                 99,453                 99,453
+   power, slice / decoder                  32.71 / 17.38 mW       32.54 / 17.48 mW       36.63 / 19.71 mW
+   power of the block                      157.24 mW              156.61 mW           176.32 mW
+   drop, slice / decoder                   0.235 / 0.160%         0.215 / 0.138%         0.241 / 0.156%
+   drop VDD / VSS at the top               0.656 / 1.038%         1.111%               1.251%
+   flat insertion at SS                    336.5 ps               334.1 ps               334.1 ps
+   flat skew at SS / FF                    63.6 / 40.1 ps         75.7 / 48.5 ps         75.7 / 48.5 ps
+   spread slices / decoder                 15.1 / 15.5 ps         28.8 / 15.3 ps         28.8 / 15.3 ps
+   spread top's registers / trunk          9.3 / 8.8 ps           14.7 / 7.3 ps          14.7 / 7.3 ps
+   top DRC markers, M4.W.3                 3,664                  3,777                3,777
+   ======================================  =====================  =====================  =====================
+
+1.4 Open items
+--------------
+
+Every open item of release 3.0 is listed below with its figure. The first
+two are the ones that sign-off checks report. The items of release 2.1 in
+section 2.4 stand where this list does not replace them: the ECO's own items
+(the edge of a CONFLICT_CONTROL write, the untried spare-cell timing fix and
+the count event path) went with the ECO's layout.
+
+.. list-table:: Open items of release 3.0
+   :header-rows: 1
+
+   * - item
+     - figure
+     - cause
+   * - top drc, rule M4.W.3, both grades
+     - 3,777 markers in the windows drawn (runs 195 and 197), all on the
+       register files' M4 supply bars
+     - The register files have no layout in the kit, so the top's deck sees
+       the pads of the partitions' vias onto the bars without the bars.
+       ``make check-macro-pads`` and ``make check-macro-pads-1200`` hold
+       every marker to a macro pin. The item stands in the pending list as a
+       tool row for ``regbank`` and ``regbank_1200``.
+   * - gate-level bench at 0.8333 ns
+     - test=registers fails in one of sign-off's three random initial states
+       at every 1.2 GHz level (27 bundles counted, 26 expected); on the RTL 3
+       of 6 random initial states fail at 0.8333 ns and none at 0.9375 ns
+     - The locked bench's CONFLICT_CONTROL meeting check picks the phase of
+       both clocks as the fabric cycle modulo 3, which holds for the 3:8
+       ratio of 2.5 ns to 0.9375 ns alone (0.90 ns fails all six states,
+       0.82 ns none). The RTL acts on a read and a write of the same phase
+       at one edge. The bench is locked, so each 1.2 GHz configuration lists
+       the item as a testbench row and ends OPEN, which leaves the 1.2 GHz
+       top open in its levels check too.
+   * - slice clock spread
+     - 28.8 ps at SS against the 25 ps share (2.1: 15.1 ps)
+     - The tree builder balanced the slice to 29.1 ps at its own stage with
+       a skew aim of 20 ps, between the lane-0 temporaries' gated subtrees
+       and the debug registers behind a leaf buffer with 74.9 um of wire.
+       The flat skew, 75.7 ps, stays within the planned 88 ps, and no check
+       fails on it. It was not tried again.
+   * - decoder chain_in hold at FF
+     - +62.1 ps flat through chain_in at FF (run 196), against +90.5 ps with
+       the hold cells of 2.1
+     - The minimum delay of 75 ps is taken from the 2.1 layouts' flat hold
+       less the decoder's own margin there (run 185), and is not measured
+       again on the new layouts. The flat hold check at FF passes in both
+       modes (+7.8 ps worst, at the east return inputs).
+   * - rebuilt GDS
+     - a rebuilt level's GDS differs from the earlier file in its timestamps
+       alone
+     - The GDS writer stamps the date, so a partition's GDS rebuilt from an
+       equal DEF needs its own sign-off run again before the top's levels
+       check passes. The clean checkout signs off its own files.
+   * - mutant survivors at the top
+     - 20 (a slice bank write enable stuck at 1) and 90 (the return head's valid stuck at 1), as in 1.2 to 2.1
+     - The locked testbench has no test for them. The count's 23 and
+       CONFLICT_CONTROL's 19 own mutants are all killed.
+   * - typical-only register file view
+     - every path through a macro, power and drop
+     - The kit gives the register files a typical view only, which every
+       corner reads with a 10% derate, so those figures are estimates.
+
+2. Release 2.1
+==============
+
+2.1 Contents
 ------------
 
 Release 2.1 adds ``CONFLICT_CONTROL`` at 0x0028 (Register bank interface,
@@ -42,7 +186,7 @@ RTL's synthesis, so size, equiv, gatesim and record found no
 ``build/regbank_eco2/1_synth.v``. Commit 275ab12 adds that prerequisite;
 every other check and step of run 180 passed.
 
-1.2 Verdicts
+2.2 Verdicts
 ------------
 
 The verdict of each level is given in the following table.
@@ -74,7 +218,7 @@ and the 19 of the ECO's lines with their bad cases, the four-state check on
 both RTLs, the joined paths, flat timing, flat clock, the floorplan checks
 and utilization.
 
-1.3 Figures of 2.0 and 2.1
+2.3 Figures of 2.0 and 2.1
 --------------------------
 
 The main figures of both releases are given side by side below. Those of 2.1
@@ -110,12 +254,12 @@ typical-only view and are estimates.
                                            157                     161
    ======================================  ======================  ======================
 
-1.4 Open items
+2.4 Open items
 --------------
 
 Every open item of release 2.1 is listed below with its figure. The first is
 the only one that a sign-off check reports. The items of release 2.0 in
-section 2.4 stand, apart from the two on spares, which this release closes
+section 3.4 stand, apart from the two on spares, which this release closes
 (a used spare is an ordinary cell to every script, and a spare is wired up).
 
 .. list-table:: Open items of release 2.1
@@ -157,10 +301,10 @@ section 2.4 stand, apart from the two on spares, which this release closes
      - The locked testbench has no test for them. The ECO's own 19 mutants
        are all killed.
 
-2. Release 2.0
+3. Release 2.0
 ==============
 
-2.1 Contents
+3.1 Contents
 ------------
 
 Release 2.0 is a new base layout of every level (specification, section 7).
@@ -183,7 +327,7 @@ level that passed was run again with the release bars (runs 171 and 172),
 and ``make handoff`` then built every view in the same checkout (run 173).
 Every final DEF of run 170 equals that of runs 166 to 168 byte for byte.
 
-2.2 Verdicts
+3.2 Verdicts
 ------------
 
 The verdict of each level is given in the following table.
@@ -214,7 +358,7 @@ wrappers, the 23 mutants of the count's lines and their bad case, the
 four-state check, flat timing, flat clock, the floorplan check and
 utilization.
 
-2.3 Figures of 1.3 and 2.0
+3.3 Figures of 1.3 and 2.0
 --------------------------
 
 The main figures of both releases are given side by side below. Those of 2.0
@@ -249,12 +393,12 @@ and are estimates.
                                            157                     157
    ======================================  ======================  ======================
 
-2.4 Open items
+3.4 Open items
 --------------
 
 Every open item of release 2.0 is listed below with its figure. The first is
 the only one that a sign-off check reports. The items of release 1.2 in
-section 4.4 stand, apart from the decoder's macro clocks, its jogging channel
+section 5.4 stand, apart from the decoder's macro clocks, its jogging channel
 nets and the drc count, which release 2.0 changes as listed here.
 
 .. list-table:: Open items of release 2.0
@@ -300,10 +444,10 @@ nets and the drc count, which release 2.0 changes as listed here.
      - every path through a macro, power and drop
      - These figures are estimates, since the kit gives the macros one view.
 
-3. Release 1.3
+4. Release 1.3
 ==============
 
-3.1 Contents
+4.1 Contents
 ------------
 
 Release 1.3 adds the register ``CONFLICT_COUNT`` at 0x0024, a read-to-clear
@@ -334,7 +478,7 @@ build folder built release 1.2, applied the ECO and gave the verdicts below
 162 and 163), and ``make handoff`` then built every view in the same
 checkout (run 164).
 
-3.2 Verdicts
+4.2 Verdicts
 ------------
 
 The verdict of each level is given in the following table.
@@ -363,7 +507,7 @@ mutants of the new lines and their bad case, the four-state check, the
 faulty memory wrappers, flat timing, flat clock, the floorplan check and
 utilization.
 
-3.3 Figures of 1.2 and 1.3
+4.3 Figures of 1.2 and 1.3
 --------------------------
 
 The main figures of both releases are given side by side below. Those of
@@ -398,12 +542,12 @@ and are estimates.
 The partitions' figures are those of release 1.2 (slice +7.7 and +10.9 ps,
 decoder +9.3 and +10.1 ps, runs 157 and 158).
 
-3.4 Open items
+4.4 Open items
 --------------
 
 Every open item of release 1.3 is listed below with its figure. The first is
 the only one that a sign-off check reports. The items of release 1.2 in
-section 4.4 stand as they are, apart from its drc count.
+section 5.4 stand as they are, apart from its drc count.
 
 .. list-table:: Open items of release 1.3
    :header-rows: 1
@@ -445,10 +589,10 @@ section 4.4 stand as they are, apart from its drc count.
      - every path through a macro, power and drop
      - These figures are estimates, since the kit gives the macros one view.
 
-4. Release 1.2
+5. Release 1.2
 ==============
 
-4.1 Contents
+5.1 Contents
 ------------
 
 Release 1.2 is commit a68b866 of this repository. It builds each partition's
@@ -470,7 +614,7 @@ build folder gave the verdicts below (run 148), each level that passed was
 run again with the release bars (runs 149 and 150), and ``make handoff`` then
 built every view in the same checkout (run 151).
 
-4.2 Verdicts
+5.2 Verdicts
 ------------
 
 The verdict of each level is given in the following table.
@@ -500,7 +644,7 @@ utilization. Each level's record check passed against runs 144, 145 and 147,
 and every routed layout (DEF) equals that of those runs byte for byte. The
 run took 2,116 s on 8 threads.
 
-4.3 Figures of 1.1 and 1.2
+5.3 Figures of 1.1 and 1.2
 --------------------------
 
 The main figures of both releases are given side by side below. Those of 1.2
@@ -531,7 +675,7 @@ are estimates.
    mutants, slice: all / control          29 of 30 / 19 of 20        30 of 30 / 19 of 20
    =====================================  =========================  =========================
 
-4.4 Open items
+5.4 Open items
 --------------
 
 Every open item of release 1.2 is listed below with its figure. The first is
@@ -582,10 +726,10 @@ the only one that a sign-off check reports.
      - every path through a macro, power and drop
      - These figures are estimates, since the kit gives the macros one view.
 
-5. Release 1.1
+6. Release 1.1
 ==============
 
-5.1 Contents
+6.1 Contents
 ------------
 
 Release 1.1 is commit 2c2179e of this repository. It gates each clock pin of
@@ -608,7 +752,7 @@ run again with the release bars (runs 135 and 136). ``make handoff`` then
 built every view in the same checkout and each stand-alone SDC passed its
 check in plain STA (run 137).
 
-5.2 Verdicts
+6.2 Verdicts
 ------------
 
 The verdict of each level is given in the following table.
@@ -635,7 +779,7 @@ scan shift simulation through all 24 chains, the SLVT share, the four-state
 check, the faulty memory wrappers, flat timing, flat clock, the floorplan
 check and utilization. The run took 2,075 s on 8 threads.
 
-5.3 Figures of 1.0 and 1.1
+6.3 Figures of 1.0 and 1.1
 --------------------------
 
 The main figures of both releases are given side by side below. Those of 1.1
@@ -666,7 +810,7 @@ typical-only view and are estimates.
    mutants at the top, all / control      29 of 30 / 19 of 20     29 of 30 / 19 of 20
    =====================================  ======================  ======================
 
-5.4 Open items
+6.4 Open items
 --------------
 
 Every open item of release 1.1 is listed below with its figure. The first is
@@ -710,10 +854,10 @@ the only one that a sign-off check reports.
      - every path through a macro, power and drop
      - These figures are estimates, since the kit gives the macros one view.
 
-6. Release 1.0
+7. Release 1.0
 ==============
 
-6.1 Contents
+7.1 Contents
 ------------
 
 Release 1.0 is commit 6d42c61 of this repository. It holds the RTL of
@@ -735,7 +879,7 @@ partitions, which a clean build no longer writes, and stopped on a missing
 file. It reads the routed abstracts since commit 2960352, and it passed after
 that commit in the same build.
 
-6.2 Verdicts
+7.2 Verdicts
 ------------
 
 The verdict of each level is given in the following table.
@@ -758,7 +902,7 @@ The verdict of each level is given in the following table.
 
 The block is not signed off, because the top is open on one item.
 
-6.3 Open items
+7.3 Open items
 --------------
 
 Every open item is listed below with its figure. The first is the only one

@@ -1620,12 +1620,177 @@ extraction, and stops if any cell was added, removed, moved or resized. It
 prints every used cell with its group and nets. The run repeats exactly at
 a fixed thread count.
 
-9. Status of the figures
-========================
+9. Release 3.0: the 1.2 GHz grade
+=================================
+
+9.1 Grades
+----------
+
+Parts that pair the GPU with LPDDR5X at 9,600 MT/s divide the same PLL by 8
+and clock ``core_clk`` at 1.2 GHz (833.3 ps). Release 3.0 closes one layout
+of every level at 833.3 ps and signs that layout off at both grades, because
+a part binned at the faster clock also runs at 1.0667 GHz (937.5 ps). The
+function of release 2.1, the testbench, the outline, the 35 macros, the
+spare groups and every latency in cycles are unchanged.
+
+Every constraints file reads the core_clk period from ``CORE_CLK_PERIOD``.
+The Makefile sets it to 833.3 for every stage of the flow, and each sign-off
+configuration sets it in its modes: ``regbank_slice``, ``regbank_decoder``
+and ``regbank`` at 937.5, and ``regbank_slice_1200``, ``regbank_decoder_1200``
+and ``regbank_1200`` at 833.3. Both sets judge the same GDS and netlists, and
+the testbench runs at each grade's period.
+
+The targets that differ between the grades are given in the following
+table. Every other target, including the insertion limit of 595 ps, the
+skew limit of 100 ps, the uncertainties, the 5% derates, the port budgets in
+percent of the period, the AHB budget, scan shift at 100 MHz, the SLVT share
+and the drop shares, is the same at both.
+
+.. list-table:: Targets that differ between the grades
+   :header-rows: 1
+
+   * - target
+     - 1.0667 GHz
+     - 1.2 GHz
+   * - core_clk period (ps)
+     - 937.5
+     - 833.3
+   * - one-cycle trip, less setup uncertainty (ps)
+     - 907.5
+     - 803.3
+   * - longest maximum delay, decoder and top (ps)
+     - 937.5
+     - 833.3
+   * - longest maximum delay, slice (ps)
+     - 937.5
+     - 934.5
+   * - power of the slice (mW)
+     - 36
+     - 40.5
+   * - power of the decoder (mW)
+     - 18.5
+     - 20.8
+   * - power of the block (mW)
+     - 172
+     - 193.5
+
+Dynamic power scales with the clock, so the 1.2 GHz goals are those of
+release 1.1 times 1.125. The drop runs of the 1.2 GHz configurations take
+the power at 1.2 GHz, the higher of the two. The slice's longest maximum
+delay is the bound of its passes at the planned partition insertion
+(505 + 125 + 1.05 x 290 = 934.5 ps), because a pass is bounded from the last
+copy's arrival plus the late clock arrival at the reference register
+(design review, row R3-1).
+
+9.2 Margins by group
+--------------------
+
+A faster clock takes 104.2 ps from a path that runs register to register
+inside the block. A path with a port budget in percent loses only its inside
+share of that: 57.3 ps at the west ports (55%), 67.7 ps at the south ports
+(65%) and 46.9 ps at the east ports (45%). A pass through a slice loses
+nothing, but stays held to its bound. The layouts of release 2.1 were timed
+flat at 833.3 ps before anything changed (run 185). The groups that set the
+work are given in the following table, setup at SS in the functional mode.
+
+.. list-table:: Flat setup slack of the 2.1 layouts (run 185)
+   :header-rows: 1
+
+   * - group
+     - 937.5 ps
+     - 833.3 ps
+   * - broadcast to slice 3
+     - +355.4
+     - +251.2
+   * - return to slice 0
+     - +256.3
+     - +152.1
+   * - first-lane chain
+     - +171.5
+     - +67.3
+   * - decoder issue inputs (issue_warp)
+     - +53.3
+     - -4.0
+   * - east return inputs (return_warp)
+     - +60.8
+     - +13.9
+   * - registers of each slice, including the bank writes and reads
+     - +133.9
+     - +29.7
+   * - registers of the decoder (clause buffer read into the scoreboard)
+     - +53.3
+     - -32.0
+   * - registers of the top (return staging)
+     - +60.8
+     - +7.3
+
+Each loss equals the group's share above. The plan's estimates from release
+1.0 put the first-lane chain at about -1.5 ps and the top's least setup at
+about -50 ps. The new trees, pins and repairs of releases 1.1 to 2.0 left
+more than that, and neither misses in the 2.1 layouts.
+
+9.3 Misses and fixes
+--------------------
+
+Two groups miss at 833.3 ps on the 2.1 layouts, and each fix was set before
+the flow changed.
+
+- The decoder's clause buffer read into ``u_scoreboard.issue_replay_index``
+  misses by 32.0 ps. The macro's read takes 239.8 ps from its clock, and the
+  replay selection behind it is eleven gates deep after two rebuffers of
+  fanout 35 and 18. It met its budget at 937.5 ps with about 72 ps. The
+  decoder is synthesized and placed against 833.3 ps, where the repair sees
+  the path.
+- The decoder's issue inputs miss by 4.0 ps (``issue_warp`` into
+  ``u_issue.warp_start``). Their budget of half the cycle falls to 416.65 ps,
+  and the same build against that budget is the fix.
+
+Three groups keep a thin margin and get their own fixes.
+
+- The first-lane chain carries a hold cell of 58.4 ps at SS behind the
+  decoder's ``chain_in``, built because the input had no minimum delay. A
+  minimum delay of 75 ps at ``chain_in`` (section 9.4) removes it, and the
+  decoder's share of the chain falls from 158.75 to 100 ps, which leaves
+  slice 3 373.3 ps from its result registers to ``chain_out``.
+- The east return inputs keep +13.9 ps. Their path is the top's port buffer
+  and wire into ``u_return.station``; the top is placed and repaired against
+  833.3 ps.
+- The top's least setup path, ``u_return.staged_count`` to
+  ``u_return.launch_data`` at +7.3 ps, is likewise inside the top.
+
+The bank read into the operand register is the slice's main register path.
+It leaves about 538.5 ps for wire, operand select and setup at 833.3 ps
+(833.3 less 30 of uncertainty, 239.8 of bank read and 25 of skew), and every
+slice register group keeps +29.7 ps in run 185. The slice is rebuilt against
+833.3 ps like the other levels, and no RTL changes for timing.
+
+9.4 Budgets and minimum delays
+------------------------------
+
+The partition budgets at both grades are derived in the port budget
+document (Partition port budgets, sections 8 and 9). Each pass keeps its
+125 ps (110 ps on the chain), the arrivals after the passes keep their ps,
+and the shares of the registers at either end of each trip take the loss.
+Minimum input delays stand where the flat hold of the earliest copy allows
+them: 75 ps at the decoder's ``chain_in``, 170 ps at its ``ret_ctrl``,
+33 ps at the slice's ``bcast_in`` and 38 ps at its ``ret_in_*`` (run 185).
+
+10. Status of the figures
+=========================
 
 The planned figures in this document were derived from the cell estimates and
 the kit's views before the first synthesis, and they remain the targets. The
 measured figures beside them come from the runs named with them.
+
+Release 3.0 builds every level at 833.3 ps and signs the same layout off at
+both grades (section 9). At 1.0667 GHz the slice (run 191) and the decoder
+(run 192) end SIGNOFF PASS, and the top is open on the drc tool row alone
+(run 197). At 1.2 GHz every level meets its timing, power and drop limits and
+ends SIGNOFF OPEN (runs 190, 193 and 195): the locked testbench's
+CONFLICT_CONTROL meeting check fails in sign-off's gate-level runs under one
+random initial state at 0.8333 ns, and the top carries the drc tool row too.
+Flat timing meets both periods in both modes (run 196: +20.0 ps setup at
+833.3 ps, +69.3 ps at 937.5 ps, +7.8 ps hold).
 
 Release 2.1 wires ``CONFLICT_CONTROL`` into the routed top of 2.0 from 14
 spare cells (section 8). Its top, ``regbank_eco2``, passes every check of its
