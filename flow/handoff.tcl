@@ -13,7 +13,7 @@ if {$::env(LEVEL) eq "regbank"} {
 source [file join [file dirname [info script]] .. scripts spare_cells.tcl]
 
 set mode $::env(MODE)
-set name $::env(SDC_NAME)
+set sdc_name $::env(SDC_NAME)
 set out  $::env(HANDOFF_DIR)
 
 read_db $build/final.odb
@@ -128,7 +128,7 @@ $unused_spares unused spare flops left out, $used_spares used ones held"
 # With two corners loaded, write_sdc names the slow library in every
 # set_driving_cell, which then fails at the other corners, so the name is
 # taken out.
-set written $out/${level}_$name.sdc.written
+set written $out/${level}_$sdc_name.sdc.written
 write_sdc -no_timestamp -digits 4 $written
 set stream [open $written]
 set text [read $stream]
@@ -149,7 +149,7 @@ foreach line [split $text "\n"] {
 if {$moved != [regexp -all -- {-reference_pin} $text]} {
   error "write_sdc gave a reference register in a form that this script cannot move"
 }
-set stream [open $out/${level}_$name.sdc w]
+set stream [open $out/${level}_$sdc_name.sdc w]
 puts -nonewline $stream [join $lines "\n"]
 close $stream
 

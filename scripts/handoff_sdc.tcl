@@ -8,9 +8,9 @@ namespace eval check {
   variable level  $::env(LEVEL)
   variable corner $::env(CORNER)
   variable mode   $::env(MODE)
-  variable name   $::env(SDC_NAME)
+  variable sdc_name $::env(SDC_NAME)
   variable dir    $::env(HANDOFF_DIR)
-  variable sdc    $dir/${level}_$name.sdc
+  variable sdc    $dir/${level}_$sdc_name.sdc
   if {[info exists ::env(CHECK_SDC)]} {
     variable sdc $::env(CHECK_SDC)
   }
@@ -130,7 +130,7 @@ foreach check::pin [all_registers -edge_triggered -clock_pins] {
     lappend check::unclocked [get_full_name $check::pin]
   }
 }
-puts "sdc: $check::level $check::name $check::corner [dict size [dict get $check::spares unused]] unused spare cells left out\
+puts "sdc: $check::level $check::sdc_name $check::corner [dict size [dict get $check::spares unused]] unused spare cells left out\
   of the register list, [dict size [dict get $check::spares used]] used spare cells kept"
 if {[llength $check::unclocked]} {
   puts "Error: $check::sdc leaves [llength $check::unclocked] register clock pins without a rising clock edge in this timer, [lindex $check::unclocked 0] first"
@@ -143,4 +143,4 @@ set check::hold  [sta::format_time [sta::worst_slack_cmd min] 2]
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints
 set check::unconstrained [regexp -all -line -inline {^  \S+$} [sta::redirect_string_end]]
-puts "sdc: $check::level $check::name $check::corner setup $check::setup hold $check::hold unconstrained [llength $check::unconstrained]"
+puts "sdc: $check::level $check::sdc_name $check::corner setup $check::setup hold $check::hold unconstrained [llength $check::unconstrained]"
