@@ -441,10 +441,12 @@ level's own view rules (``routed-views-LEVEL`` for a partition,
      - ``extract_parasitics`` on the routed database with the kit's rule
        file (section 8.2).
    * - SDC
-     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``, ``LEVEL_1200_func.sdc``,
+       ``LEVEL_1200_shift.sdc``
      - ``flow/handoff.tcl``
      - ``write_sdc`` of the timer, from the level's constraints with
-       ``SIGNOFF_MODE`` set to the mode (section 8.3).
+       ``SIGNOFF_MODE`` set to the mode and ``CORE_CLK_PERIOD`` to the
+       grade's period (sections 8.3 and 14.1).
 
 The Liberty views are written with the constraints of the layout flow, which
 time the functional clocks with ``scan_en`` and ``test_mode`` free.

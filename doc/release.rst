@@ -24,7 +24,18 @@ and patch are off the main line, and CONFLICT_CONTROL's mutants are patches
 of rtl/. Two layout fixes came from the build: padding for the slice's
 eight- and nine-input AND-OR cells, and the return station held in the east
 column. No RTL changed for timing. The run records are
-runs/185-work-list-833.rst and runs/186-build-833.rst.
+runs/185-work-list-833.rst and runs/186-build-833.rst. Release 3.0 is commit
+c1f3b39 of this repository.
+
+The release was made from a clean checkout. ``make signoff`` on an empty
+build folder at commit 4d77e4a built every level once at 833.3 ps and gave
+the verdicts below at both grades, with every final DEF equal byte for byte
+to the working build's and every own check passing (run 198, 4,462 s). Each
+level that passed was run again with the release bars (runs 199 and 200).
+``make handoff`` in the same checkout first stopped at its SDC check, because
+the writer named each grade's file after the last clock it had handled;
+commit c1f3b39 mends that alone, and ``make handoff`` then built every view
+and the four SDCs of each level, each checked at SS and FF (run 201).
 
 1.2 Verdicts
 ------------
@@ -38,14 +49,14 @@ The verdict of each level at each grade is given in the following table.
      - 1.0667 GHz
      - 1.2 GHz
    * - slice
-     - SIGNOFF PASS (run 191)
-     - SIGNOFF OPEN, gatesim on the testbench row alone (run 190)
+     - SIGNOFF PASS (runs 191 and 198; release bars, run 199)
+     - SIGNOFF OPEN, gatesim on the testbench row alone (runs 190 and 198)
    * - decoder
-     - SIGNOFF PASS (run 192)
-     - SIGNOFF OPEN, gatesim on the testbench row alone (run 193)
+     - SIGNOFF PASS (runs 192 and 198; release bars, run 200)
+     - SIGNOFF OPEN, gatesim on the testbench row alone (runs 193 and 198)
    * - top
-     - SIGNOFF OPEN on the drc tool row alone (run 197)
-     - SIGNOFF OPEN on gatesim (testbench row), drc (tool row) and levels (run 195)
+     - SIGNOFF OPEN on the drc tool row alone (runs 197 and 198)
+     - SIGNOFF OPEN on gatesim (testbench row), drc (tool row) and levels (runs 195 and 198)
 
 The block is not signed off at either grade, because the top is open on the
 drc tool row at both, and every 1.2 GHz level is open on the testbench row.

@@ -1790,7 +1790,8 @@ ends SIGNOFF OPEN (runs 190, 193 and 195): the locked testbench's
 CONFLICT_CONTROL meeting check fails in sign-off's gate-level runs under one
 random initial state at 0.8333 ns, and the top carries the drc tool row too.
 Flat timing meets both periods in both modes (run 196: +20.0 ps setup at
-833.3 ps, +69.3 ps at 937.5 ps, +7.8 ps hold).
+833.3 ps, +69.3 ps at 937.5 ps, +7.8 ps hold). The whole ``make signoff``
+from a clean checkout of release 3.0 is run 198.
 
 Release 2.1 wires ``CONFLICT_CONTROL`` into the routed top of 2.0 from 14
 spare cells (section 8). Its top, ``regbank_eco2``, passes every check of its

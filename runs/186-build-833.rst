@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. 186-build-833.rst : release 3.0 layouts at 833.3 ps, runs 186 to 190
+.. 186-build-833.rst : release 3.0 layouts at 833.3 ps, runs 186 to 201
 .. ===========================================================================
 
 ===========================================
@@ -264,7 +264,45 @@ bench runs, the faulty memory wrappers, the four-state check and the
 floorplan checks passed, and the count's 23 and CONFLICT_CONTROL's 19
 mutants were all killed, each bad case surviving as it must.
 
-7. Not run or unchecked
+7. Clean checkout and release
+=============================
+
+``make signoff`` in a fresh clone of commit 4d77e4a with an empty build
+folder (run 198, 4,462 s) gave the verdicts of runs 190 to 197 at both
+grades, with record passing at all six, and every final DEF equal byte for
+byte to the working build's. Its summary:
+
+.. code-block:: text
+
+   signoff-regbank_slice          pass    952 s
+   signoff-regbank_decoder        pass    390 s
+   signoff-regbank                open    891 s
+   check-macro-pads               pass     27 s
+   signoff-regbank_slice_1200     open    595 s
+   signoff-regbank_decoder_1200   open    361 s
+   signoff-regbank_1200           open    664 s
+   check-macro-pads-1200          pass     29 s
+   ...                            every own check pass
+   flat-timing                    pass     38 s
+   clock-flat                     pass     29 s
+
+The slice and the decoder passed the release bars at 1.0667 GHz in the same
+checkout (runs 199 and 200). ``make handoff`` there first stopped: the
+writer of each grade's SDC kept the file's name in a variable that its loop
+over the clocks reused, so it wrote ``regbank_slice_core_clk.sdc`` and the
+check found no ``regbank_slice_func.sdc``. Commit c1f3b39 renames the
+variable, and ``make handoff`` then wrote every view and the four SDCs of
+each level, each passing its plain check at SS and FF (run 201):
+
+.. code-block:: text
+
+   sdc: regbank 1200_func slow setup 20.94 hold 28.20 unconstrained 2
+   sdc: regbank 1200_func fast setup 158.95 hold 7.51 unconstrained 2
+   sdc: regbank func slow setup 69.77 hold 28.20 unconstrained 2
+   sdc: regbank_slice 1200_func slow setup 10.55 hold 21.75 unconstrained 0
+   sdc: regbank_decoder 1200_func slow setup 18.39 hold 33.40 unconstrained 0
+
+8. Not run or unchecked
 =======================
 
 - The slice's clock spread was not tried again.

@@ -161,3 +161,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,util_pct,cells,commi
 195,regbank_1200,sign-off,20.1,,6.2,0,3777,2225.8,86.9,17703,e4d89a2,SIGNOFF OPEN on gatesim (testbench row) and drc (tool row; 3777 M4.W.3 markers all on register file pins) and levels (the 1.2 GHz partitions are open); 176.32 mW (goal 193.5); drop 1.251%; recorded
 196,all,own checks,20.0,,7.8,,,,,99453,e4d89a2,flat setup +20.0 ps at 833.3 and +69.3 ps at 937.5 (SS) and hold +7.8 ps (FF) in func and shift; insertion 334.1 ps; skew 75.7 SS 48.5 FF; spreads slices 28.8 (over the 25 ps share) decoder 15.3 top 14.7 trunk 7.3; 24 chains; SLVT 11.2%; spares and 5 cases; 259 channel nets straight; benches; 23 count and 19 control mutants killed; four-state; floorplan
 197,regbank,sign-off,70.8,,6.2,0,3777,2225.8,86.9,17703,e4d89a2,SIGNOFF OPEN on the drc tool row alone (3777 markers all on register file pins) with levels reading runs 191 and 192; 156.61 mW (goal 172); drop 1.111%; recorded
+198,all,clean make signoff,20.1,,6.2,0,3777,,,99453,4d77e4a,fresh clone and empty build in 4462 s: slice and decoder SIGNOFF PASS at 1.0667 GHz; regbank SIGNOFF OPEN on the drc tool row alone; slice_1200 and decoder_1200 OPEN on the gatesim testbench row alone; regbank_1200 OPEN on gatesim drc and levels; record passing at all six; every final DEF equal byte for byte to the working build's; every own check passes (pads 3777 of 3777 at both tops; spares and 5 cases; 259 channel nets straight and its case; 24 chains; SLVT 11.2%; bench; gate cases; 23 count and 19 control mutants and their cases; four-state; flat timing and clock at 833.3 and 937.5 ps; floorplan; utilization); make signoff ends with an error because of the open levels
+199,regbank_slice,sign-off --release,7.5,,10.6,0,0,2819.6,68.9,18235,4d77e4a,SIGNOFF PASS with the release bars in the clean checkout of run 198
+200,regbank_decoder,sign-off --release,28.0,,12.4,0,0,1290.3,65.4,8810,4d77e4a,SIGNOFF PASS with the release bars in the clean checkout of run 198
+201,all,make handoff,,,,,,,,,c1f3b39,in the clean checkout of run 198 brought to c1f3b39 in 288 s: every view of every level and LEVEL_MODE.sdc and LEVEL_1200_MODE.sdc for func and shift; each SDC passes its plain STA check at SS and FF (unconstrained 0 at the partitions and 2 func / 9 shift at the top; top 1200_func setup +20.94 hold +7.51 ps); its three bad cases fail; the first attempt at 4d77e4a failed: the writer named the file after the last clock (regbank_slice_core_clk.sdc), fixed in c1f3b39

@@ -35,7 +35,8 @@ deciding run is in runs/, this release's in runs/185-work-list-833.rst and
 runs/186-build-833.rst). Sign-off figures come from the whole runs 190 to
 197 on the layouts of commit e4d89a2, and the own checks from run 196. Slack
 is from sign-off's own extraction. Power, drop and every path through a
-register file rest on the macros' typical-only view and are estimates.
+register file rest on the macros' typical-only view and are estimates. The same verdicts and layouts, byte for byte, came from a
+clean checkout of commit 4d77e4a (run 198).
 
 | target | limit | 1.2 GHz (833.3 ps) | 1.0667 GHz (937.5 ps) | runs | status |
 |---|---|---|---|---|---|
@@ -122,11 +123,17 @@ release 2.1 signed off as an ECO of the same function (run 178). The outline
 that 53% utilization of all levels gives is 391.392 x 105.300 um
 (41,213.6 um2).
 
-Release 2.1 is commit 275ab12 (runs 181 to 184), release
+Release 3.0 is commit c1f3b39. Its clean-checkout sign-off is run 198 on
+commit 4d77e4a, whose layout flow, constraints and configurations it keeps
+(c1f3b39 mends the hand-off SDC's file name alone): the slice and the
+decoder pass the release bars at 1.0667 GHz (runs 199 and 200), and `make
+handoff` built every view and both grades' SDCs there (run 201); later
+commits change documents and run records only. Release 2.1 is commit
+275ab12 (runs 181 to 184), release
 2.0 is commit dd5b8fd (runs 170 to 173), release 1.3 is commit 642ceab (runs
 161 to 164), release 1.2 is commit a68b866 (runs 148 to 151), release 1.1 is
 commit 2c2179e (runs 134 to 137) and release 1.0 is commit 6d42c61 (run 124);
-`git checkout 275ab12`, `git checkout dd5b8fd`, `git checkout 642ceab`, `git
+`git checkout c1f3b39`, `git checkout 275ab12`, `git checkout dd5b8fd`, `git checkout 642ceab`, `git
 checkout a68b866`, `git checkout 2c2179e` or `git checkout 6d42c61` and then
 `make signoff` rebuild any of them, release 2.1 with its ECO of the top. All
 are described in [doc/release.rst](doc/release.rst).
