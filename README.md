@@ -35,8 +35,9 @@ deciding run is in runs/, this release's in runs/185-work-list-833.rst and
 runs/186-build-833.rst). Sign-off figures come from the whole runs 190 to
 197 on the layouts of commit e4d89a2, and the own checks from run 196. Slack
 is from sign-off's own extraction. Power, drop and every path through a
-register file rest on the macros' typical-only view and are estimates. The same verdicts and layouts, byte for byte, came from a
-clean checkout of commit 4d77e4a (run 198).
+register file rest on the macros' typical-only view and are estimates. The
+same verdicts and layouts, byte for byte, came from a clean checkout of
+commit 4d77e4a (run 198).
 
 | target | limit | 1.2 GHz (833.3 ps) | 1.0667 GHz (937.5 ps) | runs | status |
 |---|---|---|---|---|---|
