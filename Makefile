@@ -200,6 +200,7 @@ $(foreach level,$(LEVELS),$(eval $(call partition_rules,$(level))))
 
 # ---------------------------------------------------------------- top level
 -include flow/top.mk
+include flow/min_delays.mk
 include flow/spares.mk
 include flow/ci.mk
 include flow/signoff.mk
