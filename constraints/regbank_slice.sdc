@@ -68,9 +68,11 @@ set decoder_chain   100.0
 set chain_required  [expr {3 * $chain_pass + $decoder_chain}]
 
 # Earliest arrivals at FF with the early derate, from the first copy on each
-# bus (slice 0 for the broadcast, slice 3 for the return).
-set bcast_earliest  33.0
-set return_earliest 38.0
+# bus (slice 0 for the broadcast, slice 3 for the return), less 5 ps, as make
+# min-delays derives them from the routed layouts. Each is rounded down a
+# little further, because the top's rebuild moves its arrivals by a ps or so.
+set bcast_earliest  26.0
+set return_earliest 30.0
 
 # ---------------------------------------------------------------- north: reset, scan, debug
 set north_inputs  [get_ports {core_rst_n scan_en scan_in* slice_index*}]
