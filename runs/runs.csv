@@ -165,3 +165,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,util_pct,cells,commi
 199,regbank_slice,sign-off --release,7.5,,10.6,0,0,2819.6,68.9,18235,4d77e4a,SIGNOFF PASS with the release bars in the clean checkout of run 198
 200,regbank_decoder,sign-off --release,28.0,,12.4,0,0,1290.3,65.4,8810,4d77e4a,SIGNOFF PASS with the release bars in the clean checkout of run 198
 201,all,make handoff,,,,,,,,,c1f3b39,in the clean checkout of run 198 brought to c1f3b39 in 288 s: every view of every level and LEVEL_MODE.sdc and LEVEL_1200_MODE.sdc for func and shift; each SDC passes its plain STA check at SS and FF (unconstrained 0 at the partitions and 2 func / 9 shift at the top; top 1200_func setup +20.94 hold +7.51 ps); its three bad cases fail; the first attempt at 4d77e4a failed: the writer named the file after the last clock (regbank_slice_core_clk.sdc), fixed in c1f3b39
+203,all,min-delays and traces,,,,,,,,,90ad349,make min-delays on the release 3.0 layouts in 30 s: bcast_in allowed 27.3 ps (set 33) and ret_in 31.8 (set 38) fail; ret_ctrl 177.1 (170) and chain_in 77.0 (75) pass; its case (chain_in at 90 ps) fails; slice values lowered to 26 and 30 ps in e4f7b63; top hold +6.2 traced to return_data[269] into u_return.station[173] (one hold buffer where 2.1 had two; port wire 53 um); return to slice 0 -68 ps traced to 15 launch registers moved into the north strip by the station move; best placement trial +56 ps there and -33.6 ps on the read word; not taken
