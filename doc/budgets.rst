@@ -424,12 +424,12 @@ They are given in the following table at both grades.
      - bcast_in
      - 505
      - 505
-     - 33
+     - 26
    * - slice
      - ret_in_*
      - 495
      - 495
-     - 38
+     - 30
    * - slice
      - chain_out
      - 430
@@ -488,12 +488,20 @@ period, 833.3 ps, for their crossings.
 A minimum input delay lets a partition drop hold cells that the flat
 arrival makes needless. It is taken from the earliest copy on each bus
 (slice 0 for the broadcast and for the decoder's ``chain_in``, slice 3 for
-the return) at FF with the early derate. It is the flat hold margin at those
-pins less the partition's own hold margin there with no minimum delay, less
-5 ps (run 185). Inputs whose flat margin is no larger than the partition's
-own, the slice's result inputs and the decoder's issue and fill inputs,
-keep a minimum of 0. The flat hold check at FF, in both modes, shows that no
-path through these pins races once the hold cells are gone (section 9).
+the return) at FF with the early derate. At each pin the flat hold margin
+less the partition's own hold margin there with no minimum delay is the
+earliest arrival that the layout gives, and the minimum delay stays 5 ps
+under the least of these over the bus's pins, copies and modes. ``make
+min-delays`` derives it from the routed layouts and fails where a
+constraints file sets more. The values were first taken from the 2.1
+layouts (run 185). On the 3.0 layouts they allowed 27.3 ps at ``bcast_in``
+and 31.8 ps at ``ret_in_*`` (run 203), so these are set to 26 and 30 ps.
+The decoder's values (allowed 77.0 ps at ``chain_in`` and 177.1 ps at
+``ret_ctrl``) stand. Inputs whose flat margin is no larger than the
+partition's own, the slice's result inputs and the decoder's issue and fill
+inputs, keep a minimum of 0. The flat hold check at FF, in both modes, shows
+that no path through these pins races once the hold cells are gone
+(section 9).
 
 9. Margins measured flat at both grades
 =======================================

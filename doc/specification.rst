@@ -1773,7 +1773,9 @@ document (Partition port budgets, sections 8 and 9). Each pass keeps its
 and the shares of the registers at either end of each trip take the loss.
 Minimum input delays stand where the flat hold of the earliest copy allows
 them: 75 ps at the decoder's ``chain_in``, 170 ps at its ``ret_ctrl``,
-33 ps at the slice's ``bcast_in`` and 38 ps at its ``ret_in_*`` (run 185).
+26 ps at the slice's ``bcast_in`` and 30 ps at its ``ret_in_*``. ``make
+min-delays`` derives the allowed values from the routed layouts and fails
+where a constraints file sets more (run 203).
 
 10. Status of the figures
 =========================
