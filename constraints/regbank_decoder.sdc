@@ -65,11 +65,12 @@ set bcast_required   [expr {$grade_period - $setup_uncertainty - $decoder_bcast}
 set return_arrival   620.0
 set chain_arrival    [expr {$grade_period - $setup_uncertainty - $decoder_chain}]
 
-# Earliest arrivals at FF with the early derate. chain_in's comes from
-# slice 0's own result registers. Without it the decoder builds hold cells
-# there that the chain's setup cannot afford.
-set chain_earliest   75.0
-set return_earliest  170.0
+# Earliest arrivals at FF with the early derate, less 5 ps and a few ps for
+# the movement of a rebuild, as make min-delays derives them. chain_in's
+# comes from slice 0's own result registers. Without it the decoder builds
+# hold cells there that the chain's setup cannot afford.
+set chain_earliest   65.0
+set return_earliest  160.0
 
 # ---------------------------------------------------------------- west: issue and fill
 set west_inputs  [get_ports {issue_valid issue_warp* issue_index* issue_active_mask* fill_valid fill_index* fill_data*}]

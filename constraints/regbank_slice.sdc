@@ -69,10 +69,11 @@ set chain_required  [expr {3 * $chain_pass + $decoder_chain}]
 
 # Earliest arrivals at FF with the early derate, from the first copy on each
 # bus (slice 0 for the broadcast, slice 3 for the return), less 5 ps, as make
-# min-delays derives them from the routed layouts. Each is rounded down a
-# little further, because the top's rebuild moves its arrivals by a ps or so.
-set bcast_earliest  26.0
-set return_earliest 30.0
+# min-delays derives them from the routed layouts. Each stands a few ps
+# lower, because a rebuild of the other levels moves the arrivals, and just
+# high enough that the repair adds no hold cell behind the bus.
+set bcast_earliest  24.0
+set return_earliest 28.0
 
 # ---------------------------------------------------------------- north: reset, scan, debug
 set north_inputs  [get_ports {core_rst_n scan_en scan_in* slice_index*}]
