@@ -424,12 +424,12 @@ They are given in the following table at both grades.
      - bcast_in
      - 505
      - 505
-     - 26
+     - 24
    * - slice
      - ret_in_*
      - 495
      - 495
-     - 30
+     - 28
    * - slice
      - chain_out
      - 430
@@ -454,12 +454,12 @@ They are given in the following table at both grades.
      - ret_ctrl
      - 620
      - 620
-     - 170
+     - 160
    * - decoder
      - chain_in
      - 807.5
      - 703.3
-     - 75
+     - 65
    * - decoder
      - issue_*, fill_*, north ports
      - 468.75
@@ -494,10 +494,14 @@ earliest arrival that the layout gives, and the minimum delay stays 5 ps
 under the least of these over the bus's pins, copies and modes. ``make
 min-delays`` derives it from the routed layouts and fails where a
 constraints file sets more. The values were first taken from the 2.1
-layouts (run 185). On the 3.0 layouts they allowed 27.3 ps at ``bcast_in``
-and 31.8 ps at ``ret_in_*`` (run 203), so these are set to 26 and 30 ps.
-The decoder's values (allowed 77.0 ps at ``chain_in`` and 177.1 ps at
-``ret_ctrl``) stand. Inputs whose flat margin is no larger than the
+layouts (run 185). On the 3.0 layouts they allowed 27.3 ps at ``bcast_in``,
+31.8 ps at ``ret_in_*``, 77.0 ps at ``chain_in`` and 177.1 ps at
+``ret_ctrl`` (run 203), and a first rebuild of the slice moved ``chain_in``
+to 72.7 ps and ``ret_ctrl`` to 172.0 ps. Each value is therefore set a few
+ps under what the layout allows, and high enough that the partition's own
+hold margin with it stays above the repair's 8 ps, so that no hold cell
+returns behind the bus: 24 ps at ``bcast_in``, 28 ps at ``ret_in_*``,
+65 ps at ``chain_in`` and 160 ps at ``ret_ctrl``. Inputs whose flat margin is no larger than the
 partition's own, the slice's result inputs and the decoder's issue and fill
 inputs, keep a minimum of 0. The flat hold check at FF, in both modes, shows
 that no path through these pins races once the hold cells are gone

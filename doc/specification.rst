@@ -1772,8 +1772,9 @@ document (Partition port budgets, sections 8 and 9). Each pass keeps its
 125 ps (110 ps on the chain), the arrivals after the passes keep their ps,
 and the shares of the registers at either end of each trip take the loss.
 Minimum input delays stand where the flat hold of the earliest copy allows
-them: 75 ps at the decoder's ``chain_in``, 170 ps at its ``ret_ctrl``,
-26 ps at the slice's ``bcast_in`` and 30 ps at its ``ret_in_*``. ``make
+them, with a few ps left for a rebuild: 65 ps at the decoder's
+``chain_in``, 160 ps at its ``ret_ctrl``, 24 ps at the slice's
+``bcast_in`` and 28 ps at its ``ret_in_*``. ``make
 min-delays`` derives the allowed values from the routed layouts and fails
 where a constraints file sets more (run 203).
 
