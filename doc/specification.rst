@@ -1749,7 +1749,7 @@ Three groups keep a thin margin and get their own fixes.
 
 - The first-lane chain carries a hold cell of 58.4 ps at SS behind the
   decoder's ``chain_in``, built because the input had no minimum delay. A
-  minimum delay of 75 ps at ``chain_in`` (section 9.4) removes it, and the
+  minimum delay at ``chain_in`` (section 9.4) removes it, and the
   decoder's share of the chain falls from 158.75 to 100 ps, which leaves
   slice 3 373.3 ps from its result registers to ``chain_out``.
 - The east return inputs keep +13.9 ps. Their path is the top's port buffer
