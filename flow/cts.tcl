@@ -12,9 +12,13 @@ set block [ord::get_db_block]
 set db    [ord::get_db]
 
 # ---------------------------------------------------------------- clock wires
-# The tree is routed on M5, whose resistance is under half the platform's
-# clock estimate.
-set_wire_rc -clock -layer M5
+# The decoder's tree is estimated on M5, whose resistance is under half the
+# platform's clock estimate. Nothing keeps clock nets on M5, though, and in
+# the slice's crowded lane channels the router put 56% of the tree's wire on
+# M2 and M3 and 15% on M5 (release 3.0). The slice's tree is estimated on M3,
+# so that its long nets are timed about as slow as they route.
+set clock_layer [dict get {regbank_slice M3 regbank_decoder M5} $level]
+set_wire_rc -clock -layer $clock_layer
 
 # ---------------------------------------------------------------- macro clock gates off
 # Every macro clock pin has a clock gate of its own. The tree builder would
@@ -63,8 +67,17 @@ detailed_placement
 # reached 62 ps (release 1.1). Clusters of at most 20 um, with a sink slew aim
 # of 45 ps, give every gate a subtree of its own that the tree balances with
 # the rest.
+#
+# In the slice the tree builder copies a register clock gate for each cluster
+# of its registers, and the copies share the gate's enable. A temporary's
+# registers stand over up to 64 um of its lane's channel, and the net from
+# one gate to its leaf buffers spanned up to 75 um (84 um routed), which
+# clocked them up to 9.6 ps later, against the median register, than the
+# tree stage had estimated (release 3.0). With copies, that span lies on the
+# tree's own buffered nets, which it balances.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_net [[$block findBTerm core_clk] getNet]
+set gate_copies [dict get {regbank_slice -clone_clock_gates regbank_decoder {}} $level]
 
 clock_tree_synthesis \
   -buf_list $clock_buffers \
@@ -72,7 +85,8 @@ clock_tree_synthesis \
   -max_skew 20 \
   -max_slew 55 \
   -max_sink_slew 45 \
-  -sink_clustering_max_diameter 20
+  -sink_clustering_max_diameter 20 \
+  {*}$gate_copies
 
 # ---------------------------------------------------------------- macro clock gates on
 # Each gate takes the place of a leaf buffer beside its pin, so that the
@@ -155,6 +169,19 @@ proc driver_input {net} {
   return $net
 }
 
+# A leaf stands beside its macro's clock pins. In the slice it stands beside
+# the driver of the net that feeds it instead, and its own net runs to the
+# gates, so that the tree's net gains a pin and no wire. Beside their macros,
+# the leaves stretched nets that the tree builder had balanced without them
+# (one from 0.6 to 28 um), and the small buffers driving those nets clocked
+# the debug registers 20 ps later than the builder had (release 3.0). The
+# decoder's leaves load nets of BUFx16f buffers, which such wire hardly moves.
+set leaf_at_feed [expr {$level eq "regbank_slice"}]
+
+proc feed_place {net} {
+  centre [[[driver_iterm $net] getInst] getBBox]
+}
+
 set macro_leaves {}
 dict for {gate target_pin} $macro_gates {
   lassign $target_pin inst pin
@@ -175,10 +202,14 @@ dict for {inst gates} $macro_leaves {
   }
 
   set name   [string map {\\ {} . _ [ _ ] {}} [$inst getName]]
+  set feed   [driver_input [[$nearest findITerm A] getNet]]
+  set place  [list $pin_x $pin_y]
+  if {$leaf_at_feed} {
+    set place [feed_place $feed]
+  }
   set buffer [odb::dbInst_create $block $macro_leaf clock_leaf_$name]
-  $buffer setLocation $pin_x $pin_y
+  $buffer setLocation {*}$place
   $buffer setPlacementStatus PLACED
-  set feed [driver_input [[$nearest findITerm A] getNet]]
   [$buffer findITerm A] connect $feed
   set leaf_net [odb::dbNet_create $block clock_leaf_net_$name]
   $leaf_net setSigType CLOCK
@@ -248,6 +279,9 @@ dict for {inst gates} $macro_leaves {
     if {$feed ne [$leaf_pin getNet]} {
       $leaf_pin disconnect
       $leaf_pin connect $feed
+      if {$leaf_at_feed} {
+        $leaf setLocation {*}[feed_place $feed]
+      }
       estimate_parasitics -placement
       incr raised
     }
