@@ -171,7 +171,7 @@ gds-$(1): $(BUILD)/$(1)/final.gds
 routed-views-$(1): $(foreach corner,$(CORNERS_OF_VIEWS),$(BUILD)/$(1)/views/routed/$(1)_$(corner).lib)
 final-picture-$(1): runs/$(1)_final.png
 signoff-$(1): gds-$(1)
-	signoff run signoff/$(1).toml -j $(THREADS) --out $(BUILD)/signoff/$(1)
+	signoff run signoff/$(1).toml -j $(THREADS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$(1)
 
 synth: synth-$(1)
 floorplan: floorplan-$(1)

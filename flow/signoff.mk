@@ -3,6 +3,9 @@
 # ============================================================================
 
 SIGNOFF_DIR   := $(BUILD)/signoff
+# make signoff SIGNOFF_RECORD=--record renews runs/signoff.csv from a build
+# whose figures moved on purpose.
+SIGNOFF_RECORD ?=
 # Release 3.0: one build of every level, signed off at both grades. The
 # 1.2 GHz configurations carry the suffix _1200.
 GRADES        := 1200
@@ -17,17 +20,17 @@ SIGNOFF_STEPS := signoff-regbank_slice signoff-regbank_decoder signoff-regbank c
 # verdicts on the same GDS and RTL.
 .PHONY: signoff signoff-regbank
 signoff-regbank: gds-regbank
-	signoff run signoff/regbank.toml -j $(THREADS) --out $(SIGNOFF_DIR)/regbank
+	signoff run signoff/regbank.toml -j $(THREADS) $(SIGNOFF_RECORD) --out $(SIGNOFF_DIR)/regbank
 
 # ---------------------------------------------------------------- 1.2 GHz grade
 # The same GDS and netlists, judged against the 1.2 GHz limits.
 .PHONY: $(foreach grade,$(GRADES),signoff-regbank_slice_$(grade) signoff-regbank_decoder_$(grade) signoff-regbank_$(grade))
 $(foreach grade,$(GRADES),signoff-regbank_slice_$(grade)): signoff-regbank_slice_%: gds-regbank_slice
-	signoff run signoff/regbank_slice_$*.toml -j $(THREADS) --out $(SIGNOFF_DIR)/regbank_slice_$*
+	signoff run signoff/regbank_slice_$*.toml -j $(THREADS) $(SIGNOFF_RECORD) --out $(SIGNOFF_DIR)/regbank_slice_$*
 $(foreach grade,$(GRADES),signoff-regbank_decoder_$(grade)): signoff-regbank_decoder_%: gds-regbank_decoder
-	signoff run signoff/regbank_decoder_$*.toml -j $(THREADS) --out $(SIGNOFF_DIR)/regbank_decoder_$*
+	signoff run signoff/regbank_decoder_$*.toml -j $(THREADS) $(SIGNOFF_RECORD) --out $(SIGNOFF_DIR)/regbank_decoder_$*
 $(foreach grade,$(GRADES),signoff-regbank_$(grade)): signoff-regbank_%: gds-regbank
-	signoff run signoff/regbank_$*.toml -j $(THREADS) --out $(SIGNOFF_DIR)/regbank_$*
+	signoff run signoff/regbank_$*.toml -j $(THREADS) $(SIGNOFF_RECORD) --out $(SIGNOFF_DIR)/regbank_$*
 
 # ---------------------------------------------------------------- macro pads
 # The kit's register files have no layout, so at the top the deck sees the
