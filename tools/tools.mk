@@ -18,3 +18,4 @@ LAYOUT_VERSION := $(shell $(LAYOUT_TOOL) -version 2>/dev/null)
 LAYOUT          = $(LAYOUT_TOOL) -threads $(THREADS) -no_init -no_splash -exit
 -include tools/sim.mk
 -include tools/scan.mk
+-include tools/bench_periods.mk
