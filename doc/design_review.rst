@@ -620,3 +620,63 @@ review.
      - The work list comes from flat timing of the 2.1 layouts at 833.3 ps,
        run before any change and recorded.
      - run 185
+
+9. Faults found after release 3.0
+=================================
+
+The following faults were found in the sign-off runs of release 3.0 and in
+the work that followed, not by a review of the plan. The testbench is held
+unchanged in ``tb/``, so its fix is a patch of it beside its run record,
+and the two survivors have no fix because no port or register read shows
+them.
+
+.. list-table:: Faults found after release 3.0
+   :header-rows: 1
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - T1
+     - At 0.8333 ns the testbench's CONFLICT_CONTROL meeting check fails
+       under some random starts (27 bundles counted, 26 expected), because
+       its phase pick takes the fabric cycle modulo 3 as one phase of both
+       clocks, which holds only for 3 fabric cycles to 8 core cycles
+       (0.9375 ns). At other periods the three trials of a set can stand on
+       either side of a core edge. Every 1.2 GHz level ends open on it.
+     - high
+     - Trials start at a fabric edge measured to stand a quarter of the core
+       period clear of a core edge, the core edges of each fabric rise are
+       recorded, and a set is judged only where its trials recorded the
+       same relation; four writes of each value are still judged.
+     - run 202: test=registers at twelve periods from 0.80 to 1.00 ns under
+       eight random starts, held and amended, and the late-write case
+   * - T2
+     - At 0.88 ns the testbench's CONFLICT_COUNT meeting check fails under
+       one random start with no read at the edge of a counted bundle. A
+       count read acts a whole number of fabric cycles after it is queued,
+       so its act edge steps over the pair as the sweep moves it one core
+       cycle, and no attempt meets it. The RTL gives a value that the model
+       allows on every read.
+     - medium
+     - Every read of a sweep pass starts at the clock relation of the
+       first, and passes are added until five reads have met the pair.
+     - run 202, section 4
+   * - T3
+     - Sign-off mutant 20 (slice 3, bank 2, macro 1 write enable stuck at 1)
+       survives every bench run.
+     - none
+     - No fix. Wherever the mutant differs, both lane bits are 0 and so is
+       the write mask, so the macro writes no bit, and no port or register
+       read shows it. Only the macro's write clock toggles, which costs
+       power.
+     - run 202, section 9 (sign-off's draw with the amended bench)
+   * - T4
+     - Sign-off mutant 90 (``head_valid`` stuck at 1 as the load enable of
+       ``launch_data``) survives every bench run.
+     - none
+     - No fix. Every extra load comes with ``launch_ctrl.valid`` at 0, and
+       the slices register the launch bus at the next edge and write a beat
+       only with that bit set, so no port or register read shows it.
+     - run 202, section 9
