@@ -165,4 +165,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,util_pct,cells,commi
 199,regbank_slice,sign-off --release,7.5,,10.6,0,0,2819.6,68.9,18235,4d77e4a,SIGNOFF PASS with the release bars in the clean checkout of run 198
 200,regbank_decoder,sign-off --release,28.0,,12.4,0,0,1290.3,65.4,8810,4d77e4a,SIGNOFF PASS with the release bars in the clean checkout of run 198
 201,all,make handoff,,,,,,,,,c1f3b39,in the clean checkout of run 198 brought to c1f3b39 in 288 s: every view of every level and LEVEL_MODE.sdc and LEVEL_1200_MODE.sdc for func and shift; each SDC passes its plain STA check at SS and FF (unconstrained 0 at the partitions and 2 func / 9 shift at the top; top 1200_func setup +20.94 hold +7.51 ps); its three bad cases fail; the first attempt at 4d77e4a failed: the writer named the file after the last clock (regbank_slice_core_clk.sdc), fixed in c1f3b39
+202,all,bench amendment,,,,,,,,,bfcac1a,runs/202-bench-clock-phase.patch of tb/ on 81ad5a4: test=registers passes at 12 periods from 0.80 to 1.00 ns under 8 random starts (held bench fails at 0.80 0.8333 0.84 0.85 0.86 0.88 0.90); all twelve tests pass at 0.8333 and 0.9375 ns (384 runs); 0.88 ns failure traced to the bench's count sweep; sign-off mutant draw 29/30 and 19/20 as before (20 and 90 show at no port or register read); count 23/23 and control 19/19; late-write case fails at both grades; bench and gatesim trials pass every run at all six configurations (the 1.2 GHz gatesim checks fail only on their pending rows having nothing under them)
 203,all,min-delays and traces,,,,,,,,,90ad349,make min-delays on the release 3.0 layouts in 30 s: bcast_in allowed 27.3 ps (set 33) and ret_in 31.8 (set 38) fail; ret_ctrl 177.1 (170) and chain_in 77.0 (75) pass; its case (chain_in at 90 ps) fails; slice values lowered to 26 and 30 ps in e4f7b63; top hold +6.2 traced to return_data[269] into u_return.station[173] (one hold buffer where 2.1 had two; port wire 53 um); return to slice 0 -68 ps traced to 15 launch registers moved into the north strip by the station move; best placement trial +56 ps there and -33.6 ps on the read word; not taken
+204,all,rebuild and own checks,22.0,,6.8,0,0,,,,aa0b759,slice tree with gate copies and M3 estimate and minimum delays 24/28/65/160 ps: slice finish +10.02/+10.82 ps with 0 markers; decoder byte-identical to 3.0; top rebuilt; flat setup +22.0 (833.3) and +79.4 (937.5) ps, hold +6.8 ps; spreads slices 21.6 decoder 15.3 top 16.7 trunk 9.3 ps; insertion 315.6 ps; skew 66.8/44.4 ps; min-delays passes all four buses; a north-strip station rule trial missed by 30.2 ps and is not taken
