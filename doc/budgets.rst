@@ -637,4 +637,11 @@ inputs, both of them inputs with half or more of the cycle outside the block.
 The minimum delays take hold margin from the groups behind them: bcast_in
 falls from +53.3 to +17.8 ps and chain_in from +90.5 to +62.1 ps at FF, and
 no path races. The return to slice 0 keeps +84.4 ps, 68 ps less than on the
-2.1 layouts at the same period (run 185). Its cause was not traced.
+2.1 layouts at the same period (run 185). Fifteen of slice 0's launch
+registers stand in the north strip above slice 3 after the return
+station's move, and their nets run east and down the column (run 203).
+
+The layouts rebuilt after release 3.0 (run 204) keep every group's sign at
+both grades: flat setup +22.0 ps at 833.3 ps and +79.4 ps at 937.5 ps, flat
+hold +6.8 ps, the return to slice 0 +105.2 ps at 833.3 ps. The minimum
+delays of section 8.2 were derived again on them by ``make min-delays``.
