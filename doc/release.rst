@@ -161,6 +161,77 @@ the count event path) went with the ECO's layout.
      - The kit gives the register files a typical view only, which every
        corner reads with a 10% derate, so those figures are estimates.
 
+1.5 Main line after release 3.0
+-------------------------------
+
+The main line after release 3.0 is not a release. It holds the first part
+of the work toward release 3.1, and its layouts differ from those of 3.0.
+
+- The testbench amendment for any core period is written as a patch of
+  tb/, ``runs/202-bench-clock-phase.patch``, with its evidence in
+  ``runs/202-bench-clock-phase.rst`` (run 202). tb/ still equals the locked
+  testbench, so every 1.2 GHz level stays open on its testbench row until
+  the amendment is adopted and merged. With the patch, test=registers passes
+  at every period from 0.80 to 1.00 ns under eight random starts, the twelve
+  runs pass at both grades, and sign-off's bench and gate runs pass every
+  run at all six configurations.
+- ``make min-delays`` derives the partitions' minimum input delays from the
+  routed layouts and fails where a constraints file sets more (run 203).
+  On the 3.0 layouts ``bcast_in`` and ``ret_in_*`` were over by up to
+  6.2 ps, and every minimum delay is now set a few ps under what the layout
+  allows: 24, 28, 65 and 160 ps at ``bcast_in``, ``ret_in_*``,
+  ``chain_in`` and ``ret_ctrl``.
+- The slice's tree copies each register clock gate per cluster, is
+  estimated on M3 and hangs each macro leaf at its feed, which brings the
+  slice's spread from 28.8 to 21.6 ps (run 204, runs/204-slice-clock-tree.rst).
+- The top's hold loss and the return to slice 0's loss of release 3.0 are
+  traced in runs/203-min-delays-traces.rst. Neither got a fix, since the
+  paths meet and the one trial fix cost more elsewhere than it gained.
+
+``make signoff SIGNOFF_RECORD=--record`` on the rebuilt layouts (commit
+5dd7719, runs 205 to 211) gave the verdicts of release 3.0 at both grades:
+the slice and the decoder PASS at 1.0667 GHz (runs 205 and 206) and the top
+OPEN on the drc tool row alone (run 207), and at 1.2 GHz the slice and the
+decoder OPEN on the testbench row (runs 208 and 209). The 1.2 GHz top
+failed once (run 210), only because the gate-level run of its final netlist
+passed under every random start and left its testbench row with nothing
+under it. The row was dropped (commit 15fb8ca), and the repeated run ended
+OPEN on the synthesized netlist's testbench row, drc and levels (run 212).
+Every own check passed (run 211). The figures are given in the following
+table (main line at 937.5 ps and 833.3 ps).
+
+.. table:: Release 3.0 and the main line
+
+   ======================================  =====================  =====================  =====================
+   figure                                  3.0 at 937.5 ps        main at 937.5 ps       main at 833.3 ps
+   ======================================  =====================  =====================  =====================
+   setup at SS, slice                      +7.5 ps                +9.0 ps                +9.0 ps
+   setup at SS, decoder                    +28.0 ps               +28.0 ps               +20.5 ps
+   setup at SS, top                        +70.8 ps               +73.9 ps               +16.6 ps
+   hold at FF, slice / decoder / top       +10.6 / +12.4 /        +10.8 / +12.4 /        +10.8 / +12.4 /
+                                           +6.2 ps                +8.4 ps                +8.4 ps
+   flat setup at SS, func                  +69.3 ps               +79.4 ps               +22.0 ps
+   flat hold at FF                         +7.8 ps                +6.8 ps                +6.8 ps
+   return to slice 0, flat setup           +188.6 ps              +209.4 ps              +105.2 ps
+   power, slice / decoder                  32.54 / 17.48 mW       32.92 / 17.48 mW       37.06 / 19.71 mW
+   power of the block                      156.61 mW              158.25 mW              178.17 mW
+   drop, slice / decoder                   0.215 / 0.138%         0.212 / 0.138%         0.239 / 0.156%
+   drop at the top                         1.111%                 1.106%                 1.246%
+   flat insertion at SS                    334.1 ps               315.6 ps               315.6 ps
+   flat skew at SS / FF                    75.7 / 48.5 ps         66.8 / 44.4 ps         66.8 / 44.4 ps
+   spread slices / decoder                 28.8 / 15.3 ps         21.6 / 15.3 ps         21.6 / 15.3 ps
+   spread top's registers / trunk          14.7 / 7.3 ps          16.7 / 9.3 ps          16.7 / 9.3 ps
+   top DRC markers, M4.W.3                 3,777                  3,568                  3,568
+   ======================================  =====================  =====================  =====================
+
+The open items of section 1.4 stand, with these changes. The slice's spread
+is within its share, the decoder's ``chain_in`` minimum delay is measured on
+the layouts, and the two mutant survivors have the argument of design
+review rows T3 and T4 in place of a test. The top's registers now spread
+16.7 ps, 1.7 ps over their 15 ps share, because the east column's leaves
+come out about 5 ps later once routed than the tree stage balanced them; the
+flat skew of 66.8 ps stays within the planned 88 ps.
+
 2. Release 2.1
 ==============
 

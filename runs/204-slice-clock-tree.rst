@@ -189,3 +189,100 @@ build of run 204 and missed by 30.2 ps on ``u_return.staged_count[1]`` into
 ``u_return.beat_waiting`` and by 19.9 ps on the east ports, so it is not
 taken. The top of run 204, built with the rule of release 3.0, meets every
 class.
+
+6. Sign-off
+===========
+
+``make signoff SIGNOFF_RECORD=--record`` ran on the layouts of run 204 at
+commit 5dd7719 (runs 205 to 211), and each level's figures were recorded in
+``runs/signoff.csv``. The verdicts were those of release 3.0 at both grades:
+
+.. code-block:: text
+
+   SIGNOFF PASS regbank_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   SIGNOFF PASS regbank_decoder: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   SIGNOFF OPEN regbank (not signed off): 29 passed; open: drc; not applicable: frozen, antenna, rebuilt, record
+   SIGNOFF OPEN regbank_slice_1200 (not signed off): 28 passed; open: gatesim; not applicable: ...
+   SIGNOFF OPEN regbank_decoder_1200 (not signed off): 28 passed; open: gatesim; not applicable: ...
+   SIGNOFF FAIL regbank_1200 (not signed off): 27 passed; failed: gatesim; open: drc, levels; ...
+
+The 1.2 GHz top failed on its own pending list:
+
+.. code-block:: text
+
+   fail pending/final/test=registers,seed=12: nothing fails under the pending row
+     regbank_1200:gatesim:final/test=registers,seed=12: remove the row
+
+The gate-level run of test=registers on the rebuilt top's final netlist
+passed under all three random starts and all ones, while the synthesized
+netlist still failed under one start with the message of release 3.0 (27
+bundles counted, expected 26). The row was dropped (commit 15fb8ca), and
+the repeated run (run 212) ended ``SIGNOFF OPEN regbank_1200: 27 passed;
+open: gatesim, drc, levels``. The drc check of both tops marked 3,568 M4.W.3
+edges, every one on a register file's M4 pin (``make check-macro-pads`` and
+``check-macro-pads-1200``). Every own check of ``make signoff`` passed
+(run 211), and ``make signoff`` ended with an error only because open levels
+count as misses there. The figures are given in the following table.
+
+.. list-table:: Sign-off figures of release 3.0 and the main line
+   :header-rows: 1
+
+   * - level and grade
+     - setup, 3.0
+     - setup, main
+     - hold, 3.0
+     - hold, main
+     - power, main
+     - drop, main
+   * - slice, 1.0667 GHz
+     - +7.5 ps
+     - +9.0 ps
+     - +10.6 ps
+     - +10.8 ps
+     - 32.92 mW
+     - 0.212%
+   * - decoder, 1.0667 GHz
+     - +28.0 ps
+     - +28.0 ps
+     - +12.4 ps
+     - +12.4 ps
+     - 17.48 mW
+     - 0.138%
+   * - top, 1.0667 GHz
+     - +70.8 ps
+     - +73.9 ps
+     - +6.2 ps
+     - +8.4 ps
+     - 158.25 mW
+     - 1.106%
+   * - slice, 1.2 GHz
+     - +7.5 ps
+     - +9.0 ps
+     - +10.6 ps
+     - +10.8 ps
+     - 37.06 mW
+     - 0.239%
+   * - decoder, 1.2 GHz
+     - +20.5 ps
+     - +20.5 ps
+     - +12.4 ps
+     - +12.4 ps
+     - 19.71 mW
+     - 0.156%
+   * - top, 1.2 GHz
+     - +20.1 ps
+     - +16.6 ps
+     - +6.2 ps
+     - +8.4 ps
+     - 178.17 mW
+     - 1.246%
+
+The block has 99,635 cells (3.0: 99,453), 8.7% of them SLVT.
+
+7. Not checked
+==============
+
+The layouts were not rebuilt from a clean checkout, so the byte-for-byte
+repeat of run 198 was not made for them. The top's spread was not tried
+again. The north-strip rule of section 5 was judged
+by flat timing alone.

@@ -168,3 +168,11 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,util_pct,cells,commi
 202,all,bench amendment,,,,,,,,,bfcac1a,runs/202-bench-clock-phase.patch of tb/ on 81ad5a4: test=registers passes at 12 periods from 0.80 to 1.00 ns under 8 random starts (held bench fails at 0.80 0.8333 0.84 0.85 0.86 0.88 0.90); all twelve tests pass at 0.8333 and 0.9375 ns (384 runs); 0.88 ns failure traced to the bench's count sweep; sign-off mutant draw 29/30 and 19/20 as before (20 and 90 show at no port or register read); count 23/23 and control 19/19; late-write case fails at both grades; bench and gatesim trials pass every run at all six configurations (the 1.2 GHz gatesim checks fail only on their pending rows having nothing under them)
 203,all,min-delays and traces,,,,,,,,,90ad349,make min-delays on the release 3.0 layouts in 30 s: bcast_in allowed 27.3 ps (set 33) and ret_in 31.8 (set 38) fail; ret_ctrl 177.1 (170) and chain_in 77.0 (75) pass; its case (chain_in at 90 ps) fails; slice values lowered to 26 and 30 ps in e4f7b63; top hold +6.2 traced to return_data[269] into u_return.station[173] (one hold buffer where 2.1 had two; port wire 53 um); return to slice 0 -68 ps traced to 15 launch registers moved into the north strip by the station move; best placement trial +56 ps there and -33.6 ps on the read word; not taken
 204,all,rebuild and own checks,22.0,,6.8,0,0,,,,aa0b759,slice tree with gate copies and M3 estimate and minimum delays 24/28/65/160 ps: slice finish +10.02/+10.82 ps with 0 markers; decoder byte-identical to 3.0; top rebuilt; flat setup +22.0 (833.3) and +79.4 (937.5) ps, hold +6.8 ps; spreads slices 21.6 decoder 15.3 top 16.7 trunk 9.3 ps; insertion 315.6 ps; skew 66.8/44.4 ps; min-delays passes all four buses; a north-strip station rule trial missed by 30.2 ps and is not taken
+205,regbank_slice,sign-off,9.0,,10.8,0,0,2823.8,,18158,5dd7719,make signoff --record on the layouts of run 204: SIGNOFF PASS; 32.92 mW; drop 0.212%; recorded
+206,regbank_decoder,sign-off,28.0,,12.4,0,0,1290.3,,8810,5dd7719,SIGNOFF PASS; layout equal to release 3.0; 17.48 mW; drop 0.138%; recorded
+207,regbank,sign-off,73.9,,8.4,0,3568,2270.4,,18193,5dd7719,SIGNOFF OPEN on the drc tool row alone (3568 markers all on register file pins); 158.25 mW; drop 1.106%; mutants 29/30 and 19/20; recorded
+208,regbank_slice_1200,sign-off,9.0,,10.8,0,0,2823.8,,18158,5dd7719,SIGNOFF OPEN on the gatesim testbench rows alone; 37.06 mW; drop 0.239%; recorded
+209,regbank_decoder_1200,sign-off,20.5,,12.4,0,0,1290.3,,8810,5dd7719,SIGNOFF OPEN on the gatesim testbench rows alone; 19.71 mW; drop 0.156%; recorded
+210,regbank_1200,sign-off,16.6,,8.4,0,3568,2270.4,,18193,5dd7719,SIGNOFF FAIL: the final netlist's gate run of test=registers passed under every start so its pending row had nothing under it; drc and levels open
+211,all,own checks of make signoff,22.0,,6.8,,,,,99635,5dd7719,every own check passes: pads 3568 of 3568 at both tops; spares and cases; 259 channel nets straight; 24 chains; SLVT 8.7%; bench; gate cases; 23 count and 19 control mutants and cases; four-state; flat timing +22.0/+79.4 setup and +6.8 hold; clock insertion 315.6 skew 66.8/44.4 spreads slices 21.6 top 16.7; min-delays and its case; floorplan; utilization
+212,regbank_1200,sign-off,16.6,,8.4,0,3568,2270.4,,18193,15fb8ca,repeat of run 210 without the final netlist's pending row: SIGNOFF OPEN on gatesim (synthesized netlist's testbench row) drc and levels; 178.17 mW; drop 1.246%; recorded

@@ -17,19 +17,19 @@ regbank,bench_return_latency_cycles_slice3,3
 regbank,bench_return_latency_spread_cycles,0
 regbank,bench_workload_end_ns,6160.8
 regbank,bench_workload_start_ns,532.8
-regbank,cell_area_um2,2225.77
+regbank,cell_area_um2,2270.37
 regbank,core_area_um2,41213.6
 regbank,die_area_um2,41213.6
 regbank,excepted_endpoints,585
 regbank,exceptions,11
-regbank,hold_slack_ns,0.00623
+regbank,hold_slack_ns,0.008443
 regbank,max_delays_ns,0.9375
 regbank,period_ns,0.9375
-regbank,power_mw,156.61
-regbank,setup_slack_ns,0.070827
+regbank,power_mw,158.245
+regbank,setup_slack_ns,0.07388
 regbank,synth_cells,8580
 regbank,timed_endpoints,18502
-regbank,wire_length_um,148995
+regbank,wire_length_um,151015
 regbank_1200,bench_bundles_per_cycle,1
 regbank_1200,bench_cycles,6657
 regbank_1200,bench_issue_latency_cycles,6
@@ -48,19 +48,19 @@ regbank_1200,bench_return_latency_cycles_slice3,3
 regbank_1200,bench_return_latency_spread_cycles,0
 regbank_1200,bench_workload_end_ns,5479.4
 regbank_1200,bench_workload_start_ns,475.4
-regbank_1200,cell_area_um2,2225.77
+regbank_1200,cell_area_um2,2270.37
 regbank_1200,core_area_um2,41213.6
 regbank_1200,die_area_um2,41213.6
 regbank_1200,excepted_endpoints,585
 regbank_1200,exceptions,11
-regbank_1200,hold_slack_ns,0.00623
+regbank_1200,hold_slack_ns,0.008443
 regbank_1200,max_delays_ns,0.8333
 regbank_1200,period_ns,0.8333
-regbank_1200,power_mw,176.324
-regbank_1200,setup_slack_ns,0.020144
+regbank_1200,power_mw,178.17
+regbank_1200,setup_slack_ns,0.01657
 regbank_1200,synth_cells,8580
 regbank_1200,timed_endpoints,18502
-regbank_1200,wire_length_um,148995
+regbank_1200,wire_length_um,151015
 regbank_decoder,bench_bundles_per_cycle,1
 regbank_decoder,bench_cycles,6640
 regbank_decoder,bench_issue_latency_cycles,6
@@ -201,19 +201,19 @@ regbank_slice,bench_return_latency_cycles_slice3,3
 regbank_slice,bench_return_latency_spread_cycles,0
 regbank_slice,bench_workload_end_ns,6160.8
 regbank_slice,bench_workload_start_ns,532.8
-regbank_slice,cell_area_um2,2819.58
+regbank_slice,cell_area_um2,2823.83
 regbank_slice,core_area_um2,7411.31
 regbank_slice,die_area_um2,7558.27
 regbank_slice,excepted_endpoints,1310
 regbank_slice,exceptions,5
-regbank_slice,hold_slack_ns,0.010558
-regbank_slice,max_delays_ns,2.21971
+regbank_slice,hold_slack_ns,0.010794
+regbank_slice,max_delays_ns,2.1957
 regbank_slice,period_ns,0.9375
-regbank_slice,power_mw,32.5411
-regbank_slice,setup_slack_ns,0.007545
+regbank_slice,power_mw,32.9187
+regbank_slice,setup_slack_ns,0.008953
 regbank_slice,synth_cells,11919
-regbank_slice,timed_endpoints,16336
-regbank_slice,wire_length_um,263487
+regbank_slice,timed_endpoints,16808
+regbank_slice,wire_length_um,264780
 regbank_slice_1200,bench_bundles_per_cycle,1
 regbank_slice_1200,bench_cycles,6657
 regbank_slice_1200,bench_issue_latency_cycles,6
@@ -232,16 +232,16 @@ regbank_slice_1200,bench_return_latency_cycles_slice3,3
 regbank_slice_1200,bench_return_latency_spread_cycles,0
 regbank_slice_1200,bench_workload_end_ns,5479.4
 regbank_slice_1200,bench_workload_start_ns,475.4
-regbank_slice_1200,cell_area_um2,2819.58
+regbank_slice_1200,cell_area_um2,2823.83
 regbank_slice_1200,core_area_um2,7411.31
 regbank_slice_1200,die_area_um2,7558.27
 regbank_slice_1200,excepted_endpoints,1310
 regbank_slice_1200,exceptions,5
-regbank_slice_1200,hold_slack_ns,0.010558
-regbank_slice_1200,max_delays_ns,2.21971
+regbank_slice_1200,hold_slack_ns,0.010794
+regbank_slice_1200,max_delays_ns,2.1957
 regbank_slice_1200,period_ns,0.8333
-regbank_slice_1200,power_mw,36.6346
-regbank_slice_1200,setup_slack_ns,0.007545
+regbank_slice_1200,power_mw,37.0609
+regbank_slice_1200,setup_slack_ns,0.008953
 regbank_slice_1200,synth_cells,11919
-regbank_slice_1200,timed_endpoints,16336
-regbank_slice_1200,wire_length_um,263487
+regbank_slice_1200,timed_endpoints,16808
+regbank_slice_1200,wire_length_um,264780

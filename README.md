@@ -16,7 +16,10 @@ that met a conflict (CONFLICT_COUNT), which conflicts it counts
 (CONFLICT_CONTROL) and any register. It is built as a decoder partition, four
 copies of a lane-slice partition and a top, with 35 two-port register-file
 macros. Release 3.0 has the function of release 2.1, with every level built
-again at 833.3 ps and groups of spare cells, all unused, at every level.
+again at 833.3 ps and groups of spare cells, all unused, at every level. The
+main line after it holds the first part of release 3.1: a testbench
+amendment for any core period as a patch of tb/, the slice's clock tree
+within its share, and minimum delays derived from the layouts.
 
 ![The merged layout of release 3.0: the decoder and slices 0 to 3 with their register files on the south strip, under the north strip](runs/regbank_block.png)
 
@@ -29,66 +32,77 @@ doc/integration.rst.
 
 ## Targets and results
 
-Each target of the specification is listed with its measured figure at
-release 3.0 and the run that gave it (runs/runs.csv; a record of each
-deciding run is in runs/, this release's in runs/185-work-list-833.rst and
-runs/186-build-833.rst). Sign-off figures come from the whole runs 190 to
-197 on the layouts of commit e4d89a2, and the own checks from run 196. Slack
-is from sign-off's own extraction. Power, drop and every path through a
-register file rest on the macros' typical-only view and are estimates. The
-same verdicts and layouts, byte for byte, came from a clean checkout of
-commit 4d77e4a (run 198).
+Each target of the specification is listed with its measured figure on the
+main line and the run that gave it (runs/runs.csv; a record of each deciding
+run is in runs/, the main line's in runs/202-bench-clock-phase.rst,
+runs/203-min-delays-traces.rst and runs/204-slice-clock-tree.rst). The
+layouts are those of commit aa0b759, rebuilt from release 3.0's in run 204,
+and differ from release 3.0's. Sign-off figures come from `make signoff` on
+them (commit 5dd7719, runs 205 to 210, recorded), and the own checks from
+the same run (run 211). Run 210, the 1.2 GHz top, failed only on a pending
+row with nothing under it and was repeated without the row (run 212,
+commit 15fb8ca). Slack is from sign-off's own extraction. Power, drop
+and every path through a register file rest on the macros' typical-only view
+and are estimates. Release 3.0's figures are in doc/release.rst, section 1.3.
 
 | target | limit | 1.2 GHz (833.3 ps) | 1.0667 GHz (937.5 ps) | runs | status |
 |---|---|---|---|---|---|
-| throughput | 1 bundle a cycle | 1.000 bundles, 1,536 operand bits, 1,024 result bits a cycle | the same | 195, 197 | met |
-| issue latency, west port to operands at every slice | at most 6, equal at all four | 6 at slices 0 to 3 | 6 at slices 0 to 3 | 190 to 197 | met |
-| return latency, east port to data in all slices | at most 5, equal at all four | 3 at slices 0 to 3 | 3 at slices 0 to 3 | 190 to 197 | met |
-| setup at SS, 5% OCV, 30 ps uncertainty, func and shift | 0 ps | slice +7.5, decoder +20.5, top +20.1 ps | slice +7.5, decoder +28.0, top +70.8 ps | 190 to 197 | met |
-| hold at FF, 8 ps uncertainty | 0 ps | slice +10.6, decoder +12.4, top +6.2 ps | slice +10.6, decoder +12.4, top +6.2 ps | 190 to 197 | met |
-| flat timing across the levels, func and shift | 0 ps | setup +20.0 ps at SS, hold +7.8 ps at FF | setup +69.3 ps at SS, hold +7.8 ps at FF | 196 | met |
-| flat clock insertion, pin to every flop and macro | 595 ps | 334.1 ps at SS | the same layout | 196 | met |
-| flat clock skew | 100 ps (88 ps planned) | 75.7 ps at SS, 48.5 ps at FF | the same | 196 | met |
-| clock spread shares | 25 ps a partition, 15 ps the top's registers and the trunk | slices 28.8, decoder 15.3, top's registers 14.7, trunk 7.3 ps | the same | 196 | slices over their share |
-| power at the workload | 1.2 GHz: slice 40.5, decoder 20.8, block 193.5 mW; 1.0667 GHz: 36, 18.5, 172 mW | slice 36.63, decoder 19.71, block 176.32 mW | slice 32.54, decoder 17.48, block 156.61 mW | 190 to 197 | met |
-| static drop, top share, at the 1.2 GHz power | 2.2% | 1.251% | 1.111% at its lower power | 195, 197 | met |
-| static drop, each partition's share | 0.3% | slice 0.241%, decoder 0.156% | slice 0.215%, decoder 0.138% | 190 to 193 | met |
-| SLVT share of all cells | 25% | 11.2% of 99,453 | the same layout | 196 | met |
-| outline, frozen at RTL freeze from 53% utilization | 41,214 um2 | 391.392 x 105.300 um (3.72:1) | the same | 195, 197 | met |
-| spare groups, every cell within 25 um of one with no used cell | at every level | slice 15, decoder 10, top 59 groups, none used | the same | 196 | met |
-| coverage | 90% lines and branches | lines 100%, branches 99.4% | lines 100%, branches 99.4% | 195, 197 | met |
-| mutants | 85% all, 70% control | top 29 of 30, 19 of 20; the count's 23 and CONFLICT_CONTROL's 19 own mutants all killed | top 29 of 30, 19 of 20 | 195 to 197 | met |
-| gate-level bench, random initial states | every run passes | test=registers fails at 0.8333 ns in one of three random states at every level (locked bench, see Status) | every run passes | 190 to 197 | open, testbench |
-| DRC and LVS | no marker | partitions clean; top LVS clean, DRC 3,777 M4.W.3 markers on the register files' own M4 bars | the same | 190 to 197 | open, tool row |
-| scan shift through every chain | every chain | 24 of 24 chains | the same | 196 | met |
-| four-state check after reset | no unknown control output | none | the same | 196 | met |
+| throughput | 1 bundle a cycle | 1.000 bundles, 1,536 operand bits, 1,024 result bits a cycle | the same | 207, 212 | met |
+| issue latency, west port to operands at every slice | at most 6, equal at all four | 6 at slices 0 to 3 | 6 at slices 0 to 3 | 205 to 209, 212 | met |
+| return latency, east port to data in all slices | at most 5, equal at all four | 3 at slices 0 to 3 | 3 at slices 0 to 3 | 205 to 209, 212 | met |
+| setup at SS, 5% OCV, 30 ps uncertainty, func and shift | 0 ps | slice +9.0, decoder +20.5, top +16.6 ps | slice +9.0, decoder +28.0, top +73.9 ps | 205 to 209, 212 | met |
+| hold at FF, 8 ps uncertainty | 0 ps | slice +10.8, decoder +12.4, top +8.4 ps | slice +10.8, decoder +12.4, top +8.4 ps | 205 to 209, 212 | met |
+| flat timing across the levels, func and shift | 0 ps | setup +22.0 ps at SS, hold +6.8 ps at FF | setup +79.4 ps at SS, hold +6.8 ps at FF | 211 | met |
+| flat clock insertion, pin to every flop and macro | 595 ps | 315.6 ps at SS | the same layout | 211 | met |
+| flat clock skew | 100 ps (88 ps planned) | 66.8 ps at SS, 44.4 ps at FF | the same | 211 | met |
+| clock spread shares | 25 ps a partition, 15 ps the top's registers and the trunk | slices 21.6, decoder 15.3, top's registers 16.7, trunk 9.3 ps | the same | 211 | top's registers over their share |
+| power at the workload | 1.2 GHz: slice 40.5, decoder 20.8, block 193.5 mW; 1.0667 GHz: 36, 18.5, 172 mW | slice 37.06, decoder 19.71, block 178.17 mW | slice 32.92, decoder 17.48, block 158.25 mW | 205 to 209, 212 | met |
+| static drop, top share, at the 1.2 GHz power | 2.2% | 1.246% | 1.106% at its lower power | 207, 212 | met |
+| static drop, each partition's share | 0.3% | slice 0.239%, decoder 0.156% | slice 0.212%, decoder 0.138% | 205, 206, 208, 209 | met |
+| SLVT share of all cells | 25% | 8.7% of 99,635 | the same layout | 211 | met |
+| outline, frozen at RTL freeze from 53% utilization | 41,214 um2 | 391.392 x 105.300 um (3.72:1) | the same | 207, 212 | met |
+| spare groups, every cell within 25 um of one with no used cell | at every level | slice 15, decoder 10, top 59 groups, none used | the same | 211 | met |
+| coverage | 90% lines and branches | lines 100%, branches 99.4% | lines 100%, branches 99.4% | 207, 212 | met |
+| mutants | 85% all, 70% control | top 29 of 30, 19 of 20 (survivors 20 and 90 show at no port or register read, design review T3 and T4); the count's 23 and CONFLICT_CONTROL's 19 own mutants all killed | top 29 of 30, 19 of 20 | 207, 211, 212 | met |
+| gate-level bench, random initial states | every run passes | test=registers fails at 0.8333 ns in one of three random states on the slice's and decoder's netlists and on the top's synthesized one (locked bench, see Status); every run passes with the amended bench (run 202) | every run passes | 205 to 209, 212 | open, testbench |
+| DRC and LVS | no marker | partitions clean; top LVS clean, DRC 3,568 M4.W.3 markers on the register files' own M4 bars | the same | 205 to 209, 212 | open, tool row |
+| scan shift through every chain | every chain | 24 of 24 chains | the same | 211 | met |
+| four-state check after reset | no unknown control output | none | the same | 211 | met |
 
 ## Status
 
 The block is not signed off. At 1.0667 GHz both partitions end SIGNOFF PASS
-(runs 191 and 192), and the top passes every check of its whole sign-off but
-drc (run 197). At 1.2 GHz every level passes its timing, power, drop and
-layout checks on the same GDS, and ends SIGNOFF OPEN (runs 190, 193 and 195)
-on two listed items.
+(runs 205 and 206), and the top passes every check of its whole sign-off but
+drc (run 207). At 1.2 GHz every level passes its timing, power, drop and
+layout checks on the same GDS, and ends SIGNOFF OPEN (runs 208, 209 and 212) on
+two listed items.
 
-- The top's drc marks 3,777 edges of rule M4.W.3 at both grades, all on the
+- The top's drc marks 3,568 edges of rule M4.W.3 at both grades, all on the
   M4 supply bars of the kit's register files: the macros ship with no layout,
   so the top's deck sees the partitions' via pads without the bars under
   them. The item stands in signoff/pending as a tool row for regbank and
   regbank_1200, with the project's own check `make check-macro-pads` and
-  `make check-macro-pads-1200` in its place, as in releases 1.0 to 2.1. It
-  was tried again with sign-off command 1.6d in runs 195 and 197.
+  `make check-macro-pads-1200` in its place, as in releases 1.0 to 3.0. It
+  was tried again with sign-off command 1.6d in runs 207 and 212.
 - The locked testbench's CONFLICT_CONTROL meeting check (test=registers)
   fails at 0.8333 ns in sign-off's gate-level runs under a random initial
   state (27 bundles counted where it expects 26), on the RTL as well (3 of 6
   random initial states fail at 0.8333 ns, none at 0.9375 ns). Its phase pick
   takes the fabric cycle modulo 3 as the phase of both clocks, which holds
-  for the 3:8 ratio of 2.5 ns to 0.9375 ns only: at 0.90 ns all six states
-  fail, at 0.82 ns none. The RTL acts on a read and a write of the same
-  phase at one edge. The bench is locked, so the item stands in
-  signoff/pending at each 1.2 GHz configuration as a testbench row, and the
-  1.2 GHz partitions are OPEN for it, which leaves the 1.2 GHz top open in its
-  levels check too.
+  for the 3:8 ratio of 2.5 ns to 0.9375 ns only. The RTL acts on a read and
+  a write of the same phase at one edge. The bench is locked, so the item
+  stands in signoff/pending at each 1.2 GHz configuration as a testbench
+  row, and the 1.2 GHz partitions are OPEN for it, which leaves the 1.2 GHz
+  top open in its levels check too. The amendment is written as a patch of
+  tb/ (runs/202-bench-clock-phase.patch, run 202): trials start at a fabric
+  edge measured to stand clear of a core edge, and a set is judged only
+  where its trials saw the same relation of the clocks. With it
+  test=registers passes at every period from 0.80 to 1.00 ns under eight
+  random starts, where the held bench fails at 0.80 to 0.90 ns, and
+  sign-off's bench and gate-level runs pass every run at all six
+  configurations. A second fault of the bench, in its count sweep, made the
+  0.88 ns failure; the RTL was not at fault (design review, rows T1 and T2).
+  The rows go once the amended bench is locked and merged.
 
 Release 3.0 builds every level against 833.3 ps. The work list came first: the
 2.1 layouts timed flat at 833.3 ps (run 185) missed in two places, the
@@ -104,12 +118,20 @@ which detailed routing left 82 markers in the lane channels, and the return
 station's registers with their input gates held in the east column, which
 took the east return inputs from -39 ps to a pass. No RTL changed for timing.
 
-The slice's clock spread is 28.8 ps at SS, over its 25 ps share, from a tree
-that the builder balanced to 29.1 ps at its own stage (2.1: 15.1 ps); the
-flat skew of 75.7 ps stays inside the planned 88 ps, and no sign-off check
-fails on it. It is listed in doc/release.rst.
+The slice's clock spread is 21.6 ps at SS, within its 25 ps share (release
+3.0: 28.8 ps). Its tree copies each register clock gate per cluster, is
+estimated on M3, where the router lays most of its wire, and hangs each
+macro leaf at its feed net's driver (runs/204-slice-clock-tree.rst). The
+top's registers, built again on the new slice, spread 16.7 ps, 1.7 ps over
+their 15 ps share; the flat skew of 66.8 ps stays inside the planned 88 ps,
+and no sign-off check fails on it. It is listed in doc/release.rst, section
+1.5. The partitions' minimum input delays are derived from the routed
+layouts by `make min-delays`, which found the slice's two values of release
+3.0 over what the layout allows by up to 6.2 ps; each now stands a few ps
+under it (run 203). The top's hold loss and the return to slice 0's loss of
+release 3.0 are traced there, and neither needed a fix.
 
-The block as built has 99,453 cells, 2,064 of them spares, with
+The block as built has 99,635 cells, 2,064 of them spares, with
 TEMPS_PER_LANE at 12, the top of its accepted range, against the first
 estimate of 113,000 (run 000). That is the corrected planned size; no logic
 was added to reach a size.
@@ -124,6 +146,8 @@ release 2.1 signed off as an ECO of the same function (run 178). The outline
 that 53% utilization of all levels gives is 391.392 x 105.300 um
 (41,213.6 um2).
 
+The main line after release 3.0 is not a release: its figures above come
+from the working build of commit 5dd7719, not from a clean checkout.
 Release 3.0 is commit c1f3b39. Its clean-checkout sign-off is run 198 on
 commit 4d77e4a, whose layout flow, constraints and configurations it keeps
 (c1f3b39 mends the hand-off SDC's file name alone): the slice and the
@@ -158,7 +182,9 @@ runs with the macro checkers, the faulty memory wrappers that the macro clock
 checker must catch, the mutants of the conflict count's and of
 CONFLICT_CONTROL's lines with their bad cases, the four-state check, flat
 timing and flat clock insertion, skew and spreads across the levels at both
-periods, the floorplan checks and utilization. It lists every verdict in
+periods, the minimum delay check and its bad case, the floorplan checks and
+utilization. `make signoff SIGNOFF_RECORD=--record` also renews
+runs/signoff.csv after a rebuild whose figures moved on purpose. It lists every verdict in
 build/signoff/steps.tsv. `make handoff` builds the views for chip integration
 in build/handoff (GDS, LEF, Liberty at three corners, netlist, SPEF and a
 stand-alone SDC for each grade and mode, each SDC checked in a plain STA
@@ -167,6 +193,9 @@ the core_clk period from CORE_CLK_PERIOD (833.3 by default); the sign-off
 configurations set it per grade. Other useful targets are `make sim` (the
 twelve bench runs in the simulator, with the macro clock and enable
 checkers), `make xcheck`, `make count-mutants`, `make control-mutants`, `make
+min-delays` (each partition's minimum input delays against the flat hold of
+the layouts), `make bench-periods` (the held and amended testbench at core
+periods from 0.80 to 1.00 ns under random starts), `make
 spares`, `make channel-jogs`, `make spare-pictures`, `make scan-shift`, `make
 slvt-share`, `make flat-timing`, `make clock-flat`, `make sim-gate-cases`,
 `make macro-paths` (the gate enables and register file paths of each
