@@ -21,7 +21,7 @@ main line after it holds the first part of release 3.1: a testbench
 amendment for any core period as a patch of tb/, the slice's clock tree
 within its share, and minimum delays derived from the layouts.
 
-![The merged layout of release 3.0: the decoder and slices 0 to 3 with their register files on the south strip, under the north strip](runs/regbank_block.png)
+![The merged layout of the main line after release 3.0 (run 204): the decoder and slices 0 to 3 with their register files on the south strip, under the north strip](runs/regbank_block.png)
 
 The specification is in [doc/](doc/index.rst): the interface and its ordering
 rules in doc/interface.rst, the partitions in doc/partitions.rst, the design,
