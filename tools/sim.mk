@@ -8,7 +8,7 @@ SIM_PERIOD  := 0.9375
 SIMULATE     = $(SIM_TOOL) sim --threads $(THREADS) --build-threads $(THREADS) \
                --timescale 1ns/1ps --cache $(SIM_DIR)/cache
 
-.PHONY: sim sim-gate-cases xcheck xcheck-rtl xcheck-cases
+.PHONY: sim sim-gate-cases sim-enable-mutant xcheck xcheck-rtl xcheck-cases
 
 # ---------------------------------------------------------------- bench runs
 # Every plusargs entry of the design description, each with its own log.
@@ -63,6 +63,62 @@ sim-gate-cases:
 	  fi; \
 	  echo "$$input: fails as it must"; \
 	  grep -m 1 'macro clock [rw]clk \(had\|rose\)' $$log; \
+	done
+
+# ---------------------------------------------------------------- macro enable mutant
+# Sign-off's mutant 20 holds the write enable of one bank macro at 1 where
+# its write mask is 0, so no port or register read shows it. Each run must
+# pass on rtl/ with the checkers, and fail on a patched copy of rtl/ with
+# the macro enable checker's error at that macro and at no other. The
+# workload alone is run, because it writes that macro through both result
+# slots and the return, and the mutant differs in every cycle without a write.
+ENABLE_MUTANT       := tests/cases/macro_enable_slice3_bank2_write_stuck.patch
+ENABLE_MUTANT_MACRO := regbank_tb.dut.u_slice3.g_bank[2].u_bank.g_macro[1].u_sram.u_macro.u_enable_check
+ENABLE_MUTANT_SAYS  := macro enable wen_in of bank 2 macro 1 was 1, expected 0
+ENABLE_MUTANT_RUNS  := +test=workload,+seed=1
+ENABLE_MUTANT_DIR   := $(SIM_DIR)/enable_mutant
+
+sim-enable-mutant:
+	@test -f $(ENABLE_MUTANT) || { echo "$(ENABLE_MUTANT): not found"; exit 1; }
+	@copy=$(ENABLE_MUTANT_DIR)/copy; \
+	list=$(ENABLE_MUTANT_DIR)/bench.f; \
+	rm -rf $$copy && mkdir -p $$copy && cp --parents rtl/*.sv rtl/models/*.sv $$copy/ || exit 1; \
+	patch -d $$copy -p1 --no-backup-if-mismatch -s < $(ENABLE_MUTANT) || { echo "$(ENABLE_MUTANT): does not apply"; exit 1; }; \
+	sed "s|^rtl/|$$copy/rtl/|" tb/bench.f > $$list; \
+	if grep -q '^rtl/' $$list; then echo "$$list: still names rtl/"; exit 1; fi; \
+	for words in $(ENABLE_MUTANT_RUNS); do \
+	  words=$$(echo $$words | tr , ' '); \
+	  name=$$(echo "$$words" | sed 's/+test=//; s/ +seed=/-/; s/ .*//')-$(SIM_PERIOD); \
+	  log=$(ENABLE_MUTANT_DIR)/$$name-rtl.log; \
+	  start=$$(date +%s.%N); \
+	  timeout 300 $(SIMULATE) -f tb/bench.f $(BENCH_CHECKS) --top regbank_tb $$words +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
+	  status=$$?; \
+	  seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
+	  last=$$(tail -n 1 $$log); \
+	  if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ] || grep -q 'macro enable' $$log; then \
+	    echo "$$name on rtl/: the run does not pass as it must (exit $$status)"; grep -m 3 'ERROR' $$log; tail -3 $$log; exit 1; \
+	  fi; \
+	  printf '%-24s rtl/     pass %6.1f s  %s\n' "$$name" "$$seconds" "$$last"; \
+	  log=$(ENABLE_MUTANT_DIR)/$$name-mutant.log; \
+	  start=$$(date +%s.%N); \
+	  timeout 300 $(SIMULATE) -f $$list $(BENCH_CHECKS) --top regbank_tb $$words +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
+	  status=$$?; \
+	  seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
+	  last=$$(tail -n 1 $$log); \
+	  if ! grep -qF "$(ENABLE_MUTANT_MACRO): $(ENABLE_MUTANT_SAYS)" $$log; then \
+	    echo "$$name on the mutant: no macro enable error at its macro (exit $$status)"; tail -3 $$log; exit 1; \
+	  fi; \
+	  if grep 'macro enable' $$log | grep -vqF "$(ENABLE_MUTANT_MACRO): "; then \
+	    echo "$$name on the mutant: macro enable errors at other macros"; \
+	    grep 'macro enable' $$log | grep -vF "$(ENABLE_MUTANT_MACRO): " | head -3; exit 1; \
+	  fi; \
+	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then \
+	    echo "$$name on the mutant: the run does not fail as it must"; tail -3 $$log; exit 1; \
+	  fi; \
+	  printf '%-24s mutant   fails as it must %6.1f s, exit %s\n' "$$name" "$$seconds" "$$status"; \
+	  grep -m 1 -F "$(ENABLE_MUTANT_SAYS)" $$log; \
+	  grep -m 1 '^BENCH ' $$log; \
+	  grep -F "$(ENABLE_MUTANT_MACRO): macro enable wen_in" $$log | grep ' missed '; \
 	done
 
 # ---------------------------------------------------------------- four-state check
