@@ -670,8 +670,16 @@ them.
      - No fix. Wherever the mutant differs, both lane bits are 0 and so is
        the write mask, so the macro writes no bit, and no port or register
        read shows it. Only the macro's write clock toggles, which costs
-       power.
-     - run 202, section 9 (sign-off's draw with the amended bench)
+       power. The macro enable checker catches it (``wen_in`` of bank 2
+       macro 1 in slice 3 was 1, expected 0, in 4,150 of 6,630 judged
+       cycles of the workload at 0.9375 ns). Sign-off's draw still counts
+       it survived, because the top's mutant bench does not carry that
+       checker.
+     - ``make sim-enable-mutant`` with
+       ``tests/cases/macro_enable_slice3_bank2_write_stuck.patch`` at
+       0.9375 and 0.8333 ns, which passes on ``rtl/`` and fails on the
+       mutant as it must (run 202, section 9); sign-off's draw with the
+       amended bench (run 202, section 8)
    * - T4
      - Sign-off mutant 90 (``head_valid`` stuck at 1 as the load enable of
        ``launch_data``) survives every bench run.

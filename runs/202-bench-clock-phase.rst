@@ -355,9 +355,72 @@ Wherever the mutant differs from the design both lane bits are 0, so the
 macro is clocked and writes its row under a mask of zeros, which leaves
 every bit as it was. Reads, and with them every operand and ``DEBUG`` word,
 see the same contents. Only the macro's write clock and ``wen_in`` toggle in
-cycles without a write, which costs power. The project's macro enable
-check (``tests/bench``, ``make sim``) watches those pins, but it was not run
-against this mutant here.
+cycles without a write, which costs power.
+
+The project's macro enable checker watches those pins, and it catches the
+mutant. ``tests/cases/macro_enable_slice3_bank2_write_stuck.patch`` writes
+mutant 20 as a patch of ``rtl/``. The four slices share one module, so the
+patch brings the slice index and the bank number into ``regbank_slice_bank``
+and holds the write enable at 1 only where they are 3 and 2 and the macro is
+1. ``make sim-enable-mutant`` (commit e207e78) runs ``test=workload`` with
+seed 1 and both macro checkers, once on ``rtl/`` and once on a patched copy.
+The workload writes that macro through both result slots and the return,
+and the mutant differs in every cycle without a write, so no other run was
+needed. The checker predicts each bank macro's write enable from the
+slice's broadcast words, kept for the depth of the write pipeline, the
+result masks and the return beat, and its judge at the macro reports
+``wen_in`` at 1 where no write was predicted. The macro clock checker stays
+silent, because the write clock follows the held enable.
+
+The target was run with ``THREADS=4`` at both grades. Its results are given
+in the following table.
+
+.. list-table:: Workload with the macro checkers, rtl/ and mutant 20
+   :header-rows: 1
+
+   * - period
+     - rtl/
+     - mutant 20
+     - cycles of ``wen_in`` at 1 without a write
+     - run time, rtl/ and mutant
+   * - 0.9375 ns
+     - BENCH PASS, no enable error
+     - enable error, exit 1
+     - 4,150 of 6,630 judged
+     - 0.6 s and 0.8 s
+   * - 0.8333 ns
+     - BENCH PASS, no enable error
+     - enable error, exit 1
+     - 4,166 of 6,647 judged
+     - 0.6 s and 1.0 s
+
+The run at 0.9375 ns printed:
+
+.. code-block:: text
+
+   workload-1-0.9375        rtl/     pass    0.6 s  BENCH PASS
+   workload-1-0.9375        mutant   fails as it must    0.8 s, exit 1
+   ERROR: tests/bench/regbank_macro_enable_check.sv:273: regbank_tb.dut.u_slice3.g_bank[2].u_bank.g_macro[1].u_sram.u_macro.u_enable_check: macro enable wen_in of bank 2 macro 1 was 1, expected 0, at 9.849 ns
+   BENCH PASS
+   regbank_tb.dut.u_slice3.g_bank[2].u_bank.g_macro[1].u_sram.u_macro.u_enable_check: macro enable wen_in of bank 2 macro 1 missed 4150 of 6630 judged core cycles, 10 not judged
+
+At 0.8333 ns the first error came at 8.757 ns, with 4,166 of 6,647 judged
+cycles missed. The bench's own verdict on the mutant is still BENCH PASS,
+because none of its checks sees the mutant. The run fails on the checker's
+error alone, which makes the simulator exit 1 and puts the miss count after
+the verdict. No other macro reported an enable error. To show that the
+target fails where it must, it was also given four other patches in place
+of the case, and it failed on each: the all-macro case
+``tests/cases/macro_enable_write_stuck.patch`` (errors at other macros),
+``tests/cases/count_mutant_equivalent.patch`` (no enable error), a copy of
+the case with a hunk that does not apply, and one with a syntax error that
+the simulator refused to build.
+
+Sign-off's draw still counts mutant 20 as survived. The top's mutant bench
+carries the macro clock checker only (``signoff/common/regbank.toml``),
+because the enable checker reads the expected enables from its partition's
+instance, which the top's flattened mutant netlist does not keep, and the
+clock checker cannot see this mutant.
 
 Mutant 90 loads the launch register of the return path (``launch_data`` in
 ``regbank_return``) at every edge, not only where a beat is at the head.
@@ -381,8 +444,10 @@ The following rows are written for the design review table.
        survives every bench run
      - none (power only)
      - no fix: the write mask is 0 wherever the enable differs, so the macro
-       writes no bit and no port or register read shows it
-     - run 202 (mutant draw with the amended bench)
+       writes no bit and no port or register read shows it. The macro enable
+       checker catches it.
+     - run 202 (mutant draw with the amended bench), ``make
+       sim-enable-mutant`` at 0.9375 and 0.8333 ns
    * - sign-off mutant 90: ``head_valid`` stuck at 1 as the load enable of
        ``launch_data`` survives every bench run
      - none
@@ -483,7 +548,9 @@ adopted.
   clock here is. Where a recorded list differs from its forecast, the set
   is left out, or the sweep pass may miss the pair, and the added sets and
   passes make up for it.
-- The project's macro enable check was not run against mutant 20.
+- The macro enable checker ran against mutant 20 in the simulator only, on
+  the RTL, in the workload with seed 1. Sign-off's draw was not run again,
+  and its top-level mutant bench does not carry that checker.
 - After most of the runs above, the patch changed in comments and spacing
   alone (its code lines compare equal). The final patch was built again in
   both builds and passed all 192 amended runs of section 6 once more, with

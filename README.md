@@ -198,6 +198,8 @@ the layouts), `make bench-periods` (the held and amended testbench at core
 periods from 0.80 to 1.00 ns under random starts), `make
 spares`, `make channel-jogs`, `make spare-pictures`, `make scan-shift`, `make
 slvt-share`, `make flat-timing`, `make clock-flat`, `make sim-gate-cases`,
+`make sim-enable-mutant` (the workload on rtl/ and on sign-off's mutant 20,
+which the macro enable checker must catch),
 `make macro-paths` (the gate enables and register file paths of each
 partition) and `make clock-gates` (each clock gate's sinks, spread and slew,
 and the paths to the earliest and latest clock sinks of each partition).
