@@ -193,6 +193,13 @@ detailed_placement
 
 # The top's own register trees grow from their taps, and fabric_clk gets a
 # small tree of its own. The trunk and the partitions' taps stay as built.
+#
+# The tree builder skews sinks for timing up to its skew bound. At 20 ps
+# the east tree spread the top's registers over 13.5 ps here, and routing
+# added 3.2 ps, since the west tree's long upper nets route on M6 and come
+# out about 5 ps earlier than the east tree's against the estimate: 16.7 ps
+# flat against the top's 15 ps share (run 211). Bounded at 8 ps, the trees
+# spread 5.6 ps here and 8.2 ps routed.
 set_wire_rc -clock -layer M5
 set tree_nets [list [dict get $tap_nets top_west] [dict get $tap_nets top_east] \
     [[$block findBTerm fabric_clk] getNet]]
@@ -200,7 +207,7 @@ clock_tree_synthesis \
     -clk_nets [lmap net $tree_nets { $net getName }] \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     -root_buf BUFx12f_ASAP7_75t_L \
-    -max_skew 20
+    -max_skew 8
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
