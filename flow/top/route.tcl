@@ -96,12 +96,30 @@ report_worst_slack -min
 # Repair on global routes buffered 1,366 of them again for sharper edges
 # against crosstalk, which no limit asks for, and the four strip rows had no
 # room for those cells (run 115). These nets are held from here on.
-set port_nets 0
+#
+# A port net whose cells the placer drew more than 10 um from its pin is
+# left to the repairs. One east port net ran 44 um to its buffer beside a
+# station register in the north strip, and held at 49 fF it missed flat
+# setup by 93 ps (run 204).
+set port_reach [expr {10 * $dbu}]
+set port_nets  0
+set long_ports {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || ![llength [$net getBTerms]]} continue
+    set box [[lindex [$net getBTerms] 0] getBBox]
+    set reach 0
+    foreach iterm [$net getITerms] {
+        lassign [[$iterm getInst] getLocation] x y
+        set reach [expr {max($reach, abs($x - [$box xMin]) + abs($y - [$box yMin]))}]
+    }
+    if {$reach > $port_reach} {
+        lappend long_ports [$net getName]
+        continue
+    }
     $net setDoNotTouch 1
     incr port_nets
 }
+puts "route: [llength $long_ports] port nets reach more than 10 um and are left to the repairs: [lrange $long_ports 0 9]"
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
