@@ -688,3 +688,26 @@ them.
        the slices register the launch bus at the next edge and write a beat
        only with that bit set, so no port or register read shows it.
      - run 202, section 9
+   * - L1
+     - The top's registers spread 16.7 ps flat at SS against their 15 ps
+       share. The tree builder spent 13.5 ps of its 20 ps skew bound at the
+       tree stage, and the west tree's long upper nets, routed on M6, came
+       out about 5 ps earlier than the east tree's against the estimate.
+     - low
+     - The top's own trees are built with a skew bound of 8 ps: 5.6 ps at
+       the tree stage, 7.5 ps routed, flat setup unchanged, flat hold
+       +6.8 to +8.9 ps.
+     - run 213, sections 1 and 2; flat clock check of make signoff
+   * - L2
+     - A trial top drew a return station register and its port buffer
+       44 um into the north strip. The route stage held every port net as
+       if under 2 um long, so the 49 fF port net stayed unrepaired and flat
+       setup missed by 93 ps. About 50 station registers stand in the strip
+       on every build, because the east column is 70% full.
+     - medium
+     - Port nets that reach more than 10 um are left to the route stage's
+       repairs: the trial placement then meets flat setup (+2.1 ps at
+       833.3 ps). Six constraints that held the station in the column each
+       missed elsewhere, so the sensitivity stays listed in the release
+       notes.
+     - run 213, section 4; flat timing of make signoff

@@ -909,6 +909,12 @@ within 3 ps of the middle. The decoder's lie 6 to 13 ps after it, because
 their leaves have no delay buffer to take out, and they stay inside its 25 ps
 share.
 
+The top's own trees and the ``fabric_clk`` tree are built in one call with a
+skew bound of 8 ps. The tree builder spends skew on timing up to its bound,
+and at 20 ps it spread the top's registers over 13.5 ps at the tree stage
+and 16.7 ps once routed, over their 15 ps share. At 8 ps they spread 5.6 ps
+at the tree stage and 7.5 ps routed (run 213).
+
 At the top, each group of sinks (a partition behind its tap, or the top's
 registers of one half) is brought to within 7 ps of the latest group's middle
 by BUFx2 pads, and then the sizes of each group's tap and pads, and a pad
