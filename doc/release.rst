@@ -75,9 +75,9 @@ drop figures rest on the macros' typical-only view and are estimates.
    ======================================  =====================  =====================  =====================
    setup at SS, slice                      +6.2 ps                +7.5 ps                +7.5 ps
    setup at SS, decoder                    +11.8 ps               +28.0 ps               +20.5 ps
-   setup at SS, top                        +53.7 ps               +70.8 ps           +20.1 ps
+   setup at SS, top                        +53.7 ps               +70.8 ps               +20.1 ps
    hold at FF, slice / decoder / top       +10.3 / +10.4 / +8.2   +10.6 / +12.4 /        +10.6 / +12.4 /
-                                           ps                     +6.2 ps            +6.2 ps
+                                           ps                     +6.2 ps                +6.2 ps
    flat setup at SS, func                  +53.3 ps               +69.3 ps               +20.0 ps
    flat hold at FF                         +9.1 ps                +7.8 ps                +7.8 ps
    first-lane chain, flat setup            +171.5 ps              +224.4 ps              +120.2 ps
@@ -88,14 +88,14 @@ drop figures rest on the macros' typical-only view and are estimates.
    SLVT share of the block                 5.5%                   11.2%                  11.2%
    cells of the block                      99,659                 99,453                 99,453
    power, slice / decoder                  32.71 / 17.38 mW       32.54 / 17.48 mW       36.63 / 19.71 mW
-   power of the block                      157.24 mW              156.61 mW           176.32 mW
+   power of the block                      157.24 mW              156.61 mW              176.32 mW
    drop, slice / decoder                   0.235 / 0.160%         0.215 / 0.138%         0.241 / 0.156%
-   drop VDD / VSS at the top               0.656 / 1.038%         1.111%               1.251%
+   drop VDD / VSS at the top               0.656 / 1.038%         1.111%                 1.251%
    flat insertion at SS                    336.5 ps               334.1 ps               334.1 ps
    flat skew at SS / FF                    63.6 / 40.1 ps         75.7 / 48.5 ps         75.7 / 48.5 ps
    spread slices / decoder                 15.1 / 15.5 ps         28.8 / 15.3 ps         28.8 / 15.3 ps
    spread top's registers / trunk          9.3 / 8.8 ps           14.7 / 7.3 ps          14.7 / 7.3 ps
-   top DRC markers, M4.W.3                 3,664                  3,777                3,777
+   top DRC markers, M4.W.3                 3,664                  3,777                  3,777
    ======================================  =====================  =====================  =====================
 
 1.4 Open items
@@ -164,41 +164,58 @@ the count event path) went with the ECO's layout.
 1.5 Main line after release 3.0
 -------------------------------
 
-The main line after release 3.0 is not a release. It holds the first part
-of the work toward release 3.1, and its layouts differ from those of 3.0.
+The main line after release 3.0 is not a release. It holds the work toward
+release 3.1, and its layouts differ from those of 3.0. The first part
+(commit 9952ec5) brought these changes.
 
 - The testbench amendment for any core period is written as a patch of
   tb/, ``runs/202-bench-clock-phase.patch``, with its evidence in
-  ``runs/202-bench-clock-phase.rst`` (run 202). tb/ still equals the locked
-  testbench, so every 1.2 GHz level stays open on its testbench row until
-  the amendment is adopted and merged. With the patch, test=registers passes
-  at every period from 0.80 to 1.00 ns under eight random starts, the twelve
-  runs pass at both grades, and sign-off's bench and gate runs pass every
-  run at all six configurations.
+  ``runs/202-bench-clock-phase.rst`` (run 202). With the patch,
+  test=registers passes at every period from 0.80 to 1.00 ns under eight
+  random starts, the twelve runs pass at both grades, and sign-off's bench
+  and gate runs pass every run at all six configurations.
 - ``make min-delays`` derives the partitions' minimum input delays from the
   routed layouts and fails where a constraints file sets more (run 203).
-  On the 3.0 layouts ``bcast_in`` and ``ret_in_*`` were over by up to
-  6.2 ps, and every minimum delay is now set a few ps under what the layout
-  allows: 24, 28, 65 and 160 ps at ``bcast_in``, ``ret_in_*``,
-  ``chain_in`` and ``ret_ctrl``.
+  Every minimum delay is set a few ps under what the layout allows: 24, 28,
+  65 and 160 ps at ``bcast_in``, ``ret_in_*``, ``chain_in`` and
+  ``ret_ctrl``.
 - The slice's tree copies each register clock gate per cluster, is
   estimated on M3 and hangs each macro leaf at its feed, which brings the
   slice's spread from 28.8 to 21.6 ps (run 204, runs/204-slice-clock-tree.rst).
 - The top's hold loss and the return to slice 0's loss of release 3.0 are
-  traced in runs/203-min-delays-traces.rst. Neither got a fix, since the
-  paths meet and the one trial fix cost more elsewhere than it gained.
+  traced in runs/203-min-delays-traces.rst.
 
-``make signoff SIGNOFF_RECORD=--record`` on the rebuilt layouts (commit
-5dd7719, runs 205 to 211) gave the verdicts of release 3.0 at both grades:
-the slice and the decoder PASS at 1.0667 GHz (runs 205 and 206) and the top
-OPEN on the drc tool row alone (run 207), and at 1.2 GHz the slice and the
-decoder OPEN on the testbench row (runs 208 and 209). The 1.2 GHz top
-failed once (run 210), only because the gate-level run of its final netlist
-passed under every random start and left its testbench row with nothing
-under it. The row was dropped (commit 15fb8ca), and the repeated run ended
-OPEN on the synthesized netlist's testbench row, drc and levels (run 212).
-Every own check passed (run 211). The figures are given in the following
-table (main line at 937.5 ps and 833.3 ps).
+The second part brought these changes (runs 213 to 221).
+
+- The amendment is not merged. The held testbench that ``signoff lock``
+  compares still holds the testbench of release 3.0, and with the patch
+  applied to tb/ the lock check fails on ``tb/README.rst`` and
+  ``tb/regbank_tb.sv``. tb/ stays equal to the held files, and the 1.2 GHz
+  testbench rows stay in signoff/pending.
+- The top's own clock trees are built with a skew bound of 8 ps in place of
+  20 ps. The tree builder had spent 13.5 ps of skew on the top's registers
+  at the tree stage, and routing added 3.2 ps. The top's registers now
+  spread 7.5 ps at SS against their 15 ps share (run 213, sections 1 and 2).
+- The route stage leaves a port net to its repairs where the net's cells
+  stand more than 10 um from the pin, where it held every port net before.
+  A trial top that drew a station register's port buffer 44 um into the
+  north strip missed flat setup by 93 ps on that net. Its placement now
+  meets flat timing (run 213, section 4).
+- ``make sim-enable-mutant`` shows that the project's macro enable checker
+  catches sign-off's mutant 20 (run 202, section 9). Sign-off's draw still
+  counts the mutant survived, because its bench does not carry the checker.
+- ``make handoff`` ran on the new layouts and gave every view and both
+  grades' constraints (run 214).
+
+``make signoff SIGNOFF_RECORD=--record`` ran in a fresh clone of commit
+35000cb with an empty build (runs 215 to 221, 4,737 s). Every final DEF was
+byte-identical to the working build's. The verdicts were those of release
+3.0 at both grades: the slice and the decoder PASS at 1.0667 GHz (runs 215
+and 216), the top OPEN on the drc tool row alone (run 217), the 1.2 GHz
+slice and decoder OPEN on their testbench rows (runs 218 and 219), and the
+1.2 GHz top OPEN on its synthesized netlist's testbench row, drc and levels
+(run 220). Every own check passed (run 221). The figures are given in the
+following table.
 
 .. table:: Release 3.0 and the main line
 
@@ -207,30 +224,41 @@ table (main line at 937.5 ps and 833.3 ps).
    ======================================  =====================  =====================  =====================
    setup at SS, slice                      +7.5 ps                +9.0 ps                +9.0 ps
    setup at SS, decoder                    +28.0 ps               +28.0 ps               +20.5 ps
-   setup at SS, top                        +70.8 ps               +73.9 ps               +16.6 ps
+   setup at SS, top                        +70.8 ps               +77.5 ps               +20.2 ps
    hold at FF, slice / decoder / top       +10.6 / +12.4 /        +10.8 / +12.4 /        +10.8 / +12.4 /
-                                           +6.2 ps                +8.4 ps                +8.4 ps
-   flat setup at SS, func                  +69.3 ps               +79.4 ps               +22.0 ps
-   flat hold at FF                         +7.8 ps                +6.8 ps                +6.8 ps
-   return to slice 0, flat setup           +188.6 ps              +209.4 ps              +105.2 ps
+                                           +6.2 ps                +8.6 ps                +8.6 ps
+   flat setup at SS, func                  +69.3 ps               +79.8 ps               +22.5 ps
+   flat hold at FF                         +7.8 ps                +8.9 ps                +8.9 ps
    power, slice / decoder                  32.54 / 17.48 mW       32.92 / 17.48 mW       37.06 / 19.71 mW
-   power of the block                      156.61 mW              158.25 mW              178.17 mW
+   power of the block                      156.61 mW              158.24 mW              178.17 mW
    drop, slice / decoder                   0.215 / 0.138%         0.212 / 0.138%         0.239 / 0.156%
-   drop at the top                         1.111%                 1.106%                 1.246%
-   flat insertion at SS                    334.1 ps               315.6 ps               315.6 ps
-   flat skew at SS / FF                    75.7 / 48.5 ps         66.8 / 44.4 ps         66.8 / 44.4 ps
+   drop at the top                         1.111%                 1.056%                 1.190%
+   flat insertion at SS                    334.1 ps               315.0 ps               315.0 ps
+   flat skew at SS / FF                    75.7 / 48.5 ps         66.2 / 43.3 ps         66.2 / 43.3 ps
    spread slices / decoder                 28.8 / 15.3 ps         21.6 / 15.3 ps         21.6 / 15.3 ps
-   spread top's registers / trunk          14.7 / 7.3 ps          16.7 / 9.3 ps          16.7 / 9.3 ps
-   top DRC markers, M4.W.3                 3,777                  3,568                  3,568
+   spread top's registers / trunk          14.7 / 7.3 ps          7.5 / 8.6 ps           7.5 / 8.6 ps
+   SLVT share of the block's cells         11.2%                  8.6% of 99,092         the same layout
+   top DRC markers, M4.W.3                 3,777                  3,584                  3,584
    ======================================  =====================  =====================  =====================
 
-The open items of section 1.4 stand, with these changes. The slice's spread
-is within its share, the decoder's ``chain_in`` minimum delay is measured on
-the layouts, and the two mutant survivors have the argument of design
-review rows T3 and T4 in place of a test. The top's registers now spread
-16.7 ps, 1.7 ps over their 15 ps share, because the east column's leaves
-come out about 5 ps later once routed than the tree stage balanced them; the
-flat skew of 66.8 ps stays within the planned 88 ps.
+The open items of section 1.4 stand, with these changes. The slice's and the
+top's spreads are within their shares, the decoder's ``chain_in`` minimum
+delay is measured on the layouts, and the two mutant survivors have the
+argument of design review rows T3 and T4 in place of a test. One item is
+added.
+
+- The top's placement of the return station is sensitive. The east column
+  holds the 544 station registers, 1,088 staging registers and 560 launch
+  registers beside the east ports and is 70% full in the final layout, so
+  the placer spills about 50 station registers with their staging and
+  launch partners into the north strip above slice 3 on every build (53 in
+  run 204, 51 in its trial). Six placement constraints that held the
+  station in the column each missed elsewhere, by 15.0 to 87.3 ps at
+  833.3 ps or by global route overflow, because the column meets the rest
+  of the top only through the north strip (run 213, section 4). With the
+  port net rule the trial placement meets flat setup by 2.1 ps at
+  833.3 ps, against 22.5 ps on the main line's placement, so a rebuild of
+  the top can still miss at 833.3 ps wherever the placer puts the station.
 
 2. Release 2.1
 ==============
@@ -310,31 +338,31 @@ typical-only view and are estimates.
 
 .. table:: Release 2.0 and 2.1
 
-   ======================================  ======================  ======================
-   figure                                  2.0                     2.1
-   ======================================  ======================  ======================
-   cells of the block / spares / used      99,659 / 2,064 / 0      99,659 / 2,064 / 14
-   cells added / removed / resized / moved                         0 / 0 / 0 / 0
-   nets routed again                                               32 (goal at most 35)
-   setup at SS, slice / decoder / top      +6.2 / +11.8 / +51.0 ps +6.2 / +11.8 / +53.7 ps
-   hold at FF, slice / decoder / top       +10.3 / +10.4 / +8.5    +10.3 / +10.4 / +8.2
-                                           ps                      ps
-   flat setup at SS / hold at FF           +53.0 / +9.1 ps         +53.3 / +9.1 ps
-   count event path, setup at SS           +378.4 ps               +312.3 ps
-   read word path, setup at SS             +199.9 ps               +145.6 ps
-   spread slices / decoder                 15.1 / 15.5 ps          15.1 / 15.5 ps
-   spread top's registers / trunk          9.6 / 8.6 ps            9.3 / 8.8 ps
-   flat skew at SS / FF                    63.4 / 40.2 ps          63.6 / 40.1 ps
-   flat insertion at SS                    336.4 ps                336.5 ps
-   power of the block                      157.24 mW               157.24 mW
-   drop VDD / VSS at the top               0.656 / 1.038%          0.656 / 1.038%
-   scan chains 0 / 1 / 2 / 3               786 / 786 / 784 / 85    787 / 786 / 784 / 85
-   SLVT share                              5.5%                    5.5%
-   top DRC markers, M4.W.3                 3,664 in 88 windows     3,664 in 88 windows
-   mutants, top: all / control             29 of 30 / 19 of 20     29 of 30 / 19 of 20
-   coverage, top: lines / branches         549 of 549 / 156 of     556 of 556 / 160 of
-                                           157                     161
-   ======================================  ======================  ======================
+   =======================================  ========================  ========================
+   figure                                   2.0                       2.1
+   =======================================  ========================  ========================
+   cells of the block / spares / used       99,659 / 2,064 / 0        99,659 / 2,064 / 14
+   cells added / removed / resized / moved                            0 / 0 / 0 / 0
+   nets routed again                                                  32 (goal at most 35)
+   setup at SS, slice / decoder / top       +6.2 / +11.8 / +51.0 ps   +6.2 / +11.8 / +53.7 ps
+   hold at FF, slice / decoder / top        +10.3 / +10.4 / +8.5      +10.3 / +10.4 / +8.2
+                                            ps                        ps
+   flat setup at SS / hold at FF            +53.0 / +9.1 ps           +53.3 / +9.1 ps
+   count event path, setup at SS            +378.4 ps                 +312.3 ps
+   read word path, setup at SS              +199.9 ps                 +145.6 ps
+   spread slices / decoder                  15.1 / 15.5 ps            15.1 / 15.5 ps
+   spread top's registers / trunk           9.6 / 8.6 ps              9.3 / 8.8 ps
+   flat skew at SS / FF                     63.4 / 40.2 ps            63.6 / 40.1 ps
+   flat insertion at SS                     336.4 ps                  336.5 ps
+   power of the block                       157.24 mW                 157.24 mW
+   drop VDD / VSS at the top                0.656 / 1.038%            0.656 / 1.038%
+   scan chains 0 / 1 / 2 / 3                786 / 786 / 784 / 85      787 / 786 / 784 / 85
+   SLVT share                               5.5%                      5.5%
+   top DRC markers, M4.W.3                  3,664 in 88 windows       3,664 in 88 windows
+   mutants, top: all / control              29 of 30 / 19 of 20       29 of 30 / 19 of 20
+   coverage, top: lines / branches          549 of 549 / 156 of       556 of 556 / 160 of
+                                            157                       161
+   =======================================  ========================  ========================
 
 2.4 Open items
 --------------

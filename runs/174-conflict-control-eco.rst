@@ -139,31 +139,31 @@ estimates.
 
 .. table:: Release 2.0 and the ECO's top
 
-   ======================================  ======================  ======================
-   figure                                  2.0                     2.1
-   ======================================  ======================  ======================
-   cells added / removed / resized / moved                         0 / 0 / 0 / 0
-   nets routed again                                               32 (budget 32, goal 35)
-   spare cells used, top / partitions      0 / 0                   14 in groups 48 and 50 / 0
-   spare cells left unused, top            944                     930 (57 groups whole)
-   top setup at SS, func / shift           +51.0 / +351.4 ps       +53.7 / +350.8 ps
-   top hold at FF                          +8.5 ps                 +8.2 ps
-   flat setup at SS / hold at FF           +53.0 / +9.1 ps         +53.3 / +9.1 ps
-   conflict pins into the count, SS / FF   +378.4 / +85.1 ps       +312.3 / +79.2 ps
-   read word into acknowledge_data[0]      +199.9 / +35.4 ps       +145.6 / +35.4 ps
-   AHB address phase into address_core     +1018.8 / +12.2 ps      +993.2 / +12.3 ps
-   into / from READ_CONFLICTS, SS                                  +260.4 / +503.4 ps
-   into / from READ_CONFLICTS, hold FF                             +42.0 / +21.0 ps
-   spread slices / decoder                 15.1 / 15.5 ps          15.1 / 15.5 ps
-   spread top's registers / trunk          9.6 / 8.6 ps            9.3 / 8.8 ps
-   flat skew at SS / FF                    63.4 / 40.2 ps          63.6 / 40.1 ps
-   flat insertion at SS                    336.4 ps                336.5 ps
-   power of the block                      157.24 mW               157.24 mW
-   drop VDD / VSS at the top               0.656 / 1.038%          0.656 / 1.038%
-   scan chains 0 / 1 / 2 / 3               786 / 786 / 784 / 85    787 / 786 / 784 / 85
-   top DRC markers, M4.W.3                 3,664                   3,664
-   farthest cell from an unused group      21.9 um                 21.9 um
-   ======================================  ======================  ======================
+   =======================================  ========================  ==============================
+   figure                                   2.0                       2.1
+   =======================================  ========================  ==============================
+   cells added / removed / resized / moved                            0 / 0 / 0 / 0
+   nets routed again                                                  32 (budget 32, goal 35)
+   spare cells used, top / partitions       0 / 0                     14 in groups 48 and 50 / 0
+   spare cells left unused, top             944                       930 (57 groups whole)
+   top setup at SS, func / shift            +51.0 / +351.4 ps         +53.7 / +350.8 ps
+   top hold at FF                           +8.5 ps                   +8.2 ps
+   flat setup at SS / hold at FF            +53.0 / +9.1 ps           +53.3 / +9.1 ps
+   conflict pins into the count, SS / FF    +378.4 / +85.1 ps         +312.3 / +79.2 ps
+   read word into acknowledge_data[0]       +199.9 / +35.4 ps         +145.6 / +35.4 ps
+   AHB address phase into address_core      +1018.8 / +12.2 ps        +993.2 / +12.3 ps
+   into / from READ_CONFLICTS, SS                                     +260.4 / +503.4 ps
+   into / from READ_CONFLICTS, hold FF                                +42.0 / +21.0 ps
+   spread slices / decoder                  15.1 / 15.5 ps            15.1 / 15.5 ps
+   spread top's registers / trunk           9.6 / 8.6 ps              9.3 / 8.8 ps
+   flat skew at SS / FF                     63.4 / 40.2 ps            63.6 / 40.1 ps
+   flat insertion at SS                     336.4 ps                  336.5 ps
+   power of the block                       157.24 mW                 157.24 mW
+   drop VDD / VSS at the top                0.656 / 1.038%            0.656 / 1.038%
+   scan chains 0 / 1 / 2 / 3                786 / 786 / 784 / 85      787 / 786 / 784 / 85
+   top DRC markers, M4.W.3                  3,664                     3,664
+   farthest cell from an unused group       21.9 um                   21.9 um
+   =======================================  ========================  ==============================
 
 The count path lost 66 ps against the 20 to 30 ps that the budget expected
 for its gate: the event now runs from the repeater at x = 60 um to the OA21

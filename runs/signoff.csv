@@ -17,19 +17,19 @@ regbank,bench_return_latency_cycles_slice3,3
 regbank,bench_return_latency_spread_cycles,0
 regbank,bench_workload_end_ns,6160.8
 regbank,bench_workload_start_ns,532.8
-regbank,cell_area_um2,2270.37
+regbank,cell_area_um2,2229.89
 regbank,core_area_um2,41213.6
 regbank,die_area_um2,41213.6
 regbank,excepted_endpoints,585
 regbank,exceptions,11
-regbank,hold_slack_ns,0.008443
+regbank,hold_slack_ns,0.008583
 regbank,max_delays_ns,0.9375
 regbank,period_ns,0.9375
-regbank,power_mw,158.245
-regbank,setup_slack_ns,0.07388
+regbank,power_mw,158.243
+regbank,setup_slack_ns,0.077514
 regbank,synth_cells,8580
 regbank,timed_endpoints,18502
-regbank,wire_length_um,151015
+regbank,wire_length_um,149332
 regbank_1200,bench_bundles_per_cycle,1
 regbank_1200,bench_cycles,6657
 regbank_1200,bench_issue_latency_cycles,6
@@ -48,19 +48,19 @@ regbank_1200,bench_return_latency_cycles_slice3,3
 regbank_1200,bench_return_latency_spread_cycles,0
 regbank_1200,bench_workload_end_ns,5479.4
 regbank_1200,bench_workload_start_ns,475.4
-regbank_1200,cell_area_um2,2270.37
+regbank_1200,cell_area_um2,2229.89
 regbank_1200,core_area_um2,41213.6
 regbank_1200,die_area_um2,41213.6
 regbank_1200,excepted_endpoints,585
 regbank_1200,exceptions,11
-regbank_1200,hold_slack_ns,0.008443
+regbank_1200,hold_slack_ns,0.008583
 regbank_1200,max_delays_ns,0.8333
 regbank_1200,period_ns,0.8333
-regbank_1200,power_mw,178.17
-regbank_1200,setup_slack_ns,0.01657
+regbank_1200,power_mw,178.166
+regbank_1200,setup_slack_ns,0.020204
 regbank_1200,synth_cells,8580
 regbank_1200,timed_endpoints,18502
-regbank_1200,wire_length_um,151015
+regbank_1200,wire_length_um,149332
 regbank_decoder,bench_bundles_per_cycle,1
 regbank_decoder,bench_cycles,6640
 regbank_decoder,bench_issue_latency_cycles,6

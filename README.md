@@ -17,11 +17,13 @@ that met a conflict (CONFLICT_COUNT), which conflicts it counts
 copies of a lane-slice partition and a top, with 35 two-port register-file
 macros. Release 3.0 has the function of release 2.1, with every level built
 again at 833.3 ps and groups of spare cells, all unused, at every level. The
-main line after it holds the first part of release 3.1: a testbench
-amendment for any core period as a patch of tb/, the slice's clock tree
-within its share, and minimum delays derived from the layouts.
+main line after it holds the work toward release 3.1: a testbench amendment
+for any core period as a patch of tb/ (not merged, because the held testbench
+is still that of release 3.0), the slice's and the top's clock trees within
+their shares, minimum delays derived from the layouts, and a route-stage rule
+that repairs long port nets.
 
-![The merged layout of the main line after release 3.0 (run 204): the decoder and slices 0 to 3 with their register files on the south strip, under the north strip](runs/regbank_block.png)
+![The merged layout of the main line after release 3.0 (runs 214 and 217): the decoder and slices 0 to 3 with their register files on the south strip, under the north strip](runs/regbank_block.png)
 
 The specification is in [doc/](doc/index.rst): the interface and its ordering
 rules in doc/interface.rst, the partitions in doc/partitions.rst, the design,
@@ -35,55 +37,54 @@ doc/integration.rst.
 Each target of the specification is listed with its measured figure on the
 main line and the run that gave it (runs/runs.csv; a record of each deciding
 run is in runs/, the main line's in runs/202-bench-clock-phase.rst,
-runs/203-min-delays-traces.rst and runs/204-slice-clock-tree.rst). The
-layouts are those of commit aa0b759, rebuilt from release 3.0's in run 204,
-and differ from release 3.0's. Sign-off figures come from `make signoff` on
-them (commit 5dd7719, runs 205 to 210, recorded), and the own checks from
-the same run (run 211). Run 210, the 1.2 GHz top, failed only on a pending
-row with nothing under it and was repeated without the row (run 212,
-commit 15fb8ca). Slack is from sign-off's own extraction. Power, drop
+runs/203-min-delays-traces.rst, runs/204-slice-clock-tree.rst and
+runs/213-top-tree-and-station.rst). Every figure comes from `make signoff
+SIGNOFF_RECORD=--record` in a fresh clone of commit 35000cb with an empty
+build (runs 215 to 220, recorded), whose layouts are byte-identical to the
+working build's, and the own checks from the same run (run 221). Slack is
+from sign-off's own extraction. Power, drop
 and every path through a register file rest on the macros' typical-only view
 and are estimates. Release 3.0's figures are in doc/release.rst, section 1.3.
 
 | target | limit | 1.2 GHz (833.3 ps) | 1.0667 GHz (937.5 ps) | runs | status |
 |---|---|---|---|---|---|
-| throughput | 1 bundle a cycle | 1.000 bundles, 1,536 operand bits, 1,024 result bits a cycle | the same | 207, 212 | met |
-| issue latency, west port to operands at every slice | at most 6, equal at all four | 6 at slices 0 to 3 | 6 at slices 0 to 3 | 205 to 209, 212 | met |
-| return latency, east port to data in all slices | at most 5, equal at all four | 3 at slices 0 to 3 | 3 at slices 0 to 3 | 205 to 209, 212 | met |
-| setup at SS, 5% OCV, 30 ps uncertainty, func and shift | 0 ps | slice +9.0, decoder +20.5, top +16.6 ps | slice +9.0, decoder +28.0, top +73.9 ps | 205 to 209, 212 | met |
-| hold at FF, 8 ps uncertainty | 0 ps | slice +10.8, decoder +12.4, top +8.4 ps | slice +10.8, decoder +12.4, top +8.4 ps | 205 to 209, 212 | met |
-| flat timing across the levels, func and shift | 0 ps | setup +22.0 ps at SS, hold +6.8 ps at FF | setup +79.4 ps at SS, hold +6.8 ps at FF | 211 | met |
-| flat clock insertion, pin to every flop and macro | 595 ps | 315.6 ps at SS | the same layout | 211 | met |
-| flat clock skew | 100 ps (88 ps planned) | 66.8 ps at SS, 44.4 ps at FF | the same | 211 | met |
-| clock spread shares | 25 ps a partition, 15 ps the top's registers and the trunk | slices 21.6, decoder 15.3, top's registers 16.7, trunk 9.3 ps | the same | 211 | top's registers over their share |
-| power at the workload | 1.2 GHz: slice 40.5, decoder 20.8, block 193.5 mW; 1.0667 GHz: 36, 18.5, 172 mW | slice 37.06, decoder 19.71, block 178.17 mW | slice 32.92, decoder 17.48, block 158.25 mW | 205 to 209, 212 | met |
-| static drop, top share, at the 1.2 GHz power | 2.2% | 1.246% | 1.106% at its lower power | 207, 212 | met |
-| static drop, each partition's share | 0.3% | slice 0.239%, decoder 0.156% | slice 0.212%, decoder 0.138% | 205, 206, 208, 209 | met |
-| SLVT share of all cells | 25% | 8.7% of 99,635 | the same layout | 211 | met |
-| outline, frozen at RTL freeze from 53% utilization | 41,214 um2 | 391.392 x 105.300 um (3.72:1) | the same | 207, 212 | met |
-| spare groups, every cell within 25 um of one with no used cell | at every level | slice 15, decoder 10, top 59 groups, none used | the same | 211 | met |
-| coverage | 90% lines and branches | lines 100%, branches 99.4% | lines 100%, branches 99.4% | 207, 212 | met |
-| mutants | 85% all, 70% control | top 29 of 30, 19 of 20 (survivors 20 and 90 show at no port or register read, design review T3 and T4); the count's 23 and CONFLICT_CONTROL's 19 own mutants all killed | top 29 of 30, 19 of 20 | 207, 211, 212 | met |
-| gate-level bench, random initial states | every run passes | test=registers fails at 0.8333 ns in one of three random states on the slice's and decoder's netlists and on the top's synthesized one (locked bench, see Status); every run passes with the amended bench (run 202) | every run passes | 205 to 209, 212 | open, testbench |
-| DRC and LVS | no marker | partitions clean; top LVS clean, DRC 3,568 M4.W.3 markers on the register files' own M4 bars | the same | 205 to 209, 212 | open, tool row |
-| scan shift through every chain | every chain | 24 of 24 chains | the same | 211 | met |
-| four-state check after reset | no unknown control output | none | the same | 211 | met |
+| throughput | 1 bundle a cycle | 1.000 bundles, 1,536 operand bits, 1,024 result bits a cycle | the same | 217, 220 | met |
+| issue latency, west port to operands at every slice | at most 6, equal at all four | 6 at slices 0 to 3 | 6 at slices 0 to 3 | 215 to 220 | met |
+| return latency, east port to data in all slices | at most 5, equal at all four | 3 at slices 0 to 3 | 3 at slices 0 to 3 | 215 to 220 | met |
+| setup at SS, 5% OCV, 30 ps uncertainty, func and shift | 0 ps | slice +9.0, decoder +20.5, top +20.2 ps | slice +9.0, decoder +28.0, top +77.5 ps | 215 to 220 | met |
+| hold at FF, 8 ps uncertainty | 0 ps | slice +10.8, decoder +12.4, top +8.6 ps | slice +10.8, decoder +12.4, top +8.6 ps | 215 to 220 | met |
+| flat timing across the levels, func and shift | 0 ps | setup +22.5 ps at SS, hold +8.9 ps at FF | setup +79.8 ps at SS, hold +8.9 ps at FF | 221 | met |
+| flat clock insertion, pin to every flop and macro | 595 ps | 315.0 ps at SS | the same layout | 221 | met |
+| flat clock skew | 100 ps (88 ps planned) | 66.2 ps at SS, 43.3 ps at FF | the same | 221 | met |
+| clock spread shares | 25 ps a partition, 15 ps the top's registers and the trunk | slices 21.6, decoder 15.3, top's registers 7.5, trunk 8.6 ps | the same | 221 | met |
+| power at the workload | 1.2 GHz: slice 40.5, decoder 20.8, block 193.5 mW; 1.0667 GHz: 36, 18.5, 172 mW | slice 37.06, decoder 19.71, block 178.17 mW | slice 32.92, decoder 17.48, block 158.24 mW | 215 to 220 | met |
+| static drop, top share, at the 1.2 GHz power | 2.2% | 1.190% | 1.056% at its lower power | 217, 220 | met |
+| static drop, each partition's share | 0.3% | slice 0.239%, decoder 0.156% | slice 0.212%, decoder 0.138% | 215, 216, 218, 219 | met |
+| SLVT share of all cells | 25% | 8.6% of 99,092 | the same layout | 221 | met |
+| outline, frozen at RTL freeze from 53% utilization | 41,214 um2 | 391.392 x 105.300 um (3.72:1) | the same | 217, 220 | met |
+| spare groups, every cell within 25 um of one with no used cell | at every level | slice 15, decoder 10, top 59 groups, none used | the same | 221 | met |
+| coverage | 90% lines and branches | lines 100%, branches 99.4% | lines 100%, branches 99.4% | 217, 220 | met |
+| mutants | 85% all, 70% control | top 29 of 30, 19 of 20 (survivors 20 and 90 show at no port or register read, design review T3 and T4; the macro enable checker catches 20); the count's 23 and CONFLICT_CONTROL's 19 own mutants all killed | top 29 of 30, 19 of 20 | 217, 220, 221 | met |
+| gate-level bench, random initial states | every run passes | test=registers fails at 0.8333 ns in one of three random states on the slice's and decoder's netlists and on the top's synthesized one (held bench, see Status); every run passes with the amended bench (run 202) | every run passes | 215 to 220 | open, testbench |
+| DRC and LVS | no marker | partitions clean; top LVS clean, DRC 3,584 M4.W.3 markers on the register files' own M4 bars | the same | 215 to 220 | open, tool row |
+| scan shift through every chain | every chain | 24 of 24 chains | the same | 221 | met |
+| four-state check after reset | no unknown control output | none | the same | 221 | met |
 
 ## Status
 
 The block is not signed off. At 1.0667 GHz both partitions end SIGNOFF PASS
-(runs 205 and 206), and the top passes every check of its whole sign-off but
-drc (run 207). At 1.2 GHz every level passes its timing, power, drop and
-layout checks on the same GDS, and ends SIGNOFF OPEN (runs 208, 209 and 212) on
+(runs 215 and 216), and the top passes every check of its whole sign-off but
+drc (run 217). At 1.2 GHz every level passes its timing, power, drop and
+layout checks on the same GDS, and ends SIGNOFF OPEN (runs 218 to 220) on
 two listed items.
 
-- The top's drc marks 3,568 edges of rule M4.W.3 at both grades, all on the
+- The top's drc marks 3,584 edges of rule M4.W.3 at both grades, all on the
   M4 supply bars of the kit's register files: the macros ship with no layout,
   so the top's deck sees the partitions' via pads without the bars under
   them. The item stands in signoff/pending as a tool row for regbank and
   regbank_1200, with the project's own check `make check-macro-pads` and
   `make check-macro-pads-1200` in its place, as in releases 1.0 to 3.0. It
-  was tried again with sign-off command 1.6d in runs 207 and 212.
+  was tried again with sign-off command 1.6d in runs 217 and 220.
 - The locked testbench's CONFLICT_CONTROL meeting check (test=registers)
   fails at 0.8333 ns in sign-off's gate-level runs under a random initial
   state (27 bundles counted where it expects 26), on the RTL as well (3 of 6
@@ -102,7 +103,18 @@ two listed items.
   sign-off's bench and gate-level runs pass every run at all six
   configurations. A second fault of the bench, in its count sweep, made the
   0.88 ns failure; the RTL was not at fault (design review, rows T1 and T2).
-  The rows go once the amended bench is locked and merged.
+  The rows go once the amended bench is locked and merged. The held
+  testbench that `signoff lock` compares is still that of release 3.0: with
+  the patch applied to tb/ the lock check fails on tb/README.rst and
+  tb/regbank_tb.sv, so the patch is not merged.
+- The top's placement of the return station is sensitive. The east column
+  is 70% full, so the placer leaves about 50 station registers with their
+  staging and launch registers in the north strip on every build, and six
+  placement constraints that held them in the column each missed elsewhere.
+  The route stage now repairs a port net whose cells stand more than 10 um
+  from the pin, which let run 204's failing trial placement meet flat setup
+  (+2.1 ps at 833.3 ps), so a rebuild of the top can still miss narrowly
+  at 833.3 ps (runs/213-top-tree-and-station.rst, doc/release.rst 1.5).
 
 Release 3.0 builds every level against 833.3 ps. The work list came first: the
 2.1 layouts timed flat at 833.3 ps (run 185) missed in two places, the
@@ -122,16 +134,17 @@ The slice's clock spread is 21.6 ps at SS, within its 25 ps share (release
 3.0: 28.8 ps). Its tree copies each register clock gate per cluster, is
 estimated on M3, where the router lays most of its wire, and hangs each
 macro leaf at its feed net's driver (runs/204-slice-clock-tree.rst). The
-top's registers, built again on the new slice, spread 16.7 ps, 1.7 ps over
-their 15 ps share; the flat skew of 66.8 ps stays inside the planned 88 ps,
-and no sign-off check fails on it. It is listed in doc/release.rst, section
-1.5. The partitions' minimum input delays are derived from the routed
-layouts by `make min-delays`, which found the slice's two values of release
-3.0 over what the layout allows by up to 6.2 ps; each now stands a few ps
-under it (run 203). The top's hold loss and the return to slice 0's loss of
-release 3.0 are traced there, and neither needed a fix.
+top's registers spread 7.5 ps against their 15 ps share (16.7 ps before),
+because the top's own trees are built with a skew bound of 8 ps in place of
+20 ps, of which the tree builder had spent 13.5 ps for timing
+(runs/213-top-tree-and-station.rst). The partitions' minimum input delays
+are derived from the routed layouts by `make min-delays`, which found the
+slice's two values of release 3.0 over what the layout allows by up to
+6.2 ps; each now stands a few ps under it (run 203). The top's hold loss and
+the return to slice 0's loss of release 3.0 are traced there, and neither
+needed a fix.
 
-The block as built has 99,635 cells, 2,064 of them spares, with
+The block as built has 99,092 cells, 2,064 of them spares, with
 TEMPS_PER_LANE at 12, the top of its accepted range, against the first
 estimate of 113,000 (run 000). That is the corrected planned size; no logic
 was added to reach a size.
@@ -146,8 +159,9 @@ release 2.1 signed off as an ECO of the same function (run 178). The outline
 that 53% utilization of all levels gives is 391.392 x 105.300 um
 (41,213.6 um2).
 
-The main line after release 3.0 is not a release: its figures above come
-from the working build of commit 5dd7719, not from a clean checkout.
+The main line after release 3.0 is not a release, because its 1.2 GHz
+levels stay open on the held testbench; its figures above come from a
+clean-checkout `make signoff` of commit 35000cb (runs 215 to 221).
 Release 3.0 is commit c1f3b39. Its clean-checkout sign-off is run 198 on
 commit 4d77e4a, whose layout flow, constraints and configurations it keeps
 (c1f3b39 mends the hand-off SDC's file name alone): the slice and the
