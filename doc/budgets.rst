@@ -645,3 +645,7 @@ The layouts rebuilt after release 3.0 (run 204) keep every group's sign at
 both grades: flat setup +22.0 ps at 833.3 ps and +79.4 ps at 937.5 ps, flat
 hold +6.8 ps, the return to slice 0 +105.2 ps at 833.3 ps. The minimum
 delays of section 8.2 were derived again on them by ``make min-delays``.
+The top rebuilt with its own trees bounded to 8 ps of skew and long port
+nets repaired (run 221) keeps them too: flat setup +22.5 ps at 833.3 ps and
++79.8 ps at 937.5 ps, flat hold +8.9 ps, the east return inputs +42.3 ps
+and the return to slice 0 +135.6 ps at 833.3 ps.

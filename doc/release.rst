@@ -214,8 +214,14 @@ byte-identical to the working build's. The verdicts were those of release
 and 216), the top OPEN on the drc tool row alone (run 217), the 1.2 GHz
 slice and decoder OPEN on their testbench rows (runs 218 and 219), and the
 1.2 GHz top OPEN on its synthesized netlist's testbench row, drc and levels
-(run 220). Every own check passed (run 221). The figures are given in the
-following table.
+(run 220). Every own check passed (run 221). ``signoff run --release`` in the
+same clone passed the slice and the decoder at 1.0667 GHz (runs 222 and
+223) and failed the 1.2 GHz slice and decoder on their gate-level runs of
+test=registers alone (runs 224 and 225), since the release bars take no
+pending row and the held testbench's check of design review row T1 still
+fails there. The tops were not run with ``--release``: they cannot pass its
+bars while the drc tool row stands. The figures are given in the following
+table.
 
 .. table:: Release 3.0 and the main line
 

@@ -185,3 +185,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,util_pct,cells,commi
 219,regbank_decoder_1200,sign-off,20.5,,12.4,0,0,1290.3,,8810,35000cb,same clean run: SIGNOFF OPEN on the gatesim testbench rows alone in 416 s; 19.71 mW; drop 0.156%; recorded
 220,regbank_1200,sign-off,20.2,,8.6,0,3584,2229.9,,17650,35000cb,same clean run: SIGNOFF OPEN on gatesim (synthesized netlist's testbench row; the final netlist's gate runs pass) drc and levels in 749 s; 178.17 mW; drop 1.190%; recorded
 221,all,own checks of make signoff,22.5,,8.9,,,,,99092,35000cb,same clean run: all 24 own steps pass: pads 3584 of 3584 at both tops; spares and cases; channel jogs; 24 chains; SLVT 8.6%; bench; gate cases; count 23 and control 19 mutants and cases; sim-enable-mutant (mutant 20 caught by the macro enable checker); four-state; flat setup +22.5/+79.8 hold +8.9 ps; insertion 315.0 skew 66.2/43.3 spreads slices 21.6 decoder 15.3 top 7.5 trunk 8.6 ps; min-delays and case; floorplan; utilization
+222,regbank_slice,sign-off --release,9.0,,10.8,0,0,2823.8,,18158,35000cb,signoff run --release in the clean clone of runs 215 to 221 in 582 s: SIGNOFF PASS (30 passed; coverage and mutants at the release bars)
+223,regbank_decoder,sign-off --release,28.0,,12.4,0,0,1290.3,,8810,35000cb,signoff run --release in the same clone in 344 s: SIGNOFF PASS (30 passed)
+224,regbank_slice_1200,sign-off --release,9.0,,10.8,0,0,2823.8,,18158,35000cb,signoff run --release in the same clone in 525 s: SIGNOFF FAIL on gatesim alone (test=registers seed 12 on the synthesized and final netlists: 27 bundles counted where the held bench expects 26; design review T1); the release bars take no pending row
+225,regbank_decoder_1200,sign-off --release,20.5,,12.4,0,0,1290.3,,8810,35000cb,signoff run --release in the same clone in 320 s: SIGNOFF FAIL on gatesim alone (the same held bench check on both netlists)

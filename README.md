@@ -161,7 +161,11 @@ that 53% utilization of all levels gives is 391.392 x 105.300 um
 
 The main line after release 3.0 is not a release, because its 1.2 GHz
 levels stay open on the held testbench; its figures above come from a
-clean-checkout `make signoff` of commit 35000cb (runs 215 to 221).
+clean-checkout `make signoff` of commit 35000cb (runs 215 to 221). In the
+same clone `signoff run --release` passed the slice and the decoder at
+1.0667 GHz (runs 222 and 223) and failed the 1.2 GHz slice and decoder on
+the held testbench's gate-level runs alone (runs 224 and 225); the tops
+cannot pass the release bars while their drc tool row stands.
 Release 3.0 is commit c1f3b39. Its clean-checkout sign-off is run 198 on
 commit 4d77e4a, whose layout flow, constraints and configurations it keeps
 (c1f3b39 mends the hand-off SDC's file name alone): the slice and the
