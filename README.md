@@ -198,7 +198,8 @@ spare check and its bad cases, the decoder channel check and its bad case,
 the scan shift simulation through every chain, the SLVT share, the bench
 runs with the macro checkers, the faulty memory wrappers that the macro clock
 checker must catch, the mutants of the conflict count's and of
-CONFLICT_CONTROL's lines with their bad cases, the four-state check, flat
+CONFLICT_CONTROL's lines with their bad cases, sign-off's mutant 20 against
+the macro enable checker, the four-state check, flat
 timing and flat clock insertion, skew and spreads across the levels at both
 periods, the minimum delay check and its bad case, the floorplan checks and
 utilization. `make signoff SIGNOFF_RECORD=--record` also renews
