@@ -139,6 +139,10 @@ the column. The results are given in the following table.
    their input cones                                                    before); global route overflowed
    station registers alone                                0             routed clean; flat setup -15.0 ps at 833.3
                                                                         (``return_ready``), +31.9 ps at 937.5
+   station registers alone, with the port net rule        0             -106.2 ps at 833.3 (``return_warp[2]`` into
+                                                                        ``u_return.station[8]``); -63.4 ps on the
+                                                                        trial's placement input (``return_valid``
+                                                                        into ``station_valid``)
    with ``return_ready`` and ``station_valid``            0             -87.3 ps at 833.3, -40.4 ps at 937.5 on
                                                                         ``return_warp[0]`` into a row bit
    with ``return_ready``, ``station_valid`` and           0             30 shorts left by the router where the
@@ -147,6 +151,8 @@ the column. The results are given in the following table.
    placement)                                                           column), -5.0 ps at 937.5
    =====================================================  ============  ===============================================
 
+The third constraint was tried again with the port net rule below, from
+the placement of run 204's inputs and of its trial's, and missed on both.
 Each constraint moved the crossing from the column to the strip elsewhere,
 and the top's margin of about 22 ps at 833.3 ps did not absorb it. None is
 taken, and the sensitivity stays listed in the release notes. What is

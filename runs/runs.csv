@@ -176,7 +176,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,util_pct,cells,commi
 210,regbank_1200,sign-off,16.6,,8.4,0,3568,2270.4,,18193,5dd7719,SIGNOFF FAIL: the final netlist's gate run of test=registers passed under every start so its pending row had nothing under it; drc and levels open
 211,all,own checks of make signoff,22.0,,6.8,,,,,99635,5dd7719,every own check passes: pads 3568 of 3568 at both tops; spares and cases; 259 channel nets straight; 24 chains; SLVT 8.7%; bench; gate cases; 23 count and 19 control mutants and cases; four-state; flat timing +22.0/+79.4 setup and +6.8 hold; clock insertion 315.6 skew 66.8/44.4 spreads slices 21.6 top 16.7; min-delays and its case; floorplan; utilization
 212,regbank_1200,sign-off,16.6,,8.4,0,3568,2270.4,,18193,15fb8ca,repeat of run 210 without the final netlist's pending row: SIGNOFF OPEN on gatesim (synthesized netlist's testbench row) drc and levels; 178.17 mW; drop 1.246%; recorded
-213,regbank,tree and station trials,22.5,,8.9,0,0,,,,c5b5133,trial builds of the top on copies of run 204's build (runs/213-top-tree-and-station.rst): top registers spread 16.7 ps traced to the tree builder spending 13.5 of its 20 ps skew bound and a 3.2 ps west/east estimate miss; tree nets on M4-M5 gave 24.0 ps; skew bound 8 ps with those layers 9.7 ps but flat -60.5 ps at scan_out[1]; skew bound 8 ps alone 8.2 ps and flat +22.7 ps (kept a7fd0b8); six station constraints each missed (region acted as a fence and overflowed; cones moved gave 475 nets across the column edge and overflowed; registers alone -15.0 ps; with return_ready and station_valid -87.3 ps; with station_open 30 shorts; port buffers at pins -52.0 ps); port nets over 10 um left to the route repairs (kept 48d0c01): run 204's trial placement from -20.4 to +2.1 ps at 833.3 and +79.4 ps at 937.5 with 51 station registers in the north strip
+213,regbank,tree and station trials,22.5,,8.9,0,0,,,,c5b5133,trial builds of the top on copies of run 204's build (runs/213-top-tree-and-station.rst): top registers spread 16.7 ps traced to the tree builder spending 13.5 of its 20 ps skew bound and a 3.2 ps west/east estimate miss; tree nets on M4-M5 gave 24.0 ps; skew bound 8 ps with those layers 9.7 ps but flat -60.5 ps at scan_out[1]; skew bound 8 ps alone 8.2 ps and flat +22.7 ps (kept a7fd0b8); six station constraints each missed (region acted as a fence and overflowed; cones moved gave 475 nets across the column edge and overflowed; registers alone -15.0 ps and with the port net rule -106.2 ps (run 204's inputs) and -63.4 ps (the trial's); with return_ready and station_valid -87.3 ps; with station_open 30 shorts; port buffers at pins -52.0 ps); port nets over 10 um left to the route repairs (kept 48d0c01): run 204's trial placement from -20.4 to +2.1 ps at 833.3 and +79.4 ps at 937.5 with 51 station registers in the north strip
 214,regbank,rebuild,22.5,,8.9,0,0,,,,35000cb,make gds-regbank in the working build in 198 s: top from the tree stage with both kept changes; final DEF byte-identical to the trial of run 213; flat setup +22.5/+79.8 ps and hold +8.9 ps; top spread 7.5 ps SS 6.6 ps FF; trunk 8.6 ps; insertion 315.0 ps; skew 66.2/43.3 ps; make min-delays passes (allowed 25.7/31.4/182.0/80.8 ps against 24/28/160/65 set); make handoff in 306 s: every view and both grades' SDCs, each passing its STA check (top 1200_func setup +24.91 hold +8.92 ps), its three bad cases fail
 215,regbank_slice,sign-off,9.0,,10.8,0,0,2823.8,,18158,35000cb,make signoff --record in a fresh clone of 35000cb under /var/cache with an empty build (4737 s for every level and own check): every final DEF byte-identical to the working build's; SIGNOFF PASS in 1000 s; 32.92 mW; drop 0.212%; recorded
 216,regbank_decoder,sign-off,28.0,,12.4,0,0,1290.3,,8810,35000cb,same clean run: SIGNOFF PASS in 407 s; 17.48 mW; drop 0.138%; recorded
