@@ -76,7 +76,8 @@ The block is not signed off. At 1.0667 GHz both partitions end SIGNOFF PASS
 (runs 215 and 216), and the top passes every check of its whole sign-off but
 drc (run 217). At 1.2 GHz every level passes its timing, power, drop and
 layout checks on the same GDS, and ends SIGNOFF OPEN (runs 218 to 220) on
-two listed items.
+the first two items below. The third is a sensitivity of the top's
+placement that no check reports.
 
 - The top's drc marks 3,584 edges of rule M4.W.3 at both grades, all on the
   M4 supply bars of the kit's register files: the macros ship with no layout,
