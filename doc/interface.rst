@@ -127,7 +127,8 @@ The block has two clocks, asynchronous to each other.
      - out
      - 1
      - one-cycle pulse: a clause was cancelled (section 5.6). The warp and
-       index outputs below hold their values until the next replay
+       index outputs below hold their values until the next replay, and a
+       core reset sets them to 0
    * - ``issue_replay_warp``
      - out
      - 3
@@ -204,7 +205,8 @@ Lane quad q (q = 0 to 3) serves lanes 4q to 4q+3. In each 128-bit bus, lane
    * - ``return_ready``
      - out
      - 1
-     - registered; low while the staging buffer is full or the core is in reset
+     - registered; low after an edge that leaves two beats in the staging
+       buffer (section 5.4) and while the core is in reset
    * - ``return_data``
      - in
      - 512
@@ -444,8 +446,8 @@ same at all four quads.
      - uniform register written
 
 In a lane that is not active, or in a cycle without a bundle, the operand
-outputs keep their values. After a core reset they are undefined until the
-first bundle.
+outputs keep their values. After a core reset they are undefined in each lane
+until a bundle with that lane active.
 
 5. Bundle rules
 ===============
@@ -488,9 +490,10 @@ A bank has one read port and one write port. Two read slots of kind 0 whose
 registers lie in one bank and differ conflict. The lower slot's register is
 read and both slots receive it. Two write slots of kind 1 in one bank conflict
 whether or not they name one register. The lower slot writes and the other is
-dropped. Two write slots that name one temporary, and two write slots of kind 3,
-conflict in the same way. A read conflict sets bit 0 of ``CONFLICT_STATUS``
-and a write conflict sets bit 1. Nothing stalls.
+dropped. Two write slots of kind 2 with one index[3:0], whether or not it is
+below ``TEMPS_PER_LANE``, and two write slots of kind 3 conflict in the same
+way. A read conflict sets bit 0 of ``CONFLICT_STATUS`` and a write conflict
+sets bit 1. Nothing stalls.
 
 5.3 Results
 -----------
@@ -514,12 +517,18 @@ when it waits for nothing. The return latency is therefore 3 cycles at all four
 slices. Its bank is taken from the register and its row from the warp base at
 R0.
 
-A beat uses its bank's write port at an edge where no write slot writes that
-bank. A beat that cannot be written at R0+3 waits in a 2-entry staging buffer,
-and beats are written in the order in which they were accepted.
-``return_ready`` is low while the buffer is full. While a beat waits, the block
-inserts one empty issue cycle at each clause boundary (section 5.5), and that
-cycle frees every write port K+7 cycles later.
+A beat uses its bank's write port at an edge where no write slot of kind 1 of
+a bundle that was not cancelled names that bank, whether or not the slot writes
+a lane. A beat that cannot be written at R0+3 enters a 2-entry staging buffer
+at R0+1. If the buffer held two beats before that edge, the beat waits in the
+return station instead, and enters the buffer at the first edge before which
+the buffer holds fewer than two. Beats are written in the order in which they
+were accepted, at most one at each edge, and a beat leaves the buffer two edges
+before its write. ``return_ready`` is low after each edge that leaves two beats
+in the buffer and high otherwise, so up to three beats wait at once. While a
+beat is in the staging buffer, the block inserts one empty issue cycle at each
+clause boundary (section 5.5), and that cycle frees every write port K+7
+cycles later.
 
 A bundle accepted at edge c' reads a returned register with its new data when
 c' >= R0 - 1 and the beat waited for nothing. The bench measures the return
@@ -537,9 +546,10 @@ overwrite the returned data.
 ---------------
 
 ``issue_ready`` is low during core reset. Otherwise it is low for exactly one
-cycle, the one after a bundle with its clause-end bit set is accepted, while a
-return beat or a debug read waits. A waiting request is one that has been held
-back for at least one cycle. At all other times ``issue_ready`` is high.
+cycle, the one after an edge at which a bundle with its clause-end bit set is
+accepted when, before that edge, a beat stood in the staging buffer (section
+5.4) or a debug read had waited for at least one cycle (section 7.2). At all
+other times ``issue_ready`` is high.
 
 5.6 Scoreboard and replay
 -------------------------
@@ -648,7 +658,9 @@ Addresses are byte offsets in the 64 KB window of ``ahb_haddr``.
      - [0] read conflict, [1] write conflict, [2] pending register used
        outside a clause start, [10:8] warp and [22:16] bundle index of the
        first event since bits [2:0] were last all clear. Writing 1 to a bit of
-       [2:0] clears it
+       [2:0] clears it. [10:8] and [22:16] keep their values while bits [2:0]
+       are clear, and an event at the edge at which a write clears every set
+       bit is the first event
    * - 0x0024
      - ``CONFLICT_COUNT``
      - RC
@@ -689,9 +701,13 @@ before it completes. The core is in reset here from the edge at which its
 synchronized reset takes hold, and the slave sees that state through a
 synchronizer of its own, so an access that the core side acts on in the first
 cycles after ``core_rst_n`` falls can still complete with OKAY, at most
-11.25 ns after the fall. Writes and reads of ``WARP_BASE``, ``CONFLICT_STATUS``,
+11.25 ns after the fall. In the same way, an access that starts up to 11.25 ns
+after ``core_rst_n`` rises can still complete with ERROR. An address phase
+taken while the slave is in reset (section 6) starts when the slave leaves
+reset. Writes and reads of ``WARP_BASE``, ``CONFLICT_STATUS``,
 ``CONFLICT_COUNT`` and ``CONFLICT_CONTROL`` take at most 12 ``fabric_clk``
-cycles.
+cycles. An access during which ``core_rst_n`` falls completes within 12
+``fabric_clk`` cycles of the fall.
 
 A ``WARP_BASE`` write takes effect at one core edge. A bundle uses the base in
 force at its E1 and a return beat the one in force at its R0. Software changes

@@ -329,10 +329,11 @@ the staging buffer and the write-port arbiter, and it ties ``slice_index``.
 
 The arbiter keeps, from the broadcast registered at E4, the write banks of each
 bundle for K+3 cycles, which is when they are written. At R1 it launches the
-oldest waiting beat whose bank is free at R1+2, otherwise the beat goes to or
-stays in staging. The debug read unit passes one request to the decoder,
-captures ``debug_data`` of the slice that holds the lane when ``debug_valid``
-rises, and answers the fabric side.
+oldest waiting beat whose bank is free at R1+2. Otherwise the beat enters
+staging, or stays in the return station while both staging entries are full.
+The debug read unit passes one request to the decoder, captures
+``debug_data`` of the slice that holds the lane when ``debug_valid`` rises,
+and answers the fabric side.
 
 The crossings between ``fabric_clk`` and ``core_clk`` use four-phase request
 and acknowledge handshakes through ``regbank_sync``. The held address, write

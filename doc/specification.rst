@@ -182,8 +182,8 @@ registered before that edge.
        ``chain_in`` at the edge before
 
 A slot that names a bank holds that bank's write port for the cycle even
-where none of its lanes is written, so a return beat for the bank waits in the
-top's staging buffer as the arbiter plans.
+where none of its lanes is written, unless its bundle is cancelled, so a return
+beat for the bank waits in the top's staging buffer as the arbiter plans.
 
 1.4 Pipeline stations
 ---------------------
