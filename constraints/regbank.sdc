@@ -49,8 +49,21 @@ if {$mode eq "func"} {
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports test_mode]
 } elseif {$mode eq "shift"} {
-    set_case_analysis 1 [get_ports scan_en]
     set_case_analysis 1 [get_ports test_mode]
+
+    # scan_en is moved from the port to the register SE pins that it holds at
+    # 1, in this level and in the partitions of a flat session, because
+    # OpenSTA passes no edge through a clock gate whose SE is held at 1 and
+    # would leave every register behind the gate untimed.
+    set_case_analysis 1 [get_ports scan_en]
+    set scan_en_held {}
+    foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == SE"] {
+        if {[sta::pin_sim_logic_value $pin] eq "1"} {
+            lappend scan_en_held $pin
+        }
+    }
+    unset_case_analysis [get_ports scan_en]
+    set_case_analysis 1 $scan_en_held
 }
 
 # ============================================================================

@@ -51,7 +51,7 @@ $(foreach corner,$(CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef): $(HANDOFF)/$(1
 # of the flow's own sessions.
 $(foreach sdc,$(HANDOFF_SDCS),$(HANDOFF)/$(1)/$(1)_$(sdc).sdc): \
 $(HANDOFF)/$(1)/$(1)_%.sdc: $(call level_dir,$(1))/final.odb $(foreach corner,$(CHECK_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef) \
-  $$($(1)_SDC) flow/handoff.tcl scripts/spare_cells.tcl \
+  $$($(1)_SDC) flow/handoff.tcl \
   $(if $(filter $(TOP),$(1)),$(foreach corner,$(CHECK_CORNERS),$(call routed_libs,$(corner))) $(regbank_SETUP),$$($(1)_CORNERS))
 	$$(call layout_env,$(1)) BUILD_DIR=$(call level_dir,$(1)) MODE=$$(call sdc_mode,$$*) SDC_NAME=$$* \
 	  CORE_CLK_PERIOD=$$(call sdc_period,$$*) HANDOFF_DIR=$$(@D) \

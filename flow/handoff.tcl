@@ -10,7 +10,6 @@ if {$::env(LEVEL) eq "regbank"} {
 } else {
   source [file join [file dirname [info script]] corners.tcl]
 }
-source [file join [file dirname [info script]] .. scripts spare_cells.tcl]
 
 set mode $::env(MODE)
 set sdc_name $::env(SDC_NAME)
@@ -34,7 +33,8 @@ set_propagated_clock [all_clocks]
 # The port budgets of each clock move to the register that is clocked through
 # buffers and inverters alone and lies nearest the mean arrival at both
 # corners. The register that the constraints name may sit behind a clock
-# gate, which OpenSTA clocks in func but not in shift.
+# gate, which OpenSTA leaves unclocked in a session that holds scan_en at 1
+# on the port.
 proc clocked_through_buffers {pin} {
   while {1} {
     set net [get_nets -of_objects $pin]
@@ -90,38 +90,6 @@ foreach clock [all_clocks] {
   dict set references $name $chosen
   puts [format "reference %s %s, %.2f ps from the mean (%s)" $name $chosen $offset \
     [join [lmap corner $corners mean $means {format "%s %.2f" $corner $mean}] ", "]]
-}
-
-# ---------------------------------------------------------------- clock gates in shift
-# OpenSTA passes no rising edge through an ICG whose SE is held at 1, and then
-# leaves every register behind it untimed. In shift the case on scan_en is
-# therefore moved from the port to the register SE pins that it holds at 1,
-# and the clock gates see scan_en free. A level without clock gates keeps the
-# case on the port.
-set gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*" *]
-if {$mode eq "shift" && [llength $gates]} {
-  set held {}
-  set unused_spares 0
-  set used_spares 0
-  foreach register [all_registers -edge_triggered] {
-    switch [spare_cell_state $register] {
-      unused {
-        incr unused_spares
-        continue
-      }
-      used {
-        incr used_spares
-      }
-    }
-    set enable [get_pins -quiet -of_objects $register -filter "lib_pin_name == SE"]
-    if {[llength $enable] == 1 && [sta::pin_sim_logic_value $enable] eq "1"} {
-      lappend held $enable
-    }
-  }
-  unset_case_analysis [get_ports scan_en]
-  set_case_analysis 1 $held
-  puts "scan_en held at 1 on [llength $held] register SE pins, free at [llength $gates] clock gates,\
-$unused_spares unused spare flops left out, $used_spares used ones held"
 }
 
 # ---------------------------------------------------------------- written file

@@ -13,15 +13,6 @@ file mkdir $report_dir
 set report [open $report_dir/clock_$mode.rpt w]
 set scenes [lmap scene [sta::scenes] { $scene name }]
 
-# In shift the sign-off mode holds scan_en at 1 by case analysis, and a clock
-# gate whose test enable is held at 1 passes no edge in the timer. The case
-# on scan_en is lifted for this measurement, since the enable of a gate does
-# not change the delay of its clock arc.
-if {$mode eq "shift"} {
-    unset_case_analysis [get_ports scan_en]
-    puts $report "Mode shift: the case analysis on scan_en is lifted, so that the gated registers are clocked."
-}
-
 # ============================================================================
 # Clock network
 # ============================================================================

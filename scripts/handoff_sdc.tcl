@@ -79,8 +79,8 @@ if {![llength [all_clocks]]} {
 
 # ---------------------------------------------------------------- reference registers
 # A port budget counts from the rising clock edge at its reference register.
-# OpenSTA passes no rising edge through an ICG whose SE is held at 1, as in
-# shift mode, and then drops every port delay on that register without a
+# OpenSTA passes no rising edge through an ICG whose SE is held at 1 by case
+# analysis, and then drops every port delay on that register without a
 # warning.
 set stream [open $check::sdc]
 set check::text [read $stream]
