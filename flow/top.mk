@@ -152,7 +152,8 @@ flat_env = $(call layout_env,$(TOP)) SIGNOFF_MODE=$(1) FLAT_REPORTS=$(FLAT_DIR) 
 
 .PHONY: flat-timing clock-flat
 # Each grade's period in turn, with its reports in a folder of its own.
-flat-timing: $(FLAT_INPUTS) scripts/flat_design.tcl scripts/flat_timing.tcl
+FLAT_SCRIPTS  := scripts/flat_design.tcl scripts/spare_cells.tcl
+flat-timing: $(FLAT_INPUTS) $(FLAT_SCRIPTS) scripts/flat_timing.tcl
 	@status=0; for period in $(GRADE_PERIODS); do for mode in $(FLAT_MODES); do \
 	  mkdir -p $(FLAT_DIR)/$$period; \
 	  $(call flat_env,$$mode) FLAT_REPORTS=$(FLAT_DIR)/$$period CORE_CLK_PERIOD=$$period \
@@ -160,7 +161,7 @@ flat-timing: $(FLAT_INPUTS) scripts/flat_design.tcl scripts/flat_timing.tcl
 	  grep -E '^flat:|^Error' $(FLAT_DIR)/$$period/timing_$$mode.log | sed "s/^/$$period ps: /"; \
 	done; done; exit $$status
 
-clock-flat: $(FLAT_INPUTS) scripts/flat_design.tcl scripts/clock_flat.tcl
+clock-flat: $(FLAT_INPUTS) $(FLAT_SCRIPTS) scripts/clock_flat.tcl
 	@status=0; for period in $(GRADE_PERIODS); do for mode in $(FLAT_MODES); do \
 	  mkdir -p $(FLAT_DIR)/$$period; \
 	  $(call flat_env,$$mode) FLAT_REPORTS=$(FLAT_DIR)/$$period CORE_CLK_PERIOD=$$period \
@@ -170,8 +171,8 @@ clock-flat: $(FLAT_INPUTS) scripts/flat_design.tcl scripts/clock_flat.tcl
 
 # ---------------------------------------------------------------- bad inputs
 # Each case adds constraints that the layout must miss, and its script must
-# then fail: a core clock too fast for the trips, and a clock-path slew limit
-# and late clock derate that no tree meets.
+# then fail: a core clock too fast for the trips, clock gates held closed in
+# shift, and a clock-path slew limit and late clock derate that no tree meets.
 .PHONY: flat-cases
 flat-cases: $(FLAT_INPUTS)
 	@mkdir -p $(BUILD)/cases/flat
@@ -179,6 +180,10 @@ flat-cases: $(FLAT_INPUTS)
 	    $(LAYOUT) scripts/flat_timing.tcl > $(BUILD)/cases/flat/timing.log 2>&1; then \
 	  echo "flat_timing passed tests/cases/flat_timing_fast_clock.sdc"; exit 1; fi
 	@grep '^Error' $(BUILD)/cases/flat/timing.log
+	@if $(call flat_env,shift) FLAT_REPORTS=$(BUILD)/cases/flat FLAT_EXTRA_SDC=tests/cases/flat_timing_gate_closed.sdc \
+	    $(LAYOUT) scripts/flat_timing.tcl > $(BUILD)/cases/flat/timing_shift.log 2>&1; then \
+	  echo "flat_timing passed tests/cases/flat_timing_gate_closed.sdc"; exit 1; fi
+	@grep 'Error.*no rising clock edge' $(BUILD)/cases/flat/timing_shift.log
 	@if $(call flat_env,func) FLAT_REPORTS=$(BUILD)/cases/flat FLAT_EXTRA_SDC=tests/cases/clock_flat_slow_tree.sdc \
 	    $(LAYOUT) scripts/clock_flat.tcl > $(BUILD)/cases/flat/clock.log 2>&1; then \
 	  echo "clock_flat passed tests/cases/clock_flat_slow_tree.sdc"; exit 1; fi

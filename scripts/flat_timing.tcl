@@ -33,6 +33,41 @@ foreach pin [all_registers -data_pins] {
 puts "flat: $mode [dict size [dict get $spares unused]] unused spare cells left out of the register list,\
     [dict size [dict get $spares used]] used spare cells kept"
 
+# ============================================================================
+# Clock edges
+# ============================================================================
+
+# A register or macro clock pin without a rising edge leaves its paths
+# untimed, and the path search below would skip them without a word. Unused
+# spare flops have their clock tied low and are left out.
+set clock_pins {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[spare_pin_state $pin] ne "unused"} {
+        lappend clock_pins $pin
+    }
+}
+foreach macro [get_cells -quiet -hierarchical -filter "ref_name =~ fakeregfile*"] {
+    foreach pin [get_pins -quiet -of_objects $macro -filter "direction == input"] {
+        if {[get_name $pin] in {rclk wclk}} {
+            lappend clock_pins $pin
+        }
+    }
+}
+set unclocked {}
+foreach pin $clock_pins {
+    foreach scene $scenes {
+        with_output_to_variable text {report_arrival -scene $scene $pin}
+        if {![regexp {\(\S+ \^\) r -?[0-9]} $text]} {
+            lappend unclocked [get_full_name $pin]
+            break
+        }
+    }
+}
+puts "flat: $mode [llength $clock_pins] register and macro clock pins, [llength $unclocked] without a rising edge"
+if {[llength $unclocked]} {
+    error "flat: [llength $unclocked] clock pins get no rising clock edge in mode $mode, such as [lrange $unclocked 0 2]"
+}
+
 proc data_pins {instance} {
     global all_data instances
     set kept {}
