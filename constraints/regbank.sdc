@@ -53,8 +53,9 @@ if {$mode eq "func"} {
 
     # scan_en is moved from the port to the register SE pins that it holds at
     # 1, in this level and in the partitions of a flat session, because
-    # OpenSTA passes no edge through a clock gate whose SE is held at 1 and
-    # would leave every register behind the gate untimed.
+    # OpenSTA on the kit's Liberty passes no edge through a clock gate whose
+    # SE is held at 1 and would leave every register behind the gate untimed.
+    # A netlist before scan insertion has no SE pins and keeps the port case.
     set_case_analysis 1 [get_ports scan_en]
     set scan_en_held {}
     foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == SE"] {
@@ -62,8 +63,10 @@ if {$mode eq "func"} {
             lappend scan_en_held $pin
         }
     }
-    unset_case_analysis [get_ports scan_en]
-    set_case_analysis 1 $scan_en_held
+    if {[llength $scan_en_held]} {
+        unset_case_analysis [get_ports scan_en]
+        set_case_analysis 1 $scan_en_held
+    }
 }
 
 # ============================================================================
@@ -139,13 +142,18 @@ set_input_delay  {*}$fabric -min 0                              $fabric_scan_in
 set_output_delay {*}$fabric -max [expr {0.50 * $fabric_period}] $fabric_scan_out
 set_output_delay {*}$fabric -min 0                              $fabric_scan_out
 
-# ---------------------------------------------------------------- scan enable in the flow
+# ---------------------------------------------------------------- scan enable
 # scan_en is timed against core_clk so that its tree stays within one core
 # cycle, partitions included. It changes only between shift and capture, so
 # it takes a tenth of the period outside. Its paths into the fabric_clk
-# registers fall under the crossing bound below.
+# registers fall under the crossing bound below. In shift the case holds only
+# the register SE pins, so scan_en is timed into the clock gates with the
+# share that every port keeps in that mode.
 if {$mode eq "flow"} {
     set_input_delay {*}$core -max [expr {0.10 * $core_period}] [get_ports scan_en]
+    set_input_delay {*}$core -min 0                            [get_ports scan_en]
+} elseif {$mode eq "shift"} {
+    set_input_delay {*}$core -max [expr {0.35 * $core_period}] [get_ports scan_en]
     set_input_delay {*}$core -min 0                            [get_ports scan_en]
 }
 

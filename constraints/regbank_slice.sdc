@@ -43,9 +43,10 @@ if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
 } elseif {$mode eq "shift"} {
   # Shift mode runs with scan_en high. The case is moved from the port to the
-  # register SE pins that it holds at 1, because OpenSTA passes no edge
-  # through a clock gate whose SE is held at 1 and would leave every register
-  # behind the gate untimed.
+  # register SE pins that it holds at 1, because OpenSTA on the kit's Liberty
+  # passes no edge through a clock gate whose SE is held at 1 and would leave
+  # every register behind the gate untimed. A netlist before scan insertion
+  # has no SE pins and keeps the port case.
   set_case_analysis 1 [get_ports scan_en]
   set scan_en_held {}
   foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == SE"] {
@@ -53,8 +54,10 @@ if {$mode eq "func"} {
       lappend scan_en_held $pin
     }
   }
-  unset_case_analysis [get_ports scan_en]
-  set_case_analysis 1 $scan_en_held
+  if {[llength $scan_en_held]} {
+    unset_case_analysis [get_ports scan_en]
+    set_case_analysis 1 $scan_en_held
+  }
 }
 
 # ---------------------------------------------------------------- drivers and loads
