@@ -101,10 +101,12 @@ has closed yet is marked open, with its best figure.
        shift mode misses hold at FF.
      - low
      - The flow's constraints leave ``scan_en`` and ``test_mode`` free. Only
-       the sign-off mode constraints hold them by case analysis.
+       the sign-off mode constraints hold them by case analysis, and in shift
+       they hold ``scan_en`` on the register ``SE`` pins, not on the port.
      - Sign-off shift mode at FF, hold slack +8.2 ps in the slice (run 053)
-       and +8.0 ps in the decoder (run 055). Open at the top, whose sign-off
-       has no run record yet.
+       and +8.0 ps in the decoder (run 055). Every register and register
+       file clock pin clocked in a flat OpenSTA session on the kit's Liberty,
+       and flat timing failing on a pin without an edge (run 226).
    * - R8
      - Eight macros in one row are 66.9 um wide in a slice of 77 to 88 um.
        That leaves 1.3 to 2.6 um at a pin edge for 148 to 210 nets and no room

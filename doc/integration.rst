@@ -497,13 +497,18 @@ because a file that names it fails at the other corners.
 
 In shift mode ``scan_en`` is 1, and OpenSTA passes no rising edge through a
 clock gate (ICG) whose ``SE`` is held at 1. The ASAP7 cell's Liberty view gives
-conditions to its falling-edge arcs only. A plain session would therefore
-leave every register behind a gate untimed without a warning. The shift SDC
-of the decoder and the slice holds ``scan_en`` at 1 on the ``SE`` pin of every
-register (``set_case_analysis`` on each pin) in place of the port. The scan
-paths are timed as in shift mode, the gates see ``scan_en`` free and pass both
-edges, and ``scan_en`` is timed into the gates with its north budget. The top
-has no clock gates of its own and keeps the case on its port.
+conditions to its falling-edge arcs only. A session that holds ``scan_en`` at 1
+on the port would therefore leave every register behind a gate untimed without
+a warning. The shift SDC of every level holds ``scan_en`` at 1 on the ``SE``
+pin of each register that the port drives (``set_case_analysis`` on each pin)
+in place of the port. The scan paths are timed as in shift mode, the gates see
+``scan_en`` free and pass both edges, and ``scan_en`` is timed into the gates
+with its north budget. The top's file names the top's own registers. A flat
+session that reads it with the partitions' netlists therefore clocks every
+register, and also times the partitions' functional register inputs at the
+shift period, because their ``SE`` pins are free there. The ``SE`` cases of a
+partition's own shift SDC, with the instance name in front of each pin, hold
+them as in sign-off.
 
 8.4 Check of the constraints
 ----------------------------

@@ -345,10 +345,12 @@ reset ports act on the registers directly. Every scan chain holds registers of
 one clock domain, so shift has no path between domains.
 
 The sign-off constraints of each mode hold ``scan_en`` and ``test_mode`` by
-case analysis. The flow's own constraints leave both free and give ``scan_en``
-an input delay. This is done because a clock gate held open by case analysis
-passes no clock edge in the timer, and the registers behind it would then get
-no hold repair on their shift paths.
+case analysis. In shift the case on ``scan_en`` is held on the ``SE`` pins of
+the registers that it drives, not on the port, because a clock gate held open
+by case analysis passes no clock edge in OpenSTA on the kit's Liberty, and
+the registers behind it would be left untimed. The flow's own constraints
+leave both free and give ``scan_en`` an input delay, so that those registers
+also get hold repair on their shift paths.
 
 3. Floorplan
 ============
