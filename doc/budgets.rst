@@ -366,7 +366,13 @@ no class for them. The worst hold path of ``core_clk`` at FF lies
 inside the east column, so the hold margin of the return inputs is not reported.
 In the shift mode no group has less hold margin than in the table, and each
 group has at least 4.6 ns of setup. The partitions' core_rst_n pins have no
-group in that mode's report.
+group in that mode's report. On the current layouts the shift mode is timed
+with every register and register file clock pin clocked, 16,005 pins, and a
+pin without an edge fails the check (runs 226 and 233). Every group meets.
+The worst shift setup is +219.9 ps at 833.3 ps and +324.1 ps at 937.5 ps,
+on ``core_rst_n`` into the decoder, whose bound is one ``core_clk`` cycle
+of the grade in both modes, and the worst hold is +8.9 ps at FF in the top's
+return unit, as in the functional mode.
 
 8. Budgets at 833.3 ps
 ======================
@@ -503,9 +509,10 @@ hold margin with it stays above the repair's 8 ps, so that no hold cell
 returns behind the bus: 24 ps at ``bcast_in``, 28 ps at ``ret_in_*``,
 65 ps at ``chain_in`` and 160 ps at ``ret_ctrl``. Inputs whose flat margin is no larger than the
 partition's own, the slice's result inputs and the decoder's issue and fill
-inputs, keep a minimum of 0. The flat hold check at FF, in both modes, shows
-that no path through these pins races once the hold cells are gone
-(section 9).
+inputs, keep a minimum of 0. The flat hold check at FF, in both modes and
+with every register clocked in shift, shows that no path through these pins
+races once the hold cells are gone: the worst flat hold is +8.9 ps in both
+modes on the current layouts (runs 226 and 233, section 9).
 
 9. Margins measured flat at both grades
 =======================================

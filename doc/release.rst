@@ -247,6 +247,38 @@ table.
    top DRC markers, M4.W.3                 3,777                  3,584                  3,584
    ======================================  =====================  =====================  =====================
 
+The third part brought these changes (runs 226 to 234).
+
+- The interface specification states the staging buffer and the issue hold
+  as the RTL does them, and settles seven open points: the write ports of a
+  cancelled bundle, how the AHB slave sees the core reset and how long an
+  access that it ends takes, CONFLICT_STATUS's warp and index while its
+  event bits are clear, two kind 2 write slots on a temporary index of
+  ``TEMPS_PER_LANE`` or more, the replay outputs and the operand outputs
+  after a core reset. The RTL is unchanged.
+- Every level's shift constraints hold ``scan_en`` at 1 on the register
+  ``SE`` pins instead of the port, and the top times ``scan_en`` in shift
+  with 35% of the period. OpenSTA on the kit's Liberty passes no edge
+  through a clock gate whose ``SE`` is held at 1, so a flat session on the
+  top's shift SDC had left 8,272 of the 16,005 register and register file
+  clock pins unclocked, and now clocks all of them. Sign-off's own sessions
+  and the project's flat checks had clocked them already (run 226).
+- Flat timing fails where a register or register file clock pin gets no
+  rising edge, and ``make signoff`` runs the flat checks' bad cases, among
+  them slice 2's debug word gates held closed (run 226).
+
+``make signoff SIGNOFF_RECORD=--record`` ran again in a fresh clone of
+commit ce76b4f with an empty build (runs 227 to 233). The verdicts are those
+of runs 215 to 221, and every sign-off figure is the same but the timed
+endpoints and exceptions, which count the clock gates' ``SE`` pins and the
+partitions' ``scan_en`` pins that shift now times. Flat timing in shift
+gives +219.9 ps of setup at 833.3 ps and +324.1 ps at 937.5 ps, and +8.9 ps
+of hold, with every clock pin clocked. ``make handoff`` in the same clone
+built every view and both grades' constraints (run 234), and ``signoff run
+--release`` there passed the slice and the decoder at 1.0667 GHz (runs 235
+and 236) and failed the 1.2 GHz slice and decoder on the held testbench's
+gate-level runs alone (runs 237 and 238), as in runs 222 to 225.
+
 The open items of section 1.4 stand, with these changes. The slice's and the
 top's spreads are within their shares, the decoder's ``chain_in`` minimum
 delay is measured on the layouts, and the two mutant survivors have the

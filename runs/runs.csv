@@ -189,3 +189,16 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,util_pct,cells,commi
 223,regbank_decoder,sign-off --release,28.0,,12.4,0,0,1290.3,,8810,35000cb,signoff run --release in the same clone in 344 s: SIGNOFF PASS (30 passed)
 224,regbank_slice_1200,sign-off --release,9.0,,10.8,0,0,2823.8,,18158,35000cb,signoff run --release in the same clone in 525 s: SIGNOFF FAIL on gatesim alone (test=registers seed 12 on the synthesized and final netlists: 27 bundles counted where the held bench expects 26; design review T1); the release bars take no pending row
 225,regbank_decoder_1200,sign-off --release,20.5,,12.4,0,0,1290.3,,8810,35000cb,signoff run --release in the same clone in 320 s: SIGNOFF FAIL on gatesim alone (the same held bench check on both netlists)
+226,all,shift constraints,22.5,,8.9,,,,,99092,ce76b4f,layouts of a3c7502 built by make in a working build (final DEFs byte-identical to those of runs 227 to 232): clock pins without a rising edge in shift with the port case / with the SE-pin case: sta flat on the kit's Liberty 8272 of 16005 / 0; openroad slice 2006 of 2985 / 30 unused spares; openroad decoder 388 of 1763 / 20 unused spares; layout tool flat 0 / 0; sign-off's own sessions clocked them already (own copy of the sequential Liberty); signoff --only timing slice shift +8.95/+10.79 ps before and after (endpoints 16808 to 17121) decoder +12.43 ps hold (8054 to 8064) top +77.5/+8.6 ps (18502 to 18507); first form failed the top's early run (scan_en without shift input delay; empty SE list) mended in ce76b4f; flat shift setup +219.9/+324.1 ps hold +8.9 ps before and after; bad case flat_timing_gate_closed.sdc passes the old script and fails the new one on 32 pins
+227,regbank_slice,sign-off,9.0,,10.8,0,0,2823.8,,18158,ce76b4f,make signoff --record in a fresh clone of ce76b4f under /var/cache with an empty build: every final DEF byte-identical to run 226's; SIGNOFF PASS in 1071 s; 32.92 mW; drop 0.212%; timed endpoints 17121 (16808 before: the 313 clock gates' SE pins); recorded
+228,regbank_decoder,sign-off,28.0,,12.4,0,0,1290.3,,8810,ce76b4f,same clean run: SIGNOFF PASS in 408 s; 17.48 mW; drop 0.138%; timed endpoints 8064 (8054 before); recorded
+229,regbank,sign-off,77.5,,8.6,0,3584,2229.9,,17650,ce76b4f,same clean run: SIGNOFF OPEN on the drc tool row alone in 961 s; 3584 M4.W.3 markers all on register file pins (check-macro-pads); 158.24 mW; drop 1.056%; timed endpoints 18507 (18502 before: the five partition scan_en pins); recorded
+230,regbank_slice_1200,sign-off,9.0,,10.8,0,0,2823.8,,18158,ce76b4f,same clean run: SIGNOFF OPEN on the gatesim testbench rows alone (held bench, design review T1) in 637 s; 37.06 mW; drop 0.239%; recorded
+231,regbank_decoder_1200,sign-off,20.5,,12.4,0,0,1290.3,,8810,ce76b4f,same clean run: SIGNOFF OPEN on the gatesim testbench rows alone in 396 s; 19.71 mW; drop 0.156%; recorded
+232,regbank_1200,sign-off,20.2,,8.6,0,3584,2229.9,,17650,ce76b4f,same clean run: SIGNOFF OPEN on gatesim (synthesized netlist's testbench row) drc and levels in 719 s; 178.17 mW; drop 1.190%; recorded
+233,all,own checks of make signoff,22.5,,8.9,,,,,99092,ce76b4f,same clean run (4800 s for every step): all 25 own steps pass: pads 3584 of 3584 at both tops; spares and cases; channel jogs; 24 chains; SLVT 8.6%; bench; gate cases; count 23 and control 19 mutants and cases; sim-enable-mutant; four-state; flat func setup +22.5/+79.8 shift +219.9/+324.1 hold +8.9 ps with 16005 clock pins all clocked in both modes; insertion 315.0 skew 66.2/43.3 spreads slices 21.6 decoder 15.3 top 7.5 trunk 8.6 ps; flat-cases (fast clock, gates held closed, slow tree) each fail as they must; min-delays and case; floorplan; utilization
+234,all,hand-off,,,,,,,,,ce76b4f,make handoff in the clean clone of runs 227 to 233 in 254 s: every view and both grades' SDCs of every level pass their STA check at SS and FF (top shift setup +410.52 hold +8.92 ps at 937.5; 1200_shift +306.32/+8.92); the top's shift SDCs hold the case on 2442 register SE pins and test_mode, none on scan_en; the top's shift SDC in a flat sta session with the three hand-off netlists on the kit's Liberty leaves 0 of 16005 clock pins without a rising edge; the three bad cases fail
+235,regbank_slice,sign-off --release,9.0,,10.8,0,0,2823.8,,18158,ce76b4f,signoff run --release in the clean clone of runs 227 to 234 in 663 s: SIGNOFF PASS (30 passed; coverage and mutants at the release bars)
+236,regbank_decoder,sign-off --release,28.0,,12.4,0,0,1290.3,,8810,ce76b4f,signoff run --release in the same clone in 354 s: SIGNOFF PASS (30 passed)
+237,regbank_slice_1200,sign-off --release,9.0,,10.8,0,0,2823.8,,18158,ce76b4f,signoff run --release in the same clone in 707 s: SIGNOFF FAIL on gatesim alone (test=registers seed 12 on the synthesized and final netlists: 27 bundles counted where the held bench expects 26; design review T1); the release bars take no pending row
+238,regbank_decoder_1200,sign-off --release,20.5,,12.4,0,0,1290.3,,8810,ce76b4f,signoff run --release in the same clone in 366 s: SIGNOFF FAIL on gatesim alone (the same held bench check on both netlists)

@@ -21,14 +21,14 @@ regbank,cell_area_um2,2229.89
 regbank,core_area_um2,41213.6
 regbank,die_area_um2,41213.6
 regbank,excepted_endpoints,585
-regbank,exceptions,11
+regbank,exceptions,12
 regbank,hold_slack_ns,0.008583
 regbank,max_delays_ns,0.9375
 regbank,period_ns,0.9375
 regbank,power_mw,158.243
 regbank,setup_slack_ns,0.077514
 regbank,synth_cells,8580
-regbank,timed_endpoints,18502
+regbank,timed_endpoints,18507
 regbank,wire_length_um,149332
 regbank_1200,bench_bundles_per_cycle,1
 regbank_1200,bench_cycles,6657
@@ -52,14 +52,14 @@ regbank_1200,cell_area_um2,2229.89
 regbank_1200,core_area_um2,41213.6
 regbank_1200,die_area_um2,41213.6
 regbank_1200,excepted_endpoints,585
-regbank_1200,exceptions,11
+regbank_1200,exceptions,12
 regbank_1200,hold_slack_ns,0.008583
 regbank_1200,max_delays_ns,0.8333
 regbank_1200,period_ns,0.8333
 regbank_1200,power_mw,178.166
 regbank_1200,setup_slack_ns,0.020204
 regbank_1200,synth_cells,8580
-regbank_1200,timed_endpoints,18502
+regbank_1200,timed_endpoints,18507
 regbank_1200,wire_length_um,149332
 regbank_decoder,bench_bundles_per_cycle,1
 regbank_decoder,bench_cycles,6640
@@ -83,13 +83,13 @@ regbank_decoder,cell_area_um2,1290.26
 regbank_decoder,core_area_um2,3252.74
 regbank_decoder,die_area_um2,3317.24
 regbank_decoder,excepted_endpoints,0
-regbank_decoder,exceptions,2
+regbank_decoder,exceptions,3
 regbank_decoder,hold_slack_ns,0.012433
 regbank_decoder,period_ns,0.9375
 regbank_decoder,power_mw,17.479
 regbank_decoder,setup_slack_ns,0.028042
 regbank_decoder,synth_cells,6539
-regbank_decoder,timed_endpoints,8054
+regbank_decoder,timed_endpoints,8064
 regbank_decoder,wire_length_um,52127.9
 regbank_decoder_1200,bench_bundles_per_cycle,1
 regbank_decoder_1200,bench_cycles,6657
@@ -113,13 +113,13 @@ regbank_decoder_1200,cell_area_um2,1290.26
 regbank_decoder_1200,core_area_um2,3252.74
 regbank_decoder_1200,die_area_um2,3317.24
 regbank_decoder_1200,excepted_endpoints,0
-regbank_decoder_1200,exceptions,2
+regbank_decoder_1200,exceptions,3
 regbank_decoder_1200,hold_slack_ns,0.012433
 regbank_decoder_1200,period_ns,0.8333
 regbank_decoder_1200,power_mw,19.7079
 regbank_decoder_1200,setup_slack_ns,0.020526
 regbank_decoder_1200,synth_cells,6539
-regbank_decoder_1200,timed_endpoints,8054
+regbank_decoder_1200,timed_endpoints,8064
 regbank_decoder_1200,wire_length_um,52127.9
 regbank_eco1,bench_bundles_per_cycle,1
 regbank_eco1,bench_cycles,6640
@@ -205,14 +205,14 @@ regbank_slice,cell_area_um2,2823.83
 regbank_slice,core_area_um2,7411.31
 regbank_slice,die_area_um2,7558.27
 regbank_slice,excepted_endpoints,1310
-regbank_slice,exceptions,5
+regbank_slice,exceptions,6
 regbank_slice,hold_slack_ns,0.010794
 regbank_slice,max_delays_ns,2.1957
 regbank_slice,period_ns,0.9375
 regbank_slice,power_mw,32.9187
 regbank_slice,setup_slack_ns,0.008953
 regbank_slice,synth_cells,11919
-regbank_slice,timed_endpoints,16808
+regbank_slice,timed_endpoints,17121
 regbank_slice,wire_length_um,264780
 regbank_slice_1200,bench_bundles_per_cycle,1
 regbank_slice_1200,bench_cycles,6657
@@ -236,12 +236,12 @@ regbank_slice_1200,cell_area_um2,2823.83
 regbank_slice_1200,core_area_um2,7411.31
 regbank_slice_1200,die_area_um2,7558.27
 regbank_slice_1200,excepted_endpoints,1310
-regbank_slice_1200,exceptions,5
+regbank_slice_1200,exceptions,6
 regbank_slice_1200,hold_slack_ns,0.010794
 regbank_slice_1200,max_delays_ns,2.1957
 regbank_slice_1200,period_ns,0.8333
 regbank_slice_1200,power_mw,37.0609
 regbank_slice_1200,setup_slack_ns,0.008953
 regbank_slice_1200,synth_cells,11919
-regbank_slice_1200,timed_endpoints,16808
+regbank_slice_1200,timed_endpoints,17121
 regbank_slice_1200,wire_length_um,264780

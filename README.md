@@ -20,10 +20,11 @@ again at 833.3 ps and groups of spare cells, all unused, at every level. The
 main line after it holds the work toward release 3.1: a testbench amendment
 for any core period as a patch of tb/ (not merged, because the held testbench
 is still that of release 3.0), the slice's and the top's clock trees within
-their shares, minimum delays derived from the layouts, and a route-stage rule
-that repairs long port nets.
+their shares, minimum delays derived from the layouts, a route-stage rule
+that repairs long port nets, and shift constraints that hold scan_en on the
+register SE pins, so that a timer on the kit's Liberty clocks every register.
 
-![The merged layout of the main line after release 3.0 (runs 214 and 217): the decoder and slices 0 to 3 with their register files on the south strip, under the north strip](runs/regbank_block.png)
+![The merged layout of the main line after release 3.0 (runs 214, 217 and 229, the same layout): the decoder and slices 0 to 3 with their register files on the south strip, under the north strip](runs/regbank_block.png)
 
 The specification is in [doc/](doc/index.rst): the interface and its ordering
 rules in doc/interface.rst, the partitions in doc/partitions.rst, the design,
@@ -37,45 +38,45 @@ doc/integration.rst.
 Each target of the specification is listed with its measured figure on the
 main line and the run that gave it (runs/runs.csv; a record of each deciding
 run is in runs/, the main line's in runs/202-bench-clock-phase.rst,
-runs/203-min-delays-traces.rst, runs/204-slice-clock-tree.rst and
-runs/213-top-tree-and-station.rst). Every figure comes from `make signoff
-SIGNOFF_RECORD=--record` in a fresh clone of commit 35000cb with an empty
-build (runs 215 to 220, recorded), whose layouts are byte-identical to the
-working build's, and the own checks from the same run (run 221). Slack is
+runs/203-min-delays-traces.rst, runs/204-slice-clock-tree.rst,
+runs/213-top-tree-and-station.rst and runs/226-shift-clock-gates.rst). Every
+figure comes from `make signoff SIGNOFF_RECORD=--record` in a fresh clone of
+commit ce76b4f with an empty build (runs 227 to 232, recorded), and the own
+checks from the same run (run 233). Slack is
 from sign-off's own extraction. Power, drop
 and every path through a register file rest on the macros' typical-only view
 and are estimates. Release 3.0's figures are in doc/release.rst, section 1.3.
 
 | target | limit | 1.2 GHz (833.3 ps) | 1.0667 GHz (937.5 ps) | runs | status |
 |---|---|---|---|---|---|
-| throughput | 1 bundle a cycle | 1.000 bundles, 1,536 operand bits, 1,024 result bits a cycle | the same | 217, 220 | met |
-| issue latency, west port to operands at every slice | at most 6, equal at all four | 6 at slices 0 to 3 | 6 at slices 0 to 3 | 215 to 220 | met |
-| return latency, east port to data in all slices | at most 5, equal at all four | 3 at slices 0 to 3 | 3 at slices 0 to 3 | 215 to 220 | met |
-| setup at SS, 5% OCV, 30 ps uncertainty, func and shift | 0 ps | slice +9.0, decoder +20.5, top +20.2 ps | slice +9.0, decoder +28.0, top +77.5 ps | 215 to 220 | met |
-| hold at FF, 8 ps uncertainty | 0 ps | slice +10.8, decoder +12.4, top +8.6 ps | slice +10.8, decoder +12.4, top +8.6 ps | 215 to 220 | met |
-| flat timing across the levels, func and shift | 0 ps | setup +22.5 ps at SS, hold +8.9 ps at FF | setup +79.8 ps at SS, hold +8.9 ps at FF | 221 | met |
-| flat clock insertion, pin to every flop and macro | 595 ps | 315.0 ps at SS | the same layout | 221 | met |
-| flat clock skew | 100 ps (88 ps planned) | 66.2 ps at SS, 43.3 ps at FF | the same | 221 | met |
-| clock spread shares | 25 ps a partition, 15 ps the top's registers and the trunk | slices 21.6, decoder 15.3, top's registers 7.5, trunk 8.6 ps | the same | 221 | met |
-| power at the workload | 1.2 GHz: slice 40.5, decoder 20.8, block 193.5 mW; 1.0667 GHz: 36, 18.5, 172 mW | slice 37.06, decoder 19.71, block 178.17 mW | slice 32.92, decoder 17.48, block 158.24 mW | 215 to 220 | met |
-| static drop, top share, at the 1.2 GHz power | 2.2% | 1.190% | 1.056% at its lower power | 217, 220 | met |
-| static drop, each partition's share | 0.3% | slice 0.239%, decoder 0.156% | slice 0.212%, decoder 0.138% | 215, 216, 218, 219 | met |
-| SLVT share of all cells | 25% | 8.6% of 99,092 | the same layout | 221 | met |
-| outline, frozen at RTL freeze from 53% utilization | 41,214 um2 | 391.392 x 105.300 um (3.72:1) | the same | 217, 220 | met |
-| spare groups, every cell within 25 um of one with no used cell | at every level | slice 15, decoder 10, top 59 groups, none used | the same | 221 | met |
-| coverage | 90% lines and branches | lines 100%, branches 99.4% | lines 100%, branches 99.4% | 217, 220 | met |
-| mutants | 85% all, 70% control | top 29 of 30, 19 of 20 (survivors 20 and 90 show at no port or register read, design review T3 and T4; the macro enable checker catches 20); the count's 23 and CONFLICT_CONTROL's 19 own mutants all killed | top 29 of 30, 19 of 20 | 217, 220, 221 | met |
-| gate-level bench, random initial states | every run passes | test=registers fails at 0.8333 ns in one of three random states on the slice's and decoder's netlists and on the top's synthesized one (held bench, see Status); every run passes with the amended bench (run 202) | every run passes | 215 to 220 | open, testbench |
-| DRC and LVS | no marker | partitions clean; top LVS clean, DRC 3,584 M4.W.3 markers on the register files' own M4 bars | the same | 215 to 220 | open, tool row |
-| scan shift through every chain | every chain | 24 of 24 chains | the same | 221 | met |
-| four-state check after reset | no unknown control output | none | the same | 221 | met |
+| throughput | 1 bundle a cycle | 1.000 bundles, 1,536 operand bits, 1,024 result bits a cycle | the same | 229, 232 | met |
+| issue latency, west port to operands at every slice | at most 6, equal at all four | 6 at slices 0 to 3 | 6 at slices 0 to 3 | 227 to 232 | met |
+| return latency, east port to data in all slices | at most 5, equal at all four | 3 at slices 0 to 3 | 3 at slices 0 to 3 | 227 to 232 | met |
+| setup at SS, 5% OCV, 30 ps uncertainty, func and shift | 0 ps | slice +9.0, decoder +20.5, top +20.2 ps | slice +9.0, decoder +28.0, top +77.5 ps | 227 to 232 | met |
+| hold at FF, 8 ps uncertainty | 0 ps | slice +10.8, decoder +12.4, top +8.6 ps | slice +10.8, decoder +12.4, top +8.6 ps | 227 to 232 | met |
+| flat timing across the levels, func and shift, every register and register file clock pin clocked | 0 ps | setup at SS +22.5 ps func, +219.9 ps shift; hold at FF +8.9 ps in both; 16,005 clock pins, none without an edge | setup at SS +79.8 ps func, +324.1 ps shift; hold +8.9 ps | 226, 233 | met |
+| flat clock insertion, pin to every flop and macro | 595 ps | 315.0 ps at SS | the same layout | 233 | met |
+| flat clock skew | 100 ps (88 ps planned) | 66.2 ps at SS, 43.3 ps at FF | the same | 233 | met |
+| clock spread shares | 25 ps a partition, 15 ps the top's registers and the trunk | slices 21.6, decoder 15.3, top's registers 7.5, trunk 8.6 ps | the same | 233 | met |
+| power at the workload | 1.2 GHz: slice 40.5, decoder 20.8, block 193.5 mW; 1.0667 GHz: 36, 18.5, 172 mW | slice 37.06, decoder 19.71, block 178.17 mW | slice 32.92, decoder 17.48, block 158.24 mW | 227 to 232 | met |
+| static drop, top share, at the 1.2 GHz power | 2.2% | 1.190% | 1.056% at its lower power | 229, 232 | met |
+| static drop, each partition's share | 0.3% | slice 0.239%, decoder 0.156% | slice 0.212%, decoder 0.138% | 227, 228, 230, 231 | met |
+| SLVT share of all cells | 25% | 8.6% of 99,092 | the same layout | 233 | met |
+| outline, frozen at RTL freeze from 53% utilization | 41,214 um2 | 391.392 x 105.300 um (3.72:1) | the same | 229, 232 | met |
+| spare groups, every cell within 25 um of one with no used cell | at every level | slice 15, decoder 10, top 59 groups, none used | the same | 233 | met |
+| coverage | 90% lines and branches | lines 100%, branches 99.4% | lines 100%, branches 99.4% | 229, 232 | met |
+| mutants | 85% all, 70% control | top 29 of 30, 19 of 20 (survivors 20 and 90 show at no port or register read, design review T3 and T4; the macro enable checker catches 20); the count's 23 and CONFLICT_CONTROL's 19 own mutants all killed | top 29 of 30, 19 of 20 | 229, 232, 233 | met |
+| gate-level bench, random initial states | every run passes | test=registers fails at 0.8333 ns in one of three random states on the slice's and decoder's netlists and on the top's synthesized one (held bench, see Status); every run passes with the amended bench (run 202) | every run passes | 227 to 232 | open, testbench |
+| DRC and LVS | no marker | partitions clean; top LVS clean, DRC 3,584 M4.W.3 markers on the register files' own M4 bars | the same | 227 to 232 | open, tool row |
+| scan shift through every chain | every chain | 24 of 24 chains | the same | 233 | met |
+| four-state check after reset | no unknown control output | none | the same | 233 | met |
 
 ## Status
 
 The block is not signed off. At 1.0667 GHz both partitions end SIGNOFF PASS
-(runs 215 and 216), and the top passes every check of its whole sign-off but
-drc (run 217). At 1.2 GHz every level passes its timing, power, drop and
-layout checks on the same GDS, and ends SIGNOFF OPEN (runs 218 to 220) on
+(runs 227 and 228), and the top passes every check of its whole sign-off but
+drc (run 229). At 1.2 GHz every level passes its timing, power, drop and
+layout checks on the same GDS, and ends SIGNOFF OPEN (runs 230 to 232) on
 the first two items below. The third is a sensitivity of the top's
 placement that no check reports.
 
@@ -85,7 +86,7 @@ placement that no check reports.
   them. The item stands in signoff/pending as a tool row for regbank and
   regbank_1200, with the project's own check `make check-macro-pads` and
   `make check-macro-pads-1200` in its place, as in releases 1.0 to 3.0. It
-  was tried again with sign-off command 1.6d in runs 217 and 220.
+  was tried again with sign-off command 1.6d in runs 217, 220, 229 and 232.
 - The locked testbench's CONFLICT_CONTROL meeting check (test=registers)
   fails at 0.8333 ns in sign-off's gate-level runs under a random initial
   state (27 bundles counted where it expects 26), on the RTL as well (3 of 6
@@ -162,11 +163,12 @@ that 53% utilization of all levels gives is 391.392 x 105.300 um
 
 The main line after release 3.0 is not a release, because its 1.2 GHz
 levels stay open on the held testbench; its figures above come from a
-clean-checkout `make signoff` of commit 35000cb (runs 215 to 221). In the
-same clone `signoff run --release` passed the slice and the decoder at
-1.0667 GHz (runs 222 and 223) and failed the 1.2 GHz slice and decoder on
-the held testbench's gate-level runs alone (runs 224 and 225); the tops
-cannot pass the release bars while their drc tool row stands.
+clean-checkout `make signoff` of commit ce76b4f (runs 227 to 233), and `make
+handoff` passed there (run 234). In the same clone `signoff run --release`
+passed the slice and the decoder at 1.0667 GHz (runs 235 and 236) and failed
+the 1.2 GHz slice and decoder on the held testbench's gate-level runs alone
+(runs 237 and 238); the tops cannot pass the release bars while their drc
+tool row stands. Later commits change documents and run records only.
 Release 3.0 is commit c1f3b39. Its clean-checkout sign-off is run 198 on
 commit 4d77e4a, whose layout flow, constraints and configurations it keeps
 (c1f3b39 mends the hand-off SDC's file name alone): the slice and the
@@ -200,11 +202,12 @@ the scan shift simulation through every chain, the SLVT share, the bench
 runs with the macro checkers, the faulty memory wrappers that the macro clock
 checker must catch, the mutants of the conflict count's and of
 CONFLICT_CONTROL's lines with their bad cases, sign-off's mutant 20 against
-the macro enable checker, the four-state check, flat
-timing and flat clock insertion, skew and spreads across the levels at both
-periods, the minimum delay check and its bad case, the floorplan checks and
-utilization. `make signoff SIGNOFF_RECORD=--record` also renews
-runs/signoff.csv after a rebuild whose figures moved on purpose. It lists every verdict in
+the macro enable checker, the four-state check, flat timing (which also
+fails on a register or register file clock pin without an edge) and flat
+clock insertion, skew and spreads across the levels at both periods, the
+flat checks' bad cases, the minimum delay check and its bad case, the
+floorplan checks and utilization. `make signoff SIGNOFF_RECORD=--record`
+also renews runs/signoff.csv after a rebuild whose figures moved on purpose. It lists every verdict in
 build/signoff/steps.tsv. `make handoff` builds the views for chip integration
 in build/handoff (GDS, LEF, Liberty at three corners, netlist, SPEF and a
 stand-alone SDC for each grade and mode, each SDC checked in a plain STA
@@ -217,7 +220,8 @@ min-delays` (each partition's minimum input delays against the flat hold of
 the layouts), `make bench-periods` (the held and amended testbench at core
 periods from 0.80 to 1.00 ns under random starts), `make
 spares`, `make channel-jogs`, `make spare-pictures`, `make scan-shift`, `make
-slvt-share`, `make flat-timing`, `make clock-flat`, `make sim-gate-cases`,
+slvt-share`, `make flat-timing`, `make clock-flat`, `make flat-cases`, `make
+sim-gate-cases`,
 `make sim-enable-mutant` (the workload on rtl/ and on sign-off's mutant 20,
 which the macro enable checker must catch),
 `make macro-paths` (the gate enables and register file paths of each
