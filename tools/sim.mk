@@ -8,13 +8,14 @@ SIM_PERIOD  := 0.9375
 SIMULATE     = $(SIM_TOOL) sim --threads $(THREADS) --build-threads $(THREADS) \
                --timescale 1ns/1ps --cache $(SIM_DIR)/cache
 
-.PHONY: sim sim-gate-cases sim-enable-mutant xcheck xcheck-rtl xcheck-cases
+.PHONY: sim sim-gate-cases sim-enable-mutant xcheck xcheck-rtl xcheck-cases scan-out scan-out-rtl scan-out-cases
 
 # ---------------------------------------------------------------- bench runs
 # Every plusargs entry of the design description, each with its own log.
 # SIM_SEED, when given, takes the place of every run's seed.
 SIM_SEED     ?=
-BENCH_CHECKS := tests/bench/regbank_macro_clock_check.sv tests/bench/regbank_macro_enable_check.sv
+BENCH_CHECKS := tests/bench/regbank_macro_clock_check.sv tests/bench/regbank_macro_enable_check.sv \
+                tests/bench/regbank_scan_out_check.sv
 
 sim:
 	@mkdir -p $(SIM_DIR)/logs
@@ -149,6 +150,51 @@ xcheck-cases:
 	  fi; \
 	  echo "$$input: fails as it must"; \
 	  grep -E '^ERROR' $$log | head -5; \
+	done
+
+# ---------------------------------------------------------------- scan outputs
+# A short run of the RTL in functional and shift mode with the scan output
+# checker. It must pass on rtl/, and each case, a patch applied to a copy of
+# rtl/ under build/sim/scan_out, must fail on the checker's error.
+SCAN_OUT_RTL    = $(call design_key,regbank,["files"]) rtl/models/fakeregfile_128x64.sv rtl/models/fakeregfile_64x64.sv
+SCAN_OUT_BENCH := tb/cells/ICGx1_ASAP7_75t_L.sv tb/cells/AO22x1_ASAP7_75t_L.sv \
+                  tests/bench/regbank_scan_out_check.sv tests/bench/regbank_scan_out_tb.sv
+SCAN_OUT_CASES := $(wildcard tests/cases/scan_out_*.patch)
+SCAN_OUT_DIR   := $(SIM_DIR)/scan_out
+
+scan-out: scan-out-rtl scan-out-cases
+
+scan-out-rtl:
+	@mkdir -p $(SCAN_OUT_DIR)
+	@log=$(SCAN_OUT_DIR)/rtl.log; \
+	$(SIMULATE) $(SCAN_OUT_RTL) $(SCAN_OUT_BENCH) --top regbank_scan_out_tb > $$log 2>&1; \
+	status=$$?; \
+	grep -E '^ERROR|scan out judged' $$log | head -5; \
+	if [ $$status -ne 0 ] || ! grep -qx 'SCAN OUT PASS' $$log || grep -q '^ERROR' $$log; then \
+	  echo "scan-out on rtl/: the run does not pass as it must (exit $$status)"; tail -3 $$log; exit 1; \
+	fi; \
+	echo "scan-out on rtl/: SCAN OUT PASS"
+
+scan-out-cases:
+	@test -n "$(SCAN_OUT_CASES)" || { echo "no scan output cases in tests/cases"; exit 1; }
+	@mkdir -p $(SCAN_OUT_DIR)
+	@for input in $(SCAN_OUT_CASES); do \
+	  case=$$(basename $${input%.patch}); \
+	  copy=$(SCAN_OUT_DIR)/$$case; \
+	  log=$(SCAN_OUT_DIR)/$$case.log; \
+	  rm -rf $$copy && mkdir -p $$copy && cp --parents rtl/*.sv rtl/models/*.sv $$copy/ || exit 1; \
+	  patch -d $$copy -p1 --no-backup-if-mismatch -s < $$input || { echo "$$input: does not apply"; exit 1; }; \
+	  files=$$(echo "$(SCAN_OUT_RTL)" | sed "s|rtl/|$$copy/rtl/|g"); \
+	  $(SIMULATE) $$files $(SCAN_OUT_BENCH) --top regbank_scan_out_tb > $$log 2>&1; \
+	  status=$$?; \
+	  if ! grep -q 'scan_out\[[0-9]*\] of .* was .*, expected 0' $$log; then \
+	    echo "$$input: no scan output error"; tail -3 $$log; exit 1; \
+	  fi; \
+	  if [ $$status -eq 0 ] && ! grep -qx 'SCAN OUT FAIL' $$log; then \
+	    echo "$$input: the run does not fail as it must"; tail -3 $$log; exit 1; \
+	  fi; \
+	  echo "$$input: fails as it must"; \
+	  grep -m 1 -o 'scan_out\[[0-9]*\] of .*' $$log; \
 	done
 
 # ---------------------------------------------------------------- mutants
