@@ -10,7 +10,8 @@ CI_STEPS  := $(addprefix ci-bench-,$(CI_LEVELS) $(CI_GRADES)) \
              ci-equiv \
              $(addprefix ci-early-,$(CI_LEVELS)) \
              ci-early-regbank_slice_1200 \
-             ci-floorplan
+             ci-floorplan \
+             ci-scan-out
 
 include tools/equiv.mk
 
@@ -99,6 +100,10 @@ $(addprefix ci-early-,$(CI_LEVELS) regbank_slice_1200): ci-early-%:
 ci-floorplan: $(BUILD)/regbank_slice/5_place.def
 	python3 scripts/check_floorplan.py regbank_slice $<
 
+# ---------------------------------------------------------------- scan outputs in the RTL
+# The testbench does not read scan_out, which is 0 in the RTL.
+ci-scan-out: scan-out
+
 # ---------------------------------------------------------------- all steps
 # Every step runs in order whatever the one before gave, each with its own
 # log, and the count of failed steps decides.
@@ -116,7 +121,7 @@ ci:
 	  printf '%s\t%s\t%s\n' $$step $$result $$seconds >> $(CI_DIR)/steps.tsv; \
 	  printf '%-26s %-5s %5d s\n' $$step $$result $$seconds; \
 	  if [ $$result = pass ]; then \
-	    grep -E '^(SIGNOFF |check_place: |equiv: |floorplan: )' $(CI_DIR)/logs/$$step.log | sed 's/^/    /'; \
+	    grep -E '^(SIGNOFF |check_place: |equiv: |floorplan: |scan-out |tests/cases/scan_out)' $(CI_DIR)/logs/$$step.log | sed 's/^/    /'; \
 	  else \
 	    tail -25 $(CI_DIR)/logs/$$step.log | sed 's/^/    /'; \
 	  fi; \

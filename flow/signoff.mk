@@ -13,7 +13,7 @@ SIGNOFF_STEPS := signoff-regbank_slice signoff-regbank_decoder signoff-regbank c
                  signoff-regbank_slice_1200 signoff-regbank_decoder_1200 signoff-regbank_1200 check-macro-pads-1200 \
                  spares spares-cases channel-jogs channel-jogs-cases scan-shift slvt-share \
                  sim sim-gate-cases count-mutants count-mutants-cases control-mutants control-mutants-cases \
-                 sim-enable-mutant xcheck flat-timing clock-flat flat-cases min-delays min-delays-cases check-floorplan utilization
+                 sim-enable-mutant xcheck scan-out flat-timing clock-flat flat-cases min-delays min-delays-cases check-floorplan utilization
 
 # ---------------------------------------------------------------- top level
 # The partitions run first, because the top's levels check reads their

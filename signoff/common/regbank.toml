@@ -210,11 +210,20 @@ patch   = "tests/cases/macro_enable_write_stuck.patch"
 command = "make sim"
 says    = "macro enable wen_in of bank 0 macro 0 was 1"
 
-# the bench with the macro clock checker, so that the mutant run sees a gate
-# held open; the design's own bench may not bind into the design. The macro
-# enable checker stays out: it reads each macro's expected enables from its
-# partition's instance, which the top's flattened mutant netlist does not
-# keep, and the partitions' own mutant runs carry it
+# scan outputs: the chains are stitched in the layout, so the RTL's scan
+# outputs are 0, and only the scan output checker holds them to it
+[[fault]]
+name    = "scan_out_top_high"
+patch   = "tests/cases/scan_out_top_high.patch"
+command = "make scan-out-rtl"
+says    = "scan_out[0] of the top was 1"
+
+# the bench with the macro clock and scan output checkers, so that the mutant
+# run sees a gate held open or a scan output that is not 0; the design's own
+# bench may not bind into the design. The macro enable checker stays out:
+# it reads each macro's expected enables from its partition's instance,
+# which the top's flattened mutant netlist does not keep, and the
+# partitions' own mutant runs carry it
 [[extra_bench]]
 top      = "regbank_tb"
 plusargs = ["+test=workload +seed=1"]
@@ -223,5 +232,6 @@ files    = [
   "tb/regbank_model.sv",
   "tb/regbank_tb_program.sv",
   "tb/regbank_tb.sv",
-  "tests/bench/regbank_macro_clock_check.sv"
+  "tests/bench/regbank_macro_clock_check.sv",
+  "tests/bench/regbank_scan_out_check.sv"
 ]

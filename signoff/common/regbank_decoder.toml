@@ -46,9 +46,17 @@ patch   = "tests/cases/macro_enable_clause_write_stuck.patch"
 command = "make sim"
 says    = "macro enable wen_in of clause buffer low half was 1"
 
-# the bench with the macro clock and enable checkers, so that the mutant run
-# sees a gate held open or a stray enable; the design's own bench may not
-# bind into the design
+# scan outputs: the chains are stitched in the layout, so the RTL's scan
+# outputs are 0, and only the scan output checker holds them to it
+[[fault]]
+name    = "scan_out_decoder_high"
+patch   = "tests/cases/scan_out_decoder_high.patch"
+command = "make scan-out-rtl"
+says    = "scan_out[4] of the decoder was 1"
+
+# the bench with the macro clock, macro enable and scan output checkers, so
+# that the mutant run sees a gate held open, a stray enable or a scan output
+# that is not 0; the design's own bench may not bind into the design
 [[extra_bench]]
 top      = "regbank_tb"
 plusargs = ["+test=workload +seed=1"]
@@ -70,5 +78,6 @@ files    = [
   "tb/regbank_tb_program.sv",
   "tb/regbank_tb.sv",
   "tests/bench/regbank_macro_clock_check.sv",
-  "tests/bench/regbank_macro_enable_check.sv"
+  "tests/bench/regbank_macro_enable_check.sv",
+  "tests/bench/regbank_scan_out_check.sv"
 ]

@@ -34,9 +34,17 @@ patch   = "tests/cases/macro_enable_read_stuck.patch"
 command = "make sim"
 says    = "macro enable ren_in of bank 2 macro 0 was 1"
 
-# the bench with the macro clock and enable checkers, so that the mutant run
-# sees a gate held open or a stray enable; the design's own bench may not
-# bind into the design
+# scan outputs: the chains are stitched in the layout, so the RTL's scan
+# outputs are 0, and only the scan output checker holds them to it
+[[fault]]
+name    = "scan_out_slice_high"
+patch   = "tests/cases/scan_out_slice_high.patch"
+command = "make scan-out-rtl"
+says    = "scan_out[8] of slice 0 was 1"
+
+# the bench with the macro clock, macro enable and scan output checkers, so
+# that the mutant run sees a gate held open, a stray enable or a scan output
+# that is not 0; the design's own bench may not bind into the design
 [[extra_bench]]
 top      = "regbank_tb"
 plusargs = ["+test=workload +seed=1"]
@@ -61,5 +69,6 @@ files    = [
   "tb/regbank_tb_program.sv",
   "tb/regbank_tb.sv",
   "tests/bench/regbank_macro_clock_check.sv",
-  "tests/bench/regbank_macro_enable_check.sv"
+  "tests/bench/regbank_macro_enable_check.sv",
+  "tests/bench/regbank_scan_out_check.sv"
 ]
