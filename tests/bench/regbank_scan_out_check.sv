@@ -61,12 +61,15 @@ module regbank_scan_out_check
   end
 
   // ---------------------------------------------------------------- end of run
+  // Quiet on a pass, because a bench run is judged by its last line.
   final begin
     if (judged_edges == 0) begin
       $error("%m: scan_out was never judged");
     end
-    $display("%m: scan out judged at %0d clock edges, %0d in shift, %0d missed",
-             judged_edges, shift_edges, missed_edges);
+    if (missed_edges > 0) begin
+      $display("%m: scan out missed at %0d of %0d judged clock edges, %0d of them in shift",
+               missed_edges, judged_edges, shift_edges);
+    end
   end
 
 endmodule

@@ -148,6 +148,9 @@ module regbank_scan_out_tb
     fabric_rst_n = 1'b1;
     repeat (40) @(posedge core_clk);
 
+    $display("scan out judged at %0d clock edges, %0d in shift, %0d missed",
+             dut.u_scan_out_check.judged_edges, dut.u_scan_out_check.shift_edges,
+             dut.u_scan_out_check.missed_edges);
     if (dut.u_scan_out_check.missed_edges == 0 && dut.u_scan_out_check.shift_edges > 0) begin
       $display("SCAN OUT PASS");
     end else begin
