@@ -630,7 +630,8 @@ The following faults were found in the sign-off runs of release 3.0 and in
 the work that followed, not by a review of the plan. The testbench is held
 unchanged in ``tb/``, so its fix is a patch of it beside its run record,
 and the two survivors have no fix because no port or register read shows
-them.
+them. Row T5 is a gap in the tests, found by a one-line fault that passed
+every CI step.
 
 .. list-table:: Faults found after release 3.0
    :header-rows: 1
@@ -690,6 +691,23 @@ them.
        the slices register the launch bus at the next edge and write a beat
        only with that bit set, so no port or register read shows it.
      - run 202, section 9
+   * - T5
+     - A scan output driven to 1 in place of 0 in the RTL (the decoder's
+       assignment in ``rtl/regbank_decoder.sv``, or the slice's or the
+       top's) passed every CI step at commit 4ba00ce. The testbench reads
+       no scan output, the four-state check looks only for an unknown
+       value, and equivalence leaves the scan outputs out.
+     - low
+     - The scan output checker (``tests/bench/regbank_scan_out_check.sv``)
+       is bound to ``regbank`` and requires every bit of ``scan_out`` to be
+       0 at each edge of both clocks. It runs in a short bench of its own
+       that passes through functional mode, shift with a capture and a
+       second reset (``make scan-out``, a CI step), in every ``make sim``
+       run and in each level's mutant bench.
+     - ``make scan-out`` with ``tests/cases/scan_out_decoder_high.patch``,
+       ``scan_out_slice_high.patch`` and ``scan_out_top_high.patch``, each
+       of which fails as it must, and the same patches as planted faults of
+       each level's sign-off (runs 239 and 243 to 249)
    * - L1
      - The top's registers spread 16.7 ps flat at SS against their 15 ps
        share. The tree builder spent 13.5 ps of its 20 ps skew bound at the

@@ -279,6 +279,18 @@ built every view and both grades' constraints (run 234), and ``signoff run
 and 236) and failed the 1.2 GHz slice and decoder on the held testbench's
 gate-level runs alone (runs 237 and 238), as in runs 222 to 225.
 
+The fourth part adds the scan output check of the RTL (run 239,
+``runs/239-scan-out.rst``). A 1 in place of the decoder's constant 0 on
+``scan_out`` had passed every CI step, because no test read the RTL's scan
+outputs. The scan output checker holds all 24 bits at 0 at every edge of
+both clocks, in a short bench through functional and shift mode (``make
+scan-out``, a CI step, with one bad case for each level), in every run of
+``make sim`` and in each level's mutant bench, and each level's sign-off
+plants its bad case as a fault. No RTL, constraint or layout script
+changed. ``make signoff`` of commit b362565 in a working build rebuilt on a
+new machine gave the verdicts and figures of runs 227 to 233 (runs 244 to
+250).
+
 The open items of section 1.4 stand, with these changes. The slice's and the
 top's spreads are within their shares, the decoder's ``chain_in`` minimum
 delay is measured on the layouts, and the two mutant survivors have the

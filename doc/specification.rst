@@ -342,7 +342,13 @@ The block has two modes, func and shift (Register bank interface, section 8).
 The design has full scan and clock gating. In shift ``scan_en`` and
 ``test_mode`` are 1, every clock gate is open through its test enable, and the
 reset ports act on the registers directly. Every scan chain holds registers of
-one clock domain, so shift has no path between domains.
+one clock domain, so shift has no path between domains. The chains are
+stitched in the layout, so every level's RTL drives its ``scan_out`` bits with
+0 in both modes. The scan output checker
+(``tests/bench/regbank_scan_out_check.sv``) holds the block's 24 bits to 0 at
+every edge of both clocks in a short run through both modes (``make
+scan-out``), in every testbench run of ``make sim`` and in each level's
+mutant runs.
 
 The sign-off constraints of each mode hold ``scan_en`` and ``test_mode`` by
 case analysis. In shift the case on ``scan_en`` is held on the ``SE`` pins of

@@ -202,3 +202,15 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,util_pct,cells,commi
 236,regbank_decoder,sign-off --release,28.0,,12.4,0,0,1290.3,,8810,ce76b4f,signoff run --release in the same clone in 354 s: SIGNOFF PASS (30 passed)
 237,regbank_slice_1200,sign-off --release,9.0,,10.8,0,0,2823.8,,18158,ce76b4f,signoff run --release in the same clone in 707 s: SIGNOFF FAIL on gatesim alone (test=registers seed 12 on the synthesized and final netlists: 27 bundles counted where the held bench expects 26; design review T1); the release bars take no pending row
 238,regbank_decoder_1200,sign-off --release,20.5,,12.4,0,0,1290.3,,8810,ce76b4f,signoff run --release in the same clone in 366 s: SIGNOFF FAIL on gatesim alone (the same held bench check on both netlists)
+239,all,scan output check,,,,,,,,,b362565,make scan-out in the working build (layouts rebuilt from the committed files this session by make with 8 threads): rtl/ SCAN OUT PASS at 246 edges of both clocks (84 in shift) with 0 missed; scan_out_decoder_high scan_out_slice_high and scan_out_top_high each fail as they must on the checker's error (scan_out[4] [8] [0] was 1); the decoder's case on the workload with the macro checkers alone BENCH PASS exit 0 and with the scan output checker exit 1 (9131 edges missed); make sim sim-gate-cases and sim-enable-mutant pass with the checker
+240,regbank,CI checks with the checker in the mutant bench,,,,,,,,,e6a27ba,signoff --only lock design bench coverage mutants with the checker in the extra bench on the working tree that became e6a27ba (before its commits): all five checks pass (bench 305 s, mutants 557 s); mutants 29 of 30 and control 19 of 20 (survivors 20 and 90 as before); the checker judged 9131 edges of the workload with no miss in Verilator; no scan_out mutant in the draw
+241,regbank,mutant bench on a scan_out fault,,,,,,,,,e6a27ba,run 240's flat mutant netlist copied with scan_out[4] set to 1 and its mutant bench built again with sign-off's own Verilator options: the checker stops the workload at 0.469 ns and the bench exits 1
+242,regbank_slice,sign-off,9.0,,10.8,0,0,2823.8,,18158,e6a27ba,first make signoff with the check in the working build: SIGNOFF FAIL on faults alone in 755 s; the clean copy's make sim failed all twelve runs because the checker's final line followed BENCH PASS; stopped; fixed in b362565
+243,regbank_slice,faults,,,,,,,,,b362565,signoff --only faults: 3 of 3 caught (scan_out_slice_high by make scan-out-rtl exit 2; macro_clock_read_open and macro_enable_read_stuck by make sim) in 26 s
+244,regbank_slice,sign-off,9.0,,10.8,0,0,2823.8,,18158,b362565,make signoff in the working build (final DEFs those of runs 239 to 243; no --record): SIGNOFF PASS in 863 s; faults 3 of 3; 32.92 mW; drop 0.212%; timed endpoints 17121; record 33 of 33 within run 227's figures
+245,regbank_decoder,sign-off,28.0,,12.4,0,0,1290.3,,8810,b362565,same run: SIGNOFF PASS in 481 s; faults 3 of 3; 17.48 mW; drop 0.138%; timed endpoints 8064
+246,regbank,sign-off,77.5,,8.6,0,3584,2229.9,,17650,b362565,same run: SIGNOFF OPEN on the drc tool row alone in 904 s (tried again: 3584 M4.W.3 markers all on register file pins); faults 3 of 3; mutants 29 of 30 and 19 of 20; branches 99.4%; 158.24 mW; drop 1.056%; timed endpoints 18507
+247,regbank_slice_1200,sign-off,9.0,,10.8,0,0,2823.8,,18158,b362565,same run: SIGNOFF OPEN on the gatesim testbench rows alone (held bench; design review T1) in 833 s; faults 3 of 3; 37.06 mW; drop 0.239%
+248,regbank_decoder_1200,sign-off,20.5,,12.4,0,0,1290.3,,8810,b362565,same run: SIGNOFF OPEN on the gatesim testbench rows alone in 499 s; faults 3 of 3; 19.71 mW; drop 0.156%
+249,regbank_1200,sign-off,20.2,,8.6,0,3584,2229.9,,17650,b362565,same run: SIGNOFF OPEN on gatesim (synthesized netlist's testbench row) drc and levels in 852 s; faults 3 of 3; 178.17 mW; drop 1.190%
+250,all,own checks of make signoff,22.5,,8.9,,,,,99092,b362565,same run: all 26 own steps pass with scan-out new (246 edges; three cases fail as they must); pads 3584 of 3584 at both tops; 24 chains; SLVT 8.6%; flat func setup +22.5/+79.8 hold +8.9 ps; insertion 315.0 skew 66.2 spreads slices 21.6 decoder 15.3 top 7.5 trunk 8.6 ps; every figure equal to run 233's

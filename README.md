@@ -22,7 +22,8 @@ for any core period as a patch of tb/ (not merged, because the held testbench
 is still that of release 3.0), the slice's and the top's clock trees within
 their shares, minimum delays derived from the layouts, a route-stage rule
 that repairs long port nets, and shift constraints that hold scan_en on the
-register SE pins, so that a timer on the kit's Liberty clocks every register.
+register SE pins, so that a timer on the kit's Liberty clocks every register,
+and a check that the RTL's scan outputs stay at 0.
 
 ![The merged layout of the main line after release 3.0 (runs 214, 217 and 229, the same layout): the decoder and slices 0 to 3 with their register files on the south strip, under the north strip](runs/regbank_block.png)
 
@@ -69,6 +70,7 @@ and are estimates. Release 3.0's figures are in doc/release.rst, section 1.3.
 | gate-level bench, random initial states | every run passes | test=registers fails at 0.8333 ns in one of three random states on the slice's and decoder's netlists and on the top's synthesized one (held bench, see Status); every run passes with the amended bench (run 202) | every run passes | 227 to 232 | open, testbench |
 | DRC and LVS | no marker | partitions clean; top LVS clean, DRC 3,584 M4.W.3 markers on the register files' own M4 bars | the same | 227 to 232 | open, tool row |
 | scan shift through every chain | every chain | 24 of 24 chains | the same | 233 | met |
+| scan outputs of the RTL (interface, section 2.1) | 0 at every edge of both clocks | 0 at 246 edges, 84 of them in shift; each of the three bad cases fails | the same | 239 | met |
 | four-state check after reset | no unknown control output | none | the same | 233 | met |
 
 ## Status
@@ -168,7 +170,14 @@ handoff` passed there (run 234). In the same clone `signoff run --release`
 passed the slice and the decoder at 1.0667 GHz (runs 235 and 236) and failed
 the 1.2 GHz slice and decoder on the held testbench's gate-level runs alone
 (runs 237 and 238); the tops cannot pass the release bars while their drc
-tool row stands. Later commits change documents and run records only.
+tool row stands. Commits after 4ba00ce add the scan output check of the RTL
+(runs/239-scan-out.rst): a checker bound to the top that holds every
+scan_out bit at 0, its short bench through both modes, three bad cases, a CI
+step, and a planted fault and the checker in the mutant bench at each level.
+No RTL, constraint or layout script changed. `make signoff` of commit b362565
+in a working build, rebuilt from the committed files on a new machine, gave
+the verdicts and figures above again, with every level's planted faults
+caught (runs 244 to 250).
 Release 3.0 is commit c1f3b39. Its clean-checkout sign-off is run 198 on
 commit 4d77e4a, whose layout flow, constraints and configurations it keeps
 (c1f3b39 mends the hand-off SDC's file name alone): the slice and the
@@ -191,7 +200,8 @@ coverage and mutants at the top, the bench at each partition, the lock and
 the bench at 0.8333 ns of the three 1.2 GHz configurations, the slice
 through placement with the flow's placement checks, equivalence of the placed
 slice with its RTL, the early sign-off of every level and of the placed slice
-at 1.2 GHz, and the floorplan and scan rule check. `.ci/run` installs what is
+at 1.2 GHz, the floorplan and scan rule check, and the scan output check of
+the RTL with its bad cases. `.ci/run` installs what is
 missing and calls it.
 
 `make signoff` rebuilds every level from the checkout to GDS at 833.3 ps and
@@ -202,7 +212,8 @@ the scan shift simulation through every chain, the SLVT share, the bench
 runs with the macro checkers, the faulty memory wrappers that the macro clock
 checker must catch, the mutants of the conflict count's and of
 CONFLICT_CONTROL's lines with their bad cases, sign-off's mutant 20 against
-the macro enable checker, the four-state check, flat timing (which also
+the macro enable checker, the four-state check, the scan output check and
+its bad cases, flat timing (which also
 fails on a register or register file clock pin without an edge) and flat
 clock insertion, skew and spreads across the levels at both periods, the
 flat checks' bad cases, the minimum delay check and its bad case, the
@@ -214,8 +225,8 @@ stand-alone SDC for each grade and mode, each SDC checked in a plain STA
 session), and `make bus-plan` writes the bus plan's tables. The flow reads
 the core_clk period from CORE_CLK_PERIOD (833.3 by default); the sign-off
 configurations set it per grade. Other useful targets are `make sim` (the
-twelve bench runs in the simulator, with the macro clock and enable
-checkers), `make xcheck`, `make count-mutants`, `make control-mutants`, `make
+twelve bench runs in the simulator, with the macro clock, macro enable and
+scan output checkers), `make xcheck`, `make count-mutants`, `make control-mutants`, `make
 min-delays` (each partition's minimum input delays against the flat hold of
 the layouts), `make bench-periods` (the held and amended testbench at core
 periods from 0.80 to 1.00 ns under random starts), `make
@@ -223,7 +234,8 @@ spares`, `make channel-jogs`, `make spare-pictures`, `make scan-shift`, `make
 slvt-share`, `make flat-timing`, `make clock-flat`, `make flat-cases`, `make
 sim-gate-cases`,
 `make sim-enable-mutant` (the workload on rtl/ and on sign-off's mutant 20,
-which the macro enable checker must catch),
+which the macro enable checker must catch), `make scan-out` (the RTL through
+both modes with the scan output checker, and its bad cases),
 `make macro-paths` (the gate enables and register file paths of each
 partition) and `make clock-gates` (each clock gate's sinks, spread and slew,
 and the paths to the earliest and latest clock sinks of each partition).
@@ -254,4 +266,4 @@ and the period, so a stage reruns only when what it reads has changed.
 | designs/ | the design descriptions that sign-off reads, at 0.9375 ns and at 0.8333 ns |
 | runs/ | the table of runs, a record of each run that decided something, layout pictures |
 | tests/cases/ | bad inputs that each own check must fail on, the planted faults of sign-off, and the mutants of the conflict count's and of CONFLICT_CONTROL's lines |
-| tests/bench/ | the macro clock and enable checkers, which run with the testbench |
+| tests/bench/ | the macro clock, macro enable and scan output checkers, which run with the testbench, and the scan output check's own short bench |
