@@ -203,7 +203,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,util_pct,cells,commi
 237,regbank_slice_1200,sign-off --release,9.0,,10.8,0,0,2823.8,,18158,ce76b4f,signoff run --release in the same clone in 707 s: SIGNOFF FAIL on gatesim alone (test=registers seed 12 on the synthesized and final netlists: 27 bundles counted where the held bench expects 26; design review T1); the release bars take no pending row
 238,regbank_decoder_1200,sign-off --release,20.5,,12.4,0,0,1290.3,,8810,ce76b4f,signoff run --release in the same clone in 366 s: SIGNOFF FAIL on gatesim alone (the same held bench check on both netlists)
 239,all,scan output check,,,,,,,,,b362565,make scan-out in the working build (layouts rebuilt from the committed files this session by make with 8 threads): rtl/ SCAN OUT PASS at 246 edges of both clocks (84 in shift) with 0 missed; scan_out_decoder_high scan_out_slice_high and scan_out_top_high each fail as they must on the checker's error (scan_out[4] [8] [0] was 1); the decoder's case on the workload with the macro checkers alone BENCH PASS exit 0 and with the scan output checker exit 1 (9131 edges missed); make sim sim-gate-cases and sim-enable-mutant pass with the checker
-240,regbank,CI checks with the checker in the mutant bench,,,,,,,,,e6a27ba,signoff --only lock design bench coverage mutants with the checker in the extra bench on the working tree that became e6a27ba (before its commits): all five checks pass (bench 305 s, mutants 557 s); mutants 29 of 30 and control 19 of 20 (survivors 20 and 90 as before); the checker judged 9131 edges of the workload with no miss in Verilator; no scan_out mutant in the draw
+240,regbank,CI checks with the checker in the mutant bench,,,,,,,,,e6a27ba,signoff --only lock design bench coverage mutants with the checker in the extra bench on the working tree that became e6a27ba (before its commits): all five checks pass (bench 305 s; mutants 557 s); mutants 29 of 30 and control 19 of 20 (survivors 20 and 90 as before); the checker judged 9131 edges of the workload with no miss in Verilator; no scan_out mutant in the draw
 241,regbank,mutant bench on a scan_out fault,,,,,,,,,e6a27ba,run 240's flat mutant netlist copied with scan_out[4] set to 1 and its mutant bench built again with sign-off's own Verilator options: the checker stops the workload at 0.469 ns and the bench exits 1
 242,regbank_slice,sign-off,9.0,,10.8,0,0,2823.8,,18158,e6a27ba,first make signoff with the check in the working build: SIGNOFF FAIL on faults alone in 755 s; the clean copy's make sim failed all twelve runs because the checker's final line followed BENCH PASS; stopped; fixed in b362565
 243,regbank_slice,faults,,,,,,,,,b362565,signoff --only faults: 3 of 3 caught (scan_out_slice_high by make scan-out-rtl exit 2; macro_clock_read_open and macro_enable_read_stuck by make sim) in 26 s
